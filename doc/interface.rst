@@ -1,0 +1,311 @@
+Interface of the ofdr block
+===========================
+
+This is what the block does at its ports and registers. It is written to
+verify from: every number and rule that a testbench needs is here once.
+The arithmetic of the data path is defined by the reference model's
+numerics module (``model/numerics.py``), which the RTL follows bit for bit.
+
+Cycles
+------
+
+Times are counted in rising edges of ``clk``. "At edge t" means that the
+signal is sampled, or becomes visible to the next register, by the rising
+edge t. An ADC sample is accepted at edge t when ``adc_valid`` is 1 at
+that edge. A result word is sent at edge t when ``res_valid`` is 1 at that
+edge; the receiver registers it there.
+
+Ports
+-----
+
+=================== ===== ====== ==========================================
+Port                Dir   Width  Function
+=================== ===== ====== ==========================================
+``clk``             in    1      compute clock, 130 MHz
+``rst_n``           in    1      compute reset, active low, asynchronous
+``hclk``            in    1      fabric clock, 65 MHz, asynchronous to clk
+``hresetn``         in    1      bus reset, active low, released on hclk
+``adc_valid``       in    1      sample valid (clk)
+``adc_sweep``       in    1      first sample of a sweep (clk)
+``adc_beat_i``      in    14     beat signal, in phase, two's complement
+``adc_beat_q``      in    14     beat signal, quadrature
+``adc_aux_i``       in    14     auxiliary interferometer, in phase
+``adc_aux_q``       in    14     auxiliary interferometer, quadrature
+``res_valid``       out   1      result word valid (clk)
+``res_data``        out   64     result word
+``ahb_hsel``        in    1      AHB-Lite select (hclk)
+``ahb_haddr``       in    16     byte address
+``ahb_htrans``      in    2      transfer type
+``ahb_hwrite``      in    1      write
+``ahb_hsize``       in    3      transfer size, only 3'b010 is accepted
+``ahb_hwdata``      in    32     write data
+``ahb_hready``      in    1      previous transfer finished
+``ahb_hrdata``      out   32     read data
+``ahb_hreadyout``   out   1      transfer done
+``ahb_hresp``       out   1      0 OKAY, 1 ERROR
+``scan_en``         in    1      scan shift enable
+``scan_mode``       in    1      scan mode, bypasses the reset synchronizer
+``scan_in``         in    16     scan chain inputs
+``scan_out``        out   16     scan chain outputs
+=================== ===== ====== ==========================================
+
+The ADC bus is valid-only: the block never stalls it. The result stream is
+valid-only as well, and the receiver must take one word at every edge.
+``scan_en`` and ``scan_mode`` must be 0 in functional operation.
+
+Parameter ``LANES`` (1 to 4) gives the number of gate lanes, K.
+
+Sweeps and points
+-----------------
+
+A sweep starts at a sample with ``adc_sweep`` = 1 (the mark). Samples
+before the first mark after reset produce nothing. From the mark on,
+every accepted sample is processed as follows.
+
+1. The aux phase ``z`` is the CORDIC phase of (``adc_aux_i``,
+   ``adc_aux_q``) in 2^-16 turn (``cordic_phase``).
+2. At the mark, the point taken is the beat sample itself, scaled by 4
+   (``mark_point``). It is the first point of the new record. No crossing
+   is computed for the step into the mark sample.
+3. For every later sample n, the step from the previous accepted sample
+   gives zero, one or two quarter-turn crossings (``crossings``). For
+   each crossing in order, mu is the quotient of its numerator by the
+   step's magnitude (``fraction``), and the point is the cubic Farrow
+   interpolation of the beat, I and Q separately, over the last four
+   accepted samples x[n-3], x[n-2], x[n-1], x[n] (``farrow``). The sample
+   history holds every accepted sample, before the first mark too, and is
+   zero after reset.
+
+Steps of half a turn or more alias in the unwrap, so crossings are only
+counted right for steps below half a turn.
+
+Point queue. Each mark and each crossing is an event, and events wait in
+an eight-entry queue for the one divider and interpolator. The front end
+behaves exactly as follows:
+
+- The events of sample n accepted at edge t are appended at edge
+  t + Q, in order, where Q is a constant of the RTL.
+- At each edge, first the oldest event that was in the queue before
+  that edge leaves, then the new events are appended.
+- A crossing event is appended only while the queue then holds at most
+  seven events; otherwise it is skipped and counted. A mark event is
+  always appended (it never finds more than seven waiting).
+- An event that leaves at edge u reaches the sweep buffer at edge
+  u + P. With an empty queue, a point therefore reaches the buffer
+  ``FRONTEND_LATENCY`` = Q + 1 + P edges after its sample.
+- A skipped event is counted at the edge where it would have reached
+  the buffer had it left at once: its sample's edge plus
+  ``FRONTEND_LATENCY``.
+
+A sweep of full rate (one quarter turn per sample) and steps that
+alternate between zero and two crossings keep at most one event waiting.
+
+Records
+-------
+
+Each point that reaches the buffer belongs to the record opened by its
+sweep's mark. Let T be the edge at which a sweep's first point reaches the
+buffer. The sweep mark reaches the buffer at edge T - 1.
+
+- A record commits at the edge where its 1,024th point reaches the
+  buffer (a full record), or at the edge T - 1 where the next sweep's mark
+  reaches the buffer, if it has fewer points by then (a short record).
+- Points of a record after its 1,024th are dropped and counted.
+- A record that commits less than 1,024 edges after the previous accepted
+  commit is dropped whole and counted. The first commit after reset is
+  always accepted. Only accepted records are transformed.
+- A short record of C points is transformed with zeros at points C to
+  1,023.
+- Sweep numbers count accepted records from 0 after reset, modulo 256.
+
+The latency reference of a record is its commit edge c. The trailer of an
+accepted record is sent at edge c + L exactly, where L = ``LATENCY`` of the
+RTL's parameter package (at most 2,200). In ADC-port terms the trailer
+leaves L + ``FRONTEND_LATENCY`` + w edges after the sample of the
+record's last point (full record) or of the next mark (short record),
+where w is that event's wait in the point queue (zero unless the queue
+was backed up).
+
+For a short record this reference is the closing mark, not its last
+point. The block cannot know that a point is the last one of a sweep
+until the next mark arrives, so this is the earliest edge at which the
+record can be known to be complete.
+
+Counters. Three counters accumulate in buffer time and are reported in
+the trailer of the next accepted record, then cleared. An event counts
+toward the trailer of the accepted commit at or after its edge.
+
+=================== ============================================ ========
+Counter             Counts                                       Width
+=================== ============================================ ========
+records dropped     records dropped by the spacing rule          4, sat.
+points dropped      points after the 1,024th of a record         12, sat.
+points skipped      crossing events skipped by the point queue   12, sat.
+=================== ============================================ ========
+
+Transform and gates
+-------------------
+
+The record is transformed by ``forward_transform``. Bin 0 of an accepted
+record reaches the lanes' inputs at edge c + ``BIN0_DELAY``; that edge is
+the lane's sweep boundary, and bins follow at one an edge.
+
+Each lane has a 32-entry gate table. An entry holds an enable bit and a
+start bin; its gate is bins start to start + 31. At a sweep boundary the
+lane takes, for the whole sweep, its committed table, its freeze bit and
+the power shift. A commit or freeze written before the boundary applies
+from that sweep on. For each valid entry in index order the lane windows
+the gate, transforms it back and forms the 32 powers
+(``gate_spectrum``, with the power shift of ``CONTROL``). A frozen lane
+writes no spectra and sends no results for that sweep.
+
+The centroid is found in the lane's own copy of the 32 powers, so the
+next gate may start at once. The spectrum memory keeps, for each entry,
+the powers of the last sweep for which the entry was valid and the lane
+not frozen.
+
+Result stream
+-------------
+
+Every gate of every accepted record on a lane that is not frozen gives one
+result word. After the results of a record, its trailer is sent at
+c + L. Results of one lane leave in entry order. The order of results from
+different lanes is free. Results carry their sweep number, and the
+trailer of sweep s may come before or after results of sweep s + 1.
+
+Gate result (``res_data[63:62]`` = 2'b01):
+
+========= ===== ==============================================================
+Bits      Field Meaning
+========= ===== ==============================================================
+63:62     kind  2'b01
+61:54     sweep sweep number
+53:52     lane  lane k
+51:47     entry table entry
+46:32     pos   peak position in the gate, Q5.10 (unsigned, modulo 32 bins)
+31:16     power power at the peak index
+15        zero  1 when the five powers sum to zero; pos is then index * 1024
+14:10     index peak index, the first maximum of the 32 powers
+9:0       start the gate's start bin
+========= ===== ==============================================================
+
+Trailer (``res_data[63:62]`` = 2'b10):
+
+========= ======= ============================================================
+Bits      Field   Meaning
+========= ======= ============================================================
+63:62     kind    2'b10
+61:54     sweep   sweep number
+53:43     count   points in the record, 1 to 1,024
+42:39     frozen  bit k: lane k was frozen for this sweep
+38:35     rdrop   records dropped since the previous accepted commit (sat.)
+34:23     pdrop   points dropped (sat.)
+22:11     pskip   points skipped (sat.)
+10:0      zero    0
+========= ======= ============================================================
+
+Host registers
+--------------
+
+The AHB-Lite port accepts only word transfers (``ahb_hsize`` = 3'b010)
+at word-aligned addresses. Every register lives in the compute domain and
+is reached through the bridge, so each NONSEQ or SEQ transfer takes wait
+states. IDLE and BUSY transfers get a zero-wait OKAY.
+
+================ ================= ==== ===================================
+Address          Name              Kind Contents
+================ ================= ==== ===================================
+0x0000           ID                RO   [31:16] 0x0FD2, [3:0] LANES
+0x0004           CONTROL           RW   [4:0] power shift, reset 0
+0x0008           STATUS            RO   [3:0] commit pending per lane,
+                                        [7:4] frozen at the last boundary,
+                                        [23:16] last accepted sweep number
+0x000C           COMMIT            RW   write 1 to bit k: commit lane k;
+                                        reads the pending bits
+0x0010           FREEZE            RW   [3:0] freeze request per lane
+0x0014 + 4k      REJECT_k          RO   bit e: entry e rejected at lane
+                                        k's last commit
+0x1000 + 0x80k   GATE_k[e]         RW   [31] enable, [9:0] start bin of
+  + 4e                                  entry e (shadow table)
+0x8000 + 0x800k  SPECTRUM_k[w]     RO   w = 16e + n/2: [15:0] power n
+  + 4w                                  (n even), [31:16] power n + 1
+================ ================= ==== ===================================
+
+Unused bits read 0 and are ignored on writes. FREEZE bits at or above
+LANES read 0.
+
+ERROR responses. These get the two-cycle ERROR response and change
+nothing:
+
+- a transfer with ``ahb_hsize`` other than 3'b010, or an address not a
+  multiple of 4;
+- an address outside the map, or of a lane at or above LANES;
+- a write to a read-only register (ID, STATUS, REJECT, SPECTRUM);
+- a COMMIT write with a bit at or above LANES, or with a bit whose lane
+  already has a commit pending;
+- a write to GATE_k while lane k has a commit pending;
+- any transfer while the compute side is in reset.
+
+The first four are decided in the address phase. The others are decided
+by the compute side, and the ERROR follows the wait states.
+
+Commit. A COMMIT write checks lane k's shadow table in entry order. An
+enabled entry is valid when start <= 992 and start >= s + 32, where s is
+the start of the last valid entry before it (the first valid entry needs
+only start <= 992). Rejected entries are set in REJECT_k, produce no
+results and do not move s. The checked table is pending until lane k's
+next sweep boundary, where it becomes the committed table and the pending
+bit clears. The write itself completes once the check is done.
+
+Spectrum reads. Port B of each spectrum memory serves the host alone. A
+read of the word that the lane writes in the same cycle is held one cycle
+and returns the new value. A read during a lane's writes may therefore
+see a spectrum partly updated. Freeze the lane first to read a consistent
+set: once STATUS shows the lane frozen at a boundary, and the previous
+sweep's last gate has left (c + L of that sweep), the lane's memory holds
+one sweep's spectra and stays unchanged.
+
+Resets
+------
+
+=========== ========= =====================================================
+Reset       Minimum   Effect
+=========== ========= =====================================================
+``rst_n``   16 clk    Clears the compute domain: front end, records,
+                      transform, lanes, results and every register of the
+                      map. The ADC bus is ignored and ``res_valid`` is 0.
+                      Every host transfer gets ERROR. The bus side keeps
+                      running.
+``hresetn`` 8 hclk    Clears the AHB-facing registers. The compute side
+                      keeps processing sweeps and sending results.
+=========== ========= =====================================================
+
+``rst_n`` is applied asynchronously and released through a two-stage
+synchronizer. If ``rst_n`` is first seen high at edge r, ADC samples are
+accepted from edge r + 2 on. A sweep in progress when ``rst_n`` rises
+produces nothing; the first record opens at the next mark.
+
+``hresetn`` is taken directly by the AHB-facing registers. A transfer
+whose address phase is at the first ``hclk`` edge with ``hresetn`` high is
+served. The request crossing is a four-phase handshake, so a request
+level cut by either reset is never taken as a new one. After either reset
+ends, the bridge waits until both levels are low before it starts a
+transfer, and answers with wait states meanwhile.
+
+Each reset in each phase of a host transfer:
+
+=============================== ===========================================
+Phase                           Outcome
+=============================== ===========================================
+``rst_n`` low before the        ERROR; nothing changes
+request leaves
+``rst_n`` low after the request ERROR; a write may have taken effect
+leaves, before the acknowledge  before the reset, and is then cleared by it
+reaches the bus side
+``rst_n`` low after the         the transfer completes as it would
+acknowledge reaches the bus     without the reset (OKAY with the data)
+side
+``hresetn`` low at any phase    the transfer is abandoned with the bus; a
+                                write may or may not take effect (the order
+                                is free)
+=============================== ===========================================

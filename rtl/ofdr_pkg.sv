@@ -1,0 +1,15 @@
+// Block-wide constants shared by the RTL and the reference model
+package ofdr_pkg;
+
+  // commit to trailer, in clk edges
+  localparam int LATENCY = 2160;
+
+  // front end: sample edge to queue append, and queue leave to buffer
+  localparam int FRONTEND_QUEUE = 20;
+  localparam int FRONTEND_OUTPUT = 20;
+  localparam int FRONTEND_LATENCY = FRONTEND_QUEUE + 1 + FRONTEND_OUTPUT;
+
+  // commit to bin 0 at the lane inputs
+  localparam int BIN0_DELAY = 1100;
+
+endpackage
