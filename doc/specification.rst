@@ -1,0 +1,229 @@
+Specification of the ofdr block
+===============================
+
+The ofdr block is the interrogator DSP of a fibre-sensing SoC. A swept
+laser illuminates a cable of fibre Bragg gratings, and the SiGe receiver
+delivers four 14-bit words every ``clk`` cycle: the beat signal of the
+measurement interferometer (I and Q) and the quadrature pair of an
+auxiliary interferometer. We resample the beat on the optical-frequency
+grid that the auxiliary phase defines, store 1,024 points a sweep,
+transform them to range bins, and hand the bins to K gate lanes. Each lane
+cuts a 32-bin gate around each of its gratings, transforms it back to a
+32-point reflection spectrum, keeps the power spectrum and fits the peak.
+One 64-bit result word per grating and one trailer per sweep leave on the
+east side. Firmware on the fabric clock reaches the gate tables and the
+spectra over AHB-Lite on the south side.
+
+The block is hardened as one level, ``ofdr``, on IHP SG13G2 at 130 MHz.
+The ports, registers, result words and reset behaviour are given in the
+interface document (Interface of the ofdr block), and the units and their
+connections in Units and their connections.
+
+Data path
+---------
+
+=============== ===================================================== =================
+Unit            Function                                              Rate
+=============== ===================================================== =================
+``u_frontend``  CORDIC phase of the aux pair, quarter-turn crossings, at most one point
+                a point queue, crossing time by division, cubic       an edge
+                Farrow interpolation of the beat
+``u_buffer``    two 512x64 records in ping-pong, commit and drop      one point an edge
+                rules, bit-reversed read in pairs
+``u_fft``       1,024-point radix-2² single-delay-feedback transform, one bin an edge
+                decimation in time, ten halving stages
+``u_lane[k]``   gate sequencer, Hann window, 32-point inverse         one gate per 32
+                transform, power, spectrum memory, five-bin centroid  edges at most
+``u_results``   arbitration of lane results, trailer at a fixed edge  one word an edge
+``u_host``      AHB-Lite subordinate, four-phase crossing, registers  one transfer at a
+                                                                      time
+=============== ===================================================== =================
+
+The record read makes the first radix-2 stage free. Word ``bitrev9(j)``
+of a record holds points ``bitrev9(j)`` and ``bitrev9(j) + 512``, which
+are entries 2j and 2j+1 of the bit-reversed sequence and also the two
+inputs of a first-stage butterfly. The transform reads one word every
+second edge. The later stages have feedback delays of 2 to 512 words.
+Delays of 512, 256 and 128 words run through two-port SRAMs used as
+circular delays (write on port A, read on port B every edge), and the
+shorter ones are flip-flops. Registers inside a feedback loop come out of
+the SRAM's delay, while the twiddle multipliers sit between stage pairs,
+outside the loops.
+
+Arithmetic
+----------
+
+The model's numerics module (``model/numerics.py``) is the definition of
+every value in the data path, and the RTL is bit-exact to it. The rules
+are few:
+
+- Every sum and product is formed at full width and rounded once, half to
+  even, when it is brought back to its word. A value that leaves its word
+  after rounding saturates.
+- Samples are 14 bits and points, bins and powers 16 bits. Twiddles, the
+  Hann window and the Farrow coefficients are Q1.14, so that 1.0 is
+  exact. The model writes them into the generated package
+  ``rtl/ofdr_tables_pkg.sv``.
+- The aux phase is a 16-bit fraction of a turn from a 14-iteration CORDIC
+  on 19-bit operands. A quarter turn is 16,384.
+- The crossing offset mu is Q0.15, the floor of numerator times 2^15 over
+  the step, capped at 32,767. The Farrow filter interpolates on the last
+  four samples, between the two newest, so it needs no sample from the
+  future and a sweep's last point never waits for the next sweep.
+- Each radix-2 stage halves. A butterfly forms a + b and a - b wide (with
+  the stage's exact rotation by -j or +j applied to b), then rounds and
+  saturates. For example a = 32,767 and b = -32,768 give a halved
+  difference of 32,767.5, which rounds to 32,768 and saturates to
+  32,767.
+- A complex twiddle product rounds each component once, then saturates.
+  A point of (-32,768, -32,768) rotated by 45 degrees reaches -46,341 and
+  saturates to -32,768.
+- In radix 2², the forward transform places its general twiddles ahead of
+  the stage pairs of spans (4, 8), (16, 32), (64, 128) and (256, 512),
+  with exponent k1·σ(m), σ = (0, 2, 1, 3). The inverse transform places
+  them after its pairs of spans (16, 8) and (4, 2).
+- The power is re² + im² rounded down by the power shift of CONTROL and
+  saturated to 16 bits. With a shift of 0 a full-scale gate would
+  overflow, while 96 equal gratings sharing the 16-bit range give a peak
+  near 104 after the inverse transform and a power near 10,900, so the
+  shift lets firmware choose the scale for its cable.
+- The peak position is the peak index plus the five-bin centroid offset,
+  rounded half to even to 10 fractional bits (Q5.10, modulo 32 bins).
+
+Fixed latency
+-------------
+
+The trailer of each accepted record leaves exactly L = ``LATENCY`` edges
+after its commit, for every sweep, table and K. L is a constant of the
+RTL's package that the model reads. The budget below gives its parts.
+
+===================================================== ==========
+Segment                                               Edges
+===================================================== ==========
+Commit to first transform input (read, SRAM, capture) 3
+Transform input, first to last pair                   1,023
+Feedback delays, last input to last output            1,022
+Transform pipeline                                    see below
+Broadcast to the lanes (three register stages)        3
+Lane: window, inverse transform, power, centroid      see below
+Arbitration and output register                       see below
+Total, L                                              2,160
+===================================================== ==========
+
+The measured stage counts of the RTL are recorded in its package with the
+run that made them. All gate results of a sweep leave before its trailer,
+which the results unit asserts.
+
+Memories
+--------
+
+Every SRAM port is clocked by ``clk``. Each macro sits behind a wrapper
+that ties ``A_DLY`` and ``B_DLY`` high and the BIST inputs low, and
+registers read data in the first flip-flop after the pins.
+
+================================ ================================= ================ ===================
+Instance                         Kit macro                         Size (um)        Use
+================================ ================================= ================ ===================
+``u_buffer.u_record[0..1]``      RM_IHPSG13_1P_512x64_c2_bm_bist   784.48 x 191.34  sweep records
+``u_fft.u_delay512``             RM_IHPSG13_2P_512x32_c2_bm_bist   685.49 x 219.77  stage delay of 512
+``u_fft.u_delay256``             RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 x 136.97  stage delay of 256
+``u_fft.u_delay128``             RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 x 136.97  stage delay of 128
+``u_lane[k].u_spectrum``         RM_IHPSG13_2P_512x32_c2_bm_bist   685.49 x 219.77  32 gates x 32 powers
+================================ ================================= ================ ===================
+
+At K = 3 the macros cover 1.095 mm² by the kit's LEF views.
+
+The SRAM read is the critical path. At the slow corner clock-to-DOUT is
+6.62 ns, or 6.95 ns with 5% OCV. The capture flip-flop's setup (about
+0.30 ns with a scan flip-flop) and the 0.25 ns setup uncertainty leave
+7.692 - 6.95 - 0.30 - 0.25 = 0.19 ns before clock skew. Read data
+therefore go straight into a flip-flop next to each DOUT pin, and each
+macro's clock pin is tapped about 0.3 ns ahead of its capture flops. The
+same early clock eases the macros' input hold (0.78 to 1.04 ns at the slow
+corner against about 0.4 ns of clock-to-Q), which hold repair covers at
+both corners.
+
+Clocks, resets and modes
+------------------------
+
+========= ======== ============= ================================
+Clock     Port     Period        Uncertainty (hold, setup)
+========= ======== ============= ================================
+``clk``   ``clk``  7.692 ns      0.05 ns, 0.25 ns
+``hclk``  ``hclk`` 15.384 ns     0.05 ns, 0.45 ns
+========= ======== ============= ================================
+
+The clocks are asynchronous. The only crossings are the bridge's request
+and acknowledge levels (through two-stage synchronizers), its held request
+and response words (qualified by those levels) and the two reset
+indications. The constraints bound each of them with a maximum delay that
+ignores clock latency and remove their hold checks.
+
+``rst_n`` resets the compute domain. It is asserted asynchronously and
+released through a two-stage synchronizer, which ``scan_mode`` bypasses.
+``hresetn`` is released synchronously by the SoC, so the AHB-facing
+registers take it directly and it is timed for recovery and removal
+against ``hclk``.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+40 ns, ``scan_en`` and ``scan_mode`` are 1, and every flip-flop but the
+synchronizers' first stages is on one of 16 chains. Chains do not mix
+clocks. Clock gates are the kit's gate with a test enable, driven by
+``scan_en``.
+
+Port budgets
+------------
+
+All budgets count from the mean clock arrival at the port registers, and
+the minimum delays are 0. Inputs are driven by ``sg13g2_buf_4`` and
+outputs load 20 fF.
+
+================ =========== ============== =============
+Interface        Clock       Input delay    Output delay
+================ =========== ============== =============
+ADC bus          ``clk``     3.1 ns         \-
+Result stream    ``clk``     \-             3.8 ns
+AHB-Lite         ``hclk``    7.0 ns         7.0 ns
+Scan ports       both        25% of period  25% of period
+================ =========== ============== =============
+
+ADC inputs go straight into a register at the pin's edge, and every output
+comes straight from a register. On AHB-Lite a small decode of the control
+inputs may feed the ``ahb_hreadyout`` and ``ahb_hresp`` registers, because
+a zero-wait OKAY to IDLE and the first ERROR cycle are decided in the
+address phase. The 7.0 ns input delay leaves 15.384 - 7.0 - 0.45 = 7.9 ns
+for that decode.
+
+Floorplan
+---------
+
+The die follows from the first synthesis. The core area is the
+standard-cell area after the scan swap plus the macro area, divided by
+the 63% starting utilization, as a 1.4:1 rectangle. Signals route on
+Metal1 to Metal5 and the macros block Metal1 to Metal4. Their signal pins
+are on Metal2 along one long edge, so every macro stands unturned (R0 or
+MX) with its pin edge facing the logic.
+
+- North edge: ``u_delay128``, ``u_delay256`` and ``u_delay512`` from west to
+  east, pins facing south. The transform flows west to east under them.
+- West-centre: the two records back to back, ``u_record[0]`` above with
+  its pins facing north (MX) and ``u_record[1]`` below facing south (R0).
+- West edge: the ADC pins at mid-height, with the front end between them
+  and the records.
+- South edge: the three spectrum memories, pins facing north, with each
+  lane's logic above its memory. A gap of about 260 um between lanes 1 and
+  2 holds the AHB, test, clock and reset pins, and the host bridge sits
+  just inside it.
+- East edge: the result pins at mid-height, with ``u_results`` beside them.
+
+The broadcast runs from the north-east to the lanes, and the results back
+east. These runs are about 3 mm long, so each has a register stage half
+way. The clock enters in the south gap, and a trunk on Metal4 and Metal5
+reaches the four quadrants before the tree builder takes over. Insertion
+must stay at or below 2.7 ns at the slow corner, and the port registers
+within 0.3 ns of their mean arrival at every corner.
+
+The grid uses Metal1 rails, Metal5 straps across the macros' Metal4
+supply pins, and TopMetal1 straps that carry the block's supply pins.
+TopMetal2 is left to the chip. Static IR drop is at most 3% on each rail,
+all of it in this level.
