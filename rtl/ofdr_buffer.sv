@@ -84,7 +84,7 @@ module ofdr_buffer (
   logic accepted;
   logic rejected;
 
-  assign full_commit = point_write && (count_after == 11'(RECORD_POINTS));
+  assign full_commit = point_valid && !point_first && filling && point_count == 11'(RECORD_POINTS - 1);
   assign short_commit = sweep_mark && (filling || record_start) && !full_commit;
   assign commit = full_commit || short_commit;
   assign spacing_ok = since_commit[10];

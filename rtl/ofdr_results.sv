@@ -47,19 +47,6 @@ module ofdr_results
     end
   end
 
-  // pending commits
-  logic [PENDING-1:0]        entry_valid;
-  logic [11:0]               entry_due     [PENDING];
-  logic [7:0]                entry_sweep   [PENDING];
-  logic [10:0]               entry_count   [PENDING];
-  logic [3:0]                entry_rdrop   [PENDING];
-  logic [11:0]               entry_pdrop   [PENDING];
-  logic [11:0]               entry_pskip   [PENDING];
-  logic [3:0]                entry_frozen  [PENDING];
-  logic [1:0]                write_pointer;
-  logic [1:0]                read_pointer;
-  logic                      trailer_due;
-
   // frozen reports, registered at the unit's edge
   logic [3:0]      frozen_valid_q;
   logic [3:0]      frozen_q;
@@ -78,59 +65,68 @@ module ofdr_results
     frozen_sweep_q <= frozen_sweep;
   end
 
-  function automatic logic [1:0] next_pointer(input logic [1:0] pointer);
-    return (pointer == 2'(PENDING - 1)) ? 2'd0 : pointer + 2'd1;
-  endfunction
+  // pending commits, oldest in entry 0
+  typedef struct packed {
+    logic [11:0] due;
+    logic [7:0]  sweep;
+    logic [10:0] count;
+    logic [3:0]  rdrop;
+    logic [11:0] pdrop;
+    logic [11:0] pskip;
+    logic [3:0]  frozen;
+  } pending_t;
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      entry_valid <= '0;
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
-      trailer_due <= 1'b0;
-    end else begin
-      trailer_due <= entry_valid[read_pointer] && entry_due[read_pointer] == now;
-      if (commit_valid) begin
-        entry_valid[write_pointer] <= 1'b1;
-        write_pointer <= next_pointer(write_pointer);
-      end
-      if (trailer_due) begin
-        entry_valid[read_pointer] <= 1'b0;
-        read_pointer <= next_pointer(read_pointer);
+  pending_t   entry   [PENDING];
+  pending_t   updated [PENDING];
+  pending_t   arriving;
+  logic [1:0] pending_count;
+  logic [1:0] push_index;
+  logic       trailer_due;
+
+  assign arriving = '{due: now + DUE_OFFSET, sweep: commit_sweep, count: commit_count,
+                      rdrop: commit_rdrop, pdrop: commit_pdrop, pskip: commit_pskip,
+                      frozen: 4'd0};
+
+  always_comb begin
+    for (int index = 0; index < PENDING; index++) begin
+      updated[index] = entry[index];
+      for (int lane = 0; lane < LANES_MAX; lane++) begin
+        if (frozen_valid_q[lane] && 2'(index) < pending_count &&
+            frozen_sweep_q[lane] == entry[index].sweep) begin
+          updated[index].frozen[lane] = frozen_q[lane];
+        end
       end
     end
   end
 
+  assign push_index = pending_count - 2'(trailer_due);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pending_count <= 2'd0;
+      trailer_due <= 1'b0;
+    end else begin
+      trailer_due <= pending_count != 2'd0 && entry[0].due == now;
+      pending_count <= pending_count + 2'(commit_valid) - 2'(trailer_due);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < PENDING; entry++) begin
-      if (commit_valid && write_pointer == 2'(entry)) begin
-        entry_due[entry] <= now + DUE_OFFSET;
-        entry_sweep[entry] <= commit_sweep;
-        entry_count[entry] <= commit_count;
-        entry_rdrop[entry] <= commit_rdrop;
-        entry_pdrop[entry] <= commit_pdrop;
-        entry_pskip[entry] <= commit_pskip;
-        entry_frozen[entry] <= 4'd0;
+    for (int index = 0; index < PENDING; index++) begin
+      if (commit_valid && push_index == 2'(index)) begin
+        entry[index] <= arriving;
+      end else if (trailer_due && index < PENDING - 1) begin
+        entry[index] <= updated[index + 1];
       end else begin
-        for (int lane = 0; lane < LANES_MAX; lane++) begin
-          if (frozen_valid_q[lane] && entry_valid[entry] && frozen_sweep_q[lane] == entry_sweep[entry]) begin
-            entry_frozen[entry][lane] <= frozen_q[lane];
-          end
-        end
+        entry[index] <= updated[index];
       end
     end
   end
 
   logic [63:0] trailer_word;
 
-  assign trailer_word = {2'b10,
-                         entry_sweep[read_pointer],
-                         entry_count[read_pointer],
-                         entry_frozen[read_pointer],
-                         entry_rdrop[read_pointer],
-                         entry_pdrop[read_pointer],
-                         entry_pskip[read_pointer],
-                         11'd0};
+  assign trailer_word = {2'b10, entry[0].sweep, entry[0].count, entry[0].frozen,
+                         entry[0].rdrop, entry[0].pdrop, entry[0].pskip, 11'd0};
 
   // lane slots
   logic [3:0]       slot_valid;
@@ -213,12 +209,12 @@ module ofdr_results
       trailer_sweep <= 8'd0;
     end else if (trailer_due) begin
       trailer_sent <= 1'b1;
-      trailer_sweep <= entry_sweep[read_pointer];
+      trailer_sweep <= entry[0].sweep;
     end
   end
 
   a_queue_room : assert property (
-    @(posedge clk) disable iff (!reset_n) commit_valid |-> !entry_valid[write_pointer]);
+    @(posedge clk) disable iff (!reset_n) commit_valid |-> pending_count < 2'(PENDING) || trailer_due);
 
   a_result_after_trailer : assert property (
     @(posedge clk) disable iff (!reset_n)
@@ -227,11 +223,11 @@ module ofdr_results
   for (genvar lane = 0; lane < LANES_MAX; lane++) begin : g_check
     a_slot_before_trailer : assert property (
       @(posedge clk) disable iff (!reset_n)
-      trailer_due && slot_valid[lane] |-> slot_word[lane][61:54] != entry_sweep[read_pointer]);
+      trailer_due && slot_valid[lane] |-> slot_word[lane][61:54] != entry[0].sweep);
 
     a_lane_before_trailer : assert property (
       @(posedge clk) disable iff (!reset_n)
-      trailer_due && result_valid[lane] |-> result_word[lane][61:54] != entry_sweep[read_pointer]);
+      trailer_due && result_valid[lane] |-> result_word[lane][61:54] != entry[0].sweep);
   end
 
 endmodule
