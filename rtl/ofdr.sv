@@ -46,7 +46,7 @@ module ofdr #(
     .reset_out_n (reset_n)
   );
 
-  // The chains are stitched in the layout flow, which drives these ports.
+  // Held low until the layout flow stitches the scan chains to these ports.
   assign scan_out = 16'd0;
 
   // front end to buffer

@@ -264,28 +264,32 @@ module ofdr_buffer (
     if (!reset_n) begin
       request_delayed <= 1'b0;
       first_delayed <= 1'b0;
+      keep_a_delayed <= 1'b0;
+      keep_b_delayed <= 1'b0;
       pair_valid <= 1'b0;
       pair_first <= 1'b0;
+      keep_a <= 1'b0;
+      keep_b <= 1'b0;
     end else begin
       request_delayed <= read_request;
       first_delayed <= read_request && read_word == 9'd0;
+      keep_a_delayed <= read_request && {2'b00, read_address} < read_count;
+      keep_b_delayed <= read_request && {2'b01, read_address} < read_count;
       pair_valid <= request_delayed;
       pair_first <= first_delayed;
+      keep_a <= keep_a_delayed;
+      keep_b <= keep_b_delayed;
     end
   end
 
   always_ff @(posedge clk) begin
-    keep_a_delayed <= {2'b00, read_address} < read_count;
-    keep_b_delayed <= {2'b01, read_address} < read_count;
     select_delayed <= read_select;
     sweep_delayed <= read_sweep;
-    keep_a <= keep_a_delayed;
-    keep_b <= keep_b_delayed;
     select_pair <= select_delayed;
     pair_sweep <= sweep_delayed;
   end
 
-  // zero fill beyond a short record's count
+  // zero fill beyond a short record's count, and between pairs
   logic [63:0] pair_word;
 
   assign pair_word = select_pair ? memory_data[127:64] : memory_data[63:0];

@@ -1,4 +1,4 @@
-// Result stream: lane results in turn and each sweep's trailer at a fixed edge.
+// Result stream, serving the lanes in turn and sending each trailer at a fixed edge.
 // Every lane hands its words over a valid and ready handshake into a slot of
 // its own, and the slots are served round robin into the output register.
 // Each accepted commit waits in a small queue with its trailer fields until

@@ -91,6 +91,9 @@ module buffer_tb;
 
   // outputs as seen by the next register at edge t
   task automatic check_edge(input int edge_number);
+    if ($isunknown({pair_valid, pair_first, commit_valid, last_sweep})) begin
+      fail(edge_number, "unknown control output");
+    end
     if (pairs.size() > 0 && pairs[0].edge_number < edge_number) begin
       fail(pairs[0].edge_number, "expected pair never presented");
       void'(pairs.pop_front());

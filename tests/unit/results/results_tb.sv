@@ -93,6 +93,9 @@ module results_tb;
   endtask
 
   task automatic check_edge(input int edge_number);
+    if ($isunknown({res_valid, res_data, result_ready})) begin
+      fail(edge_number, "unknown output");
+    end
     if (expected.size() > 0 && expected[0].edge_number < edge_number) begin
       fail(expected[0].edge_number, $sformatf("word %h never sent", expected[0].word));
       void'(expected.pop_front());
