@@ -141,7 +141,7 @@ module ofdr_host_registers #(
     endcase
   end
 
-  // Commit wait count
+  // Wait for table reads and commits
   logic [1:0] wait_count;
 
   // Reset indication for the bus side
