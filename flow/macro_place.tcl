@@ -1,0 +1,93 @@
+# Macro placement
+#
+# Every macro keeps its Metal2 pins on a long edge and its Metal4 supply
+# stripes upright, so only R0 (pins south) and MX (pins north) are used.
+# North edge: the transform's delays, pins facing south.
+# West centre: the two records back to back, record 0 above facing north.
+# South edge: the spectrum memories facing north, with a gap for the bus,
+# test, clock and reset pins between lanes 1 and 2. A fourth lane stands
+# alone in the east centre, facing south.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_middle [expr {($core_bottom + $core_top) / 2}]
+set halo $::env(MACRO_HALO)
+
+# Macros by master, named by their unit
+set records {}
+set delays {}
+set spectra {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {u_record\[(\d+)\]} $name -> index]} {
+    dict set records $index $inst
+  } elseif {[regexp {u_fft\.u_delay(\d+)} $name -> length]} {
+    dict set delays $length $inst
+  } elseif {[regexp {u_lane\[(\d+)\]} $name -> lane]} {
+    dict set spectra $lane $inst
+  } else {
+    error "macro [$inst getName] of [[$inst getMaster] getName] has no planned place"
+  }
+}
+puts "Macros: [dict size $records] records, [dict size $delays] delays, [dict size $spectra] spectra"
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# Lower-left corners go down onto the site and row grid of the core
+proc place {inst x y orientation} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set left [expr {[$core xMin] / double($dbu)}]
+  set bottom [expr {[$core yMin] / double($dbu)}]
+  set x [expr {$left + floor(($x - $left) / 0.48 + 1e-6) * 0.48}]
+  set y [expr {$bottom + floor(($y - $bottom) / 3.78 + 1e-6) * 3.78}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+  odb::dbBox_create $inst $halo $halo $halo $halo
+  puts [format "  %-45s %-3s %8.2f %8.2f" [$inst getName] $orientation $x $y]
+}
+
+# North edge, west to east, with the halos touching
+set widths 0.0
+foreach length {128 256 512} {
+  set widths [expr {$widths + [lindex [macro_size [dict get $delays $length]] 0]}]
+}
+set x [expr {($core_left + $core_right - $widths - 4 * $halo) / 2}]
+foreach length {128 256 512} {
+  set inst [dict get $delays $length]
+  lassign [macro_size $inst] width height
+  place $inst $x [expr {$core_top - $height}] R0
+  set x [expr {$x + $width + 2 * $halo}]
+}
+
+# Records island, west of centre, centred on the ADC pins' height
+lassign [macro_size [dict get $records 0]] width height
+set x [expr {$core_left + ($core_right - $core_left) * 0.18}]
+place [dict get $records 0] $x [expr {$core_middle + $halo}] MX
+place [dict get $records 1] $x [expr {$core_middle - $halo - $height}] R0
+
+# South edge: the pin gap is centred on the clock pin where lanes 0 and 1
+# leave room, and lane 2 follows it
+lassign [macro_size [dict get $spectra 0]] width height
+set die_middle [expr {[[$block getDieArea] xCenter] / double($dbu)}]
+set gap_left [expr {max($core_left + 2 * $width + 2 * $halo, $die_middle + $::env(CLOCK_PIN_OFFSET) - $::env(PIN_GAP) / 2.0)}]
+set x [expr {$gap_left - 2 * $width - 2 * $halo}]
+foreach lane {0 1 2} {
+  if {![dict exists $spectra $lane]} break
+  place [dict get $spectra $lane] $x $core_bottom MX
+  set x [expr {$x + $width + ($lane == 1 ? $::env(PIN_GAP) : 2 * $halo)}]
+}
+if {[dict exists $spectra 3]} {
+  place [dict get $spectra 3] [expr {$core_right - $width}] [expr {$core_middle - $height / 2}] R0
+}

@@ -1,0 +1,253 @@
+#!/usr/bin/env python3
+"""Holds the placed ofdr block to its floorplan targets.
+
+Reads the DEF after the power grid (for the starting utilization), the DEF
+after detailed placement, the cell and macro LEFs and the flow's settings.
+Prints each figure and exits 1 if any target is missed.
+"""
+import argparse
+import re
+import sys
+
+UTILIZATION_TOLERANCE = 0.015
+ASPECT_RANGE = (1.39, 1.41)
+SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+SOUTH_PORTS = ("ahb_", "scan_", "clk", "rst_n", "hclk", "hresetn")
+CLOCK_PIN_TOLERANCE = 30.0
+DEF_ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+
+
+def flow_settings(path):
+    settings = {}
+    with open(path) as text:
+        for line in text:
+            found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if found:
+                settings[found.group(1)] = found.group(2)
+    return settings
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as text:
+            for line in text:
+                found = re.match(r"\s*MACRO\s+(\S+)", line)
+                if found:
+                    macro = found.group(1)
+                found = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+                if found and macro:
+                    sizes[macro] = (float(found.group(1)), float(found.group(2)))
+    return sizes
+
+
+def read_def(path):
+    text = open(path).read()
+    layout = {"units": float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
+    scale = layout["units"]
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    layout["die"] = tuple(int(value) / scale for value in die.groups())
+
+    rows = re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+    layout["rows"] = [(site, int(x) / scale, int(y) / scale, int(count_x), int(count_y), int(step_x) / scale, int(step_y) / scale)
+                      for site, x, y, count_x, count_y, step_x, step_y in rows]
+
+    components = []
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    for entry in section.group(1).split(";"):
+        found = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not found:
+            continue
+        name, master, rest = found.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        halo = re.search(r"\+\s+HALO\s+(?:SOFT\s+)?(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", rest)
+        components.append({
+            "name": name.replace("\\", ""),
+            "master": master,
+            "placed": bool(place),
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "x_dbu": int(place.group(2)) if place else None,
+            "y_dbu": int(place.group(3)) if place else None,
+            "orient": place.group(4) if place else None,
+            "halo": tuple(int(value) / scale for value in halo.groups()) if halo else None,
+        })
+    layout["components"] = components
+
+    pins = []
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    for entry in section.group(1).split(";"):
+        found = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
+        if not found:
+            continue
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        pins.append({
+            "name": found.group(1).replace("\\", ""),
+            "special": "+ SPECIAL" in entry,
+            "layers": set(re.findall(r"\+\s+LAYER\s+(\S+)", entry)),
+            "x": int(place.group(1)) / scale if place else None,
+            "y": int(place.group(2)) / scale if place else None,
+        })
+    layout["pins"] = pins
+
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    layout["special_layers"] = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", special.group(1))) if special else set()
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    layout["signal_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", nets.group(1))) if nets else set()
+    return layout
+
+
+def bounding(component, sizes):
+    width, height = sizes[component["master"]]
+    if DEF_ORIENT.get(component["orient"], "R0") in ("R90", "R270", "MX90", "MY90"):
+        width, height = height, width
+    return component["x"], component["y"], component["x"] + width, component["y"] + height
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, passed, label, figure):
+        print(f"{'ok  ' if passed else 'FAIL'} {label:<44} {figure}")
+        if not passed:
+            self.failures += 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--floorplan", required=True, help="DEF after the power grid")
+    parser.add_argument("--placed", required=True, help="DEF after detailed placement")
+    parser.add_argument("--config", required=True, help="the flow's settings")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
+    parser.add_argument("--lanes", type=int, default=3)
+    options = parser.parse_args()
+
+    settings = flow_settings(options.config)
+    sizes = lef_sizes(options.lef)
+    report = Report()
+
+    # Starting utilization, after the scan swap and before placement
+    start = read_def(options.floorplan)
+    rows = start["rows"]
+    core = (min(row[1] for row in rows), min(row[2] for row in rows),
+            max(row[1] + row[3] * row[5] for row in rows), max(row[2] + row[4] * row[6] + 3.78 for row in rows))
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = sum(sizes[part["master"]][0] * sizes[part["master"]][1] for part in start["components"] if part["master"] in sizes)
+    target = float(settings["FLOOR_UTILIZATION"])
+    utilization = used / core_area
+    report.check(abs(utilization - target) <= UTILIZATION_TOLERANCE, "starting utilization",
+                 f"{utilization:.3f} (target {target} +/- {UTILIZATION_TOLERANCE})")
+
+    placed = read_def(options.placed)
+    left, bottom, right, top = placed["die"]
+    width, height = right - left, top - bottom
+    aspect = width / height
+    report.check(ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1], "die aspect",
+                 f"{aspect:.4f} ({width:.2f} x {height:.2f} um, {width * height / 1e6:.3f} mm2)")
+
+    # Macros: orientation, planned edge, grid, halos
+    halo_size = float(settings["MACRO_HALO"])
+    macros = [part for part in placed["components"] if part["master"].startswith("RM_IHPSG13")]
+    core_bottom = min(row[2] for row in placed["rows"])
+    core_top = max(row[2] for row in placed["rows"]) + 3.78
+    middle_x, middle_y = (left + right) / 2, (bottom + top) / 2
+    edge_slack = halo_size + 3.78
+    boxes = {}
+    for macro in macros:
+        name, orient = macro["name"], DEF_ORIENT.get(macro["orient"], macro["orient"])
+        box = bounding(macro, sizes)
+        boxes[name] = box
+        report.check(orient in ("R0", "MX"), f"{name} orientation", orient)
+        report.check(macro["x_dbu"] % 5 == 0 and macro["y_dbu"] % 5 == 0 and
+                     box[0] >= left and box[1] >= bottom and box[2] <= right and box[3] <= top,
+                     f"{name} on grid, inside die", f"({box[0]:.2f}, {box[1]:.2f})")
+        halo = macro["halo"]
+        report.check(halo is not None and min(halo) >= halo_size and
+                     box[0] - halo[0] >= left and box[1] - halo[1] >= bottom and
+                     box[2] + halo[2] <= right and box[3] + halo[3] <= top,
+                     f"{name} halo", "none" if halo is None else " ".join(f"{value:g}" for value in halo))
+
+        lane = re.search(r"u_lane\[(\d+)\]", name)
+        if re.search(r"u_delay\d+", name):
+            planned = orient == "R0" and top - box[3] <= edge_slack + (top - core_top)
+            where = "north edge, pins south"
+        elif re.search(r"u_record\[0\]", name):
+            planned = orient == "MX" and box[2] < right * 0.6 and box[1] >= middle_y - halo_size - 1
+            where = "west centre above, pins north"
+        elif re.search(r"u_record\[1\]", name):
+            planned = orient == "R0" and box[2] < right * 0.6 and box[3] <= middle_y + halo_size + 1
+            where = "west centre below, pins south"
+        elif lane and int(lane.group(1)) < 3:
+            planned = orient == "MX" and box[1] - bottom <= edge_slack + (core_bottom - bottom)
+            where = "south edge, pins north"
+        elif lane:
+            planned = orient == "R0" and box[0] > middle_x and abs((box[1] + box[3]) / 2 - middle_y) < height / 4
+            where = "east centre, pins south"
+        else:
+            planned, where = False, "no planned place"
+        report.check(planned, f"{name} place", where)
+
+    names = sorted(boxes)
+    overlaps = [(first, second) for index, first in enumerate(names) for second in names[index + 1:]
+                if boxes[first][0] < boxes[second][2] and boxes[second][0] < boxes[first][2]
+                and boxes[first][1] < boxes[second][3] and boxes[second][1] < boxes[first][3]]
+    report.check(not overlaps and len(macros) == 5 + options.lanes, "macros", f"{len(macros)}, overlaps {len(overlaps)}")
+
+    # Standard cells in the keep-outs
+    keep_outs = [(box[0] - halo_size, box[1] - halo_size, box[2] + halo_size, box[3] + halo_size) for box in boxes.values()]
+    intruders = []
+    cells = [part for part in placed["components"] if part["placed"] and not part["master"].startswith("RM_IHPSG13")]
+    for cell in cells:
+        x0, y0, x1, y1 = bounding(cell, sizes)
+        for keep_out in keep_outs:
+            if x0 < keep_out[2] and keep_out[0] < x1 and y0 < keep_out[3] and keep_out[1] < y1:
+                intruders.append(cell["name"])
+                break
+    report.check(not intruders, "cells in halos", f"{len(intruders)} of {len(cells)}" + (f", such as {intruders[0]}" if intruders else ""))
+    unplaced = [part["name"] for part in placed["components"] if not part["placed"]]
+    report.check(not unplaced, "unplaced instances", len(unplaced))
+
+    # Pins by side
+    signal_pins = [pin for pin in placed["pins"] if not pin["special"]]
+    lane_boxes = {int(re.search(r"u_lane\[(\d+)\]", name).group(1)): box for name, box in boxes.items() if "u_lane[" in name}
+    gap = (lane_boxes[1][2], lane_boxes[2][0]) if 1 in lane_boxes and 2 in lane_boxes else (left, right)
+    misplaced = []
+    for pin in signal_pins:
+        name = pin["name"]
+        if pin["x"] is None:
+            misplaced.append(name)
+        elif name.startswith("adc_"):
+            if not (pin["x"] <= left + 1 and abs(pin["y"] - middle_y) < height / 4):
+                misplaced.append(name)
+        elif name.startswith("res_"):
+            if not (pin["x"] >= right - 1 and abs(pin["y"] - middle_y) < height / 4):
+                misplaced.append(name)
+        elif name.startswith(SOUTH_PORTS):
+            if not (pin["y"] <= bottom + 1 and gap[0] <= pin["x"] <= gap[1]):
+                misplaced.append(name)
+        else:
+            misplaced.append(name)
+    report.check(not misplaced, "pins on their sides", f"{len(signal_pins) - len(misplaced)} of {len(signal_pins)}" +
+                 (f", such as {misplaced[0]}" if misplaced else ""))
+    clock = [pin for pin in signal_pins if pin["name"] == "clk"]
+    offset = float(settings["CLOCK_PIN_OFFSET"])
+    clock_offset = clock[0]["x"] - middle_x if clock and clock[0]["x"] is not None else float("nan")
+    report.check(abs(clock_offset - offset) <= CLOCK_PIN_TOLERANCE, "clk east of the south centre", f"{clock_offset:.1f} um")
+    scan_ports = [pin["name"] for pin in signal_pins if re.match(r"scan_(in|out)\[\d+\]$", pin["name"])]
+    chains = int(settings["SCAN_CHAINS"])
+    report.check(len(scan_ports) == 2 * chains, "scan chain ports", f"{len(scan_ports)} for {chains} chains")
+
+    # Layers
+    pin_layers = set().union(*(pin["layers"] for pin in signal_pins))
+    used_layers = pin_layers | placed["signal_layers"] | {settings["MAX_ROUTING_LAYER"]}
+    report.check(used_layers <= set(SIGNAL_LAYERS), "signal layers", " ".join(sorted(used_layers)))
+    report.check("TopMetal2" not in placed["special_layers"], "grid layers", " ".join(sorted(placed["special_layers"])))
+
+    print(f"{report.failures} failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
