@@ -445,13 +445,11 @@ module tb_host;
 
   // Sequence
   int tag;
-  int tags [$];
   int handshake_clk;
   int handshake_hclk;
   int okay_count;
   int error_count;
   int value;
-  longint start_time;
 
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -738,7 +736,7 @@ module tb_host;
           okay_count++;
         end
         wait_compute_ready();
-        value = read_word(16'h0004, 32'd0);
+        tag = read_word(16'h0004, 32'd0);
         drain();
       end
     end
