@@ -1,0 +1,211 @@
+// Forward transform unit bench: records on a schedule, every bin checked
+module fft_tb;
+
+  // edges from pair_first to bin_first, both counted as the edge that samples them
+  localparam int FFT_DELAY = 1050;
+  localparam int MAX_RECORDS = 64;
+  localparam int PAIRS = 512;
+  localparam int BINS = 1024;
+
+  logic               clk;
+  logic               reset_n;
+  logic               pair_valid;
+  logic               pair_first;
+  logic signed [15:0] pair_a_re;
+  logic signed [15:0] pair_a_im;
+  logic signed [15:0] pair_b_re;
+  logic signed [15:0] pair_b_im;
+  logic [7:0]         pair_sweep;
+  logic               bin_valid;
+  logic               bin_first;
+  logic [9:0]         bin_index;
+  logic signed [15:0] bin_re;
+  logic signed [15:0] bin_im;
+  logic [7:0]         bin_sweep;
+
+  ofdr_fft u_dut (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .scan_en    (1'b0),
+    .pair_valid (pair_valid),
+    .pair_first (pair_first),
+    .pair_a_re  (pair_a_re),
+    .pair_a_im  (pair_a_im),
+    .pair_b_re  (pair_b_re),
+    .pair_b_im  (pair_b_im),
+    .pair_sweep (pair_sweep),
+    .bin_valid  (bin_valid),
+    .bin_first  (bin_first),
+    .bin_index  (bin_index),
+    .bin_re     (bin_re),
+    .bin_im     (bin_im),
+    .bin_sweep  (bin_sweep)
+  );
+
+  initial begin
+    clk = 1'b0;
+    forever #4 clk = ~clk;
+  end
+
+  // vectors
+  logic [31:0] schedule [MAX_RECORDS + 1];
+  logic [63:0] pairs [MAX_RECORDS * PAIRS];
+  logic [31:0] expected [MAX_RECORDS * BINS];
+  int          records;
+  int          start_edge [MAX_RECORDS];
+  logic [7:0]  sweep [MAX_RECORDS];
+
+  // Inputs are driven and outputs read at the falling edge, for the rising
+  // edge numbered upcoming.
+  int upcoming;
+  int driven;
+  int checked;
+  int errors;
+  int gate_checks;
+  int end_edge;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("edge %0d: %s", upcoming, message);
+    end
+  endtask
+
+  task automatic drive();
+    int offset;
+    pair_valid = 1'b0;
+    pair_first = 1'b0;
+    for (int r = 0; r < records; r++) begin
+      offset = upcoming - start_edge[r];
+      if (offset >= 0 && offset < 2 * PAIRS && offset % 2 == 0) begin
+        pair_valid = 1'b1;
+        pair_first = offset == 0;
+        pair_a_re = pairs[r * PAIRS + offset / 2][63:48];
+        pair_a_im = pairs[r * PAIRS + offset / 2][47:32];
+        pair_b_re = pairs[r * PAIRS + offset / 2][31:16];
+        pair_b_im = pairs[r * PAIRS + offset / 2][15:0];
+        pair_sweep = sweep[r];
+        driven++;
+      end
+    end
+    // noise on the data lines between pairs
+    if (!pair_valid) begin
+      pair_a_re = 16'($urandom);
+      pair_a_im = 16'($urandom);
+      pair_b_re = 16'($urandom);
+      pair_b_im = 16'($urandom);
+      pair_sweep = 8'($urandom);
+      pair_first = 1'($urandom);
+    end
+  endtask
+
+  task automatic check();
+    int record;
+    int bin;
+    logic expect_valid;
+    record = -1;
+    bin = 0;
+    for (int r = 0; r < records; r++) begin
+      if (upcoming >= start_edge[r] + FFT_DELAY && upcoming < start_edge[r] + FFT_DELAY + BINS) begin
+        record = r;
+        bin = upcoming - start_edge[r] - FFT_DELAY;
+      end
+    end
+    expect_valid = record >= 0;
+    if (bin_valid !== expect_valid) begin
+      fail($sformatf("bin_valid %b, expected %b", bin_valid, expect_valid));
+    end else if (expect_valid) begin
+      checked++;
+      if (bin_first !== (bin == 0)) begin
+        fail($sformatf("record %0d bin %0d: bin_first %b", record, bin, bin_first));
+      end
+      if (bin_index !== 10'(bin)) begin
+        fail($sformatf("record %0d bin %0d: bin_index %0d", record, bin, bin_index));
+      end
+      if (bin_sweep !== sweep[record]) begin
+        fail($sformatf("record %0d bin %0d: bin_sweep %0d, expected %0d",
+                       record, bin, bin_sweep, sweep[record]));
+      end
+      if ({bin_re, bin_im} !== expected[record * BINS + bin]) begin
+        fail($sformatf("record %0d bin %0d: (%0d, %0d), expected (%0d, %0d)", record, bin,
+                       bin_re, bin_im,
+                       $signed(expected[record * BINS + bin][31:16]),
+                       $signed(expected[record * BINS + bin][15:0])));
+      end
+    end else if (bin_first !== 1'b0) begin
+      fail("bin_first outside a record");
+    end
+  endtask
+
+  // The pipeline clock must have stopped before a record that follows a
+  // long idle, and at the end.
+  task automatic check_gate();
+    for (int r = 1; r < records; r++) begin
+      if (upcoming == start_edge[r] && start_edge[r] - start_edge[r - 1] > FFT_DELAY + BINS + 1) begin
+        gate_checks++;
+        if (u_dut.enable !== 1'b0) begin
+          fail($sformatf("pipeline enable still on before record %0d", r));
+        end
+      end
+    end
+  endtask
+
+  initial begin
+    string directory;
+    if (!$value$plusargs("cases=%s", directory)) begin
+      directory = ".";
+    end
+    $readmemh({directory, "/schedule.hex"}, schedule);
+    $readmemh({directory, "/pairs.hex"}, pairs);
+    $readmemh({directory, "/expected.hex"}, expected);
+    records = int'(schedule[0]);
+
+    // reset is released before edge 5
+    upcoming = 1;
+    driven = 0;
+    checked = 0;
+    errors = 0;
+    gate_checks = 0;
+    start_edge[0] = 5 + int'(schedule[1][31:8]);
+    sweep[0] = schedule[1][7:0];
+    for (int r = 1; r < records; r++) begin
+      start_edge[r] = start_edge[r - 1] + int'(schedule[r + 1][31:8]);
+      sweep[r] = schedule[r + 1][7:0];
+    end
+    end_edge = start_edge[records - 1] + FFT_DELAY + BINS + 3000;
+
+    reset_n = 1'b1;
+    pair_valid = 1'b0;
+    pair_first = 1'b0;
+    #1;
+    reset_n = 1'b0;
+    while (upcoming < end_edge) begin
+      @(negedge clk);
+      if (upcoming == 5) begin
+        reset_n = 1'b1;
+      end
+      if (reset_n) begin
+        check();
+        check_gate();
+      end
+      drive();
+      upcoming++;
+    end
+
+    if (u_dut.enable !== 1'b0) begin
+      fail("pipeline enable still on at the end");
+    end
+    if (driven != records * PAIRS || checked != records * BINS) begin
+      fail($sformatf("drove %0d pairs and checked %0d bins", driven, checked));
+    end
+
+    $display("fft: %0d records, %0d bins compared, %0d idle clock checks, %0d errors",
+             records, checked, gate_checks, errors);
+    if (errors != 0) begin
+      $fatal(1, "FAIL");
+    end
+    $display("PASS");
+    $finish;
+  end
+
+endmodule
