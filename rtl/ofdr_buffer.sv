@@ -108,6 +108,7 @@ module ofdr_buffer (
       overflow <= 1'b0;
       point_count <= 11'd0;
       write_select <= 1'b0;
+      // starts at the full spacing, so the first commit after reset is accepted
       since_commit <= 11'(RECORD_POINTS);
       sweep_next <= 8'd0;
       rdrop_total <= 4'd0;
