@@ -18,6 +18,15 @@ module ofdr_frontend_interpolator
   localparam int COEFFICIENT_WIDTH = 18;
   localparam int SUM_WIDTH = 19;
 
+  // sample scaled to 16 bits, times a table weight
+  function automatic logic signed [32:0] weighted(input logic [13:0] sample, input logic signed [15:0] weight);
+    logic signed [32:0] point_wide;
+    logic signed [32:0] weight_wide;
+    point_wide = {{17{sample[13]}}, sample, 2'b00};
+    weight_wide = 33'(weight);
+    return point_wide * weight_wide;
+  endfunction
+
   // stencil and mark flag
   logic [1:0][3:0][13:0] stencil_held;
   logic                  first_held;
@@ -39,32 +48,42 @@ module ofdr_frontend_interpolator
 
   for (genvar c = 0; c < 2; c++) begin : g_component
 
-    // products
-    logic signed [31:0] product [4][4];
+    // pair sums F[k][2j] p[2j] + F[k][2j+1] p[2j+1], left out where both
+    // weights are zero
+    logic signed [32:0] pair [4][2];
 
-    always_ff @(posedge clk) begin
-      for (int k = 0; k < 4; k++) begin
-        for (int m = 0; m < 4; m++) begin
-          if (!first_held) begin
-            product[k][m] <= $signed({stencil_held[c][m], 2'b00}) * FARROW[4 * k + m];
-          end else if (k == 0 && m == 3) begin
-            product[k][m] <= 32'($signed({stencil_held[c][m], 2'b00})) <<< 14;
-          end else begin
-            product[k][m] <= 32'sd0;
+    for (genvar k = 0; k < 4; k++) begin : g_row
+      for (genvar j = 0; j < 2; j++) begin : g_pair
+        if (FARROW[4 * k + 2 * j] == 16'sd0 && FARROW[4 * k + 2 * j + 1] == 16'sd0) begin : g_zero
+          assign pair[k][j] = 33'sd0;
+        end else begin : g_sum
+          always_ff @(posedge clk) begin
+            pair[k][j] <= weighted(stencil_held[c][2 * j], FARROW[4 * k + 2 * j]) + weighted(stencil_held[c][2 * j + 1], FARROW[4 * k + 2 * j + 1]);
           end
         end
       end
     end
 
-    // sums
-    logic signed [32:0] pair [4][2];
+    logic        [13:0] mark_sample;
+    logic               mark_pair;
+
+    always_ff @(posedge clk) begin
+      mark_sample <= stencil_held[c][3];
+      mark_pair <= first_held;
+    end
+
+    // totals, with the mark taking (x[n], 0, 0, 0)
     logic signed [33:0] total [4];
 
     always_ff @(posedge clk) begin
       for (int k = 0; k < 4; k++) begin
-        pair[k][0] <= 33'(product[k][0]) + 33'(product[k][1]);
-        pair[k][1] <= 33'(product[k][2]) + 33'(product[k][3]);
-        total[k] <= 34'(pair[k][0]) + 34'(pair[k][1]);
+        if (!mark_pair) begin
+          total[k] <= 34'(pair[k][0]) + 34'(pair[k][1]);
+        end else if (k == 0) begin
+          total[k] <= 34'(weighted(mark_sample, 16'sd16384));
+        end else begin
+          total[k] <= 34'sd0;
+        end
       end
     end
 
@@ -78,26 +97,26 @@ module ofdr_frontend_interpolator
     end
 
     // each coefficient waits for its Horner step
-    logic signed [COEFFICIENT_WIDTH-1:0] delay_3 [1:3];
-    logic signed [COEFFICIENT_WIDTH-1:0] delay_2 [1:5];
-    logic signed [COEFFICIENT_WIDTH-1:0] delay_1 [1:8];
-    logic signed [COEFFICIENT_WIDTH-1:0] delay_0 [1:11];
+    logic signed [COEFFICIENT_WIDTH-1:0] delay_3 [1:4];
+    logic signed [COEFFICIENT_WIDTH-1:0] delay_2 [1:6];
+    logic signed [COEFFICIENT_WIDTH-1:0] delay_1 [1:9];
+    logic signed [COEFFICIENT_WIDTH-1:0] delay_0 [1:12];
 
     always_ff @(posedge clk) begin
       delay_3[1] <= coefficient[3];
       delay_2[1] <= coefficient[2];
       delay_1[1] <= coefficient[1];
       delay_0[1] <= coefficient[0];
-      for (int d = 2; d <= 3; d++) begin
+      for (int d = 2; d <= 4; d++) begin
         delay_3[d] <= delay_3[d-1];
       end
-      for (int d = 2; d <= 5; d++) begin
+      for (int d = 2; d <= 6; d++) begin
         delay_2[d] <= delay_2[d-1];
       end
-      for (int d = 2; d <= 8; d++) begin
+      for (int d = 2; d <= 9; d++) begin
         delay_1[d] <= delay_1[d-1];
       end
-      for (int d = 2; d <= 11; d++) begin
+      for (int d = 2; d <= 12; d++) begin
         delay_0[d] <= delay_0[d-1];
       end
     end
@@ -112,9 +131,9 @@ module ofdr_frontend_interpolator
       .RESULT_WIDTH (SUM_WIDTH)
     ) u_step_2 (
       .clk      (clk),
-      .value    (delay_3[3]),
+      .value    (delay_3[4]),
       .fraction (fraction),
-      .addend   (delay_2[5]),
+      .addend   (delay_2[6]),
       .result   (sum_2)
     );
 
@@ -126,7 +145,7 @@ module ofdr_frontend_interpolator
       .clk      (clk),
       .value    (sum_2),
       .fraction (fraction_delay[3]),
-      .addend   (delay_1[8]),
+      .addend   (delay_1[9]),
       .result   (sum_1)
     );
 
@@ -139,7 +158,7 @@ module ofdr_frontend_interpolator
       .clk      (clk),
       .value    (sum_1),
       .fraction (fraction_delay[6]),
-      .addend   (delay_0[11]),
+      .addend   (delay_0[12]),
       .result   (point[c])
     );
 
