@@ -4,7 +4,7 @@
 module frontend_tb;
 
   logic               clk = 1'b0;
-  logic               reset_n = 1'b0;
+  logic               reset_n = 1'b1;
   logic               scan_en = 1'b0;
   logic               adc_valid = 1'b0;
   logic               adc_sweep = 1'b0;
@@ -57,7 +57,8 @@ module frontend_tb;
       $fatal(1, "frontend: cannot open the files of case %s in %s", name, directory);
     end
 
-    // every case starts from reset
+    // Every case starts from reset. reset_n starts high so that its fall is an
+    // edge, which flip-flops behind a stopped clock gate need in a two-state start.
     @(negedge clk);
     reset_n = 1'b0;
     adc_valid = 1'b0;
@@ -99,7 +100,7 @@ module frontend_tb;
 
     $fclose(stimulus_file);
     $fclose(expected_file);
-    $display("frontend: %-16s %6d edges, %0d mismatches", name, edge_number, case_errors);
+    $display("frontend: %s, %0d edges, %0d mismatches", name, edge_number, case_errors);
     errors += case_errors;
     total_edges += edge_number;
   endtask
@@ -109,6 +110,10 @@ module frontend_tb;
     string name;
     int list_file;
     int cases;
+
+    // reset before the first clock edge
+    #1;
+    reset_n = 1'b0;
 
     if (!$value$plusargs("vectors=%s", directory)) begin
       $fatal(1, "frontend: give +vectors=DIRECTORY");
