@@ -1,11 +1,10 @@
 // Gate-and-inverse lane. At each sweep boundary the lane takes its committed
-// gate table, freeze bit, power shift and sweep number, then cuts the 32
-// bins of every valid gate out of the broadcast, windows and inverse
-// transforms them, writes the powers to its spectrum memory and fits the
-// peak. Each gate in flight holds one of four metadata slots, whose number
-// travels with the data. The data path runs on a gated clock that is on
-// from the boundary until the sweep's last result has left, while the
-// table, commit and host reads stay on the free clock.
+// gate table, freeze bit, power shift and sweep number, then windows and
+// inverse-transforms the 32 bins of every valid gate, writes the powers to
+// its spectrum memory and fits the peak. Each gate in flight holds one of
+// four metadata slots, and the slot number travels with the data. The data
+// path runs on a gated clock that stays on from the boundary until the
+// sweep's last result has left.
 module ofdr_lane #(
   parameter int LANE = 0
 ) (
