@@ -1,0 +1,486 @@
+`timescale 1ns / 1ps
+
+// Result stream checker against a case's expected words
+module ofdr_result_checker
+  import ofdr_tb_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        adc_valid,
+  input  logic        adc_sweep,
+  input  logic        res_valid,
+  input  logic [63:0] res_data,
+  input  bit          run_done,
+  output int          error_count,
+  output logic        check_done
+);
+
+  localparam int SHOWN_FAILURES = 40;
+
+  // a key is sweep * 4 + lane, a slot is key * 3 + variant (0 '-', 1 a, 2 b)
+  localparam int KEYS = 256 * 4;
+  localparam int SLOTS = KEYS * 3;
+
+  string test_name = "";
+  string case_dir = "tests/cases";
+  bit    expect_nothing = 1'b0;
+
+  task automatic fail(input string message);
+    error_count++;
+    if (error_count <= SHOWN_FAILURES) begin
+      $display("FAIL %s", message);
+    end else if (error_count == SHOWN_FAILURES + 1) begin
+      $display("FAIL (further failures of the result stream are counted only)");
+    end
+  endtask
+
+  function automatic string describe(input logic [63:0] word);
+    if (word[63:62] == 2'b01) begin
+      return $sformatf("%016h (result sweep %0d lane %0d entry %0d pos %0d power %0d zero %0d index %0d start %0d)",
+                       word, word[61:54], word[53:52], word[51:47], word[46:32], word[31:16], word[15],
+                       word[14:10], word[9:0]);
+    end
+    if (word[63:62] == 2'b10) begin
+      return $sformatf("%016h (trailer sweep %0d count %0d frozen %04b rdrop %0d pdrop %0d pskip %0d)",
+                       word, word[61:54], word[53:43], word[42:39], word[38:35], word[34:23], word[22:11]);
+    end
+    return $sformatf("%016h (kind %02b)", word, word[63:62]);
+  endfunction
+
+  // Word lists are linked lists in one store, because Verilator loses
+  // pushes into an array of queues indexed by a variable. Lists 0 to
+  // SLOTS-1 hold the expected words, the next KEYS the received words of
+  // keys with two outcomes.
+  localparam int LISTS = SLOTS + KEYS;
+
+  logic [63:0] word_store [$];
+  int          word_next [$];
+  int          list_head [LISTS];
+  int          list_tail [LISTS];
+  int          list_length [LISTS];
+
+  bit          variant_present [SLOTS];
+  int          frozen_expected [SLOTS];
+  bit          key_has_variants [KEYS];
+
+  int          trailer_edges [$];
+  logic [63:0] trailer_words [$];
+  logic [63:0] trailer_masks [$];
+
+  int commit_edge [256];
+  int meta_latency = -1;
+  int frontend_latency = -1;
+
+  task automatic clear_expected();
+    for (int i = 0; i < LISTS; i++) begin
+      list_head[i] = -1;
+      list_tail[i] = -1;
+      list_length[i] = 0;
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      variant_present[i] = 1'b0;
+      frozen_expected[i] = -1;
+    end
+    for (int i = 0; i < KEYS; i++) begin
+      key_has_variants[i] = 1'b0;
+    end
+    for (int i = 0; i < 256; i++) begin
+      commit_edge[i] = -1;
+    end
+  endtask
+
+  task automatic append(input int list, input logic [63:0] word);
+    int index;
+    index = word_store.size();
+    word_store.push_back(word);
+    word_next.push_back(-1);
+    if (list_head[list] < 0) begin
+      list_head[list] = index;
+    end else begin
+      word_next[list_tail[list]] = index;
+    end
+    list_tail[list] = index;
+    list_length[list]++;
+  endtask
+
+  function automatic int variant_index(input string variant);
+    if (variant == "-") begin
+      return 0;
+    end
+    if (variant == "a") begin
+      return 1;
+    end
+    if (variant == "b") begin
+      return 2;
+    end
+    return -1;
+  endfunction
+
+  task automatic load_expected(input string path);
+    int          file;
+    string       line;
+    word_list_t  words;
+    int          line_number;
+    int          sweep;
+    int          lane;
+    int          variant;
+    int          key;
+    bit          readable;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    line_number = 0;
+    while ($fgets(line, file) != 0) begin
+      line_number++;
+      words = split_words(line);
+      if (words.size() == 0) begin
+        continue;
+      end
+      if (words[0] == "T") begin
+        if (words.size() != 4 || !is_decimal(words[1]) || !is_hex(words[2]) || !is_hex(words[3])) begin
+          fail($sformatf("%s line %0d: cannot read '%s'", path, line_number, line));
+          continue;
+        end
+        if (trailer_edges.size() > 0 && words[1].atoi() <= trailer_edges[trailer_edges.size() - 1]) begin
+          fail($sformatf("%s line %0d: trailer edges must rise", path, line_number));
+        end
+        trailer_edges.push_back(words[1].atoi());
+        trailer_words.push_back(hex_value(words[2]));
+        trailer_masks.push_back(hex_value(words[3]));
+        continue;
+      end
+      readable = (words[0] == "R" || words[0] == "F") && words.size() == 5 && is_decimal(words[1])
+                 && is_decimal(words[2]) && is_hex(words[4]);
+      if (readable) begin
+        sweep = words[1].atoi();
+        lane = words[2].atoi();
+        variant = variant_index(words[3]);
+        readable = sweep >= 0 && sweep < 256 && lane >= 0 && lane < 4 && variant >= 0
+                   && !(words[0] == "F" && variant == 0);
+      end
+      if (!readable) begin
+        fail($sformatf("%s line %0d: cannot read '%s'", path, line_number, line));
+        continue;
+      end
+      key = sweep * 4 + lane;
+      variant_present[key * 3 + variant] = 1'b1;
+      if (variant != 0) begin
+        key_has_variants[key] = 1'b1;
+      end
+      if (words[0] == "R") begin
+        append(key * 3 + variant, hex_value(words[4]));
+      end else begin
+        frozen_expected[key * 3 + variant] = words[4].atoi();
+      end
+    end
+    $fclose(file);
+    for (int i = 0; i < KEYS; i++) begin
+      if (key_has_variants[i] && variant_present[i * 3]) begin
+        fail($sformatf("%s: sweep %0d lane %0d has both fixed and variant lines", path, i / 4, i % 4));
+      end
+    end
+  endtask
+
+  task automatic load_meta(input string path);
+    int         file;
+    string      line;
+    word_list_t words;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(line, file) != 0) begin
+      words = split_words(line);
+      if (words.size() == 3 && words[0] == "commit" && is_decimal(words[1]) && is_decimal(words[2])
+          && words[1].atoi() < 256) begin
+        commit_edge[words[1].atoi()] = words[2].atoi();
+      end else if (words.size() == 2 && words[0] == "latency" && is_decimal(words[1])) begin
+        meta_latency = words[1].atoi();
+      end else if (words.size() == 2 && words[0] == "frontend_latency" && is_decimal(words[1])) begin
+        frontend_latency = words[1].atoi();
+      end
+    end
+    $fclose(file);
+  endtask
+
+  // received words
+  int          fixed_cursor [KEYS];
+  int          fixed_position [KEYS];
+  bit          key_mismatch [KEYS];
+
+  int          received_trailer_edge [256];
+  logic [63:0] received_trailer_word [256];
+  int          trailer_order [$];
+  int          next_trailer = 0;
+  int          mark_edges [$];
+
+  task automatic clear_received();
+    for (int i = 0; i < KEYS; i++) begin
+      fixed_cursor[i] = -1;
+      fixed_position[i] = 0;
+      key_mismatch[i] = 1'b0;
+    end
+    for (int i = 0; i < 256; i++) begin
+      received_trailer_edge[i] = -1;
+      received_trailer_word[i] = '0;
+    end
+  endtask
+
+  initial begin
+    error_count = 0;
+    check_done = 1'b0;
+    clear_expected();
+    clear_received();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_dir));
+    if (test_name == "reset_phases" || test_name == "") begin
+      expect_nothing = 1'b1;
+    end else begin
+      load_expected({case_dir, "/", test_name, "/expected.txt"});
+      load_meta({case_dir, "/", test_name, "/meta.txt"});
+    end
+  end
+
+  // whether the received words of a key start the expected list of a slot
+  function automatic bit prefix_matches(input int slot, input int key);
+    int expected;
+    int received;
+    if (!variant_present[slot] || list_length[SLOTS + key] > list_length[slot]) begin
+      return 1'b0;
+    end
+    expected = list_head[slot];
+    received = list_head[SLOTS + key];
+    while (received >= 0) begin
+      if (word_store[received] !== word_store[expected]) begin
+        return 1'b0;
+      end
+      received = word_next[received];
+      expected = word_next[expected];
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic take_result(input int edge_number, input logic [63:0] word);
+    int key;
+    int slot;
+    key = int'(word[61:54]) * 4 + int'(word[53:52]);
+    slot = key * 3;
+    if (expect_nothing) begin
+      fail($sformatf("edge %0d: unexpected word %s", edge_number, describe(word)));
+    end else if (key_has_variants[key]) begin
+      append(SLOTS + key, word);
+      if (!key_mismatch[key] && !prefix_matches(slot + 1, key) && !prefix_matches(slot + 2, key)) begin
+        key_mismatch[key] = 1'b1;
+        fail($sformatf("edge %0d: %s follows neither outcome of sweep %0d lane %0d", edge_number,
+                       describe(word), word[61:54], word[53:52]));
+      end
+    end else if (fixed_position[key] < list_length[slot]) begin
+      fixed_cursor[key] = fixed_position[key] == 0 ? list_head[slot] : word_next[fixed_cursor[key]];
+      if (word !== word_store[fixed_cursor[key]]) begin
+        fail($sformatf("edge %0d: got %s", edge_number, describe(word)));
+        fail($sformatf("edge %0d: expected %s, word %0d of sweep %0d lane %0d", edge_number,
+                       describe(word_store[fixed_cursor[key]]), fixed_position[key], word[61:54], word[53:52]));
+      end
+      fixed_position[key]++;
+    end else begin
+      fail($sformatf("edge %0d: extra word %s", edge_number, describe(word)));
+    end
+  endtask
+
+  task automatic take_trailer(input int edge_number, input logic [63:0] word);
+    int sweep;
+    if (expect_nothing || next_trailer >= trailer_edges.size()
+        || trailer_edges[next_trailer] != edge_number) begin
+      fail($sformatf("edge %0d: unexpected trailer %s", edge_number, describe(word)));
+      return;
+    end
+    if (((word ^ trailer_words[next_trailer]) & ~trailer_masks[next_trailer]) !== '0) begin
+      fail($sformatf("edge %0d: got trailer %s", edge_number, describe(word)));
+      fail($sformatf("edge %0d: expected %s mask %016h", edge_number,
+                     describe(trailer_words[next_trailer]), trailer_masks[next_trailer]));
+    end
+    sweep = int'(word[61:54]);
+    if (received_trailer_edge[sweep] >= 0) begin
+      fail($sformatf("edge %0d: a second trailer of sweep %0d", edge_number, sweep));
+    end
+    received_trailer_edge[sweep] = edge_number;
+    received_trailer_word[sweep] = word;
+    trailer_order.push_back(sweep);
+    next_trailer++;
+  endtask
+
+  // Outputs are taken at the falling edge, which is what edge t registers.
+  int  edge_count = -1;
+  bit  reset_seen = 1'b0;
+  bit  reset_released = 1'b0;
+
+  always @(posedge clk) begin
+    edge_count <= edge_count + 1;
+  end
+
+  always @(negedge clk) begin
+    if (!run_done) begin
+      check_edge(edge_count + 1);
+    end
+  end
+
+  task automatic check_edge(input int edge_number);
+    bit trailer_due;
+    if (rst_n === 1'b0) begin
+      reset_seen = 1'b1;
+    end else if (rst_n === 1'b1 && reset_seen) begin
+      reset_released = 1'b1;
+    end
+    if (!reset_seen) begin
+      return;
+    end
+
+    if (reset_released && ($isunknown(res_valid) || $isunknown(res_data))) begin
+      fail($sformatf("edge %0d: res_valid %b or res_data %016h unknown", edge_number, res_valid, res_data));
+    end
+    if (rst_n !== 1'b1 && res_valid !== 1'b0) begin
+      fail($sformatf("edge %0d: res_valid %b while rst_n is low", edge_number, res_valid));
+    end
+
+    if (adc_valid === 1'b1 && adc_sweep === 1'b1) begin
+      mark_edges.push_back(edge_number);
+    end
+
+    trailer_due = next_trailer < trailer_edges.size() && trailer_edges[next_trailer] == edge_number;
+    if (res_valid === 1'b1) begin
+      if (res_data[63:62] == 2'b10) begin
+        take_trailer(edge_number, res_data);
+        trailer_due = 1'b0;
+      end else if (res_data[63:62] == 2'b01) begin
+        take_result(edge_number, res_data);
+      end else begin
+        fail($sformatf("edge %0d: word of unknown kind %s", edge_number, describe(res_data)));
+      end
+    end
+    if (trailer_due) begin
+      fail($sformatf("edge %0d: no trailer, expected %s", edge_number, describe(trailer_words[next_trailer])));
+      next_trailer++;
+    end
+  endtask
+
+  // end of run
+  task automatic check_variants(input int key);
+    int  sweep;
+    int  lane;
+    bit  words_equal;
+    bit  matched;
+    sweep = key / 4;
+    lane = key % 4;
+    matched = 1'b0;
+    for (int variant = 1; variant <= 2; variant++) begin
+      if (!variant_present[key * 3 + variant]) begin
+        continue;
+      end
+      words_equal = prefix_matches(key * 3 + variant, key)
+                    && list_length[SLOTS + key] == list_length[key * 3 + variant];
+      if (words_equal && frozen_expected[key * 3 + variant] >= 0 && received_trailer_edge[sweep] >= 0
+          && int'(received_trailer_word[sweep][39 + lane]) != frozen_expected[key * 3 + variant]) begin
+        words_equal = 1'b0;
+      end
+      matched = matched | words_equal;
+    end
+    if (!matched) begin
+      fail($sformatf({"sweep %0d lane %0d: %0d words and frozen bit %0d match neither outcome ",
+                      "(a: %0d words, b: %0d words)"},
+                     sweep, lane, list_length[SLOTS + key], received_trailer_word[sweep][39 + lane],
+                     list_length[key * 3 + 1], list_length[key * 3 + 2]));
+    end
+  endtask
+
+  task automatic report_figures();
+    int  sweep;
+    int  latency;
+    int  largest;
+    int  smallest;
+    int  count;
+    int  mark;
+    int  spacing;
+    bit  missing;
+    if (trailer_order.size() == 0) begin
+      return;
+    end
+    largest = -1;
+    smallest = -1;
+    missing = 1'b0;
+    foreach (trailer_order[i]) begin
+      sweep = trailer_order[i];
+      if (commit_edge[sweep] < 0) begin
+        missing = 1'b1;
+        continue;
+      end
+      latency = received_trailer_edge[sweep] - commit_edge[sweep];
+      if (largest < 0 || latency > largest) begin
+        largest = latency;
+      end
+      if (smallest < 0 || latency < smallest) begin
+        smallest = latency;
+      end
+
+      // short records: latency from the closing mark's sample as well
+      count = int'(received_trailer_word[sweep][53:43]);
+      if (count < 1024 && frontend_latency >= 0) begin
+        mark = -1;
+        foreach (mark_edges[j]) begin
+          if (mark_edges[j] + frontend_latency - 1 <= commit_edge[sweep]) begin
+            mark = mark_edges[j];
+          end
+        end
+        if (mark >= 0) begin
+          $display({"NOTE sweep %0d: %0d points, trailer at edge %0d, %0d edges after its commit, ",
+                    "%0d after the closing mark's sample at edge %0d"},
+                   sweep, count, received_trailer_edge[sweep], latency, received_trailer_edge[sweep] - mark,
+                   mark);
+        end
+      end
+    end
+    if (missing) begin
+      fail("meta.txt has no commit edge for a sweep whose trailer arrived");
+    end
+    if (largest >= 0) begin
+      $display("FIGURE latency_cycles %0d", largest);
+      if (largest != smallest) begin
+        fail($sformatf("latency varies from %0d to %0d edges", smallest, largest));
+      end else if (meta_latency >= 0 && largest != meta_latency) begin
+        fail($sformatf("latency %0d differs from the model's %0d", largest, meta_latency));
+      end
+    end
+    if (test_name == "workload") begin
+      if (trailer_order.size() < 2) begin
+        fail("the workload needs two trailers for sweep_cycles");
+      end else begin
+        spacing = received_trailer_edge[trailer_order[trailer_order.size() - 1]]
+                  - received_trailer_edge[trailer_order[0]];
+        $display("FIGURE sweep_cycles %0d",
+                 (spacing + (trailer_order.size() - 1) / 2) / (trailer_order.size() - 1));
+      end
+    end
+  endtask
+
+  initial begin
+    wait (run_done);
+    for (int i = next_trailer; i < trailer_edges.size(); i++) begin
+      fail($sformatf("trailer due at edge %0d never came: %s", trailer_edges[i], describe(trailer_words[i])));
+    end
+    for (int key = 0; key < KEYS; key++) begin
+      if (key_has_variants[key]) begin
+        check_variants(key);
+      end else if (fixed_position[key] < list_length[key * 3]) begin
+        fail($sformatf("sweep %0d lane %0d: %0d of %0d words missing, first %s", key / 4, key % 4,
+                       list_length[key * 3] - fixed_position[key], list_length[key * 3],
+                       describe(word_store[fixed_position[key] == 0 ? list_head[key * 3]
+                                           : word_next[fixed_cursor[key]]])));
+      end
+    end
+    report_figures();
+    check_done = 1'b1;
+  end
+
+endmodule

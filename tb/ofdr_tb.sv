@@ -1,0 +1,817 @@
+`timescale 1ns / 1ps
+
+// Top-level testbench of the ofdr block
+module ofdr_tb;
+
+  import ofdr_tb_pkg::*;
+
+  // block ports
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        hclk = 1'b0;
+  logic        hresetn = 1'b0;
+  logic        adc_valid = 1'b0;
+  logic        adc_sweep = 1'b0;
+  logic [13:0] adc_beat_i = '0;
+  logic [13:0] adc_beat_q = '0;
+  logic [13:0] adc_aux_i = '0;
+  logic [13:0] adc_aux_q = '0;
+  logic        res_valid;
+  logic [63:0] res_data;
+  logic        ahb_hsel = 1'b0;
+  logic [15:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = 2'b00;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = 3'b010;
+  logic [31:0] ahb_hwdata = '0;
+  logic        ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  // The block is the only subordinate, so its own ready is the bus ready.
+  assign ahb_hready = ahb_hreadyout;
+
+  ofdr dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .adc_valid     (adc_valid),
+    .adc_sweep     (adc_sweep),
+    .adc_beat_i    (adc_beat_i),
+    .adc_beat_q    (adc_beat_q),
+    .adc_aux_i     (adc_aux_i),
+    .adc_aux_q     (adc_aux_q),
+    .res_valid     (res_valid),
+    .res_data      (res_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // checkers on the ports
+  bit   run_done = 1'b0;
+  int   checker_errors;
+  logic checker_done;
+  int   monitor_errors;
+
+  ofdr_result_checker u_checker (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .adc_valid    (adc_valid),
+    .adc_sweep    (adc_sweep),
+    .res_valid    (res_valid),
+    .res_data     (res_data),
+    .run_done     (run_done),
+    .error_count  (checker_errors),
+    .check_done   (checker_done)
+  );
+
+  ofdr_ahb_monitor u_monitor (
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .error_count   (monitor_errors)
+  );
+
+  // run settings
+  string test_name = "";
+  string case_dir = "tests/cases";
+  real   period_ns = 7.692;
+  real   hclk_period_ns = 15.43;
+  real   clk_drive_ns = 1.5;
+  real   hclk_drive_ns = 3.0;
+  bit    clocks_running = 1'b0;
+  int    errors = 0;
+
+  localparam int SHOWN_FAILURES = 40;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= SHOWN_FAILURES) begin
+      $display("FAIL %s", message);
+    end else if (errors == SHOWN_FAILURES + 1) begin
+      $display("FAIL (further failures of the stimulus side are counted only)");
+    end
+  endtask
+
+  // Clock periods are whole picoseconds. clk rises only on even and hclk
+  // only on odd picoseconds, so bus inputs driven 2 ps after a clk edge
+  // never change in the same time step as an hclk edge.
+  int clk_half_ps = 3846;
+  int hclk_half_ps = 7715;
+  int hclk_first_ps = 7715;
+
+  initial begin
+    wait (clocks_running);
+    forever begin
+      #(clk_half_ps / 1000.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    wait (clocks_running);
+    #(hclk_first_ps / 1000.0);
+    hclk = 1'b1;
+    forever begin
+      #(hclk_half_ps / 1000.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // Edge numbers update at the edge itself. Stimulus reads them after its
+  // drive delay, the checkers at the falling edge before the next one.
+  int clk_edge = -1;
+  int hclk_edge = -1;
+
+  always @(posedge clk) begin
+    clk_edge <= clk_edge + 1;
+  end
+
+  always @(posedge hclk) begin
+    hclk_edge <= hclk_edge + 1;
+  end
+
+  // reset schedule, as edge intervals [first, end)
+  int clk_reset_first [$];
+  int clk_reset_end [$];
+  int hclk_reset_first [$];
+  int hclk_reset_end [$];
+
+  function automatic bit clk_reset_at(input int edge_number);
+    for (int i = 0; i < clk_reset_first.size(); i++) begin
+      if (edge_number >= clk_reset_first[i] && edge_number < clk_reset_end[i]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit hclk_reset_at(input int edge_number);
+    for (int i = 0; i < hclk_reset_first.size(); i++) begin
+      if (edge_number >= hclk_reset_first[i] && edge_number < hclk_reset_end[i]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // ADC samples, one line per clk edge
+  logic [57:0] adc_lines [$];
+
+  task automatic apply_sample(input int edge_number);
+    logic [57:0] line;
+    line = '0;
+    if (edge_number >= 0 && edge_number < adc_lines.size()) begin
+      line = adc_lines[edge_number];
+    end
+    adc_valid = line[57];
+    adc_sweep = line[56];
+    adc_beat_i = line[55:42];
+    adc_beat_q = line[41:28];
+    adc_aux_i = line[27:14];
+    adc_aux_q = line[13:0];
+  endtask
+
+  // Inputs for edge t change a fifth of a period after edge t-1.
+  task automatic drive_compute_side();
+    forever begin
+      @(posedge clk);
+      #(clk_drive_ns);
+      rst_n = !clk_reset_at(clk_edge + 1);
+      apply_sample(clk_edge + 1);
+    end
+  endtask
+
+  task automatic drive_bus_reset();
+    forever begin
+      @(posedge hclk);
+      #(hclk_drive_ns);
+      hresetn = !hclk_reset_at(hclk_edge + 1);
+    end
+  endtask
+
+  // case files
+  typedef struct {
+    int          edge_number;
+    bit          is_wait;
+    bit          write;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [2:0]  size;
+    int          response;
+    bit          check_data;
+    logic [31:0] expected;
+    int          line_number;
+  } host_line_t;
+
+  localparam int RESPONSE_OKAY = 0;
+  localparam int RESPONSE_ERROR = 1;
+  localparam int RESPONSE_ANY = 2;
+
+  host_line_t host_lines [$];
+
+  task automatic load_adc(input string path);
+    int         file;
+    string      line;
+    word_list_t words;
+    int         line_number;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    line_number = 0;
+    while ($fgets(line, file) != 0) begin
+      line_number++;
+      words = split_words(line);
+      if (words.size() != 1 || !is_hex(words[0]) || words[0].len() != 15) begin
+        fail($sformatf("%s line %0d: expected 15 hex digits", path, line_number));
+        adc_lines.push_back('0);
+        continue;
+      end
+      adc_lines.push_back(58'(hex_value(words[0])));
+    end
+    $fclose(file);
+  endtask
+
+  task automatic load_resets(input string path);
+    int         file;
+    string      line;
+    word_list_t words;
+    int         line_number;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    line_number = 0;
+    while ($fgets(line, file) != 0) begin
+      line_number++;
+      words = split_words(line);
+      if (words.size() == 0) begin
+        continue;
+      end
+      if (words.size() != 3 || !is_decimal(words[1]) || !is_decimal(words[2])) begin
+        fail($sformatf("%s line %0d: cannot read '%s'", path, line_number, line));
+      end else if (words[0] == "clk") begin
+        clk_reset_first.push_back(words[1].atoi());
+        clk_reset_end.push_back(words[2].atoi());
+      end else if (words[0] == "hclk") begin
+        hclk_reset_first.push_back(words[1].atoi());
+        hclk_reset_end.push_back(words[2].atoi());
+      end else begin
+        fail($sformatf("%s line %0d: unknown reset %s", path, line_number, words[0]));
+      end
+    end
+    $fclose(file);
+    if (!clk_reset_at(0) || !hclk_reset_at(0)) begin
+      fail($sformatf("%s: both resets must be asserted from edge 0", path));
+    end
+  endtask
+
+  task automatic load_host(input string path);
+    int         file;
+    string      line;
+    word_list_t words;
+    int         line_number;
+    host_line_t entry;
+    bit         readable;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    line_number = 0;
+    while ($fgets(line, file) != 0) begin
+      line_number++;
+      words = split_words(line);
+      if (words.size() == 0) begin
+        continue;
+      end
+      entry = '{default: '0};
+      entry.line_number = line_number;
+      entry.size = 3'b010;
+      readable = is_decimal(words[0]);
+      if (readable) begin
+        entry.edge_number = words[0].atoi();
+      end
+      if (readable && words.size() == 2 && words[1] == "WAIT") begin
+        entry.is_wait = 1'b1;
+        host_lines.push_back(entry);
+        continue;
+      end
+      readable = readable && (words.size() == 6 || words.size() == 7) && (words[1] == "R" || words[1] == "W")
+                 && is_hex(words[2]) && is_hex(words[3]);
+      if (readable) begin
+        entry.write = (words[1] == "W");
+        entry.address = 16'(hex_value(words[2]));
+        entry.data = 32'(hex_value(words[3]));
+        if (words[4] == "OKAY") begin
+          entry.response = RESPONSE_OKAY;
+        end else if (words[4] == "ERROR") begin
+          entry.response = RESPONSE_ERROR;
+        end else if (words[4] == "ANY") begin
+          entry.response = RESPONSE_ANY;
+        end else begin
+          readable = 1'b0;
+        end
+        if (words[5] != "-") begin
+          entry.check_data = 1'b1;
+          entry.expected = 32'(hex_value(words[5]));
+          readable = readable && is_hex(words[5]);
+        end
+        if (words.size() == 7) begin
+          if (words[6].len() == 6 && words[6].substr(0, 4) == "size=" && is_decimal(words[6].substr(5, 5))) begin
+            entry.size = 3'(words[6].substr(5, 5).atoi());
+          end else begin
+            readable = 1'b0;
+          end
+        end
+      end
+      if (!readable) begin
+        fail($sformatf("%s line %0d: cannot read '%s'", path, line_number, line));
+        continue;
+      end
+      host_lines.push_back(entry);
+    end
+    $fclose(file);
+  endtask
+
+  // AHB-Lite master
+
+  // Bus outputs are taken at the falling edge, which is what the next
+  // rising edge registers.
+  logic        bus_ready = 1'b1;
+  logic        bus_response = 1'b0;
+  logic [31:0] bus_read_data = '0;
+
+  always @(negedge hclk) begin
+    bus_ready <= ahb_hreadyout;
+    bus_response <= ahb_hresp;
+    bus_read_data <= ahb_hrdata;
+  end
+
+  localparam int OUTCOME_OKAY = 0;
+  localparam int OUTCOME_ERROR = 1;
+  localparam int OUTCOME_ABANDONED = 2;
+  localparam int OUTCOME_HUNG = 3;
+
+  // a transfer that waits this many hclk edges is taken as hung
+  localparam int HANG_EDGES = 2000;
+
+  localparam logic [15:0] ADDRESS_ID = 16'h0000;
+  localparam logic [15:0] ADDRESS_CONTROL = 16'h0004;
+
+  int  host_transfers = 0;
+  int  host_okay = 0;
+  int  host_error = 0;
+  int  host_abandoned = 0;
+  bit  host_done = 1'b0;
+  bit  host_hung = 1'b0;
+
+  task automatic wait_hclk();
+    @(posedge hclk);
+    #(hclk_drive_ns);
+  endtask
+
+  task automatic bus_idle();
+    ahb_htrans = 2'b00;
+    ahb_hsel = 1'b0;
+  endtask
+
+  // One NONSEQ transfer, then IDLE. It starts at the next hclk edge at
+  // which hresetn is high and is abandoned when hresetn falls.
+  task automatic host_transfer(input bit write, input logic [15:0] address,
+                               input logic [31:0] write_data, input logic [2:0] size,
+                               output int outcome, output logic [31:0] read_data);
+    int waited;
+    read_data = '0;
+    outcome = OUTCOME_HUNG;
+    host_transfers++;
+
+    while (hclk_reset_at(hclk_edge + 1)) begin
+      wait_hclk();
+    end
+
+    // address phase, held while hready is low
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    waited = 0;
+    forever begin
+      wait_hclk();
+      if (hclk_reset_at(hclk_edge)) begin
+        bus_idle();
+        outcome = OUTCOME_ABANDONED;
+        host_abandoned++;
+        return;
+      end
+      if (bus_ready === 1'b1) begin
+        break;
+      end
+      waited++;
+      if (waited > HANG_EDGES) begin
+        bus_idle();
+        host_hung = 1'b1;
+        return;
+      end
+    end
+    ahb_htrans = 2'b00;
+    ahb_hwdata = write_data;
+
+    // data phase
+    waited = 0;
+    forever begin
+      wait_hclk();
+      if (hclk_reset_at(hclk_edge)) begin
+        bus_idle();
+        outcome = OUTCOME_ABANDONED;
+        host_abandoned++;
+        return;
+      end
+      if (bus_ready === 1'b1) begin
+        if (bus_response === 1'b0) begin
+          outcome = OUTCOME_OKAY;
+          host_okay++;
+        end else begin
+          outcome = OUTCOME_ERROR;
+          host_error++;
+        end
+        read_data = bus_read_data;
+        return;
+      end
+      waited++;
+      if (waited > HANG_EDGES) begin
+        bus_idle();
+        host_hung = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  function automatic string outcome_name(input int outcome);
+    case (outcome)
+      OUTCOME_OKAY:      return "OKAY";
+      OUTCOME_ERROR:     return "ERROR";
+      OUTCOME_ABANDONED: return "abandoned";
+      default:           return "no response";
+    endcase
+  endfunction
+
+  task automatic run_host_file();
+    int          outcome;
+    logic [31:0] read_data;
+    host_line_t  entry;
+    string       where;
+    for (int i = 0; i < host_lines.size(); i++) begin
+      entry = host_lines[i];
+      wait (clk_edge >= entry.edge_number);
+      #0.002;
+      if (entry.is_wait) begin
+        continue;
+      end
+      host_transfer(entry.write, entry.address, entry.data, entry.size, outcome, read_data);
+      where = $sformatf("host line %0d (%s 0x%04h after clk edge %0d)", entry.line_number,
+                        entry.write ? "W" : "R", entry.address, entry.edge_number);
+      if (outcome == OUTCOME_HUNG) begin
+        fail($sformatf("%s got no response within %0d hclk edges", where, HANG_EDGES));
+        break;
+      end
+      if (outcome == OUTCOME_ABANDONED) begin
+        $display("NOTE %s was abandoned by hresetn", where);
+        continue;
+      end
+      if (entry.response == RESPONSE_OKAY && outcome != OUTCOME_OKAY) begin
+        fail($sformatf("%s expected OKAY, got ERROR", where));
+      end else if (entry.response == RESPONSE_ERROR && outcome != OUTCOME_ERROR) begin
+        fail($sformatf("%s expected ERROR, got OKAY", where));
+      end else if (!entry.write && entry.check_data && outcome == OUTCOME_OKAY
+                   && read_data !== entry.expected) begin
+        fail($sformatf("%s read 0x%08h, expected 0x%08h", where, read_data, entry.expected));
+      end
+    end
+    host_done = 1'b1;
+  endtask
+
+  // reset_phases run
+
+  int          lanes = 0;
+  logic [31:0] control_value = '0;
+  int          control_count = 0;
+
+  // CONTROL values with junk in the unused bits, which must read back as 0
+  function automatic logic [31:0] next_control(input int count);
+    logic [4:0] shift;
+    shift = 5'((count * 7) % 31 + 1);
+    return {27'h2d5a5a5 ^ 27'(count), shift};
+  endfunction
+
+  task automatic host_expect_okay(input bit write, input logic [15:0] address,
+                                  input logic [31:0] write_data, input string label,
+                                  output logic [31:0] read_data, output bit okay);
+    int outcome;
+    host_transfer(write, address, write_data, 3'b010, outcome, read_data);
+    okay = (outcome == OUTCOME_OKAY);
+    if (!okay) begin
+      fail($sformatf("%s: %s 0x%04h got %s at hclk edge %0d", label,
+                     write ? string'("write") : string'("read"), address, outcome_name(outcome), hclk_edge));
+    end
+  endtask
+
+  task automatic check_id(input string label);
+    logic [31:0] data;
+    bit          okay;
+    host_expect_okay(1'b0, ADDRESS_ID, '0, label, data, okay);
+    if (!okay) begin
+      return;
+    end
+    if (data[31:16] !== 16'h0FD2 || data[15:4] !== '0 || data[3:0] < 1 || data[3:0] > 4) begin
+      fail($sformatf("%s: ID read 0x%08h", label, data));
+    end else if (lanes == 0) begin
+      lanes = int'(data[3:0]);
+    end else if (lanes != int'(data[3:0])) begin
+      fail($sformatf("%s: ID gives %0d lanes, earlier %0d", label, data[3:0], lanes));
+    end
+  endtask
+
+  task automatic check_control(input string label, input logic [4:0] expected);
+    logic [31:0] data;
+    bit          okay;
+    host_expect_okay(1'b0, ADDRESS_CONTROL, '0, label, data, okay);
+    if (okay && data !== {27'd0, expected}) begin
+      fail($sformatf("%s: CONTROL read 0x%08h, expected 0x%08h", label, data, {27'd0, expected}));
+    end
+  endtask
+
+  // write a fresh CONTROL value and read it back
+  task automatic set_control(input string label);
+    logic [31:0] data;
+    bit          okay;
+    control_count++;
+    data = next_control(control_count);
+    host_expect_okay(1'b1, ADDRESS_CONTROL, data, label, data, okay);
+    if (okay) begin
+      control_value = next_control(control_count);
+      check_control(label, control_value[4:0]);
+    end
+  endtask
+
+  localparam int CLK_RESET_EDGES = 16;
+  localparam int HCLK_RESET_EDGES = 8;
+  localparam int CLK_OFFSETS = 44;
+  localparam int HCLK_OFFSETS = 16;
+
+  // Edges after rst_n rises before the bridge must serve again. The reset
+  // synchronizer and the crossing of the reset state take about ten.
+  localparam int CLK_SETTLE_EDGES = 24;
+
+  task automatic run_reset_phases();
+    int          outcome;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    int          start;
+    int          first;
+    bit          okay;
+    string       label;
+    string       outcomes;
+
+    // transfer in the first hclk cycle after the power-on reset
+    check_id("first transfer after hresetn");
+    check_control("CONTROL after reset", 5'd0);
+    set_control("CONTROL write");
+
+    // rst_n asserted at each clk edge of a CONTROL write
+    outcomes = "";
+    for (int offset = 0; offset < CLK_OFFSETS; offset++) begin
+      label = $sformatf("rst_n at clk offset %0d", offset);
+      control_count++;
+      new_value = next_control(control_count);
+      start = clk_edge + 3;
+      clk_reset_first.push_back(start + offset);
+      clk_reset_end.push_back(start + offset + CLK_RESET_EDGES);
+      wait (clk_edge >= start);
+      #0.002;
+      host_transfer(1'b1, ADDRESS_CONTROL, new_value, 3'b010, outcome, data);
+      if (outcome == OUTCOME_HUNG) begin
+        fail($sformatf("%s: the write got no response", label));
+        return;
+      end
+      if (offset == 0 && outcome != OUTCOME_ERROR) begin
+        fail($sformatf("%s: a write that starts in reset must get ERROR, got %s", label,
+                       outcome_name(outcome)));
+      end
+      outcomes = {outcomes, outcome == OUTCOME_OKAY ? "O" : outcome == OUTCOME_ERROR ? "E" : "A"};
+      wait (clk_edge >= start + offset + CLK_RESET_EDGES + CLK_SETTLE_EDGES);
+      #0.002;
+      check_control({label, ", CONTROL after the reset"}, 5'd0);
+      check_id(label);
+      set_control(label);
+    end
+    $display("NOTE rst_n offsets 0 to %0d, write outcomes: %s", CLK_OFFSETS - 1, outcomes);
+
+    // hresetn asserted at each hclk edge of a CONTROL write
+    outcomes = "";
+    for (int offset = 0; offset < HCLK_OFFSETS; offset++) begin
+      label = $sformatf("hresetn at hclk offset %0d", offset);
+      old_value = control_value;
+      control_count++;
+      new_value = next_control(control_count);
+      wait_hclk();
+      first = hclk_edge + 2 + offset;
+      hclk_reset_first.push_back(first);
+      hclk_reset_end.push_back(first + HCLK_RESET_EDGES);
+      wait_hclk();
+      host_transfer(1'b1, ADDRESS_CONTROL, new_value, 3'b010, outcome, data);
+      outcomes = {outcomes, outcome == OUTCOME_OKAY ? "O" : outcome == OUTCOME_ERROR ? "E" : "A"};
+      if (outcome == OUTCOME_HUNG) begin
+        fail($sformatf("%s: the write got no response", label));
+        return;
+      end
+      if (outcome == OUTCOME_ERROR) begin
+        fail($sformatf("%s: the write got ERROR", label));
+      end
+      if (offset == 0 && outcome == OUTCOME_OKAY) begin
+        // it waited for the reset, so it was the first transfer after it
+        control_value = new_value;
+        check_control(label, control_value[4:0]);
+        continue;
+      end
+
+      // the read is at the first hclk edge with hresetn high
+      while (hclk_edge < first + HCLK_RESET_EDGES - 1) begin
+        wait_hclk();
+      end
+      host_expect_okay(1'b0, ADDRESS_CONTROL, '0, {label, ", first transfer after it"}, data, okay);
+      if (okay) begin
+        if (outcome == OUTCOME_OKAY && data !== {27'd0, new_value[4:0]}) begin
+          fail($sformatf("%s: CONTROL read 0x%08h after a completed write of 0x%02h", label, data,
+                         new_value[4:0]));
+        end else if (data !== {27'd0, new_value[4:0]} && data !== {27'd0, old_value[4:0]}) begin
+          fail($sformatf("%s: CONTROL read 0x%08h, neither 0x%02h nor 0x%02h", label, data,
+                         old_value[4:0], new_value[4:0]));
+        end
+        control_value = data;
+        check_control({label, ", second read"}, control_value[4:0]);
+      end
+      check_id(label);
+      set_control(label);
+    end
+    $display("NOTE hresetn offsets 0 to %0d, write outcomes: %s", HCLK_OFFSETS - 1, outcomes);
+
+    // both resets in one write
+    label = "both resets";
+    control_count++;
+    new_value = next_control(control_count);
+    start = clk_edge + 3;
+    first = hclk_edge + 3;
+    clk_reset_first.push_back(start + 2);
+    clk_reset_end.push_back(start + 2 + CLK_RESET_EDGES);
+    hclk_reset_first.push_back(first + 1);
+    hclk_reset_end.push_back(first + 1 + HCLK_RESET_EDGES);
+    wait (clk_edge >= start);
+    #0.002;
+    host_transfer(1'b1, ADDRESS_CONTROL, new_value, 3'b010, outcome, data);
+    if (outcome == OUTCOME_HUNG) begin
+      fail($sformatf("%s: the write got no response", label));
+      return;
+    end
+    wait (clk_edge >= start + 2 + CLK_RESET_EDGES + CLK_SETTLE_EDGES
+          && hclk_edge >= first + 1 + HCLK_RESET_EDGES);
+    #0.002;
+    check_control({label, ", CONTROL after them"}, 5'd0);
+    check_id(label);
+    set_control(label);
+  endtask
+
+  // run control
+
+  task automatic finish_run();
+    int total;
+    if (run_done) begin
+      return;
+    end
+    run_done = 1'b1;
+    wait (checker_done === 1'b1);
+    if (host_transfers > 0) begin
+      $display("NOTE host: %0d transfers, %0d OKAY, %0d ERROR, %0d abandoned", host_transfers,
+               host_okay, host_error, host_abandoned);
+    end
+    total = errors + checker_errors + monitor_errors;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("NOTE %0d failures: %0d stimulus and host, %0d result stream, %0d bus protocol", total,
+               errors, checker_errors, monitor_errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic watchdog(input int limit);
+    wait (clk_edge >= limit);
+    fail($sformatf("watchdog: the run has not ended by clk edge %0d", limit));
+    finish_run();
+  endtask
+
+  int last_edge = 0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test=<run> given");
+    end
+    void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (period_ns < 1.0) begin
+      fail($sformatf("period_ns %f is out of range", period_ns));
+      period_ns = 7.692;
+    end
+
+    // hclk near twice the clk period, slightly slower, so that its phase
+    // against clk drifts by about 46 ps a cycle
+    clk_half_ps = 2 * int'(period_ns * 250.0);
+    hclk_half_ps = int'(period_ns * 1003.0);
+    hclk_first_ps = hclk_half_ps | 1;
+    period_ns = 2 * clk_half_ps / 1000.0;
+    hclk_period_ns = 2 * hclk_half_ps / 1000.0;
+    clk_drive_ns = period_ns / 5.0;
+    hclk_drive_ns = hclk_period_ns / 5.0;
+
+    if (test_name == "reset_phases") begin
+      clk_reset_first.push_back(0);
+      clk_reset_end.push_back(CLK_RESET_EDGES);
+      hclk_reset_first.push_back(0);
+      hclk_reset_end.push_back(20);
+      last_edge = 200000;
+    end else begin
+      load_adc({case_dir, "/", test_name, "/adc.hex"});
+      load_resets({case_dir, "/", test_name, "/resets.txt"});
+      load_host({case_dir, "/", test_name, "/host.txt"});
+      last_edge = adc_lines.size() - 1;
+      if (last_edge < 0) begin
+        fail("the case has no ADC lines");
+        last_edge = 0;
+      end
+    end
+
+    rst_n = !clk_reset_at(0);
+    hresetn = !hclk_reset_at(0);
+    apply_sample(0);
+    clocks_running = 1'b1;
+
+    fork
+      drive_compute_side();
+      drive_bus_reset();
+    join_none
+
+    if (test_name == "reset_phases") begin
+      fork
+        watchdog(last_edge);
+      join_none
+      run_reset_phases();
+      finish_run();
+    end else begin
+      fork
+        watchdog(last_edge + 20000);
+        run_host_file();
+      join_none
+      wait (clk_edge >= last_edge && (host_done || host_hung));
+      if (!host_done) begin
+        fail("host transfers stopped before the end of host.txt");
+      end
+      #(clk_drive_ns);
+      finish_run();
+    end
+  end
+
+endmodule
