@@ -9,7 +9,7 @@ import random
 from frontend_reference import FrontEnd, Row, package_delays
 
 FULL_SCALE = 8191
-DRAIN = 60
+DRAIN = 100
 
 
 def clip(value):
@@ -191,7 +191,7 @@ def main():
     for index, (name, build) in enumerate(CASES.items()):
         stimulus = Stimulus(arguments.seed * 100 + index)
         build(stimulus)
-        stimulus.idle(queue_delay + output_delay + DRAIN)
+        stimulus.idle(DRAIN)
         expected = FrontEnd(queue_delay, output_delay).run(stimulus.rows)
         if name == arguments.corrupt:
             edge = next(e for e, output in enumerate(expected) if output[0])
