@@ -5,8 +5,8 @@ package ofdr_pkg;
   localparam int LATENCY = 2160;
 
   // front end: sample edge to queue append, and queue leave to buffer
-  localparam int FRONTEND_QUEUE = 20;
-  localparam int FRONTEND_OUTPUT = 20;
+  localparam int FRONTEND_QUEUE = 9;
+  localparam int FRONTEND_OUTPUT = 17;
   localparam int FRONTEND_LATENCY = FRONTEND_QUEUE + 1 + FRONTEND_OUTPUT;
 
   // commit to bin 0 at the lane inputs
