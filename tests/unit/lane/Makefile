@@ -1,10 +1,10 @@
-# Lane unit bench: make test, or make fail to see it catch a wrong expectation
+# Lane unit benches: make test, or make fail to see both catch a wrong expectation
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/lane
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SEED ?= 1
 
-SOURCES := \
+LANE_SOURCES := \
   $(SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   $(ROOT)/tb/cells/sg13g2_slgcp_1.v \
@@ -14,20 +14,35 @@ SOURCES := \
   $(wildcard $(ROOT)/rtl/ofdr_lane*.sv) \
   lane_tb.sv
 
+INVERSE_SOURCES := \
+  $(ROOT)/rtl/ofdr_tables_pkg.sv \
+  $(ROOT)/rtl/ofdr_lane_butterfly.sv \
+  $(ROOT)/rtl/ofdr_lane_twiddle.sv \
+  $(ROOT)/rtl/ofdr_lane_inverse.sv \
+  inverse_tb.sv
+
 VERILATOR_FLAGS := --binary --timing --assert -j 3 +define+FUNCTIONAL \
-  -Wno-fatal -Wno-lint -Wno-style --top-module lane_tb -Mdir $(BUILD)/obj
+  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
 
 .PHONY: test fail
 
-test: $(BUILD)/obj/Vlane_tb
+test: $(BUILD)/obj/Vlane_tb $(BUILD)/inverse_obj/Vinverse_tb
+	python3 inverse_vectors.py $(BUILD)/inverse --seed $(SEED)
+	$(BUILD)/inverse_obj/Vinverse_tb +cases=$(BUILD)/inverse
 	python3 lane_vectors.py $(BUILD)/cases --seed $(SEED)
 	$(BUILD)/obj/Vlane_tb +cases=$(BUILD)/cases
 
-# must end in a mismatch: one bit of one expected result word is flipped
-fail: $(BUILD)/obj/Vlane_tb
+# must end in mismatches: one bit of one expected word is flipped in each
+fail: $(BUILD)/obj/Vlane_tb $(BUILD)/inverse_obj/Vinverse_tb
+	python3 inverse_vectors.py $(BUILD)/inverse_corrupt --seed $(SEED) --corrupt
+	! $(BUILD)/inverse_obj/Vinverse_tb +cases=$(BUILD)/inverse_corrupt
 	python3 lane_vectors.py $(BUILD)/corrupt --seed $(SEED) --corrupt
 	! $(BUILD)/obj/Vlane_tb +cases=$(BUILD)/corrupt
 
-$(BUILD)/obj/Vlane_tb: $(SOURCES)
+$(BUILD)/obj/Vlane_tb: $(LANE_SOURCES)
 	mkdir -p $(BUILD)/obj
-	verilator $(VERILATOR_FLAGS) $(SOURCES)
+	verilator $(VERILATOR_FLAGS) --top-module lane_tb -Mdir $(BUILD)/obj $(LANE_SOURCES)
+
+$(BUILD)/inverse_obj/Vinverse_tb: $(INVERSE_SOURCES)
+	mkdir -p $(BUILD)/inverse_obj
+	verilator $(VERILATOR_FLAGS) --top-module inverse_tb -Mdir $(BUILD)/inverse_obj $(INVERSE_SOURCES)
