@@ -290,8 +290,17 @@ module ofdr_result_checker
     end
   endtask
 
+  // Every trailer counts for the figures, also one at a wrong edge.
   task automatic take_trailer(input int edge_number, input logic [63:0] word);
     int sweep;
+    sweep = int'(word[61:54]);
+    if (received_trailer_edge[sweep] >= 0) begin
+      fail($sformatf("edge %0d: a second trailer of sweep %0d", edge_number, sweep));
+    end else begin
+      received_trailer_edge[sweep] = edge_number;
+      received_trailer_word[sweep] = word;
+      trailer_order.push_back(sweep);
+    end
     if (expect_nothing || next_trailer >= trailer_edges.size()
         || trailer_edges[next_trailer] != edge_number) begin
       fail($sformatf("edge %0d: unexpected trailer %s", edge_number, describe(word)));
@@ -302,13 +311,6 @@ module ofdr_result_checker
       fail($sformatf("edge %0d: expected %s mask %016h", edge_number,
                      describe(trailer_words[next_trailer]), trailer_masks[next_trailer]));
     end
-    sweep = int'(word[61:54]);
-    if (received_trailer_edge[sweep] >= 0) begin
-      fail($sformatf("edge %0d: a second trailer of sweep %0d", edge_number, sweep));
-    end
-    received_trailer_edge[sweep] = edge_number;
-    received_trailer_word[sweep] = word;
-    trailer_order.push_back(sweep);
     next_trailer++;
   endtask
 
@@ -388,10 +390,9 @@ module ofdr_result_checker
       matched = matched | words_equal;
     end
     if (!matched) begin
-      fail($sformatf({"sweep %0d lane %0d: %0d words and frozen bit %0d match neither outcome ",
-                      "(a: %0d words, b: %0d words)"},
-                     sweep, lane, list_length[SLOTS + key], received_trailer_word[sweep][39 + lane],
-                     list_length[key * 3 + 1], list_length[key * 3 + 2]));
+      fail($sformatf("sweep %0d lane %0d: %0d words and frozen bit %0d match neither outcome (%s)", sweep, lane,
+                     list_length[SLOTS + key], received_trailer_word[sweep][39 + lane],
+                     $sformatf("a: %0d words, b: %0d words", list_length[key * 3 + 1], list_length[key * 3 + 2])));
     end
   endtask
 
@@ -434,10 +435,10 @@ module ofdr_result_checker
           end
         end
         if (mark >= 0) begin
-          $display({"NOTE sweep %0d: %0d points, trailer at edge %0d, %0d edges after its commit, ",
-                    "%0d after the closing mark's sample at edge %0d"},
-                   sweep, count, received_trailer_edge[sweep], latency, received_trailer_edge[sweep] - mark,
-                   mark);
+          $display("NOTE sweep %0d: %0d points, trailer at edge %0d, %0d edges after its commit, %s", sweep,
+                   count, received_trailer_edge[sweep], latency,
+                   $sformatf("%0d after the closing mark's sample at edge %0d", received_trailer_edge[sweep] - mark,
+                             mark));
         end
       end
     end
