@@ -1,0 +1,811 @@
+"""Writes the testbench's case folders under tests/cases/ from the model.
+
+Run from the project root: python3 model/gen_cases.py [run ...]
+Every folder is rebuilt from scratch with fixed seeds, so the cases follow
+the RTL's package constants whenever they change.
+"""
+
+import math
+import pathlib
+import random
+import shutil
+import sys
+
+import numerics
+import waveforms
+from case_files import write_case
+from ofdr_model import (ADDRESS_COMMIT, ADDRESS_CONTROL, ADDRESS_FREEZE, ADDRESS_GATE, ADDRESS_REJECT,
+                        ADDRESS_SPECTRUM, ADDRESS_STATUS, GATE_STRIDE, ROOT, SPECTRUM_STRIDE, Model,
+                        ModelError, Scenario, Transfer, hclk_to_clk, transfer_windows)
+
+CASES = ROOT / "tests" / "cases"
+ENABLE = 1 << 31
+TAIL = 20
+
+
+class Run:
+    """Stimulus of one run under construction."""
+
+    def __init__(self, name, model, seed):
+        self.name = name
+        self.model = model
+        self.lanes = model.lanes
+        self.random = random.Random(seed)
+        self.scenario = Scenario()
+        self.rows = self.scenario.adc
+        self.host = self.scenario.host
+        self.shadow = [[0] * numerics.GATE_POINTS for _ in range(self.lanes)]
+        self.notes = []
+        self.datapath = None
+
+    @property
+    def edge(self):
+        return len(self.rows)
+
+    # ADC stimulus
+
+    def idle(self, count):
+        self.rows.extend([(0, 0, 0, 0, 0, 0)] * count)
+
+    def samples(self, phases, gratings, scale=1.0, gaps=None, marks=(0,), positions=None, ripple=0.0):
+        """Append one sample per phase; marks lists the sample numbers that
+        carry adc_sweep. gaps[n] idle edges are put ahead of sample n.
+        Returns the edge of the first sample."""
+        positions = waveforms.optical_positions(phases) if positions is None else positions
+        beat = waveforms.beat(positions, gratings, scale)
+        aux = waveforms.aux(phases, ripple=ripple)
+        first = None
+        marks = set(marks)
+        for n in range(len(phases)):
+            if gaps and gaps[n]:
+                self.idle(gaps[n])
+            if first is None:
+                first = self.edge
+            self.rows.append((1, int(n in marks), beat[n][0], beat[n][1], aux[n][0], aux[n][1]))
+        return first
+
+    def sweep(self, gratings, points=1024, scale=1.0, start=0.5):
+        """A sweep at one point a sample: the mark and points - 1 crossings."""
+        phases = waveforms.phases_from_counts([0] + [1] * (points - 1), start=start)
+        return self.samples(phases, gratings, scale)
+
+    # host stimulus
+
+    def write(self, edge, address, data, size=2):
+        self.host.append(Transfer(edge, True, address, data, size))
+
+    def read(self, edge, address, size=2):
+        self.host.append(Transfer(edge, False, address, 0, size))
+
+    def bus_free(self):
+        """An edge by which every transfer so far has completed."""
+        windows = transfer_windows(self.host)
+        return windows[-1][2] + 1 if windows else 0
+
+    def clear_edge(self, edge, avoid=()):
+        """First edge at or after edge where a new transfer's window meets no
+        lane boundary (nor any edge in avoid)."""
+        boundaries = self.boundaries() + list(avoid)
+        while True:
+            windows = transfer_windows(self.host + [Transfer(edge, True, 0)])
+            lo, hi, _ = windows[-1]
+            if not any(lo - 2 <= b <= hi + 2 for b in boundaries):
+                return edge
+            edge += 1
+
+    def boundaries(self):
+        return [r.boundary for r in self.datapath.records if not r.killed]
+
+    def gate_address(self, lane, entry):
+        return ADDRESS_GATE + lane * GATE_STRIDE + 4 * entry
+
+    def load_table(self, edge, lane, starts, disabled=()):
+        """Write the shadow entries of lane that differ from starts (None
+        leaves an entry disabled). Returns the edge after the last line."""
+        for entry in range(numerics.GATE_POINTS):
+            start = starts[entry] if entry < len(starts) else None
+            value = 0 if start is None or entry in disabled else ENABLE | start
+            if value != self.shadow[lane][entry]:
+                self.write(edge, self.gate_address(lane, entry), value)
+                self.shadow[lane][entry] = value
+                edge += 1
+        return edge
+
+    def commit(self, edge, lanes, avoid=()):
+        edge = self.clear_edge(edge, avoid)
+        self.write(edge, ADDRESS_COMMIT, sum(1 << k for k in lanes))
+        return edge
+
+    def settle(self):
+        """Compute the data path once the ADC stimulus is complete."""
+        self.stimulus_end = len(self.rows)
+        self.idle(self.model.constants["LATENCY"] + 400)
+        self.datapath = self.model.datapath(self.scenario)
+        return self.datapath
+
+    def finish(self):
+        outcome = self.model.run(self.scenario, self.datapath)
+        keep = max(outcome.last_edge + TAIL + 1, self.stimulus_end)
+        if keep > len(self.rows):
+            self.idle(keep - len(self.rows))
+        del self.rows[keep:]
+        return outcome
+
+    def write_folder(self, outcome):
+        folder = CASES / self.name
+        if folder.exists():
+            shutil.rmtree(folder)
+        write_case(folder, self.scenario, outcome, self.model.constants, self.notes)
+
+
+# signal helpers
+
+def lane_starts(lanes):
+    """Dense tables: lane k's gates start at 32 i + offset_k."""
+    offsets = [0, 11, 21, 6][:lanes]
+    tables = []
+    for offset in offsets:
+        tables.append([32 * i + offset for i in range(32) if 32 * i + offset <= 992])
+    return tables
+
+
+def gratings_for(tables, rng, amplitude=1000.0, drift=0.0):
+    gratings = []
+    for starts in tables:
+        for start in starts:
+            centre = rng.uniform(120, 900) + drift
+            gratings.append(waveforms.Grating(start + 16, amplitude, centre, rng.uniform(40, 80),
+                                              rng.uniform(0, 2 * math.pi)))
+    return gratings
+
+
+def drifted(gratings, shift):
+    return [waveforms.Grating(g.bin, g.amplitude, g.centre + shift, g.width, g.phase) for g in gratings]
+
+
+def power_shift(model, record, starts):
+    """Smallest power shift that keeps every gate's powers below 16 bits."""
+    bins = model.bins(record)
+    largest = 1
+    for start in starts:
+        stream = numerics.inverse_transform(numerics.window(bins[start:start + 32]))
+        largest = max(largest, max(re * re + im * im for re, im in stream))
+    return max(0, largest.bit_length() - 15)
+
+
+def check(condition, message):
+    if not condition:
+        raise ModelError(message)
+
+
+# runs
+
+def workload(model):
+    run = Run("workload", model, 1)
+    run.scenario.clk_resets.append((0, 16))
+    run.scenario.hclk_resets.append((0, 8))
+    run.idle(24)
+    tables = lane_starts(run.lanes)
+    base = gratings_for(tables, run.random)
+    sweeps = 12
+    positions = [n + 0.5 for n in range(1024)]
+    scale = min(waveforms.peak_scale(positions, drifted(base, 3 * s)) for s in range(sweeps)) * 0.95
+    for number in range(sweeps):
+        run.sweep(drifted(base, 3 * number), scale=scale)
+    datapath = run.settle()
+    check(len(datapath.records) == sweeps, "workload: every sweep must be accepted")
+    shift = power_shift(model, datapath.records[0], sorted({s for t in tables for s in t}))
+
+    edge = 30
+    run.write(edge, ADDRESS_CONTROL, shift)
+    for lane, starts in enumerate(tables):
+        edge = run.load_table(edge, lane, starts)
+    run.commit(run.bus_free(), range(run.lanes))
+    run.notes.append(f"power shift {shift}")
+    return run
+
+
+def small_tables(lanes):
+    """Six gates a lane, spread so that each lane sees its own gratings."""
+    return [[64 + 150 * i + 37 * lane for i in range(6)] for lane in range(lanes)]
+
+
+def load_all(run, edge, tables):
+    for lane, starts in enumerate(tables):
+        edge = run.load_table(edge, lane, starts)
+    return edge
+
+
+def records(model):
+    run = Run("records", model, 2)
+    run.scenario.clk_resets.append((0, 16))
+    run.scenario.hclk_resets.append((0, 8))
+    run.idle(24)
+    tables = small_tables(run.lanes)
+    gratings = gratings_for(tables, run.random, amplitude=1500.0)
+
+    def counted(counts, start=0.5):
+        phases = waveforms.phases_from_counts(counts, start=start)
+        return run.samples(phases, gratings)
+
+    def spread(points, samples, trailing):
+        """points - 1 crossings over samples - 1 steps, the last one
+        trailing samples before the end."""
+        last = samples - 1 - trailing
+        counts = [0] * samples
+        crossings = points - 1
+        for k in range(crossings):
+            counts[1 + (k * (last - 1)) // (crossings - 1)] = 1
+        check(sum(counts) == crossings, "records: spread lost a crossing")
+        return counts
+
+    marks = {}
+    marks["full_a"] = run.sweep(gratings)
+    marks["short_500"] = counted([0] + [1] * 499)
+    marks["short_600"] = counted([0] + [1] * 599)
+    marks["full_b"] = run.sweep(gratings)
+    for number in range(4):
+        marks[f"sweep_1022_{number}"] = counted([0] + [1] * 1021 + [0])
+    marks["full_c"] = run.sweep(gratings)
+    marks["short_exact"] = counted([0] + [1] * 999 + [0] * 24)
+    marks["short_1100"] = counted([0] + [1] * 999 + [0] * 100)
+    marks["full_d"] = run.sweep(gratings)
+    marks["close_0"] = counted(spread(700, 1024, 0))
+    marks["close_5"] = counted(spread(700, 1030, 5))
+    marks["long_a"] = counted([0] + [1] * 1299)
+    marks["long_b"] = counted([0] + [1] * 1299)
+    marks["idle_after"] = run.sweep(gratings)
+    datapath = run.settle()
+
+    by_commit = {r.commit: r for r in datapath.records}
+    latency = model.constants["FRONTEND_LATENCY"]
+    for name, mark in marks.items():
+        run.notes.append(f"sweep {name} marked at edge {mark}")
+    summary = [(r.commit, r.count, r.rdrop, r.pdrop, r.pskip) for r in datapath.records]
+    run.summary = summary
+
+    # hand-worked expectations
+    def commit_after(name, points):
+        return marks[name] + points - 1 + latency
+
+    full_a = commit_after("full_a", 1024)
+    check(full_a in by_commit, "records: first full sweep must commit")
+    check(full_a + 500 not in by_commit, "records: the 500-point record must be dropped")
+    accepted_600 = by_commit.get(marks["full_b"] + latency - 1)
+    check(accepted_600 is not None and accepted_600.count == 600 and accepted_600.rdrop == 1,
+          "records: the 600-point record must be accepted after one drop")
+    exact = by_commit.get(marks["short_1100"] + latency - 1)
+    check(exact is not None and exact.commit - commit_after("full_c", 1024) == 1024,
+          "records: the short record must commit 1,024 edges after the full one")
+    after_short = by_commit.get(commit_after("full_d", 1024))
+    check(after_short is not None, "records: a full sweep after a short one must be accepted")
+    close_0 = by_commit.get(marks["close_5"] + latency - 1)
+    close_5 = by_commit.get(marks["long_a"] + latency - 1)
+    check(close_0 is not None and close_0.count == 700, "records: 700-point record closing at once")
+    check(close_5 is not None and close_5.count == 700, "records: 700-point record closing 5 samples later")
+    run.notes.append(f"700-point records: commit {close_0.commit} (last point arrives at that edge) and "
+                     f"{close_5.commit} (last point arrives 5 edges earlier)")
+
+    edge = load_all(run, 30, tables)
+    shift = power_shift(model, datapath.records[0], [s for t in tables for s in t])
+    run.write(edge, ADDRESS_CONTROL, shift)
+    run.commit(run.bus_free(), range(run.lanes))
+    return run
+
+
+def frontend(model):
+    run = Run("frontend", model, 3)
+    run.scenario.clk_resets.append((0, 16))
+    run.scenario.hclk_resets.append((0, 8))
+    run.idle(24)
+    tables = small_tables(run.lanes)
+    gratings = gratings_for(tables, run.random, amplitude=1500.0)
+    length = 1100
+    marks = {}
+
+    def steady(step, start=0.5):
+        return [start + step * n for n in range(length)]
+
+    ripple = [(360 * (n // 4) + (0, 88, 180, 268)[n % 4]) / 90 for n in range(length)]
+    marks["ripple"] = run.samples(ripple, gratings)
+
+    # a few idle edges let the queue drain, so that each sweep starts empty
+    run.idle(10)
+    marks["step_0.3"] = run.samples(steady(1.2), gratings)
+    run.idle(10)
+    marks["step_0.6"] = run.samples(steady(2.4), gratings)
+    run.idle(10)
+    marks["step_0.45"] = run.samples(steady(1.8), gratings)
+    run.idle(10)
+    down = waveforms.phases_from_counts([0] + [1] * (length - 1), direction=-1)
+    marks["decreasing"] = run.samples(down, gratings, positions=[float(n) for n in range(length)])
+    gaps = [0] + [run.random.choice((0, 0, 0, 0, 1, 2, 3)) for _ in range(length - 1)]
+    marks["valid_gaps"] = run.samples(steady(1.0), gratings, gaps=gaps)
+    marks["closing"] = run.sweep(gratings)
+    datapath = run.settle()
+    for name, mark in marks.items():
+        run.notes.append(f"sweep {name} marked at edge {mark}")
+    run.summary = [(r.commit, r.count, r.rdrop, r.pdrop, r.pskip) for r in datapath.records]
+
+    # the ripple sweep keeps at most one event waiting, so nothing is skipped
+    ripple_end = marks["step_0.3"] + model.constants["FRONTEND_LATENCY"]
+    ripple_skips = [s for s in datapath.skips if s < ripple_end]
+    check(not ripple_skips, "frontend: the ripple sweep must not skip")
+    check(any(r.pskip for r in datapath.records), "frontend: the half-turn steps must skip")
+
+    edge = load_all(run, 30, tables)
+    shift = power_shift(model, datapath.records[0], [s for t in tables for s in t])
+    run.write(edge, ADDRESS_CONTROL, shift)
+    run.commit(run.bus_free(), range(run.lanes))
+    return run
+
+
+def peak_margin(grating, start, target):
+    """How far the target gate bin's power stands above the others, from
+    ideal points (negative when another bin is at least as high)."""
+    positions = [n + 0.5 for n in range(1024)]
+    points = [(4 * re, 4 * im) for re, im in waveforms.beat(positions, [grating])]
+    powers, _ = numerics.gate_spectrum(numerics.forward_transform(points), start, 0)
+    others = max(p for n, p in enumerate(powers) if n != target)
+    return (powers[target] - others) / max(1, powers[target])
+
+
+def tables_run(model):
+    run = Run("tables", model, 4)
+    run.scenario.clk_resets.append((0, 16))
+    run.scenario.hclk_resets.append((0, 8))
+    run.idle(24)
+    first = [[992, 0, 32], [100, 50, 90], [900, 100, 132]]
+    second = [[1000], [0] * 32, [900, 100, 132]]
+    bins = sorted({s + 16 for t in first + second for s in t} | {1008, 16})
+    background = [waveforms.Grating(b, 900.0, run.random.uniform(150, 870), 50.0, run.random.uniform(0, 6.28))
+                  for b in bins if b not in (16, 1008)]
+
+    # entry 5 moves between the gates at 992 and 0, with the peak at these gate bins
+    targets = (0, 1, 16, 31)
+    movers = []
+    for target in targets:
+        best = None
+        for offset in range(-24, 25, 3):
+            centre = 32 * target + offset
+            pair = [waveforms.Grating(1008, 2500.0, centre, 30.0, 0.3), waveforms.Grating(16, 2500.0, centre, 30.0, 1.1)]
+            margin = min(peak_margin(pair[0], 992, target), peak_margin(pair[1], 0, target))
+            if margin > 0.02 and (best is None or margin > best[0]):
+                best = (margin, pair)
+        check(best is not None, f"tables: no grating puts the peak at gate bin {target}")
+        movers.append(best[1])
+
+    marks = []
+    for sweep in range(2):
+        marks.append(run.sweep(background + movers[0]))
+    run.idle(700)
+    for sweep in range(2):
+        marks.append(run.sweep(background + movers[0]))
+    for target, pair in zip(targets, movers):
+        for sweep in range(2):
+            marks.append(run.sweep(background + pair))
+    datapath = run.settle()
+    records = [r for r in datapath.records if not r.killed]
+    check(len(records) == len(marks), "tables: every sweep must be accepted")
+    boundaries = [r.boundary for r in records]
+    for number, target in enumerate(targets):
+        for sweep, start in ((4 + 2 * number, 992), (5 + 2 * number, 0)):
+            index = model.gate(records[sweep], start, 0)[1][1]
+            check(index == target, f"tables: sweep {sweep} peaks at gate bin {index}, not {target}")
+
+    # first tables, for sweeps 0 and 1
+    shift = power_shift(model, records[4], [0, 992])
+    run.write(30, ADDRESS_CONTROL, shift)
+    edge = load_all(run, 31, first)
+    run.commit(run.bus_free(), range(run.lanes))
+    for lane in range(run.lanes):
+        run.read(run.bus_free(), ADDRESS_REJECT + 4 * lane)
+
+    # second tables, for sweeps 2 and 3
+    edge = load_all(run, boundaries[0] + 1, second)
+    run.commit(run.bus_free(), range(run.lanes))
+    check(run.bus_free() < boundaries[2], "tables: second tables are late")
+    for lane in range(run.lanes):
+        run.read(run.bus_free(), ADDRESS_REJECT + 4 * lane)
+
+    # entry 5 at 992, then at 0, for each peak position
+    starts = [None] * 5 + [992]
+    for number in range(8):
+        sweep = 4 + number
+        starts[5] = 992 if number % 2 == 0 else 0
+        edge = run.load_table(boundaries[sweep - 1] + 1, 0, starts)
+        run.commit(max(edge, run.bus_free()), [0])
+        check(run.bus_free() < boundaries[sweep], f"tables: commit for sweep {sweep} is late")
+    run.notes.append("entry 5 of lane 0 alternates between start 992 and start 0 from sweep 4 on, "
+                     "with the peak at gate bin 0, 1, 16 and 31 for two sweeps each")
+    return run
+
+
+def corners(model):
+    run = Run("corners", model, 5)
+    run.scenario.clk_resets.append((0, 16))
+    run.scenario.hclk_resets.append((0, 8))
+    run.idle(2600)
+    tables = lane_starts(run.lanes)
+    positions = [n + 0.5 for n in range(1024)]
+    phases = waveforms.phases_from_counts([0] + [1] * 1023)
+    low, high = waveforms.SAMPLE_MIN, waveforms.SAMPLE_MAX
+
+    # saturating record: sample n's crossing gives point n from samples n-3..n
+    beat = [[0, 0] for _ in range(1024)]
+
+    def hold(point, value):
+        for n in range(point - 3, point + 1):
+            beat[n] = list(value)
+
+    def overshoot(point, real, imaginary):
+        for n in range(point - 3, point + 1):
+            rising = n >= point - 1
+            beat[n] = [high if rising else low if real else 0, high if rising else low if imaginary else 0]
+            if not real:
+                beat[n][0] = 0
+            if not imaginary:
+                beat[n][1] = 0
+
+    overshoot(100, True, False)
+    hold(612, (low, 0))
+    hold(64, (low, low))
+    hold(576, (low, low))
+    overshoot(320, True, True)
+    overshoot(832, True, True)
+    aux = waveforms.aux(phases)
+    mark = run.edge
+    for n in range(1024):
+        run.rows.append((1, int(n == 0), beat[n][0], beat[n][1], aux[n][0], aux[n][1]))
+
+    # 96 equal gratings, three to a gate, summing to full scale
+    many = []
+    for block in range(32):
+        for offset in (5, 16, 27):
+            many.append(waveforms.Grating(32 * block + offset, 1.0, run.random.uniform(100, 924), 50.0, 0.0))
+    scale = waveforms.peak_scale(positions, many)
+    run.sweep(many, scale=scale)
+    run.sweep(many, scale=scale)
+
+    # one grating at full scale
+    single = [waveforms.Grating(240, 1.0, 500.0, 60.0, 0.0)]
+    scale_single = waveforms.peak_scale(positions, single)
+    run.sweep(single, scale=scale_single)
+    run.sweep(single, scale=scale_single)
+    run.sweep(many, scale=scale)
+    datapath = run.settle()
+    records = datapath.records
+    check(len(records) == 6, "corners: every sweep must be accepted")
+    points = records[0].points
+    check(points[100][0] == 32767 and points[612][0] == -32768, "corners: butterfly pair not at full scale")
+    check(points[64] == (-32768, -32768) and points[576] == (-32768, -32768), "corners: twiddle input not at -32768")
+    check(points[320] == (32767, 32767) and points[832] == (32767, 32767), "corners: overshoot not saturated")
+    run.notes.append(f"record 0 (marked at edge {mark}) saturates the first butterflies and a 45-degree twiddle")
+
+    starts = sorted({s for t in tables for s in t})
+    shift_many = power_shift(model, records[1], starts)
+    shift_single = power_shift(model, records[3], starts)
+    run.notes.append(f"power shift {shift_many} for records 0 to 2 and 5, {shift_single} for records 3 and 4")
+    run.write(30, ADDRESS_CONTROL, shift_many)
+    edge = load_all(run, 31, tables)
+    run.commit(run.bus_free(), range(run.lanes))
+    check(run.bus_free() < records[0].boundary, "corners: tables are late")
+    boundaries = run.boundaries()
+    run.write(run.clear_edge(boundaries[2] + 1), ADDRESS_CONTROL, shift_single)
+    check(run.bus_free() < boundaries[3], "corners: second power shift is late")
+    run.write(run.clear_edge(boundaries[4] + 1), ADDRESS_CONTROL, shift_many)
+    run.read(run.bus_free(), ADDRESS_CONTROL)
+    return run
+
+
+def safe_reset_edge(run, after, before):
+    """Middle of the edges in [after, before) where rst_n may fall without
+    cutting a record's results."""
+    constants = run.model.constants
+    good = []
+    for edge in range(after, before):
+        fine = True
+        for record in run.datapath.records:
+            if record.commit >= edge or record.killed:
+                continue
+            if edge <= record.trailer_edge and edge > record.boundary + numerics.GATE_POINTS - 1 - 8:
+                fine = False
+                break
+            if record.boundary - 8 <= edge <= record.boundary + 8:
+                fine = False
+                break
+        if fine:
+            good.append(edge)
+    check(good, "resets: no edge for rst_n")
+    runs = [[good[0]]]
+    for edge in good[1:]:
+        if edge == runs[-1][-1] + 1:
+            runs[-1].append(edge)
+        else:
+            runs.append([edge])
+    longest = max(runs, key=len)
+    return longest[len(longest) // 2]
+
+
+def write_and_read(run, edge, address, value):
+    run.write(edge, address, value)
+    run.read(edge + 1, address)
+
+
+def resets(model):
+    run = Run("resets", model, 6)
+    constants = model.constants
+    tables = small_tables(run.lanes)
+    gratings = gratings_for(tables, run.random, amplitude=1500.0)
+    minimum_clk, minimum_hclk = 16, 8
+    long_sweep = max(1100, constants["LATENCY"] - constants["BIN0_DELAY"] + 100)
+
+    # rst_n rises at edge 16: samples at 16 and 17 (marks) are ignored, the mark at 18 opens a record
+    run.scenario.clk_resets.append((0, minimum_clk))
+    run.scenario.hclk_resets.append((0, 20))
+    rising = minimum_clk
+    phases = [0.5] * rising + [0.5, 0.5]
+    run.samples(phases, gratings, marks=(rising, rising + 1))
+    run.notes.append(f"marks at edges {rising}, {rising + 1} and {rising + 2}: only the last one is taken")
+    run.sweep(gratings)
+
+    # host accesses in the first, second and third hclk cycle after hresetn rises
+    write_and_read(run, hclk_to_clk(20) - 1, ADDRESS_CONTROL, 5)
+    run.scenario.hclk_resets.append((70, 70 + minimum_hclk))
+    write_and_read(run, hclk_to_clk(70 + minimum_hclk + 1) - 1, ADDRESS_CONTROL, 7)
+    run.scenario.hclk_resets.append((132, 132 + minimum_hclk))
+    write_and_read(run, hclk_to_clk(132 + minimum_hclk + 2) - 1, ADDRESS_CONTROL, 3)
+    run.notes.append("host lines right after each hresetn aim at its first, second and third hclk cycle, "
+                     "taking hclk edge h near clk edge 2h")
+    edge = load_all(run, run.bus_free(), tables)
+    run.write(edge, ADDRESS_CONTROL, 2)
+    run.notes.append("power shift 2")
+
+    # traffic, then rst_n alone while a long sweep runs
+    run.sweep(gratings, points=long_sweep)
+    run.sweep(gratings)
+    first_long = run.sweep(gratings, points=2600)
+    run.settle()
+    del run.rows[run.stimulus_end:]
+    run.commit(run.bus_free(), range(run.lanes))
+    records = run.datapath.records
+    reset_edge = safe_reset_edge(run, records[2].commit + 1, records[3].commit + constants["BIN0_DELAY"])
+    check(reset_edge > first_long + 20, "resets: rst_n must fall mid-sweep")
+    run.scenario.clk_resets.append((reset_edge, reset_edge + minimum_clk))
+    check(run.bus_free() < reset_edge - 10, "resets: host busy at rst_n")
+    run.notes.append(f"rst_n alone from edge {reset_edge} for {minimum_clk} edges, released mid-sweep")
+    release = reset_edge + minimum_clk
+    check(first_long + 2600 > release + 200, "resets: the sweep must outlast rst_n")
+
+    # after rst_n every register is clear: read them, reload the tables
+    edge = release + 6
+    for address in (ADDRESS_CONTROL, ADDRESS_STATUS, ADDRESS_COMMIT, ADDRESS_FREEZE, ADDRESS_REJECT):
+        run.read(edge, address)
+        edge += 1
+    run.read(edge, run.gate_address(0, 0))
+    run.shadow = [[0] * numerics.GATE_POINTS for _ in range(run.lanes)]
+    edge = load_all(run, edge + 1, tables)
+    run.write(edge, ADDRESS_CONTROL, 2)
+    for number in range(4):
+        run.sweep(gratings)
+    run.settle()
+    del run.rows[run.stimulus_end:]
+    run.commit(run.bus_free(), range(run.lanes))
+    records = [r for r in run.datapath.records if not r.killed]
+
+    # hresetn alone while results flow
+    middle = (records[-2].boundary + records[-1].trailer_edge) // 2
+    hreset = middle // 2
+    run.scenario.hclk_resets.append((hreset, hreset + minimum_hclk))
+    check(run.bus_free() < hclk_to_clk(hreset) * 99 // 100 - 20, "resets: host busy at hresetn")
+    after = hclk_to_clk(hreset + minimum_hclk) * 101 // 100 + 20
+    write_and_read(run, after, ADDRESS_FREEZE, 0)
+    run.notes.append(f"hresetn alone from hclk edge {hreset} for {minimum_hclk} edges")
+
+    # both resets together after a long sweep, with marks in the first three edges
+    run.sweep(gratings, points=long_sweep)
+    run.sweep(gratings)
+    last_long = run.sweep(gratings, points=2600)
+    run.settle()
+    del run.rows[run.stimulus_end:]
+    records = run.datapath.records
+    reset_edge = safe_reset_edge(run, records[-2].commit + 1, records[-1].commit + constants["BIN0_DELAY"])
+    reset_edge = max(reset_edge, run.bus_free() * 101 // 100 + 40)
+    check(reset_edge > last_long + 20, "resets: second rst_n must fall mid-sweep")
+    release = reset_edge + minimum_clk
+    del run.rows[release:]
+    run.scenario.clk_resets.append((reset_edge, release))
+    run.scenario.hclk_resets.append((reset_edge // 2, reset_edge // 2 + minimum_hclk))
+    run.notes.append(f"rst_n and hresetn together from edge {reset_edge} (hclk edge {reset_edge // 2})")
+    run.samples([0.5, 0.5], gratings, marks=(0, 1))
+    run.sweep(gratings)
+    run.sweep(gratings)
+    run.notes.append(f"marks at edges {release}, {release + 1} and {release + 2}: only the last one is taken")
+
+    edge = hclk_to_clk(reset_edge // 2 + minimum_hclk) * 101 // 100 + 20
+    edge = max(edge, release + 6)
+    write_and_read(run, edge, ADDRESS_CONTROL, 2)
+    run.shadow = [[0] * numerics.GATE_POINTS for _ in range(run.lanes)]
+    edge = load_all(run, edge + 2, tables)
+    run.settle()
+    run.commit(run.bus_free(), range(run.lanes))
+    return run
+
+
+def host(model):
+    run = Run("host", model, 7)
+    lanes = run.lanes
+    run.scenario.clk_resets.append((0, 16))
+    run.scenario.hclk_resets.append((0, 12))
+    run.idle(24)
+    tables = [[32 * i for i in range(32)], [40, 60, 80, 1000, 200, 150, 700], [500, 600]][:lanes]
+    while len(tables) < lanes:
+        tables.append([300 + 40 * lanes])
+    gratings = gratings_for(tables[:1], run.random, amplitude=800.0)
+    gratings += [waveforms.Grating(s + 16, 1500.0, run.random.uniform(150, 870), 50.0) for t in tables[1:] for s in t]
+    scale = waveforms.peak_scale([n + 0.5 for n in range(1024)], gratings, 7000)
+    sweeps = 30
+    for number in range(sweeps):
+        run.sweep(drifted(gratings, 2 * number), scale=scale)
+    datapath = run.settle()
+    boundaries = run.boundaries()
+    records = datapath.records
+
+    # every register after reset, the first one in the second hclk cycle after hresetn
+    edge = hclk_to_clk(12 + 1) - 1
+    registers = [0x0000, ADDRESS_CONTROL, ADDRESS_STATUS, ADDRESS_COMMIT, ADDRESS_FREEZE]
+    registers += [ADDRESS_REJECT + 4 * k for k in range(lanes)]
+    registers += [run.gate_address(k, e) for k in range(lanes) for e in (0, 31)]
+    registers += [ADDRESS_SPECTRUM + k * SPECTRUM_STRIDE for k in range(lanes)]
+    for address in registers:
+        run.read(edge, address)
+        edge += 1
+
+    # address-phase errors
+    errors = [("R", ADDRESS_CONTROL, 0, 0), ("W", ADDRESS_CONTROL, 1, 1), ("R", ADDRESS_STATUS, 1, 0),
+              ("R", 0x0006, 0, 2), ("W", 0x0002, 1, 2), ("R", 0x1001, 0, 2)]
+    errors += [("R", address, 0, 2) for address in (0x0024, 0x0100, 0x0FFC, 0x2000, 0x4000, 0xA000, 0xFFFC, 0x1200)]
+    errors += [("W", address, 0x12345678, 2) for address in (0x0028, 0x7FFC)]
+    if lanes < 4:
+        errors += [("R", ADDRESS_REJECT + 4 * lanes, 0, 2), ("W", run.gate_address(lanes, 0), ENABLE, 2),
+                   ("R", run.gate_address(lanes, 31), 0, 2), ("R", ADDRESS_SPECTRUM + lanes * SPECTRUM_STRIDE, 0, 2)]
+    errors += [("W", address, 0xFFFFFFFF, 2) for address in (0x0000, ADDRESS_STATUS, ADDRESS_REJECT, ADDRESS_SPECTRUM)]
+    errors += [("W", ADDRESS_COMMIT, 1 << lanes, 2), ("W", ADDRESS_COMMIT, 0x100, 2)]
+    for kind, address, data, size in errors:
+        if kind == "R":
+            run.read(edge, address, size)
+        else:
+            run.write(edge, address, data, size)
+        edge += 1
+
+    # tables, read back, commit, then the pending errors before the boundary
+    edge = load_all(run, edge, tables)
+    for lane in range(lanes):
+        for entry in (0, 3, 7):
+            run.read(edge, run.gate_address(lane, entry))
+            edge += 1
+    shift = power_shift(model, records[0], [s for t in tables for s in t if s <= 992])
+    write_and_read(run, run.clear_edge(run.bus_free()), ADDRESS_CONTROL, shift)
+    commit_edge = run.commit(run.bus_free(), range(lanes))
+    target = next(b for b in boundaries if b > commit_edge + 400)
+    for address in (ADDRESS_COMMIT, ADDRESS_STATUS):
+        run.read(commit_edge + 1, address)
+    for lane in range(lanes):
+        run.read(commit_edge + 1, ADDRESS_REJECT + 4 * lane)
+    run.write(commit_edge + 1, ADDRESS_COMMIT, 1 << 1)
+    run.write(commit_edge + 1, run.gate_address(1, 2), ENABLE | 300)
+    run.write(commit_edge + 1, ADDRESS_COMMIT, 1)
+    check(transfer_windows(run.host)[-1][1] < target - 2, "host: pending checks reach the boundary")
+    after = run.clear_edge(target + 1)
+    run.read(after, ADDRESS_COMMIT)
+    run.read(after, ADDRESS_STATUS)
+    run.notes.append(f"tables committed at edge {commit_edge}, taken at the boundary at edge {target}")
+
+    # a new power shift between boundaries
+    later = next(b for b in boundaries if b > run.bus_free() + 200)
+    write_and_read(run, run.clear_edge(later + 1), ADDRESS_CONTROL, shift + 1)
+    run.notes.append(f"power shift {shift}, then {shift + 1} from the boundary after edge {later}")
+
+    # freeze lane 0 and read its whole spectrum memory once it is stable
+    freeze_edge = run.clear_edge(run.bus_free())
+    run.write(freeze_edge, ADDRESS_FREEZE, 1)
+    run.read(freeze_edge + 1, ADDRESS_FREEZE)
+    frozen_at = next(r for r in records if r.boundary > freeze_edge)
+    previous = records[records.index(frozen_at) - 1]
+    edge = run.clear_edge(max(previous.trailer_edge + 1, run.bus_free()))
+    run.read(edge, ADDRESS_STATUS)
+    for word in range(numerics.GATE_POINTS * 16):
+        run.read(edge, ADDRESS_SPECTRUM + 4 * word)
+    run.notes.append(f"lane 0 frozen from sweep {frozen_at.sweep}; its memory holds sweep {previous.sweep}")
+    check(transfer_windows(run.host)[-1][2] < records[-1].trailer_edge, "host: add sweeps for the readout")
+    return run
+
+
+def boundary(model):
+    run = Run("boundary", model, 8)
+    lanes = run.lanes
+    check(lanes >= 3, "boundary: needs three lanes")
+    run.scenario.clk_resets.append((0, 16))
+    run.scenario.hclk_resets.append((0, 8))
+    run.idle(24)
+    base = [[128 * i for i in range(8)], [40 + 128 * i for i in range(8)], [80 + 128 * i for i in range(8)]]
+    moved = [list(t) for t in base]
+    for lane in (1, 2):
+        moved[lane][2] += 20
+        moved[lane][5] += 20
+    gratings = gratings_for(base, run.random, amplitude=1500.0)
+    scale = waveforms.peak_scale([n + 0.5 for n in range(1024)], gratings, 7000)
+    tests = 80
+    setup = 2
+    for number in range(setup + tests + 1):
+        run.sweep(drifted(gratings, number % 7), scale=scale)
+    datapath = run.settle()
+    records = datapath.records
+    check(len(records) == setup + tests + 1, "boundary: every sweep must be accepted")
+
+    shift = power_shift(model, records[0], [s for t in base + moved for s in t])
+    run.write(30, ADDRESS_CONTROL, shift)
+    edge = load_all(run, 31, base)
+    run.commit(run.bus_free(), range(3))
+    check(run.bus_free() < records[0].boundary, "boundary: setup is late")
+
+    # per sweep: next table of the committing lane, a plain commit of lane 0 with a
+    # GATE write across its boundary, and a FREEZE and a COMMIT write across it
+    tables = {1: base[1], 2: base[2]}
+    freeze = 0
+    for number in range(tests):
+        record = records[setup + number]
+        edge_of = record.boundary
+        lane = 1 + number % 2
+        tables[lane] = moved[lane] if tables[lane] is base[lane] else base[lane]
+        lines = []
+        for entry, start in enumerate(tables[lane]):
+            if ENABLE | start != run.shadow[lane][entry]:
+                lines.append((edge_of - 800 + len(lines), True, run.gate_address(lane, entry), ENABLE | start))
+                run.shadow[lane][entry] = ENABLE | start
+        lines.append((edge_of - 600, True, ADDRESS_COMMIT, 1))
+        lines.append((edge_of - 190 + 3 * number, True, run.gate_address(0, 0), run.shadow[0][0]))
+        offset = -40 + number
+        freeze ^= 1
+        pair = [(ADDRESS_FREEZE, freeze), (ADDRESS_COMMIT, 1 << lane)]
+        if number % 2:
+            pair.reverse()
+        lines.append((edge_of + offset - 15, True) + pair[0])
+        lines.append((edge_of + offset - 14, True) + pair[1])
+        for when, write, address, data in sorted(lines, key=lambda line: line[0]):
+            run.write(when, address, data)
+    run.notes.append("FREEZE (lane 0) and COMMIT (lanes 1 and 2 in turn) writes step one edge a sweep "
+                     "from 55 edges before to 25 edges after the boundary, from sweep 2 on")
+    run.notes.append("a GATE write to lane 0, whose commit is pending, steps three edges a sweep "
+                     "from 190 edges before the boundary")
+    return run
+
+
+RUNS = {
+    "workload": workload,
+    "resets": resets,
+    "host": host,
+    "records": records,
+    "frontend": frontend,
+    "corners": corners,
+    "tables": tables_run,
+    "boundary": boundary,
+}
+
+
+def main(names):
+    model = Model()
+    for name in names or [n for n in RUNS if RUNS[n]]:
+        run = RUNS[name](model)
+        outcome = run.finish()
+        run.write_folder(outcome)
+        variants = sum(1 for line in outcome.expected_lines if line.startswith("F ")) // 2
+        print(f"{name}: {len(run.rows)} edges, {len(outcome.commit_lines)} trailers, "
+              f"{sum(1 for l in outcome.expected_lines if l.startswith('R '))} result lines, "
+              f"{len(run.host)} transfers, {variants} variant pairs")
+        for entry in getattr(run, "summary", []):
+            print("   commit %d count %d rdrop %d pdrop %d pskip %d" % entry)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
