@@ -26,7 +26,7 @@ module ofdr_fft (
   // Edges from pair_first at the inputs to bin_first at the outputs: the
   // input register, the pair stage, nine feedback stages of 2^n + 1 edges,
   // four multipliers and the output register.
-  localparam int TWIDDLE_EDGES = 4;
+  localparam int TWIDDLE_EDGES = 3;
   localparam int FFT_DELAY = 1 + 1 + (1022 + 9) + 4 * TWIDDLE_EDGES + 1;
 
   // The enable must also cover the edge that clears bin_valid after the
@@ -82,17 +82,17 @@ module ofdr_fft (
   // stage outputs, stage inputs and feedback delays
   logic signed [15:0] stage_re [10];
   logic signed [15:0] stage_im [10];
-  logic               stage_first [10];
+  logic               stage_first_next [10];
   logic [7:0]         stage_sweep [10];
   logic signed [15:0] feed_re [1:9];
   logic signed [15:0] feed_im [1:9];
-  logic               feed_first [1:9];
+  logic               feed_first_next [1:9];
   logic [7:0]         feed_sweep [1:9];
   logic [31:0]        delay_write [1:9];
   logic [31:0]        delay_read [1:9];
   logic signed [15:0] twiddle_re [4];
   logic signed [15:0] twiddle_im [4];
-  logic               twiddle_first [4];
+  logic               twiddle_first_next [4];
   logic [7:0]         twiddle_sweep [4];
 
   // twiddle multipliers ahead of the spans 4, 16, 64 and 256
@@ -109,16 +109,16 @@ module ofdr_fft (
     ofdr_fft_twiddle #(
       .SPAN_BITS (2 * i + 2)
     ) u_multiply (
-      .clk       (twiddle_clk),
-      .reset_n   (reset_n),
-      .in_re     (stage_re[2 * i + 1]),
-      .in_im     (stage_im[2 * i + 1]),
-      .in_first  (stage_first[2 * i + 1]),
-      .in_sweep  (stage_sweep[2 * i + 1]),
-      .out_re    (twiddle_re[i]),
-      .out_im    (twiddle_im[i]),
-      .out_first (twiddle_first[i]),
-      .out_sweep (twiddle_sweep[i])
+      .clk            (twiddle_clk),
+      .reset_n        (reset_n),
+      .in_re          (stage_re[2 * i + 1]),
+      .in_im          (stage_im[2 * i + 1]),
+      .in_first_next  (stage_first_next[2 * i + 1]),
+      .in_sweep       (stage_sweep[2 * i + 1]),
+      .out_re         (twiddle_re[i]),
+      .out_im         (twiddle_im[i]),
+      .out_first_next (twiddle_first_next[i]),
+      .out_sweep      (twiddle_sweep[i])
     );
   end
 
@@ -135,29 +135,28 @@ module ofdr_fft (
 
     if (n == 0) begin : g_pair
       ofdr_fft_pair u_pair (
-        .clk       (stage_clk[0]),
-        .reset_n   (reset_n),
-        .in_valid  (input_valid),
-        .in_first  (input_first),
-        .in_a_re   (input_a_re),
-        .in_a_im   (input_a_im),
-        .in_b_re   (input_b_re),
-        .in_b_im   (input_b_im),
-        .in_sweep  (input_sweep),
-        .out_re    (stage_re[0]),
-        .out_im    (stage_im[0]),
-        .out_first (stage_first[0]),
-        .out_sweep (stage_sweep[0])
+        .clk      (stage_clk[0]),
+        .in_valid (input_valid),
+        .in_a_re  (input_a_re),
+        .in_a_im  (input_a_im),
+        .in_b_re  (input_b_re),
+        .in_b_im  (input_b_im),
+        .out_re   (stage_re[0]),
+        .out_im   (stage_im[0])
       );
+
+      // the pair stage puts out sample 0 one edge after the input register
+      assign stage_first_next[0] = input_first;
+      assign stage_sweep[0] = input_sweep;
     end else if (n % 2 == 0) begin : g_after_twiddle
       assign feed_re[n] = twiddle_re[n / 2 - 1];
       assign feed_im[n] = twiddle_im[n / 2 - 1];
-      assign feed_first[n] = twiddle_first[n / 2 - 1];
+      assign feed_first_next[n] = twiddle_first_next[n / 2 - 1];
       assign feed_sweep[n] = twiddle_sweep[n / 2 - 1];
     end else begin : g_after_stage
       assign feed_re[n] = stage_re[n - 1];
       assign feed_im[n] = stage_im[n - 1];
-      assign feed_first[n] = stage_first[n - 1];
+      assign feed_first_next[n] = stage_first_next[n - 1];
       assign feed_sweep[n] = stage_sweep[n - 1];
     end
 
@@ -166,18 +165,18 @@ module ofdr_fft (
         .SPAN_BITS (n),
         .ROTATE    (n % 2 == 1)
       ) u_feedback (
-        .clk         (stage_clk[n]),
-        .reset_n     (reset_n),
-        .in_re       (feed_re[n]),
-        .in_im       (feed_im[n]),
-        .in_first    (feed_first[n]),
-        .in_sweep    (feed_sweep[n]),
-        .out_re      (stage_re[n]),
-        .out_im      (stage_im[n]),
-        .out_first   (stage_first[n]),
-        .out_sweep   (stage_sweep[n]),
-        .delay_write (delay_write[n]),
-        .delay_read  (delay_read[n])
+        .clk            (stage_clk[n]),
+        .reset_n        (reset_n),
+        .in_re          (feed_re[n]),
+        .in_im          (feed_im[n]),
+        .in_first_next  (feed_first_next[n]),
+        .in_sweep       (feed_sweep[n]),
+        .out_re         (stage_re[n]),
+        .out_im         (stage_im[n]),
+        .out_first_next (stage_first_next[n]),
+        .out_sweep      (stage_sweep[n]),
+        .delay_write    (delay_write[n]),
+        .delay_read     (delay_read[n])
       );
     end
 
@@ -274,14 +273,18 @@ module ofdr_fft (
     .gated_clk   (output_clk)
   );
 
+  logic output_first;
+
   always_ff @(posedge output_clk or negedge reset_n) begin
     if (!reset_n) begin
+      output_first <= 1'b0;
       bin_valid <= 1'b0;
       bin_first <= 1'b0;
       bin_index <= '0;
     end else begin
-      bin_first <= stage_first[9];
-      if (stage_first[9]) begin
+      output_first <= stage_first_next[9];
+      bin_first <= output_first;
+      if (output_first) begin
         bin_valid <= 1'b1;
         bin_index <= '0;
       end else if (bin_valid) begin
@@ -294,7 +297,7 @@ module ofdr_fft (
   always_ff @(posedge output_clk) begin
     bin_re <= stage_re[9];
     bin_im <= stage_im[9];
-    if (stage_first[9]) begin
+    if (output_first) begin
       bin_sweep <= stage_sweep[9];
     end
   end

@@ -1,18 +1,13 @@
 // First radix-2 stage: butterfly of one buffer pair, sum then difference
 module ofdr_fft_pair (
   input  logic               clk,
-  input  logic               reset_n,
   input  logic               in_valid,
-  input  logic               in_first,
   input  logic signed [15:0] in_a_re,
   input  logic signed [15:0] in_a_im,
   input  logic signed [15:0] in_b_re,
   input  logic signed [15:0] in_b_im,
-  input  logic [7:0]         in_sweep,
   output logic signed [15:0] out_re,
-  output logic signed [15:0] out_im,
-  output logic               out_first,
-  output logic [7:0]         out_sweep
+  output logic signed [15:0] out_im
 );
 
   logic signed [15:0] sum_re;
@@ -44,20 +39,6 @@ module ofdr_fft_pair (
     end else begin
       out_re <= held_re;
       out_im <= held_im;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (in_first) begin
-      out_sweep <= in_sweep;
-    end
-  end
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      out_first <= 1'b0;
-    end else begin
-      out_first <= in_first;
     end
   end
 

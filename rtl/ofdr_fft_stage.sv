@@ -13,11 +13,11 @@ module ofdr_fft_stage #(
   input  logic               reset_n,
   input  logic signed [15:0] in_re,
   input  logic signed [15:0] in_im,
-  input  logic               in_first,
+  input  logic               in_first_next,
   input  logic [7:0]         in_sweep,
   output logic signed [15:0] out_re,
   output logic signed [15:0] out_im,
-  output logic               out_first,
+  output logic               out_first_next,
   output logic [7:0]         out_sweep,
   output logic [31:0]        delay_write,
   input  logic [31:0]        delay_read
@@ -25,28 +25,32 @@ module ofdr_fft_stage #(
 
   localparam int SPAN = 1 << SPAN_BITS;
 
-  // position of the incoming sample in its record
-  logic [9:0] count;
-  logic       running;
+  // Position of the incoming sample in its record. The first-sample token
+  // comes one edge ahead of the sample, so the butterfly controls are
+  // registers and the token stays out of the butterfly path.
   logic [9:0] position;
-  logic       active;
+  logic       running;
+  logic [9:0] position_next;
+  logic       running_next;
   logic       second_half;
   logic       rotate;
 
-  assign position = in_first ? 10'd0 : count;
-  assign active = in_first | running;
-  assign second_half = active & position[SPAN_BITS];
-  assign rotate = ROTATE & second_half & position[SPAN_BITS - 1];
+  assign position_next = in_first_next ? 10'd0 : position + 10'd1;
+  assign running_next = in_first_next | (running & (position != 10'd1023));
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      count <= '0;
+      position <= '0;
       running <= 1'b0;
-      out_first <= 1'b0;
+      second_half <= 1'b0;
+      rotate <= 1'b0;
+      out_first_next <= 1'b0;
     end else begin
-      count <= position + 10'd1;
-      running <= active & (position != 10'd1023);
-      out_first <= active & (position == 10'(SPAN));
+      position <= position_next;
+      running <= running_next;
+      second_half <= running_next & position_next[SPAN_BITS];
+      rotate <= ROTATE & running_next & position_next[SPAN_BITS] & position_next[SPAN_BITS - 1];
+      out_first_next <= running_next & (position_next == 10'(SPAN));
     end
   end
 
@@ -88,7 +92,7 @@ module ofdr_fft_stage #(
   end
 
   always_ff @(posedge clk) begin
-    if (in_first) begin
+    if (in_first_next) begin
       out_sweep <= in_sweep;
     end
   end

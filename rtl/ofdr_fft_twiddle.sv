@@ -1,8 +1,8 @@
 // General twiddle multiplier ahead of a stage pair of span h = 2^SPAN_BITS.
 // The sample at offset k1 + m*h of each block of 4h is multiplied by
 // W_1024^(k1 * sigma(m) * 1024/(4h)), with sigma = 0, 2, 1, 3. The weight is
-// looked up one edge ahead of two product stages, and the rounding and
-// saturation of the two sums take a third.
+// looked up in the edge before its sample arrives, then two product stages
+// follow, and the rounding and saturation of the two sums take a third.
 module ofdr_fft_twiddle #(
   parameter int SPAN_BITS = 2
 ) (
@@ -10,11 +10,11 @@ module ofdr_fft_twiddle #(
   input  logic               reset_n,
   input  logic signed [15:0] in_re,
   input  logic signed [15:0] in_im,
-  input  logic               in_first,
+  input  logic               in_first_next,
   input  logic [7:0]         in_sweep,
   output logic signed [15:0] out_re,
   output logic signed [15:0] out_im,
-  output logic               out_first,
+  output logic               out_first_next,
   output logic [7:0]         out_sweep
 );
 
@@ -47,23 +47,25 @@ module ofdr_fft_twiddle #(
     assign weight_table_im[k] = ofdr_tables_pkg::TWIDDLE_IM[exponent(k)];
   end
 
-  // offset of the incoming sample in its block
-  logic [OFFSET_BITS-1:0] count;
+  // offset of the incoming sample in its block, and its weight
   logic [OFFSET_BITS-1:0] offset;
+  logic [OFFSET_BITS-1:0] offset_next;
+  logic signed [15:0]     weight_re;
+  logic signed [15:0]     weight_im;
 
-  assign offset = in_first ? '0 : count;
+  assign offset_next = in_first_next ? '0 : offset + 1'b1;
 
-  // weight lookup
-  logic signed [15:0] value_re;
-  logic signed [15:0] value_im;
-  logic signed [15:0] weight_re;
-  logic signed [15:0] weight_im;
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      offset <= '0;
+    end else begin
+      offset <= offset_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    value_re <= in_re;
-    value_im <= in_im;
-    weight_re <= weight_table_re[offset];
-    weight_im <= weight_table_im[offset];
+    weight_re <= weight_table_re[offset_next];
+    weight_im <= weight_table_im[offset_next];
   end
 
   // Partial products. Each weight is split into a signed high byte and an
@@ -78,14 +80,14 @@ module ofdr_fft_twiddle #(
   logic signed [24:0] product_ir_low;
 
   always_ff @(posedge clk) begin
-    product_rr_high <= 24'(value_re) * 24'($signed(weight_re[15:8]));
-    product_rr_low <= 25'(value_re) * 25'($signed({1'b0, weight_re[7:0]}));
-    product_ii_high <= 24'(value_im) * 24'($signed(weight_im[15:8]));
-    product_ii_low <= 25'(value_im) * 25'($signed({1'b0, weight_im[7:0]}));
-    product_ri_high <= 24'(value_re) * 24'($signed(weight_im[15:8]));
-    product_ri_low <= 25'(value_re) * 25'($signed({1'b0, weight_im[7:0]}));
-    product_ir_high <= 24'(value_im) * 24'($signed(weight_re[15:8]));
-    product_ir_low <= 25'(value_im) * 25'($signed({1'b0, weight_re[7:0]}));
+    product_rr_high <= 24'(in_re) * 24'($signed(weight_re[15:8]));
+    product_rr_low <= 25'(in_re) * 25'($signed({1'b0, weight_re[7:0]}));
+    product_ii_high <= 24'(in_im) * 24'($signed(weight_im[15:8]));
+    product_ii_low <= 25'(in_im) * 25'($signed({1'b0, weight_im[7:0]}));
+    product_ri_high <= 24'(in_re) * 24'($signed(weight_im[15:8]));
+    product_ri_low <= 25'(in_re) * 25'($signed({1'b0, weight_im[7:0]}));
+    product_ir_high <= 24'(in_im) * 24'($signed(weight_re[15:8]));
+    product_ir_low <= 25'(in_im) * 25'($signed({1'b0, weight_re[7:0]}));
   end
 
   // complex sums
@@ -121,23 +123,21 @@ module ofdr_fft_twiddle #(
     out_im <= round_weight(full_im);
   end
 
-  // position and sweep tokens
-  logic [2:0] first_delay;
+  // first-sample and sweep tokens
+  logic [1:0] first_delay;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      count <= '0;
       first_delay <= '0;
-      out_first <= 1'b0;
+      out_first_next <= 1'b0;
     end else begin
-      count <= offset + 1'b1;
-      first_delay <= {first_delay[1:0], in_first};
-      out_first <= first_delay[2];
+      first_delay <= {first_delay[0], in_first_next};
+      out_first_next <= first_delay[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_first) begin
+    if (in_first_next) begin
       out_sweep <= in_sweep;
     end
   end
