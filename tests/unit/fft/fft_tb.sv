@@ -2,7 +2,7 @@
 module fft_tb;
 
   // edges from pair_first to bin_first, both counted as the edge that samples them
-  localparam int FFT_DELAY = 1050;
+  localparam int FFT_DELAY = 1046;
   localparam int MAX_RECORDS = 64;
   localparam int PAIRS = 512;
   localparam int BINS = 1024;
