@@ -405,7 +405,7 @@ module ofdr_result_checker
     int  mark;
     int  spacing;
     bit  missing;
-    if (trailer_order.size() == 0) begin
+    if (expect_nothing || trailer_order.size() == 0) begin
       return;
     end
     largest = -1;
