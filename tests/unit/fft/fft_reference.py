@@ -117,8 +117,9 @@ def short(rng, count):
 
 
 def records(rng):
-    """(name, points, gap): gap is the edges from the previous record's first
-    pair, or from the reset release for the first record."""
+    """(name, points, gap[, reset]): gap is the edges from the previous
+    record's first pair, or from the reset release for the first record.
+    With reset, the bench resets the block in the middle of the record."""
     cases = [
         ("random", uniform(rng), 6),
         ("random, back to back", uniform(rng), SPACING),
@@ -138,6 +139,8 @@ def records(rng):
     for index in range(3):
         cases.append((f"random full-scale signs {index}", signs(rng), SPACING))
     cases.append(("short record of 600 points", short(rng, 600), SPACING + 300))
+    cases.append(("random, cut by a reset with the record before it", uniform(rng), SPACING, True))
+    cases.append(("random after the reset", uniform(rng), 1500))
     cases.append(("random after the pipeline stopped", uniform(rng), 6000))
     cases.append(("random, one record then idle", uniform(rng), 4000))
     return cases
@@ -163,9 +166,9 @@ def main():
     schedule = [f"{len(cases):08x}"]
     pairs = []
     expected = []
-    for number, (name, points, gap) in enumerate(cases):
+    for number, (name, points, gap, *reset) in enumerate(cases):
         sweep = (0x40 + 3 * number) & 0xFF
-        schedule.append(f"{(gap << 8) | sweep:08x}")
+        schedule.append(f"{(int(bool(reset)) << 31) | (gap << 8) | sweep:08x}")
         for j in range(POINTS // 2):
             a = points[numerics.bitrev(j, 9)]
             b = points[numerics.bitrev(j, 9) + POINTS // 2]

@@ -6,6 +6,8 @@ module fft_tb;
   localparam int MAX_RECORDS = 64;
   localparam int PAIRS = 512;
   localparam int BINS = 1024;
+  localparam int RESET_OFFSET = 301;
+  localparam int RESET_EDGES = 16;
 
   logic               clk;
   logic               reset_n;
@@ -54,6 +56,9 @@ module fft_tb;
   int          records;
   int          start_edge [MAX_RECORDS];
   logic [7:0]  sweep [MAX_RECORDS];
+  logic        reset_inside [MAX_RECORDS];
+  int          cut_edge [MAX_RECORDS];
+  int          reset_edge;
 
   // Inputs are driven and outputs read at the falling edge, for the rising
   // edge numbered upcoming.
@@ -106,7 +111,8 @@ module fft_tb;
     record = -1;
     bin = 0;
     for (int r = 0; r < records; r++) begin
-      if (upcoming >= start_edge[r] + FFT_DELAY && upcoming < start_edge[r] + FFT_DELAY + BINS) begin
+      if (upcoming >= start_edge[r] + FFT_DELAY && upcoming < start_edge[r] + FFT_DELAY + BINS
+          && upcoming < cut_edge[r]) begin
         record = r;
         bin = upcoming - start_edge[r] - FFT_DELAY;
       end
@@ -150,6 +156,19 @@ module fft_tb;
     end
   endtask
 
+  function automatic int expected_bins();
+    int total;
+    total = 0;
+    for (int r = 0; r < records; r++) begin
+      for (int bin = 0; bin < BINS; bin++) begin
+        if (start_edge[r] + FFT_DELAY + bin < cut_edge[r]) begin
+          total++;
+        end
+      end
+    end
+    return total;
+  endfunction
+
   initial begin
     string directory;
     if (!$value$plusargs("cases=%s", directory)) begin
@@ -166,13 +185,29 @@ module fft_tb;
     checked = 0;
     errors = 0;
     gate_checks = 0;
-    start_edge[0] = 5 + int'(schedule[1][31:8]);
-    sweep[0] = schedule[1][7:0];
-    for (int r = 1; r < records; r++) begin
-      start_edge[r] = start_edge[r - 1] + int'(schedule[r + 1][31:8]);
+    start_edge[0] = 5 + int'(schedule[1][30:8]);
+    for (int r = 0; r < records; r++) begin
+      if (r > 0) begin
+        start_edge[r] = start_edge[r - 1] + int'(schedule[r + 1][30:8]);
+      end
       sweep[r] = schedule[r + 1][7:0];
+      reset_inside[r] = schedule[r + 1][31];
+      cut_edge[r] = 1 << 30;
     end
     end_edge = start_edge[records - 1] + FFT_DELAY + BINS + 3000;
+
+    // A reset in the middle of a record's input loses that record and every
+    // bin still in the pipeline. The rest of its pairs arrive without a
+    // first pair and must give nothing.
+    reset_edge = -1;
+    for (int r = 0; r < records; r++) begin
+      if (reset_inside[r]) begin
+        reset_edge = start_edge[r] + RESET_OFFSET;
+        for (int earlier = 0; earlier <= r; earlier++) begin
+          cut_edge[earlier] = reset_edge;
+        end
+      end
+    end
 
     reset_n = 1'b1;
     pair_valid = 1'b0;
@@ -181,8 +216,11 @@ module fft_tb;
     reset_n = 1'b0;
     while (upcoming < end_edge) begin
       @(negedge clk);
-      if (upcoming == 5) begin
+      if (upcoming == 5 || upcoming == reset_edge + RESET_EDGES) begin
         reset_n = 1'b1;
+      end
+      if (upcoming == reset_edge) begin
+        reset_n = 1'b0;
       end
       if (reset_n) begin
         check();
@@ -195,7 +233,7 @@ module fft_tb;
     if (u_dut.enable !== 1'b0) begin
       fail("pipeline enable still on at the end");
     end
-    if (driven != records * PAIRS || checked != records * BINS) begin
+    if (driven != records * PAIRS || checked != expected_bins()) begin
       fail($sformatf("drove %0d pairs and checked %0d bins", driven, checked));
     end
 
