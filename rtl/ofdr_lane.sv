@@ -259,25 +259,27 @@ module ofdr_lane #(
   );
 
   // Buffer and peak
-  logic        capture_valid;
-  logic [15:0] capture_power [5];
-  logic [4:0]  capture_index;
-  logic [15:0] capture_peak;
-  logic [1:0]  capture_slot;
+  logic               capture_valid;
+  logic [18:0]        capture_sum;
+  logic signed [19:0] capture_weighted;
+  logic [4:0]         capture_index;
+  logic [15:0]        capture_peak;
+  logic [1:0]         capture_slot;
 
   ofdr_lane_peak u_peak (
-    .clk           (pipeline_clk),
-    .reset_n       (reset_n),
-    .power_valid   (power_valid),
-    .power_first   (power_first),
-    .power_slot    (power_slot),
-    .power_value   (power_value),
-    .power_time    (power_time),
-    .capture_valid (capture_valid),
-    .capture_power (capture_power),
-    .capture_index (capture_index),
-    .capture_peak  (capture_peak),
-    .capture_slot  (capture_slot)
+    .clk              (pipeline_clk),
+    .reset_n          (reset_n),
+    .power_valid      (power_valid),
+    .power_first      (power_first),
+    .power_slot       (power_slot),
+    .power_value      (power_value),
+    .power_time       (power_time),
+    .capture_valid    (capture_valid),
+    .capture_sum      (capture_sum),
+    .capture_weighted (capture_weighted),
+    .capture_index    (capture_index),
+    .capture_peak     (capture_peak),
+    .capture_slot     (capture_slot)
   );
 
   // Spectrum memory
@@ -327,19 +329,20 @@ module ofdr_lane #(
   logic [1:0]  centroid_slot;
 
   ofdr_lane_centroid u_centroid (
-    .clk             (pipeline_clk),
-    .reset_n         (reset_n),
-    .capture_valid   (capture_valid),
-    .capture_power   (capture_power),
-    .capture_index   (capture_index),
-    .capture_peak    (capture_peak),
-    .capture_slot    (capture_slot),
-    .result_valid    (centroid_valid),
-    .result_position (centroid_position),
-    .result_zero     (centroid_zero),
-    .result_index    (centroid_index),
-    .result_peak     (centroid_peak),
-    .result_slot     (centroid_slot)
+    .clk              (pipeline_clk),
+    .reset_n          (reset_n),
+    .capture_valid    (capture_valid),
+    .capture_sum      (capture_sum),
+    .capture_weighted (capture_weighted),
+    .capture_index    (capture_index),
+    .capture_peak     (capture_peak),
+    .capture_slot     (capture_slot),
+    .result_valid     (centroid_valid),
+    .result_position  (centroid_position),
+    .result_zero      (centroid_zero),
+    .result_index     (centroid_index),
+    .result_peak      (centroid_peak),
+    .result_slot      (centroid_slot)
   );
 
   // Result word

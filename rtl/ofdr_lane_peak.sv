@@ -1,8 +1,9 @@
-// Gate power buffer, peak tracking and the five-power copy for the centroid.
-// Powers arrive in bit-reversed time order, so a tie goes to the lower time
-// index rather than to the earlier arrival. In the edge after a gate's last
-// power is written, the five powers around the peak are copied out of the
-// buffer, and the next gate may overwrite the buffer from then on.
+// Gate power buffer, peak tracking and the centroid sums. Powers arrive in
+// bit-reversed time order, so a tie goes to the lower time index rather
+// than to the earlier arrival. In the edge after a gate's last power is
+// written, the five powers around the peak are read from the buffer into
+// their sum and weighted sum, and the next gate may overwrite the buffer
+// from then on.
 module ofdr_lane_peak (
   input  logic        clk,
   input  logic        reset_n,
@@ -13,8 +14,9 @@ module ofdr_lane_peak (
   input  logic [15:0] power_value,
   output logic [4:0]  power_time,
 
-  output logic        capture_valid,
-  output logic [15:0] capture_power [5],
+  output logic               capture_valid,
+  output logic [18:0]        capture_sum,
+  output logic signed [19:0] capture_weighted,
   output logic [4:0]  capture_index,
   output logic [15:0] capture_peak,
   output logic [1:0]  capture_slot
@@ -44,9 +46,10 @@ module ofdr_lane_peak (
     end
   end
 
-  // First maximum
+  // First maximum, with the time indices of its four neighbours
   logic [15:0] best_power;
   logic [4:0]  best_index;
+  logic [4:0]  best_neighbour [5];
   logic [1:0]  best_slot;
   logic        better;
   logic        last;
@@ -58,14 +61,24 @@ module ofdr_lane_peak (
     if (power_valid && (power_first || better)) begin
       best_power <= power_value;
       best_index <= power_time;
+      for (int offset = 0; offset < 5; offset++) begin
+        best_neighbour[offset] <= power_time + 5'(offset) - 5'd2;
+      end
     end
     if (power_valid && power_first) begin
       best_slot <= power_slot;
     end
   end
 
-  // Copy of the five powers
-  logic capture_request;
+  // Sums of the five powers
+  logic        capture_request;
+  logic [15:0] neighbour [5];
+
+  always_comb begin
+    for (int offset = 0; offset < 5; offset++) begin
+      neighbour[offset] = buffer[best_neighbour[offset]];
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -79,9 +92,10 @@ module ofdr_lane_peak (
 
   always_ff @(posedge clk) begin
     if (capture_request) begin
-      for (int offset = 0; offset < 5; offset++) begin
-        capture_power[offset] <= buffer[5'(best_index + 5'(offset) - 5'd2)];
-      end
+      capture_sum <= 19'(neighbour[0]) + 19'(neighbour[1]) + 19'(neighbour[2])
+                   + 19'(neighbour[3]) + 19'(neighbour[4]);
+      capture_weighted <= (20'(neighbour[4]) <<< 1) + 20'(neighbour[3])
+                        - 20'(neighbour[1]) - (20'(neighbour[0]) <<< 1);
       capture_index <= best_index;
       capture_peak <= best_power;
       capture_slot <= best_slot;

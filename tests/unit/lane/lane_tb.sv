@@ -86,6 +86,7 @@ module lane_tb;
   int passed = 0;
   int failed = 0;
   int collisions = 0;
+  int gated_edges = 0;
 
   task automatic fail(input string message);
     failed++;
@@ -199,6 +200,9 @@ module lane_tb;
     if (dut.u_spectrum_port.collision) begin
       collisions++;
     end
+    if (reset_n && !dut.pipeline_enable) begin
+      gated_edges++;
+    end
   end
 
   initial begin
@@ -270,7 +274,8 @@ module lane_tb;
       fail("no host read met a port A write of its word");
     end
 
-    $display("edges %0d, read collisions %0d", edge_number, collisions);
+    $display("edges %0d, pipeline clock off for %0d, read collisions %0d", edge_number,
+             gated_edges, collisions);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "lane bench failed");

@@ -19,7 +19,7 @@ LANE = 2
 # input ports (sampled by its input register)
 BOUNDARY_DELAY = 1    # bin 0 to the sweep boundary
 WRITE_DELAY = 56      # a gate's first bin to the memory write of stream position 0
-RESULT_DELAY = 75     # a gate's last bin to result_valid
+RESULT_DELAY = 72     # a gate's last bin to result_valid
 CHECK_EDGES = 32      # commit request to the last entry checked
 
 FIELDS = ("valid", "first", "index", "re", "im", "sweep", "table_write", "table_entry",
