@@ -62,6 +62,9 @@ module ofdr_fft (
     end
   end
 
+  // The pair stage sends each difference in the edge after its sum.
+  pair_spacing: assert property (@(posedge clk) disable iff (!reset_n) pair_valid |=> !pair_valid);
+
   // pipeline enable
   logic        enable;
   logic [11:0] enable_count;
