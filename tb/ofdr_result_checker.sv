@@ -67,7 +67,8 @@ module ofdr_result_checker
   logic [63:0] trailer_words [$];
   logic [63:0] trailer_masks [$];
 
-  int commit_edge [256];
+  int commit_sweeps [$];
+  int commit_edges [$];
   int meta_latency = -1;
   int frontend_latency = -1;
 
@@ -83,9 +84,6 @@ module ofdr_result_checker
     end
     for (int i = 0; i < KEYS; i++) begin
       key_has_variants[i] = 1'b0;
-    end
-    for (int i = 0; i < 256; i++) begin
-      commit_edge[i] = -1;
     end
   endtask
 
@@ -196,7 +194,8 @@ module ofdr_result_checker
       words = split_words(line);
       if (words.size() == 3 && words[0] == "commit" && is_decimal(words[1]) && is_decimal(words[2])
           && words[1].atoi() < 256) begin
-        commit_edge[words[1].atoi()] = words[2].atoi();
+        commit_sweeps.push_back(words[1].atoi());
+        commit_edges.push_back(words[2].atoi());
       end else if (words.size() == 2 && words[0] == "latency" && is_decimal(words[1])) begin
         meta_latency = words[1].atoi();
       end else if (words.size() == 2 && words[0] == "frontend_latency" && is_decimal(words[1])) begin
@@ -211,9 +210,12 @@ module ofdr_result_checker
   int          fixed_position [KEYS];
   bit          key_mismatch [KEYS];
 
+  // Sweep numbers start again from 0 after rst_n, so trailers are kept in
+  // arrival order and, for the frozen bits, the latest one of each number.
   int          received_trailer_edge [256];
   logic [63:0] received_trailer_word [256];
-  int          trailer_order [$];
+  int          arrival_edges [$];
+  logic [63:0] arrival_words [$];
   int          next_trailer = 0;
   int          mark_edges [$];
 
@@ -294,13 +296,10 @@ module ofdr_result_checker
   task automatic take_trailer(input int edge_number, input logic [63:0] word);
     int sweep;
     sweep = int'(word[61:54]);
-    if (received_trailer_edge[sweep] >= 0) begin
-      fail($sformatf("edge %0d: a second trailer of sweep %0d", edge_number, sweep));
-    end else begin
-      received_trailer_edge[sweep] = edge_number;
-      received_trailer_word[sweep] = word;
-      trailer_order.push_back(sweep);
-    end
+    received_trailer_edge[sweep] = edge_number;
+    received_trailer_word[sweep] = word;
+    arrival_edges.push_back(edge_number);
+    arrival_words.push_back(word);
     if (expect_nothing || next_trailer >= trailer_edges.size()
         || trailer_edges[next_trailer] != edge_number) begin
       fail($sformatf("edge %0d: unexpected trailer %s", edge_number, describe(word)));
@@ -396,28 +395,42 @@ module ofdr_result_checker
     end
   endtask
 
+  // the latest commit of this sweep number before the trailer
+  function automatic int commit_before(input int sweep, input int edge_number);
+    int found;
+    found = -1;
+    for (int i = 0; i < commit_edges.size(); i++) begin
+      if (commit_sweeps[i] == sweep && commit_edges[i] < edge_number && commit_edges[i] > found) begin
+        found = commit_edges[i];
+      end
+    end
+    return found;
+  endfunction
+
   task automatic report_figures();
-    int  sweep;
+    int  commit;
     int  latency;
     int  largest;
     int  smallest;
     int  count;
     int  mark;
     int  spacing;
+    int  trailers;
     bit  missing;
-    if (expect_nothing || trailer_order.size() == 0) begin
+    trailers = arrival_edges.size();
+    if (expect_nothing || trailers == 0) begin
       return;
     end
     largest = -1;
     smallest = -1;
     missing = 1'b0;
-    foreach (trailer_order[i]) begin
-      sweep = trailer_order[i];
-      if (commit_edge[sweep] < 0) begin
+    for (int i = 0; i < trailers; i++) begin
+      commit = commit_before(int'(arrival_words[i][61:54]), arrival_edges[i]);
+      if (commit < 0) begin
         missing = 1'b1;
         continue;
       end
-      latency = received_trailer_edge[sweep] - commit_edge[sweep];
+      latency = arrival_edges[i] - commit;
       if (largest < 0 || latency > largest) begin
         largest = latency;
       end
@@ -426,24 +439,23 @@ module ofdr_result_checker
       end
 
       // short records: latency from the closing mark's sample as well
-      count = int'(received_trailer_word[sweep][53:43]);
+      count = int'(arrival_words[i][53:43]);
       if (count < 1024 && frontend_latency >= 0) begin
         mark = -1;
         foreach (mark_edges[j]) begin
-          if (mark_edges[j] + frontend_latency - 1 <= commit_edge[sweep]) begin
+          if (mark_edges[j] + frontend_latency - 1 <= commit) begin
             mark = mark_edges[j];
           end
         end
         if (mark >= 0) begin
-          $display("NOTE sweep %0d: %0d points, trailer at edge %0d, %0d edges after its commit, %s", sweep,
-                   count, received_trailer_edge[sweep], latency,
-                   $sformatf("%0d after the closing mark's sample at edge %0d", received_trailer_edge[sweep] - mark,
-                             mark));
+          $display("NOTE sweep %0d: %0d points, trailer at edge %0d, %0d edges after its commit, %s",
+                   arrival_words[i][61:54], count, arrival_edges[i], latency,
+                   $sformatf("%0d after the closing mark's sample at edge %0d", arrival_edges[i] - mark, mark));
         end
       end
     end
     if (missing) begin
-      fail("meta.txt has no commit edge for a sweep whose trailer arrived");
+      fail("meta.txt has no commit edge for a trailer that arrived");
     end
     if (largest >= 0) begin
       $display("FIGURE latency_cycles %0d", largest);
@@ -454,13 +466,11 @@ module ofdr_result_checker
       end
     end
     if (test_name == "workload") begin
-      if (trailer_order.size() < 2) begin
+      if (trailers < 2) begin
         fail("the workload needs two trailers for sweep_cycles");
       end else begin
-        spacing = received_trailer_edge[trailer_order[trailer_order.size() - 1]]
-                  - received_trailer_edge[trailer_order[0]];
-        $display("FIGURE sweep_cycles %0d",
-                 (spacing + (trailer_order.size() - 1) / 2) / (trailer_order.size() - 1));
+        spacing = arrival_edges[trailers - 1] - arrival_edges[0];
+        $display("FIGURE sweep_cycles %0d", (spacing + (trailers - 1) / 2) / (trailers - 1));
       end
     end
   endtask
