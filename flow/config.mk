@@ -26,7 +26,11 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* 
 
 # Floorplan
 # The die is sized in floorplan_die.tcl from the synthesized cell area with
-# every flip-flop counted as its scan twin, plus the macros.
+# every flip-flop counted as its scan twin and every tie split, plus the
+# macros. At LANES = 3 the first synthesis gave 3.18 mm2 of cells and
+# 1.10 mm2 of macros, so the core is 4.28 / 0.63 = 6.79 mm2 (3,091 x 2,200 um)
+# and the die, with 20 um margins, 3,131 x 2,240 um or 7.01 mm2. The plan's
+# estimate was 2,680 x 1,915 um from 2.1 mm2 of cells.
 export FLOOR_UTILIZATION = 0.63
 export FLOOR_ASPECT = 1.4
 export FLOOR_MARGIN = 20

@@ -1,6 +1,6 @@
-# Picture of a layout from its DEF
+# Picture of a layout from its DEF, without the supply grid
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
 read_def $::env(DEF_IN)
-save_image -width 1200 $::env(IMAGE)
+save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Layers/TopMetal1 false} $::env(IMAGE)

@@ -17,14 +17,14 @@ report_checks -path_delay max -digits 3 > $::env(REPORT_DIR)/placed_worst.rpt
 
 # Worst endpoint of each unit, and its path
 set units {u_frontend u_buffer u_fft u_lane?0? u_lane?1? u_lane?2? u_lane?3? u_results u_host}
-puts [format "%-14s %10s %8s" unit "WNS (ns)" ends]
+puts [format "%-14s %10s %8s" unit "WNS (ns)" cells]
 foreach unit $units {
   set cells [get_cells -quiet $unit.*]
   if {![llength $cells]} continue
   set ends [get_pins -quiet -of_objects $cells -filter "direction == input"]
   set path [lindex [find_timing_paths -path_delay max -to $ends -sort_by_slack] 0]
   if {$path eq ""} continue
-  puts [format "%-14s %10.3f %8d" $unit [$path slack] [llength $cells]]
+  puts [format "%-14s %10.3f %8d" $unit [get_property $path slack] [llength $cells]]
   report_checks -path_delay max -to $ends -digits 3 >> $::env(REPORT_DIR)/placed_units.rpt
 }
 

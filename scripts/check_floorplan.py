@@ -27,6 +27,12 @@ def flow_settings(path):
     return settings
 
 
+def die_area_limit(path):
+    text = open(path).read()
+    found = re.search(r'figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([\d.]+)', text)
+    return float(found.group(1)) if found else None
+
+
 def lef_sizes(paths):
     sizes = {}
     for path in paths:
@@ -121,6 +127,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
     parser.add_argument("--config", required=True, help="the flow's settings")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
+    parser.add_argument("--limits", default="signoff/ofdr.limits.toml", help="the specification's limits")
     parser.add_argument("--lanes", type=int, default=3)
     options = parser.parse_args()
 
@@ -145,7 +152,10 @@ def main():
     width, height = right - left, top - bottom
     aspect = width / height
     report.check(ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1], "die aspect",
-                 f"{aspect:.4f} ({width:.2f} x {height:.2f} um, {width * height / 1e6:.3f} mm2)")
+                 f"{aspect:.4f} ({width:.2f} x {height:.2f} um)")
+    area_limit = die_area_limit(options.limits)
+    report.check(area_limit is not None and width * height <= area_limit, "die area",
+                 f"{width * height / 1e6:.3f} mm2 (limit {area_limit / 1e6 if area_limit else 0:.3f})")
 
     # Macros: orientation, planned edge, grid, halos
     halo_size = float(settings["MACRO_HALO"])
