@@ -44,4 +44,4 @@ place: floorplan
 	DEF_IN=$(FLOW_WORK)/def/detail_place.def IMAGE=$(FLOW_WORK)/placed.png LEF_FILES="$(TECH_LEF_FLOW) $(STDCELL_LEF) $(SRAM_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_WORK)/def/grid.def --placed $(FLOW_WORK)/def/detail_place.def \
-	  --config flow/config.mk --lanes $(LANES)
+	  --config flow/config.mk --lanes $(LANES) --lef $(STDCELL_LEF) $(SRAM_LEFS)
