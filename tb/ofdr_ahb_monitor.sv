@@ -164,7 +164,8 @@ module ofdr_ahb_monitor (
         fail($sformatf("%s: OKAY although rst_n was low before the request could reach the compute side",
                        transfer));
       end
-      if (!data_write && $isunknown(sampled_hrdata)) begin
+      // Spectrum words never written since power-up have no defined value.
+      if (!data_write && data_address < 16'h8000 && $isunknown(sampled_hrdata)) begin
         fail($sformatf("%s: OKAY with unknown read data %08h", transfer, sampled_hrdata));
       end
       data_phase = 1'b0;
