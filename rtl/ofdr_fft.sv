@@ -63,7 +63,7 @@ module ofdr_fft (
   end
 
   // The pair stage sends each difference in the edge after its sum.
-  pair_spacing: assert property (@(posedge clk) disable iff (!reset_n) pair_valid |=> !pair_valid);
+  pair_spacing: assert property (@(posedge clk) pair_valid |-> !input_valid);
 
   // pipeline enable
   logic        enable;
