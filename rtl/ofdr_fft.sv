@@ -23,9 +23,9 @@ module ofdr_fft (
   output logic [7:0]         bin_sweep
 );
 
-  // Edges from pair_first at the inputs to bin_first at the outputs: the
-  // input register, the pair stage, nine feedback stages of 2^n + 1 edges,
-  // four multipliers and the output register.
+  // Edges from the one that takes pair_first in to the one at which the next
+  // unit takes bin_first: the pair stage, nine feedback stages of 2^n + 1
+  // edges, four multipliers, the output register and the edge that samples it.
   localparam int TWIDDLE_EDGES = 3;
   localparam int FFT_DELAY = 1 + 1 + (1022 + 9) + 4 * TWIDDLE_EDGES + 1;
 
