@@ -81,8 +81,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=resets",
+      "+test=host",
+      "+test=records",
+      "+test=frontend",
+      "+test=corners",
+      "+test=tables",
+      "+test=boundary",
+      "+test=reset_phases",
+      "+test=reset_phases +verilator+rand+reset+2 +verilator+seed+2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/numerics.py",

@@ -9,7 +9,7 @@ package ofdr_pkg;
   localparam int FRONTEND_OUTPUT = 17;
   localparam int FRONTEND_LATENCY = FRONTEND_QUEUE + 1 + FRONTEND_OUTPUT;
 
-  // commit to bin 0 at the lane inputs
-  localparam int BIN0_DELAY = 1100;
+  // commit to the lanes' sweep boundary: bin 0 taken by the lane input register at c + 1050, tables latched at the next edge
+  localparam int BIN0_DELAY = 1051;
 
 endpackage
