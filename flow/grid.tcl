@@ -1,9 +1,4 @@
-# Power grid
-#
-# Metal1 rails under the rows and TopMetal1 straps, which are the block's
-# supply pins. The kit's SRAMs bring their supplies up on Metal4 stripes
-# that the core grid does not reach, so each macro gets Metal5 straps across
-# them, joined to the TopMetal1 straps above. TopMetal2 is left to the chip.
+# Power grid, with TopMetal2 left to the chip
 
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -14,13 +9,16 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid
+# Core grid: Metal1 rails, TopMetal1 straps as the block's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 10.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grids
+# The SRAMs bring their supplies up on Metal4 stripes that the core grid
+# does not reach, so each gets Metal5 straps across them, joined to the
+# TopMetal1 straps above.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

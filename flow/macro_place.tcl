@@ -1,12 +1,8 @@
 # Macro placement
 #
-# Every macro keeps its Metal2 pins on a long edge and its Metal4 supply
-# stripes upright, so only R0 (pins south) and MX (pins north) are used.
-# North edge: the transform's delays, pins facing south.
-# West centre: the two records back to back, record 0 above facing north.
-# South edge: the spectrum memories facing north, with a gap for the bus,
-# test, clock and reset pins between lanes 1 and 2. A fourth lane stands
-# alone in the east centre, facing south.
+# The SRAMs are never turned: a turned macro would put its Metal2 pins on a
+# vertical edge and its Metal4 supply stripes parallel to the Metal5 straps.
+# R0 faces the pins south and MX faces them north.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -17,12 +13,12 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set core_middle [expr {($core_bottom + $core_top) / 2}]
 set halo $::env(MACRO_HALO)
 
-# Macros by master, named by their unit
+# Macros by master, then by the unit that holds them
 set records {}
 set delays {}
 set spectra {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
   set name [string map {\\ ""} [$inst getName]]
   if {[regexp {u_record\[(\d+)\]} $name -> index]} {
     dict set records $index $inst
@@ -58,7 +54,7 @@ proc place {inst x y orientation} {
   puts [format "  %-45s %-3s %8.2f %8.2f" [$inst getName] $orientation $x $y]
 }
 
-# North edge, west to east, with the halos touching
+# North edge, west to east, pins south, with the halos touching
 set widths 0.0
 foreach length {128 256 512} {
   set widths [expr {$widths + [lindex [macro_size [dict get $delays $length]] 0]}]
@@ -71,14 +67,15 @@ foreach length {128 256 512} {
   set x [expr {$x + $width + 2 * $halo}]
 }
 
-# Records island, west of centre, centred on the ADC pins' height
+# Records island, back to back west of centre, at the ADC pins' height,
+# record 0 above facing north
 lassign [macro_size [dict get $records 0]] width height
 set x [expr {$core_left + ($core_right - $core_left) * 0.18}]
 place [dict get $records 0] $x [expr {$core_middle + $halo}] MX
 place [dict get $records 1] $x [expr {$core_middle - $halo - $height}] R0
 
-# South edge: the pin gap is centred on the clock pin where lanes 0 and 1
-# leave room, and lane 2 follows it
+# South edge, pins north: the pin gap is centred on the clock pin where
+# lanes 0 and 1 leave room, and lane 2 follows it
 lassign [macro_size [dict get $spectra 0]] width height
 set die_middle [expr {[[$block getDieArea] xCenter] / double($dbu)}]
 set gap_left [expr {max($core_left + 2 * $width + 2 * $halo, $die_middle + $::env(CLOCK_PIN_OFFSET) - $::env(PIN_GAP) / 2.0)}]
@@ -88,6 +85,7 @@ foreach lane {0 1 2} {
   place [dict get $spectra $lane] $x $core_bottom MX
   set x [expr {$x + $width + ($lane == 1 ? $::env(PIN_GAP) : 2 * $halo)}]
 }
+# A fourth lane stands alone in the east centre, facing south
 if {[dict exists $spectra 3]} {
   place [dict get $spectra 3] [expr {$core_right - $width}] [expr {$core_middle - $height / 2}] R0
 }

@@ -1,9 +1,4 @@
 # Pin placement
-#
-# ADC bus on the west edge and results on the east edge, both at mid-height
-# on Metal3. Bus, test, clock and reset pins on the south edge in the gap
-# between the lane 1 and lane 2 spectrum memories, on Metal2 and Metal4 in
-# turn, with clk at CLOCK_PIN_OFFSET east of the edge's centre.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -39,12 +34,13 @@ proc place_column {pins x middle step} {
   }
 }
 
-# West and east edges
+# ADC bus west and results east, at mid-height
 set side_step 2.52
 place_column [port_bits {adc_valid adc_sweep adc_beat_i adc_beat_q adc_aux_i adc_aux_q}] 0 [expr {$die_top / 2}] $side_step
 place_column [port_bits {res_valid res_data}] $die_right [expr {$die_top / 2}] $side_step
 
-# South edge: the bus west of clk, resets, hclk and test ports east of it
+# South edge, in the gap between lanes 1 and 2: the bus west of clk, the
+# resets, hclk and test ports east of it, on Metal2 and Metal4 in turn
 set south_step 0.96
 set west_pins [port_bits {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready ahb_hrdata ahb_hreadyout ahb_hresp}]
 set east_pins [port_bits {rst_n hclk hresetn scan_en scan_mode scan_in scan_out}]
