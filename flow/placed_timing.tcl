@@ -16,6 +16,7 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -digits 3 > $::env(REPORT_DIR)/placed_worst.rpt
 
 # Worst endpoint of each unit, and its path
+file delete $::env(REPORT_DIR)/placed_units.rpt
 set units {u_frontend u_buffer u_fft u_lane?0? u_lane?1? u_lane?2? u_lane?3? u_results u_host}
 puts [format "%-14s %10s %8s" unit "WNS (ns)" cells]
 foreach unit $units {
