@@ -63,7 +63,7 @@ module ofdr_fft (
   end
 
   // The pair stage sends each difference in the edge after its sum.
-  pair_spacing: assert property (@(posedge clk) pair_valid |-> !input_valid);
+  pair_spacing: assert property (@(posedge clk) disable iff (!reset_n) pair_valid |-> !input_valid);
 
   // pipeline enable
   logic        enable;
@@ -104,6 +104,7 @@ module ofdr_fft (
 
     ofdr_clock_gate u_clock_gate (
       .clk         (clk),
+      .reset_n     (reset_n),
       .enable      (enable),
       .test_enable (scan_en),
       .gated_clk   (twiddle_clk)
@@ -131,6 +132,7 @@ module ofdr_fft (
   for (genvar n = 0; n < 10; n++) begin : u_stage
     ofdr_clock_gate u_clock_gate (
       .clk         (clk),
+      .reset_n     (reset_n),
       .enable      (enable),
       .test_enable (scan_en),
       .gated_clk   (stage_clk[n])
@@ -271,6 +273,7 @@ module ofdr_fft (
 
   ofdr_clock_gate u_output_clock_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (enable),
     .test_enable (scan_en),
     .gated_clk   (output_clk)

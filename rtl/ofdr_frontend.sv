@@ -72,6 +72,7 @@ module ofdr_frontend (
 
   ofdr_clock_gate u_first_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (sample_valid),
     .test_enable (scan_en),
     .gated_clk   (first_clk)
@@ -79,6 +80,7 @@ module ofdr_frontend (
 
   ofdr_clock_gate u_cordic_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (cordic_enable),
     .test_enable (scan_en),
     .gated_clk   (cordic_clk)
@@ -152,6 +154,7 @@ module ofdr_frontend (
 
   ofdr_clock_gate u_queue_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (offer),
     .test_enable (scan_en),
     .gated_clk   (queue_clk)
@@ -213,6 +216,7 @@ module ofdr_frontend (
 
   ofdr_clock_gate u_point_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (point_enable),
     .test_enable (scan_en),
     .gated_clk   (point_clk)

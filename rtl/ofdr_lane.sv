@@ -111,6 +111,7 @@ module ofdr_lane #(
 
   ofdr_clock_gate u_pipeline_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (pipeline_enable),
     .test_enable (scan_en),
     .gated_clk   (pipeline_clk)

@@ -7,9 +7,9 @@ module ofdr_tb;
 
   // block ports
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        hclk = 1'b0;
-  logic        hresetn = 1'b0;
+  logic        hresetn = 1'b1;
   logic        adc_valid = 1'b0;
   logic        adc_sweep = 1'b0;
   logic [13:0] adc_beat_i = '0;
@@ -784,6 +784,9 @@ module ofdr_tb;
       end
     end
 
+    // Both resets fall after time 0, so that flip-flops behind a stopped
+    // clock gate see the asynchronous reset from any start state.
+    #1;
     rst_n = !clk_reset_at(0);
     hresetn = !hclk_reset_at(0);
     apply_sample(0);
