@@ -120,11 +120,13 @@ buffer. The sweep mark reaches the buffer at edge T - 1.
 
 The latency reference of a record is its commit edge c. The trailer of an
 accepted record is sent at edge c + L exactly, where L = ``LATENCY`` of the
-RTL's parameter package (at most 2,200). In ADC-port terms the trailer
-leaves L + ``FRONTEND_LATENCY`` + w edges after the sample of the
-record's last point (full record) or of the next mark (short record),
+RTL's parameter package (2,160, at most 2,200). In ADC-port terms the
+trailer of a full record leaves L + ``FRONTEND_LATENCY`` + w edges after
+the sample of its last point, and that of a short record
+L + ``FRONTEND_LATENCY`` - 1 + w edges after the sample of the next mark,
 where w is that event's wait in the point queue (zero unless the queue
-was backed up).
+was backed up). With ``FRONTEND_LATENCY`` = 27 and an empty queue these
+are 2,187 and 2,186 edges.
 
 For a short record this reference is the closing mark, not its last
 point. The block cannot know that a point is the last one of a sweep
@@ -219,7 +221,8 @@ Address          Name              Kind Contents
 0x0004           CONTROL           RW   [4:0] power shift, reset 0
 0x0008           STATUS            RO   [3:0] commit pending per lane,
                                         [7:4] frozen at the last boundary,
-                                        [23:16] last accepted sweep number
+                                        [23:16] number of the last accepted
+                                        sweep, from its commit edge on
 0x000C           COMMIT            RW   write 1 to bit k: commit lane k;
                                         reads the pending bits
 0x0010           FREEZE            RW   [3:0] freeze request per lane

@@ -93,26 +93,31 @@ are few:
 Fixed latency
 -------------
 
-The trailer of each accepted record leaves exactly L = ``LATENCY`` edges
-after its commit, for every sweep, table and K. L is a constant of the
-RTL's package that the model reads. The budget below gives its parts.
+The trailer of each accepted record leaves exactly L = ``LATENCY`` =
+2,160 edges after its commit c, for every sweep, table and K. L is a
+constant of the RTL's package (``rtl/ofdr_pkg.sv``) that the model reads.
+The path of the last gate (bins 992 to 1,023) sets it:
 
-===================================================== ==========
-Segment                                               Edges
-===================================================== ==========
-Commit to first transform input (read, SRAM, capture) 3
-Transform input, first to last pair                   1,023
-Feedback delays, last input to last output            1,022
-Transform pipeline                                    see below
-Broadcast to the lanes (three register stages)        3
-Lane: window, inverse transform, power, centroid      see below
-Arbitration and output register                       see below
-Total, L                                              2,160
-===================================================== ==========
+=================================================== ========== ==========
+Segment                                             Edges      Edge
+=================================================== ========== ==========
+Commit to the first pair at the transform           3          c + 3
+First to last pair (one word every second edge)     1,022      c + 1,025
+Second point of the last pair                       1          c + 1,026
+Feedback delays                                     1,022      c + 2,048
+Transform pipeline and output register              24         c + 2,072
+Mid-way broadcast register to the lane input        1          c + 2,073
+Lane: window, inverse, power, centroid, divider     72         c + 2,145
+Hand-over, arbitration and output register          at most 5  c + 2,150
+Margin to the trailer                               10         c + 2,160
+=================================================== ========== ==========
 
-The measured stage counts of the RTL are recorded in its package with the
-run that made them. All gate results of a sweep leave before its trailer,
-which the results unit asserts.
+Bin 0 reaches the lane input register at c + 1,050, and the lane takes
+its committed table, freeze bit and power shift at the next edge, which is
+the sweep boundary ``BIN0_DELAY`` = 1,051. All gate results of a sweep
+leave before its trailer, which the results unit asserts. The front end
+adds ``FRONTEND_LATENCY`` = 27 edges from the ADC sample to the buffer when
+its point queue is empty.
 
 Memories
 --------
@@ -227,3 +232,19 @@ The grid uses Metal1 rails, Metal5 straps across the macros' Metal4
 supply pins, and TopMetal1 straps that carry the block's supply pins.
 TopMetal2 is left to the chip. Static IR drop is at most 3% on each rail,
 all of it in this level.
+
+Sizing
+------
+
+The first synthesis counted cells with K = 3, per unit (the run record
+of the first synthesis has the figures): the front end 27,641, the
+transform 36,656, each lane about 31,700, and the buffer, results, host
+and top together 4,704, which is 164,072 in all. That is above the
+150,000 cells that the sign-off machine fits at 130 nm, so K goes lower.
+K = 2 would give about 132,400 cells and K = 1 about 100,700, which comes
+nearest the planned 112,000. K is therefore 1 (parameter ``LANES`` of
+``rtl/ofdr.sv``).
+
+With one lane the south edge holds its spectrum memory and the pin gap
+beside it. The transform row on the north edge and the records island are
+as planned, and the die follows from 63% starting utilization at 1.4:1.

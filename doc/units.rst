@@ -7,17 +7,21 @@ reset ``reset_n`` (``rst_n`` after its synchronizer, bypassed in scan
 mode). Widths are in bits. Complex values travel as separate 16-bit
 two's-complement real and imaginary parts.
 
-=============== =================== ==========================================
+=============== =================== ==============================================
 Instance        Module              Files
-=============== =================== ==========================================
+=============== =================== ==============================================
 (top)           ``ofdr``            ``rtl/ofdr.sv``
 ``u_frontend``  ``ofdr_frontend``   ``rtl/ofdr_frontend*.sv``
 ``u_buffer``    ``ofdr_buffer``     ``rtl/ofdr_buffer*.sv``
 ``u_fft``       ``ofdr_fft``        ``rtl/ofdr_fft*.sv``
-``u_lane[k]``   ``ofdr_lane``       ``rtl/ofdr_lane*.sv``
+``u_lane[k]``   ``ofdr_lane``       ``rtl/ofdr_lane*.sv`` (``u_lane[k].u_unit``)
 ``u_results``   ``ofdr_results``    ``rtl/ofdr_results*.sv``
 ``u_host``      ``ofdr_host``       ``rtl/ofdr_host*.sv``
-=============== =================== ==========================================
+``u_broadcast`` ``ofdr_broadcast``  ``rtl/ofdr_broadcast.sv``
+=============== =================== ==============================================
+
+Each lane sits in a generate block, so its unit is ``u_lane[k].u_unit``
+and its spectrum memory ``u_lane[k].u_unit.u_spectrum``.
 
 Shared wrappers, one module a file:
 
@@ -65,9 +69,10 @@ Signal              Width Meaning
 Buffer to results
 -----------------
 
-At an accepted commit edge, ``commit_valid`` is 1 for one edge with the
-trailer fields ``commit_sweep`` (8), ``commit_count`` (11),
-``commit_rdrop`` (4), ``commit_pdrop`` (12) and ``commit_pskip`` (12).
+One edge after an accepted commit edge c, ``commit_valid`` is 1 for one
+edge (it is registered) with the trailer fields ``commit_sweep`` (8), ``commit_count`` (11),
+``commit_rdrop`` (4), ``commit_pdrop`` (12) and ``commit_pskip`` (12). ``last_sweep`` (8) gives the host the number of the
+last accepted sweep.
 
 Transform to lanes
 ------------------
@@ -81,8 +86,10 @@ Lane to results
 ---------------
 
 Each lane has ``result_valid`` with ``result_word`` (64, the whole gate
-result word, lane field included) and an acknowledge ``result_ready``
-from ``u_results``. A lane holds at most two words; the arbiter serves
+result word, lane field included) and ``result_ready`` from
+``u_results``. A word is taken at an edge where both are 1, and the lane
+holds it until then. ``result_ready`` is registered and does not depend
+on ``result_valid``. A lane holds at most two words; the arbiter serves
 lanes in turn and never starves one. At its sweep boundary a lane reports
 ``frozen_valid`` with ``frozen`` for the sweep number ``frozen_sweep``.
 
