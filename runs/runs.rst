@@ -26,3 +26,12 @@ area in mm2.
      - \-
      - \-
      - 2.593
+   * - 002 first placement, three lanes
+     - d4331eb
+     - detailed placement
+     - +0.090
+     - 0
+     - -0.642 (unrepaired)
+     - \-
+     - \-
+     - 3.15
