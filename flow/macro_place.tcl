@@ -74,17 +74,20 @@ set x [expr {$core_left + ($core_right - $core_left) * 0.18}]
 place [dict get $records 0] $x [expr {$core_middle + $halo}] MX
 place [dict get $records 1] $x [expr {$core_middle - $halo - $height}] R0
 
-# South edge, pins north: the pin gap is centred on the clock pin where
-# lanes 0 and 1 leave room, and lane 2 follows it
+# South edge, pins north. The pin gap is centred on the clock pin. Of the
+# first three lanes the last stands east of the gap, next to the results,
+# and the others west of it, so one lane has its memory east of the gap.
 lassign [macro_size [dict get $spectra 0]] width height
 set die_middle [expr {[[$block getDieArea] xCenter] / double($dbu)}]
-set gap_left [expr {max($core_left + 2 * $width + 2 * $halo, $die_middle + $::env(CLOCK_PIN_OFFSET) - $::env(PIN_GAP) / 2.0)}]
-set x [expr {$gap_left - 2 * $width - 2 * $halo}]
-foreach lane {0 1 2} {
-  if {![dict exists $spectra $lane]} break
-  place [dict get $spectra $lane] $x $core_bottom MX
-  set x [expr {$x + $width + ($lane == 1 ? $::env(PIN_GAP) : 2 * $halo)}]
+set south_lanes [expr {min([dict size $spectra], 3)}]
+set west_lanes [expr {$south_lanes - 1}]
+set gap_left [expr {max($core_left + $west_lanes * ($width + 2 * $halo), $die_middle + $::env(CLOCK_PIN_OFFSET) - $::env(PIN_GAP) / 2.0)}]
+set gap_right [expr {$gap_left + $::env(PIN_GAP)}]
+for {set lane 0} {$lane < $west_lanes} {incr lane} {
+  place [dict get $spectra $lane] [expr {$gap_left - ($west_lanes - $lane) * ($width + 2 * $halo) + $halo}] $core_bottom MX
 }
+place [dict get $spectra $west_lanes] [expr {$gap_right + $halo}] $core_bottom MX
+
 # A fourth lane stands alone in the east centre, facing south
 if {[dict exists $spectra 3]} {
   place [dict get $spectra 3] [expr {$core_right - $width}] [expr {$core_middle - $height / 2}] R0

@@ -111,6 +111,23 @@ def bounding(component, sizes):
     return component["x"], component["y"], component["x"] + width, component["y"] + height
 
 
+def pin_gap(boxes, halo, width, clock_x, left, right):
+    """The free stretch of the south edge that holds the clock pin, next to the south spectrum memories."""
+    south = sorted(box for name, box in boxes.items()
+                   if re.search(r"u_lane\[[0-2]\]", name))
+    if not south or clock_x is None:
+        return None
+    edges = [left] + [value for box in south for value in (box[0] - halo, box[2] + halo)] + [right]
+    for start, end in zip(edges[0::2], edges[1::2]):
+        if start <= clock_x <= end:
+            if start == left:
+                start = max(start, end - width)
+            if end == right:
+                end = min(end, start + width)
+            return start, end
+    return None
+
+
 class Report:
     def __init__(self):
         self.failures = 0
@@ -221,8 +238,11 @@ def main():
 
     # Pins by side
     signal_pins = [pin for pin in placed["pins"] if not pin["special"]]
-    lane_boxes = {int(re.search(r"u_lane\[(\d+)\]", name).group(1)): box for name, box in boxes.items() if "u_lane[" in name}
-    gap = (lane_boxes[1][2], lane_boxes[2][0]) if 1 in lane_boxes and 2 in lane_boxes else (left, right)
+    clock = [pin for pin in signal_pins if pin["name"] == "clk"]
+    gap = pin_gap(boxes, halo_size, float(settings["PIN_GAP"]), clock[0]["x"] if clock else None, left, right)
+    report.check(gap is not None and gap[1] - gap[0] >= float(settings["PIN_GAP"]) - 1, "pin gap beside the spectrum memories",
+                 "none" if gap is None else f"{gap[0]:.1f} to {gap[1]:.1f} um")
+    gap = gap or (right, left)
     misplaced = []
     for pin in signal_pins:
         name = pin["name"]
@@ -241,7 +261,6 @@ def main():
             misplaced.append(name)
     report.check(not misplaced, "pins on their sides", f"{len(signal_pins) - len(misplaced)} of {len(signal_pins)}" +
                  (f", such as {misplaced[0]}" if misplaced else ""))
-    clock = [pin for pin in signal_pins if pin["name"] == "clk"]
     offset = float(settings["CLOCK_PIN_OFFSET"])
     clock_offset = clock[0]["x"] - middle_x if clock and clock[0]["x"] is not None else float("nan")
     report.check(abs(clock_offset - offset) <= CLOCK_PIN_TOLERANCE, "clk east of the south centre", f"{clock_offset:.1f} um")

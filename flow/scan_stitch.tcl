@@ -1,0 +1,149 @@
+# Scan chains stitched by location after the first global placement
+#
+# Chain 15 takes the hclk flip-flops and chains 0 to 14 share the clk ones
+# evenly, so no chain mixes clocks and none needs a lockup latch. Each clk
+# chain is a run of a serpentine through the die, band by band.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chains $::env(SCAN_CHAINS)
+set hclk_chain [expr {$chains - 1}]
+
+# The clock port behind a clock pin, through buffers and clock gates
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Scan flip-flops by clock
+set clk_flops {}
+set hclk_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  set source [clock_source [$inst findITerm CLK]]
+  lassign [$inst getLocation] x y
+  switch -- $source {
+    clk {
+      lappend clk_flops [list $inst $x $y]
+    }
+    hclk {
+      lappend hclk_flops [list $inst $x $y]
+    }
+    default {
+      error "scan flip-flop [$inst getName] is clocked from '$source'"
+    }
+  }
+}
+
+# Serpentine order: bands of SCAN_BAND um from the south, west to east in
+# even bands and east to west in odd ones
+proc serpentine {flops} {
+  set band_height [expr {round($::env(SCAN_BAND) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set band [expr {$y / $band_height}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# Net of a port, made if the port has none
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# The scan output takes the last flip-flop's Q through a buffer at the
+# pin. Synthesis left the port on a tie cell, which the placer's buffer
+# removal may have joined to the port directly.
+proc stitch {chain flops} {
+  set block [ord::get_db_block]
+  set previous [port_net "scan_in\[$chain\]"]
+  foreach inst $flops {
+    set scd [$inst findITerm SCD]
+    $scd disconnect
+    $scd connect $previous
+    set previous [[$inst findITerm Q] getNet]
+  }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set out_net [$port getNet]
+  set driver ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [[$driver getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+    set input [$driver findITerm A]
+    $input disconnect
+    $input connect $previous
+    return
+  }
+  $port disconnect
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [expr {max([$pin_box yMax], [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_$chain"]
+  [$buffer findITerm X] connect $port_net
+  $port connect $port_net
+}
+
+set ordered [serpentine $clk_flops]
+set clk_chains [expr {$chains - 1}]
+set total [llength $ordered]
+set lengths {}
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  set first [expr {$chain * $total / $clk_chains}]
+  set last [expr {($chain + 1) * $total / $clk_chains - 1}]
+  stitch $chain [lrange $ordered $first $last]
+  lappend lengths [expr {$last - $first + 1}]
+}
+stitch $hclk_chain [serpentine $hclk_flops]
+lappend lengths [llength $hclk_flops]
+
+# Tie cells left without a load
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} continue
+  set net [[$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+
+global_connect
+puts "Scan chains: [llength $lengths], lengths [join $lengths { }], $removed tie cells removed"
