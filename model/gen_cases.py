@@ -350,14 +350,23 @@ def peak_margin(grating, start, target):
     return (powers[target] - others) / max(1, powers[target])
 
 
+# the tables of the design review, each held for two sweeps; the one with 32
+# entries comes first so that later changes need only a few writes
+REVIEW_TABLES = [[0] * 32, [992, 0, 32], [100, 50, 90], [900, 100, 132], [1000]]
+
+
 def tables_run(model):
     run = Run("tables", model, 4)
+    lanes = run.lanes
     run.scenario.clk_resets.append((0, 16))
     run.scenario.hclk_resets.append((0, 8))
     run.idle(24)
-    first = [[992, 0, 32], [100, 50, 90], [900, 100, 132]]
-    second = [[1000], [0] * 32, [900, 100, 132]]
-    bins = sorted({s + 16 for t in first + second for s in t} | {1008, 16})
+
+    # lanes take the review tables in rounds, lane k the k-th of each round
+    rounds = []
+    for first in range(0, len(REVIEW_TABLES), lanes):
+        rounds.append(REVIEW_TABLES[first:first + lanes])
+    bins = sorted({s + 16 for t in REVIEW_TABLES for s in t} | {1008, 16})
     background = [waveforms.Grating(b, 900.0, run.random.uniform(150, 870), 50.0, run.random.uniform(0, 6.28))
                   for b in bins if b not in (16, 1008)]
 
@@ -375,12 +384,14 @@ def tables_run(model):
         check(best is not None, f"tables: no grating puts the peak at gate bin {target}")
         movers.append(best[1])
 
+    # two sweeps a round, an idle gap after the first round
     marks = []
-    for sweep in range(2):
-        marks.append(run.sweep(background + movers[0]))
-    run.idle(700)
-    for sweep in range(2):
-        marks.append(run.sweep(background + movers[0]))
+    for number in range(len(rounds)):
+        for sweep in range(2):
+            marks.append(run.sweep(background + movers[0]))
+        if number == 0:
+            run.idle(700)
+    moving = len(marks)
     for target, pair in zip(targets, movers):
         for sweep in range(2):
             marks.append(run.sweep(background + pair))
@@ -389,34 +400,37 @@ def tables_run(model):
     check(len(records) == len(marks), "tables: every sweep must be accepted")
     boundaries = [r.boundary for r in records]
     for number, target in enumerate(targets):
-        for sweep, start in ((4 + 2 * number, 992), (5 + 2 * number, 0)):
+        for sweep, start in ((moving + 2 * number, 992), (moving + 1 + 2 * number, 0)):
             index = model.gate(records[sweep], start, 0)[1][1]
             check(index == target, f"tables: sweep {sweep} peaks at gate bin {index}, not {target}")
 
-    # first tables, for sweeps 0 and 1
-    shift = power_shift(model, records[4], [0, 992])
+    # Each round's tables hold for two sweeps. The shadow writes start once
+    # the previous commit is taken, and the commit waits for the boundary of
+    # the round's first sweep to pass, so that it lands on the second.
+    shift = power_shift(model, records[moving], [0, 992])
     run.write(30, ADDRESS_CONTROL, shift)
-    edge = load_all(run, 31, first)
-    run.commit(run.bus_free(), range(run.lanes))
-    for lane in range(run.lanes):
-        run.read(run.bus_free(), ADDRESS_REJECT + 4 * lane)
-
-    # second tables, for sweeps 2 and 3
-    edge = load_all(run, boundaries[0] + 1, second)
-    run.commit(run.bus_free(), range(run.lanes))
-    check(run.bus_free() < boundaries[2], "tables: second tables are late")
-    for lane in range(run.lanes):
-        run.read(run.bus_free(), ADDRESS_REJECT + 4 * lane)
+    edge = 31
+    for number, tables in enumerate(rounds):
+        if number:
+            edge = boundaries[2 * number - 2] + 1
+        edge = load_all(run, edge, tables)
+        if number:
+            edge = max(edge, boundaries[2 * number - 1] + 1)
+        run.commit(max(edge, run.bus_free()), range(len(tables)))
+        check(run.bus_free() < boundaries[2 * number], f"tables: round {number} is late")
+        for lane in range(len(tables)):
+            run.read(run.bus_free(), ADDRESS_REJECT + 4 * lane)
+    run.notes.append(f"review tables in {len(rounds)} rounds of {lanes} lanes, two sweeps a round")
 
     # entry 5 at 992, then at 0, for each peak position
     starts = [None] * 5 + [992]
-    for number in range(8):
-        sweep = 4 + number
+    for number in range(2 * len(targets)):
+        sweep = moving + number
         starts[5] = 992 if number % 2 == 0 else 0
         edge = run.load_table(boundaries[sweep - 1] + 1, 0, starts)
         run.commit(max(edge, run.bus_free()), [0])
         check(run.bus_free() < boundaries[sweep], f"tables: commit for sweep {sweep} is late")
-    run.notes.append("entry 5 of lane 0 alternates between start 992 and start 0 from sweep 4 on, "
+    run.notes.append(f"entry 5 of lane 0 alternates between start 992 and start 0 from sweep {moving} on, "
                      "with the peak at gate bin 0, 1, 16 and 31 for two sweeps each")
     return run
 
@@ -724,60 +738,103 @@ def host(model):
 def boundary(model):
     run = Run("boundary", model, 8)
     lanes = run.lanes
-    check(lanes >= 3, "boundary: needs three lanes")
     run.scenario.clk_resets.append((0, 16))
     run.scenario.hclk_resets.append((0, 8))
     run.idle(24)
-    base = [[128 * i for i in range(8)], [40 + 128 * i for i in range(8)], [80 + 128 * i for i in range(8)]]
+    families = [[offset + 128 * i for i in range(8)] for offset in (0, 40, 80, 120)]
+    base = families[:lanes]
     moved = [list(t) for t in base]
-    for lane in (1, 2):
-        moved[lane][2] += 20
-        moved[lane][5] += 20
-    gratings = gratings_for(base, run.random, amplitude=1500.0)
+    for table in moved:
+        table[2] += 20
+        table[5] += 20
+    gratings = gratings_for(families[:3], run.random, amplitude=1500.0)
     scale = waveforms.peak_scale([n + 0.5 for n in range(1024)], gratings, 7000)
+
+    # With fewer than three lanes, a step takes three sweeps: the commit
+    # crosses the first boundary, the freeze the second, and the third keeps
+    # a commit pending for the GATE writes. A commit that lands late stays
+    # pending over the next boundary, so no other commit of its lane may
+    # share those sweeps.
     tests = 80
     setup = 2
-    for number in range(setup + tests + 1):
+    if lanes < 3:
+        plan = [(step, role) for step in range(tests) for role in ("commit", "freeze", "pending")]
+    else:
+        plan = [(step, "all") for step in range(tests)]
+    for number in range(setup + len(plan) + 1):
         run.sweep(drifted(gratings, number % 7), scale=scale)
     datapath = run.settle()
     records = datapath.records
-    check(len(records) == setup + tests + 1, "boundary: every sweep must be accepted")
+    check(len(records) == setup + len(plan) + 1, "boundary: every sweep must be accepted")
 
     shift = power_shift(model, records[0], [s for t in base + moved for s in t])
     run.write(30, ADDRESS_CONTROL, shift)
-    edge = load_all(run, 31, base)
-    run.commit(run.bus_free(), range(3))
+    load_all(run, 31, base)
+    run.commit(run.bus_free(), range(lanes))
     check(run.bus_free() < records[0].boundary, "boundary: setup is late")
 
-    # per sweep: next table of the committing lane, a plain commit of lane 0 with a
-    # GATE write across its boundary, and a FREEZE and a COMMIT write across it
-    tables = {1: base[1], 2: base[2]}
+    tables = {lane: base[lane] for lane in range(lanes)}
     freeze = 0
-    for number in range(tests):
-        record = records[setup + number]
-        edge_of = record.boundary
-        lane = 1 + number % 2
-        tables[lane] = moved[lane] if tables[lane] is base[lane] else base[lane]
+    for number, (step, role) in enumerate(plan):
+        edge_of = records[setup + number].boundary
+        offset = -55 + step
         lines = []
-        for entry, start in enumerate(tables[lane]):
-            if ENABLE | start != run.shadow[lane][entry]:
-                lines.append((edge_of - 800 + len(lines), True, run.gate_address(lane, entry), ENABLE | start))
-                run.shadow[lane][entry] = ENABLE | start
-        lines.append((edge_of - 600, True, ADDRESS_COMMIT, 1))
-        lines.append((edge_of - 190 + 3 * number, True, run.gate_address(0, 0), run.shadow[0][0]))
-        offset = -40 + number
-        freeze ^= 1
-        pair = [(ADDRESS_FREEZE, freeze), (ADDRESS_COMMIT, 1 << lane)]
-        if number % 2:
-            pair.reverse()
-        lines.append((edge_of + offset - 15, True) + pair[0])
-        lines.append((edge_of + offset - 14, True) + pair[1])
-        for when, write, address, data in sorted(lines, key=lambda line: line[0]):
-            run.write(when, address, data)
-    run.notes.append("FREEZE (lane 0) and COMMIT (lanes 1 and 2 in turn) writes step one edge a sweep "
-                     "from 55 edges before to 25 edges after the boundary, from sweep 2 on")
-    run.notes.append("a GATE write to lane 0, whose commit is pending, steps three edges a sweep "
-                     "from 190 edges before the boundary")
+
+        # next table of the committing lane, then its commit across the boundary
+        if role in ("commit", "all"):
+            lane = 0 if lanes < 3 else 1 + step % (lanes - 1)
+            tables[lane] = moved[lane] if tables[lane] is base[lane] else base[lane]
+            for entry, start in enumerate(tables[lane]):
+                if ENABLE | start != run.shadow[lane][entry]:
+                    lines.append((edge_of - 800 + len(lines), "W", run.gate_address(lane, entry), ENABLE | start))
+                    run.shadow[lane][entry] = ENABLE | start
+            commit_line = (edge_of + offset, "W", ADDRESS_COMMIT, 1 << lane)
+
+        # a freeze of lane 0 across the boundary, rising on even steps and falling on odd ones
+        if role == "freeze":
+            if step % 2:
+                lines.append((records[setup + number - 1].boundary + 400, "W", ADDRESS_FREEZE, 1))
+            freeze = 0 if step % 2 else 1
+            lines.append((edge_of + offset, "W", ADDRESS_FREEZE, freeze))
+        elif role == "all":
+            freeze ^= 1
+            pair = [("W", ADDRESS_FREEZE, freeze), commit_line[1:]]
+            if step % 2:
+                pair.reverse()
+            lines.append((edge_of + offset - 15,) + pair[0])
+            lines.append((edge_of + offset - 14,) + pair[1])
+        elif role == "commit":
+            lines.append(commit_line)
+
+        # a commit of lane 0 that is certainly pending, writes that must get
+        # ERROR meanwhile, and a GATE write that steps across the boundary
+        if role in ("pending", "all"):
+            if role == "pending" and freeze:
+                freeze = 0
+                lines.append((edge_of - 700, "W", ADDRESS_FREEZE, 0))
+            lines.append((edge_of - 600, "W", ADDRESS_COMMIT, 1))
+            if role == "pending":
+                lines.append((edge_of - 400, "W", run.gate_address(0, 31), ENABLE | (500 + step)))
+                lines.append((edge_of - 399, "W", ADDRESS_COMMIT, 1))
+                lines.append((edge_of - 398, "R", run.gate_address(0, 31), 0))
+            lines.append((edge_of - 190 + 3 * step, "W", run.gate_address(0, 0), run.shadow[0][0]))
+        for when, kind, address, data in sorted(lines):
+            if kind == "W":
+                run.write(when, address, data)
+            else:
+                run.read(when, address)
+
+    if lanes < 3:
+        run.notes.append("in steps of three sweeps from sweep 2 on, a COMMIT write and then a FREEZE write "
+                         "of lane 0 move one edge a step from 55 edges before to 24 edges after the boundary")
+        run.notes.append("in the third sweep of each step lane 0 has a commit pending: a GATE write with a new "
+                         "start and a COMMIT write get ERROR, and a GATE write moves three edges a step "
+                         "from 190 edges before the boundary")
+    else:
+        run.notes.append("FREEZE (lane 0) and COMMIT (lanes 1 and up in turn) writes step one edge a sweep "
+                         "from 55 edges before to 25 edges after the boundary, from sweep 2 on")
+        run.notes.append("a GATE write to lane 0, whose commit is pending, steps three edges a sweep "
+                         "from 190 edges before the boundary")
     return run
 
 
