@@ -1,0 +1,156 @@
+# The project's own checks of the layout, beside sign-off
+
+CHECK_WORK = build/checks
+CHECK_MODES = func shift
+CHECK_CORNERS = slow typical fast
+
+include tools/checks.mk
+
+# Latest layout of the flow, with its parasitics, netlist and GDS where written
+CHECK_DB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb $(RESULTS)/3_place.odb))
+CHECK_SPEF ?= $(firstword $(wildcard $(RESULTS)/6_final.spef))
+CHECK_NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(CHECK_WORK)/layout.v)
+CHECK_LAYOUT ?= $(firstword $(wildcard build/flow/final/ofdr.gds $(RESULTS)/6_final.gds $(FLOW_WORK)/def/route.def $(FLOW_WORK)/def/detail_place.def))
+
+# Liberty by corner
+CHECK_LIBS_slow = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
+CHECK_LIBS_typical = $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(PDK_LIBS)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+CHECK_LIBS_fast = $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(PDK_LIBS)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+CHECK_LEFS = $(TECH_LEF_FLOW) $(STDCELL_LEF) $(SRAM_LEFS)
+
+# Kit models for the gate-level simulations
+SRAM_MODELS = $(PDK_LIBS)/sg13g2_sram/verilog
+SIM_PRIMITIVES = $(PDK_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SIM_LIBRARIES = $(PDK_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_MODELS)/$(macro).v) \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# run_timing(mode, corner, script, log, sdc)
+run_timing = CHECK_DB=$(CHECK_DB) CHECK_SPEF="$(CHECK_SPEF)" CHECK_LIBS="$(CHECK_LIBS_$(2))" \
+  CHECK_LEFS="$(CHECK_LEFS)" CHECK_SDC=$(or $(5),constraints/$(1).sdc) CHECK_MODE=$(1) CHECK_CORNER=$(2) \
+  CHECK_WORK=$(CHECK_WORK) $(CHECK_TIMER) $(3) > $(4) 2>&1; status=$$?; cat $(4); exit $$status
+
+# expect_failure(log): a demonstration passes when its check failed with a FAIL line
+expect_failure = status=$$?; if [ $$status -eq 0 ]; then echo "demonstration: the check passed on a bad input"; exit 1; fi; \
+  grep -q 'FAIL:' $(1) || { echo "demonstration: the check failed without a FAIL line"; exit 1; }; \
+  echo "demonstration: failed as it should, $(1)"
+
+CHECK_RUNS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)-$(corner)))
+run_mode = $(word 1,$(subst -, ,$(1)))
+run_corner = $(word 2,$(subst -, ,$(1)))
+
+CHECK_TARGETS = check-stages check-fanout check-clocks check-clock-slew check-topmetal2 check-xprop check-scan
+DEMO_TARGETS = $(patsubst check-%,demo-%,$(CHECK_TARGETS)) demo-missing
+
+.PHONY: checks checks-demo $(CHECK_TARGETS) $(DEMO_TARGETS)
+
+CHECK_LOGS = stages fanout $(addprefix clocks_,$(CHECK_RUNS)) $(addprefix clock_slew_,$(CHECK_RUNS)) topmetal2 xprop scan
+
+checks:
+	@mkdir -p $(CHECK_WORK)
+	@rm -f $(foreach log,$(CHECK_LOGS),$(CHECK_WORK)/$(log).log)
+	@$(MAKE) --no-print-directory -k $(CHECK_TARGETS); status=$$?; \
+	  echo "Checks of $(CHECK_DB):"; \
+	  for log in $(CHECK_LOGS); do \
+	    if [ -f $(CHECK_WORK)/$$log.log ]; then grep -h '^PASS:\|FAIL:' $(CHECK_WORK)/$$log.log | sed "s/^ERROR: [^ ]* //; s/^/$$log: /"; \
+	    else echo "$$log: FAIL: no result"; fi; done; exit $$status
+
+$(CHECK_WORK):
+	mkdir -p $@
+
+# Stage balance, slow corner, functional mode
+check-stages: | $(CHECK_WORK)
+	@$(call run_timing,func,slow,scripts/stage_balance.tcl,$(CHECK_WORK)/stages.log)
+
+# Datapath fanout
+check-fanout: | $(CHECK_WORK)
+	@$(call run_timing,func,slow,scripts/datapath_fanout.tcl,$(CHECK_WORK)/fanout.log)
+
+# Clock insertion and port registers, every mode and corner
+check-clocks: | $(CHECK_WORK)
+	@$(MAKE) --no-print-directory -k $(addprefix check-clocks-,$(CHECK_RUNS))
+
+check-clocks-%: | $(CHECK_WORK)
+	@$(call run_timing,$(call run_mode,$*),$(call run_corner,$*),scripts/clock_arrival.tcl,$(CHECK_WORK)/clocks_$*.log)
+
+# Clock-path slew, every mode and corner
+check-clock-slew: | $(CHECK_WORK)
+	@$(MAKE) --no-print-directory -k $(addprefix check-clock-slew-,$(CHECK_RUNS))
+
+check-clock-slew-%: | $(CHECK_WORK)
+	@$(call run_timing,$(call run_mode,$*),$(call run_corner,$*),scripts/clock_slew.tcl,$(CHECK_WORK)/clock_slew_$*.log)
+
+# TopMetal2 and TM2.bR
+check-topmetal2: | $(CHECK_WORK)
+	@$(PYTHON_EXE) scripts/check_topmetal2.py $(CHECK_LAYOUT) --lef $(CHECK_LEFS) \
+	  --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map > $(CHECK_WORK)/topmetal2.log 2>&1; \
+	  status=$$?; cat $(CHECK_WORK)/topmetal2.log; exit $$status
+
+# Netlist of the latest stage, where the flow has written none
+$(CHECK_WORK)/layout.v: $(CHECK_DB) | $(CHECK_WORK)
+	CHECK_DB=$(CHECK_DB) CHECK_NETLIST=$@ $(CHECK_TIMER) scripts/write_netlist.tcl > $(CHECK_WORK)/layout_netlist.log 2>&1
+
+# Four-state simulation through reset
+check-xprop: $(CHECK_NETLIST) | $(CHECK_WORK)
+	@$(call four_state_sim,ofdr_xprop_tb,scripts/ofdr_xprop_tb.sv $(CHECK_NETLIST) $(SIM_PRIMITIVES),$(SIM_LIBRARIES),+netlist=$(CHECK_NETLIST)) \
+	  > $(CHECK_WORK)/xprop.log 2>&1; status=$$?; cat $(CHECK_WORK)/xprop.log; exit $$status
+
+# Scan shift through every chain
+check-scan: $(CHECK_NETLIST) | $(CHECK_WORK)
+	@$(call four_state_sim,ofdr_scan_tb,scripts/ofdr_scan_tb.sv $(CHECK_NETLIST) $(SIM_PRIMITIVES),$(SIM_LIBRARIES),\
+	  +netlist=$(CHECK_NETLIST) +scan_flops=$$(grep -c '^ *sg13g2_sdf' $(CHECK_NETLIST))) \
+	  > $(CHECK_WORK)/scan.log 2>&1; status=$$?; cat $(CHECK_WORK)/scan.log; exit $$status
+
+# Each check once on a bad input, which it must fail
+checks-demo:
+	@$(MAKE) --no-print-directory -k $(DEMO_TARGETS)
+
+# Stage 4 of the transform held to 3 ns, far out of balance with its neighbours
+demo-stages: | $(CHECK_WORK)
+	@(cat constraints/func.sdc; echo 'set_max_delay 3.0 -to [get_pins {u_fft.u_stage\[4\]*/D}]') > $(CHECK_WORK)/demo_stages.sdc
+	@($(call run_timing,func,slow,scripts/stage_balance.tcl,$(CHECK_WORK)/demo_stages.log,$(CHECK_WORK)/demo_stages.sdc)); \
+	  $(call expect_failure,$(CHECK_WORK)/demo_stages.log)
+
+# The synthesized design, before the flow makes any clone
+demo-fanout: CHECK_DB = $(RESULTS)/1_synth.odb
+demo-fanout: | $(CHECK_WORK)
+	@($(call run_timing,func,slow,scripts/datapath_fanout.tcl,$(CHECK_WORK)/demo_fanout.log)); \
+	  $(call expect_failure,$(CHECK_WORK)/demo_fanout.log)
+
+# 3 ns of source latency on clk
+demo-clocks: | $(CHECK_WORK)
+	@(cat constraints/func.sdc; echo 'set_clock_latency -source 3.0 [get_clocks clk]') > $(CHECK_WORK)/demo_clocks.sdc
+	@($(call run_timing,func,slow,scripts/clock_arrival.tcl,$(CHECK_WORK)/demo_clocks.log,$(CHECK_WORK)/demo_clocks.sdc)); \
+	  $(call expect_failure,$(CHECK_WORK)/demo_clocks.log)
+
+# A clock-path limit of 50 ps, which no tree meets
+demo-clock-slew: | $(CHECK_WORK)
+	@(cat constraints/func.sdc; echo 'set_max_transition 0.05 -clock_path [get_clocks clk]') > $(CHECK_WORK)/demo_clock_slew.sdc
+	@($(call run_timing,func,slow,scripts/clock_slew.tcl,$(CHECK_WORK)/demo_clock_slew.log,$(CHECK_WORK)/demo_clock_slew.sdc)); \
+	  $(call expect_failure,$(CHECK_WORK)/demo_clock_slew.log)
+
+# Three pairs of TopMetal2 lines, one of them too close
+demo-topmetal2: | $(CHECK_WORK)
+	@$(PYTHON_EXE) scripts/topmetal2_sample.py $(CHECK_WORK)/demo_topmetal2.gds
+	@$(PYTHON_EXE) scripts/check_topmetal2.py $(CHECK_WORK)/demo_topmetal2.gds > $(CHECK_WORK)/demo_topmetal2.log 2>&1; \
+	  cat $(CHECK_WORK)/demo_topmetal2.log; $(call expect_failure,$(CHECK_WORK)/demo_topmetal2.log)
+
+# Both resets left off
+demo-xprop: $(CHECK_NETLIST) | $(CHECK_WORK)
+	@$(call four_state_sim,ofdr_xprop_tb,scripts/ofdr_xprop_tb.sv $(CHECK_NETLIST) $(SIM_PRIMITIVES),$(SIM_LIBRARIES),+netlist=$(CHECK_NETLIST) +skip_reset) \
+	  > $(CHECK_WORK)/demo_xprop.log 2>&1; $(call expect_failure,$(CHECK_WORK)/demo_xprop.log)
+
+# The synthesized netlist, whose scan outputs are tied low
+demo-scan: $(SYNTH_NETLIST) | $(CHECK_WORK)
+	@$(call four_state_sim,ofdr_scan_tb,scripts/ofdr_scan_tb.sv $(SYNTH_NETLIST) $(SIM_PRIMITIVES),$(SIM_LIBRARIES),\
+	  +netlist=$(SYNTH_NETLIST) +scan_flops=$$(grep -c '^ *sg13g2_sdf' $(SYNTH_NETLIST))) \
+	  > $(CHECK_WORK)/demo_scan.log 2>&1; $(call expect_failure,$(CHECK_WORK)/demo_scan.log)
+
+# A layout that is not there
+demo-missing: CHECK_DB = $(CHECK_WORK)/missing.odb
+demo-missing: | $(CHECK_WORK)
+	@($(call run_timing,func,slow,scripts/stage_balance.tcl,$(CHECK_WORK)/demo_missing.log)); \
+	  $(call expect_failure,$(CHECK_WORK)/demo_missing.log)
