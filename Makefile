@@ -31,3 +31,4 @@ cases:
 
 tables:
 	python3 model/gen_tables.py
+include scripts/checks.mk
