@@ -17,8 +17,11 @@ module ofdr_result_checker
 
   localparam int SHOWN_FAILURES = 40;
 
-  // a key is sweep * 4 + lane, a slot is key * 3 + variant (0 '-', 1 a, 2 b)
-  localparam int KEYS = 256 * 4;
+  // Sweep numbers start again from 0 after every rst_n, so a key is
+  // (epoch * 256 + sweep) * 4 + lane, where epoch counts the assertions of
+  // rst_n from 0. A slot is key * 3 + variant (0 '-', 1 a, 2 b).
+  localparam int EPOCHS = 8;
+  localparam int KEYS = EPOCHS * 256 * 4;
   localparam int SLOTS = KEYS * 3;
 
   string test_name = "";
@@ -69,6 +72,7 @@ module ofdr_result_checker
 
   int commit_sweeps [$];
   int commit_edges [$];
+  int reset_edges [$];
   int meta_latency = -1;
   int frontend_latency = -1;
 
@@ -114,6 +118,68 @@ module ofdr_result_checker
     return -1;
   endfunction
 
+  task automatic load_resets(input string path);
+    int         file;
+    string      line;
+    word_list_t words;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(line, file) != 0) begin
+      words = split_words(line);
+      if (words.size() == 3 && words[0] == "clk" && is_decimal(words[1])) begin
+        reset_edges.push_back(words[1].atoi());
+      end
+    end
+    $fclose(file);
+  endtask
+
+  // the epoch of an edge: rst_n assertions at or before it, less one
+  function automatic int epoch_at(input int edge_number);
+    int count;
+    count = 0;
+    foreach (reset_edges[i]) begin
+      if (reset_edges[i] <= edge_number) begin
+        count++;
+      end
+    end
+    return count - 1;
+  endfunction
+
+  function automatic string key_name(input int key);
+    return $sformatf("sweep %0d lane %0d (epoch %0d)", (key / 4) % 256, key % 4, key / 1024);
+  endfunction
+
+  // R and F lines wait for their record's T line, whose edge gives the epoch
+  typedef struct {
+    bit          frozen_line;
+    int          sweep;
+    int          lane;
+    int          variant;
+    logic [63:0] value;
+  } held_line_t;
+
+  held_line_t held [$];
+
+  task automatic place_held(input int epoch, input string path);
+    int key;
+    foreach (held[i]) begin
+      key = (epoch * 256 + held[i].sweep) * 4 + held[i].lane;
+      variant_present[key * 3 + held[i].variant] = 1'b1;
+      if (held[i].variant != 0) begin
+        key_has_variants[key] = 1'b1;
+      end
+      if (held[i].frozen_line) begin
+        frozen_expected[key * 3 + held[i].variant] = int'(held[i].value);
+      end else begin
+        append(key * 3 + held[i].variant, held[i].value);
+      end
+    end
+    held.delete();
+  endtask
+
   task automatic load_expected(input string path);
     int          file;
     string       line;
@@ -122,8 +188,9 @@ module ofdr_result_checker
     int          sweep;
     int          lane;
     int          variant;
-    int          key;
+    int          epoch;
     bit          readable;
+    held_line_t  entry;
     file = $fopen(path, "r");
     if (file == 0) begin
       fail($sformatf("cannot open %s", path));
@@ -147,6 +214,13 @@ module ofdr_result_checker
         trailer_edges.push_back(words[1].atoi());
         trailer_words.push_back(hex_value(words[2]));
         trailer_masks.push_back(hex_value(words[3]));
+        epoch = epoch_at(words[1].atoi());
+        if (epoch < 0 || epoch >= EPOCHS) begin
+          fail($sformatf("%s line %0d: trailer edge outside epochs 0 to %0d", path, line_number, EPOCHS - 1));
+          held.delete();
+        end else begin
+          place_held(epoch, path);
+        end
         continue;
       end
       readable = (words[0] == "R" || words[0] == "F") && words.size() == 5 && is_decimal(words[1])
@@ -162,21 +236,20 @@ module ofdr_result_checker
         fail($sformatf("%s line %0d: cannot read '%s'", path, line_number, line));
         continue;
       end
-      key = sweep * 4 + lane;
-      variant_present[key * 3 + variant] = 1'b1;
-      if (variant != 0) begin
-        key_has_variants[key] = 1'b1;
-      end
-      if (words[0] == "R") begin
-        append(key * 3 + variant, hex_value(words[4]));
-      end else begin
-        frozen_expected[key * 3 + variant] = words[4].atoi();
-      end
+      entry.frozen_line = words[0] == "F";
+      entry.sweep = sweep;
+      entry.lane = lane;
+      entry.variant = variant;
+      entry.value = entry.frozen_line ? 64'(words[4].atoi()) : hex_value(words[4]);
+      held.push_back(entry);
     end
     $fclose(file);
+    if (held.size() > 0) begin
+      fail($sformatf("%s: %0d result lines after the last trailer", path, held.size()));
+    end
     for (int i = 0; i < KEYS; i++) begin
       if (key_has_variants[i] && variant_present[i * 3]) begin
-        fail($sformatf("%s: sweep %0d lane %0d has both fixed and variant lines", path, i / 4, i % 4));
+        fail($sformatf("%s: %s has both fixed and variant lines", path, key_name(i)));
       end
     end
   endtask
@@ -210,10 +283,10 @@ module ofdr_result_checker
   int          fixed_position [KEYS];
   bit          key_mismatch [KEYS];
 
-  // Sweep numbers start again from 0 after rst_n, so trailers are kept in
-  // arrival order and, for the frozen bits, the latest one of each number.
-  int          received_trailer_edge [256];
-  logic [63:0] received_trailer_word [256];
+  // Trailers are kept in arrival order and, for the frozen bits, by epoch
+  // and sweep number.
+  int          received_trailer_edge [EPOCHS * 256];
+  logic [63:0] received_trailer_word [EPOCHS * 256];
   int          arrival_edges [$];
   logic [63:0] arrival_words [$];
   int          next_trailer = 0;
@@ -225,7 +298,7 @@ module ofdr_result_checker
       fixed_position[i] = 0;
       key_mismatch[i] = 1'b0;
     end
-    for (int i = 0; i < 256; i++) begin
+    for (int i = 0; i < EPOCHS * 256; i++) begin
       received_trailer_edge[i] = -1;
       received_trailer_word[i] = '0;
     end
@@ -241,6 +314,7 @@ module ofdr_result_checker
     if (test_name == "reset_phases" || test_name == "") begin
       expect_nothing = 1'b1;
     end else begin
+      load_resets({case_dir, "/", test_name, "/resets.txt"});
       load_expected({case_dir, "/", test_name, "/expected.txt"});
       load_meta({case_dir, "/", test_name, "/meta.txt"});
     end
@@ -265,10 +339,14 @@ module ofdr_result_checker
     return 1'b1;
   endfunction
 
+  // the epoch in which words arrive, counted from the rst_n input
+  int epoch = -1;
+  bit epoch_in_reset = 1'b0;
+
   task automatic take_result(input int edge_number, input logic [63:0] word);
     int key;
     int slot;
-    key = int'(word[61:54]) * 4 + int'(word[53:52]);
+    key = ((epoch % EPOCHS) * 256 + int'(word[61:54])) * 4 + int'(word[53:52]);
     slot = key * 3;
     if (expect_nothing) begin
       fail($sformatf("edge %0d: unexpected word %s", edge_number, describe(word)));
@@ -276,26 +354,26 @@ module ofdr_result_checker
       append(SLOTS + key, word);
       if (!key_mismatch[key] && !prefix_matches(slot + 1, key) && !prefix_matches(slot + 2, key)) begin
         key_mismatch[key] = 1'b1;
-        fail($sformatf("edge %0d: %s follows neither outcome of sweep %0d lane %0d", edge_number,
-                       describe(word), word[61:54], word[53:52]));
+        fail($sformatf("edge %0d: %s follows neither outcome of %s", edge_number, describe(word),
+                       key_name(key)));
       end
     end else if (fixed_position[key] < list_length[slot]) begin
       fixed_cursor[key] = fixed_position[key] == 0 ? list_head[slot] : word_next[fixed_cursor[key]];
       if (word !== word_store[fixed_cursor[key]]) begin
         fail($sformatf("edge %0d: got %s", edge_number, describe(word)));
-        fail($sformatf("edge %0d: expected %s, word %0d of sweep %0d lane %0d", edge_number,
-                       describe(word_store[fixed_cursor[key]]), fixed_position[key], word[61:54], word[53:52]));
+        fail($sformatf("edge %0d: expected %s, word %0d of %s", edge_number,
+                       describe(word_store[fixed_cursor[key]]), fixed_position[key], key_name(key)));
       end
       fixed_position[key]++;
     end else begin
-      fail($sformatf("edge %0d: extra word %s", edge_number, describe(word)));
+      fail($sformatf("edge %0d: extra word %s in epoch %0d", edge_number, describe(word), epoch));
     end
   endtask
 
   // Every trailer counts for the figures, also one at a wrong edge.
   task automatic take_trailer(input int edge_number, input logic [63:0] word);
     int sweep;
-    sweep = int'(word[61:54]);
+    sweep = (epoch % EPOCHS) * 256 + int'(word[61:54]);
     received_trailer_edge[sweep] = edge_number;
     received_trailer_word[sweep] = word;
     arrival_edges.push_back(edge_number);
@@ -330,6 +408,10 @@ module ofdr_result_checker
 
   task automatic check_edge(input int edge_number);
     bit trailer_due;
+    if (rst_n !== 1'b1 && !epoch_in_reset) begin
+      epoch++;
+    end
+    epoch_in_reset = rst_n !== 1'b1;
     if (rst_n === 1'b0) begin
       reset_seen = 1'b1;
     end else if (rst_n === 1'b1 && reset_seen) begin
@@ -369,11 +451,11 @@ module ofdr_result_checker
 
   // end of run
   task automatic check_variants(input int key);
-    int  sweep;
+    int  trailer;
     int  lane;
     bit  words_equal;
     bit  matched;
-    sweep = key / 4;
+    trailer = key / 4;
     lane = key % 4;
     matched = 1'b0;
     for (int variant = 1; variant <= 2; variant++) begin
@@ -382,15 +464,15 @@ module ofdr_result_checker
       end
       words_equal = prefix_matches(key * 3 + variant, key)
                     && list_length[SLOTS + key] == list_length[key * 3 + variant];
-      if (words_equal && frozen_expected[key * 3 + variant] >= 0 && received_trailer_edge[sweep] >= 0
-          && int'(received_trailer_word[sweep][39 + lane]) != frozen_expected[key * 3 + variant]) begin
+      if (words_equal && frozen_expected[key * 3 + variant] >= 0 && received_trailer_edge[trailer] >= 0
+          && int'(received_trailer_word[trailer][39 + lane]) != frozen_expected[key * 3 + variant]) begin
         words_equal = 1'b0;
       end
       matched = matched | words_equal;
     end
     if (!matched) begin
-      fail($sformatf("sweep %0d lane %0d: %0d words and frozen bit %0d match neither outcome (%s)", sweep, lane,
-                     list_length[SLOTS + key], received_trailer_word[sweep][39 + lane],
+      fail($sformatf("%s: %0d words and frozen bit %0d match neither outcome (%s)", key_name(key),
+                     list_length[SLOTS + key], received_trailer_word[trailer][39 + lane],
                      $sformatf("a: %0d words, b: %0d words", list_length[key * 3 + 1], list_length[key * 3 + 2])));
     end
   endtask
@@ -484,7 +566,7 @@ module ofdr_result_checker
       if (key_has_variants[key]) begin
         check_variants(key);
       end else if (fixed_position[key] < list_length[key * 3]) begin
-        fail($sformatf("sweep %0d lane %0d: %0d of %0d words missing, first %s", key / 4, key % 4,
+        fail($sformatf("%s: %0d of %0d words missing, first %s", key_name(key),
                        list_length[key * 3] - fixed_position[key], list_length[key * 3],
                        describe(word_store[fixed_position[key] == 0 ? list_head[key * 3]
                                            : word_next[fixed_cursor[key]]])));
