@@ -136,7 +136,7 @@ demo-clock-slew: | $(CHECK_WORK)
 demo-topmetal2: | $(CHECK_WORK)
 	@$(PYTHON_EXE) scripts/topmetal2_sample.py $(CHECK_WORK)/demo_topmetal2.gds
 	@$(PYTHON_EXE) scripts/check_topmetal2.py $(CHECK_WORK)/demo_topmetal2.gds > $(CHECK_WORK)/demo_topmetal2.log 2>&1; \
-	  cat $(CHECK_WORK)/demo_topmetal2.log; $(call expect_failure,$(CHECK_WORK)/demo_topmetal2.log)
+	  status=$$?; cat $(CHECK_WORK)/demo_topmetal2.log; (exit $$status); $(call expect_failure,$(CHECK_WORK)/demo_topmetal2.log)
 
 # Both resets left off
 demo-xprop: $(CHECK_NETLIST) | $(CHECK_WORK)

@@ -118,10 +118,10 @@ foreach inst [$block getInsts] {
   incr datapath
   if {$data > $worst_sinks} {
     set worst_sinks $data
-    set worst_flop [$inst getName]
+    set worst_flop [string map {\\ ""} [$inst getName]]
   }
   if {$data > $limit} {
-    lappend over [list [$inst getName] $data]
+    lappend over [list [string map {\\ ""} [$inst getName]] $data]
   }
 }
 

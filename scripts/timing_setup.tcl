@@ -87,5 +87,5 @@ if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-puts "layout: $check_db ([expr {$routed ? "routed" : "placed"}], parasitics $parasitics)"
+puts "layout: $check_db ([expr {$routed ? "routed" : "not routed"}], parasitics $parasitics)"
 puts "mode $check_mode from $::env(CHECK_SDC), corner $check_corner, clocks [expr {$clock_tree_built ? "propagated" : "ideal, no tree yet"}]"
