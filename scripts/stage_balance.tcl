@@ -21,10 +21,12 @@ set chains {
 # Side branches of the lane, each next to the stage that feeds it
 set branches {
   {u_lane[0].u_unit.u_table u_lane[0].u_unit.u_sequencer}
-  {u_lane[0].u_unit.u_spectrum_port u_lane[0].u_unit.u_power}
 }
-# Groups reported for completeness but outside the balance rule
+# Groups reported for completeness but outside the balance rule. The
+# spectrum port's registers only hold the memory's write address, data and
+# mask, so they belong to the SRAM access.
 set others {
+  u_lane[0].u_unit.u_spectrum_port
   u_fft.input u_fft.u_address128 u_fft.u_address256 u_fft.u_address512
   u_fft.u_delay128 u_fft.u_delay256 u_fft.u_delay512 u_fft.bin
   u_lane[0].u_unit.u_spectrum u_lane[0].u_unit.input
