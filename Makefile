@@ -16,7 +16,7 @@ PACKAGES = rtl/ofdr_tables_pkg.sv rtl/ofdr_pkg.sv
 RTL_FILES = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),\
   $(PACKAGES) $(filter-out $(PACKAGES),$(wildcard rtl/*.sv)))
 
-.PHONY: synth floorplan place cts route gds cases tables
+.PHONY: synth floorplan place cts route gds cases tables test
 
 include tools/tools.mk
 
@@ -25,6 +25,10 @@ synth: $(SYNTH_NETLIST)
 cts route gds:
 	@echo "$@: not part of the flow yet"
 	@false
+
+# the README's test command: lock, design and testbench checks of sign-off
+test:
+	signoff run signoff/ofdr.toml --only lock,design,bench
 
 cases:
 	python3 model/gen_cases.py
