@@ -16,21 +16,24 @@ export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).
 export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
-export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+
+# Repair works on the slow and the fast corner at once
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
 
 # scan_en stays free in the flow so that shift paths get hold repair
 export OFDR_SCAN_ENABLE_FREE = 1
 
 # Cells the flow must not add. Delay cells stay free for hold repair.
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
+export SKIP_REPORT_METRICS = 1
 
 # Floorplan
 # The die is sized in floorplan_die.tcl from the synthesized cell area with
 # every flip-flop counted as its scan twin and every tie split, plus the
-# macros. At LANES = 3 the first synthesis gave 3.18 mm2 of cells and
-# 1.10 mm2 of macros, so the core is 4.28 / 0.63 = 6.79 mm2 (3,091 x 2,200 um)
-# and the die, with 20 um margins, 3,131 x 2,240 um or 7.01 mm2. The plan's
-# estimate was 2,680 x 1,915 um from 2.1 mm2 of cells.
+# macros. The derivation is in the specification, Floorplan.
 export FLOOR_UTILIZATION = 0.63
 export FLOOR_ASPECT = 1.4
 export FLOOR_MARGIN = 20
@@ -38,7 +41,6 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_die.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_TWINS = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 export SCAN_EXCLUDE = *_sync.first_stage*
-export SCAN_CHAINS = 16
 export REMOVE_ABC_BUFFERS = 0
 export SKIP_REPAIR_TIE_FANOUT = 0
 
@@ -51,14 +53,42 @@ export PIN_GAP = 260
 export CLOCK_PIN_OFFSET = 230
 
 # Power grid
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/grid.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/grid_check.tcl
 
-# Placement
+# Placement and scan chains
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SCAN_BAND = 40
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
+export CLOCK_TREE_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_TREE_FANOUT = 8
+export CLOCK_TREE_MAX_SKEW = 0.3
+export SRAM_CLOCK_LEAD = 0.3
+export TREE_BALANCE_STEP = 0.1
+export TREE_BALANCE_CELL = sg13g2_buf_4
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.1
+export DATAPATH_MAX_FANOUT = 24
+
+# Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Finishing
+export USE_FILL = 0
