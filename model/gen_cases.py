@@ -254,6 +254,11 @@ def records(model):
     marks["close_5"] = counted(spread(700, 1030, 5))
     marks["long_a"] = counted([0] + [1] * 1299)
     marks["long_b"] = counted([0] + [1] * 1299)
+
+    # short sweeps every 40 edges: the drop count saturates before one is accepted
+    marks["full_e"] = run.sweep(gratings)
+    for number in range(30):
+        marks[f"short_40_{number}"] = counted([0] + [1] * 39)
     marks["idle_after"] = run.sweep(gratings)
     datapath = run.settle()
 
@@ -283,6 +288,7 @@ def records(model):
     close_5 = by_commit.get(marks["long_a"] + latency - 1)
     check(close_0 is not None and close_0.count == 700, "records: 700-point record closing at once")
     check(close_5 is not None and close_5.count == 700, "records: 700-point record closing 5 samples later")
+    check(any(r.rdrop == 15 for r in datapath.records), "records: the record drop count must saturate")
     run.notes.append(f"700-point records: commit {close_0.commit} (last point arrives at that edge) and "
                      f"{close_5.commit} (last point arrives 5 edges earlier)")
 
@@ -321,6 +327,11 @@ def frontend(model):
     marks["decreasing"] = run.samples(down, gratings, positions=[float(n) for n in range(length)])
     gaps = [0] + [run.random.choice((0, 0, 0, 0, 1, 2, 3)) for _ in range(length - 1)]
     marks["valid_gaps"] = run.samples(steady(1.0), gratings, gaps=gaps)
+    run.idle(10)
+
+    # after its record is full, a long sweep at 1.8 crossings a sample
+    # saturates both point counters of the next trailer
+    marks["saturating"] = run.samples([0.5 + 1.8 * n for n in range(7200)], gratings)
     marks["closing"] = run.sweep(gratings)
     datapath = run.settle()
     for name, mark in marks.items():
@@ -332,6 +343,8 @@ def frontend(model):
     ripple_skips = [s for s in datapath.skips if s < ripple_end]
     check(not ripple_skips, "frontend: the ripple sweep must not skip")
     check(any(r.pskip for r in datapath.records), "frontend: the half-turn steps must skip")
+    check(datapath.records[-1].pdrop == 4095 and datapath.records[-1].pskip == 4095,
+          "frontend: the long sweep must saturate both point counters")
 
     edge = load_all(run, 30, tables)
     shift = power_shift(model, datapath.records[0], [s for t in tables for s in t])
@@ -575,6 +588,12 @@ def resets(model):
     run.write(edge, ADDRESS_CONTROL, 2)
     run.notes.append("power shift 2")
 
+    # disabled entries hold starts too, so that the reset of every entry shows
+    for lane in range(run.lanes):
+        for entry in range(len(tables[lane]), numerics.GATE_POINTS):
+            run.shadow[lane][entry] = (97 * entry + 31 * lane) % 1000 + 1
+            run.write(run.bus_free(), run.gate_address(lane, entry), run.shadow[lane][entry])
+
     # traffic, then rst_n alone while a long sweep runs
     run.sweep(gratings, points=long_sweep)
     run.sweep(gratings)
@@ -596,7 +615,9 @@ def resets(model):
     for address in (ADDRESS_CONTROL, ADDRESS_STATUS, ADDRESS_COMMIT, ADDRESS_FREEZE, ADDRESS_REJECT):
         run.read(edge, address)
         edge += 1
-    run.read(edge, run.gate_address(0, 0))
+    for lane in range(run.lanes):
+        for entry in range(numerics.GATE_POINTS):
+            run.read(edge, run.gate_address(lane, entry))
     run.shadow = [[0] * numerics.GATE_POINTS for _ in range(run.lanes)]
     edge = load_all(run, edge + 1, tables)
     run.write(edge, ADDRESS_CONTROL, 2)
@@ -743,10 +764,13 @@ def boundary(model):
     run.idle(24)
     families = [[offset + 128 * i for i in range(8)] for offset in (0, 40, 80, 120)]
     base = families[:lanes]
+    # the moved table shifts two gates and leaves entry 6 out, so that a
+    # commit changes the set of valid entries as well as their starts
     moved = [list(t) for t in base]
     for table in moved:
         table[2] += 20
         table[5] += 20
+        table[6] = None
     gratings = gratings_for(families[:3], run.random, amplitude=1500.0)
     scale = waveforms.peak_scale([n + 0.5 for n in range(1024)], gratings, 7000)
 
@@ -767,7 +791,7 @@ def boundary(model):
     records = datapath.records
     check(len(records) == setup + len(plan) + 1, "boundary: every sweep must be accepted")
 
-    shift = power_shift(model, records[0], [s for t in base + moved for s in t])
+    shift = power_shift(model, records[0], [s for t in base + moved for s in t if s is not None])
     run.write(30, ADDRESS_CONTROL, shift)
     load_all(run, 31, base)
     run.commit(run.bus_free(), range(lanes))
@@ -785,9 +809,10 @@ def boundary(model):
             lane = 0 if lanes < 3 else 1 + step % (lanes - 1)
             tables[lane] = moved[lane] if tables[lane] is base[lane] else base[lane]
             for entry, start in enumerate(tables[lane]):
-                if ENABLE | start != run.shadow[lane][entry]:
-                    lines.append((edge_of - 800 + len(lines), "W", run.gate_address(lane, entry), ENABLE | start))
-                    run.shadow[lane][entry] = ENABLE | start
+                value = 0 if start is None else ENABLE | start
+                if value != run.shadow[lane][entry]:
+                    lines.append((edge_of - 800 + len(lines), "W", run.gate_address(lane, entry), value))
+                    run.shadow[lane][entry] = value
             commit_line = (edge_of + offset, "W", ADDRESS_COMMIT, 1 << lane)
 
         # a freeze of lane 0 across the boundary, rising on even steps and falling on odd ones
