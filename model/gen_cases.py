@@ -15,12 +15,15 @@ import numerics
 import waveforms
 from case_files import write_case
 from ofdr_model import (ADDRESS_COMMIT, ADDRESS_CONTROL, ADDRESS_FREEZE, ADDRESS_GATE, ADDRESS_REJECT,
-                        ADDRESS_SPECTRUM, ADDRESS_STATUS, GATE_STRIDE, ROOT, SPECTRUM_STRIDE, Model,
-                        ModelError, Scenario, Transfer, hclk_to_clk, transfer_windows)
+                        ADDRESS_SPECTRUM, ADDRESS_STATUS, GATE_STRIDE, MAX_GATE_START, ROOT, SPECTRUM_STRIDE,
+                        Model, ModelError, Scenario, Transfer, hclk_to_clk, transfer_windows)
 
 CASES = ROOT / "tests" / "cases"
 ENABLE = 1 << 31
 TAIL = 20
+
+# edges from the result of a gate at start 992 to its trailer, measured on the RTL
+RESULT_LEAD = 13
 
 
 class Run:
@@ -662,6 +665,31 @@ def resets(model):
     write_and_read(run, edge, ADDRESS_CONTROL, 2)
     run.shadow = [[0] * numerics.GATE_POINTS for _ in range(run.lanes)]
     edge = load_all(run, edge + 2, tables)
+    run.settle()
+    run.commit(run.bus_free(), range(run.lanes))
+
+    # rst_n alone while a record's results leave, aimed at the centroid
+    # division of its fourth gate. The aim rests on RESULT_LEAD, measured on
+    # the RTL; the checks hold wherever the reset falls.
+    del run.rows[run.stimulus_end:]
+    run.sweep(gratings)
+    run.sweep(gratings)
+    run.settle()
+    del run.rows[run.stimulus_end:]
+    record = run.datapath.records[-1]
+    start = tables[0][3]
+    reset_edge = record.trailer_edge - RESULT_LEAD - (MAX_GATE_START - start) - 10
+    check(run.bus_free() < reset_edge - 10, "resets: host busy at the third rst_n")
+    release = reset_edge + minimum_clk
+    run.idle(release + 4 - run.edge)
+    run.scenario.clk_resets.append((reset_edge, release))
+    run.notes.append(f"rst_n alone from edge {reset_edge} for {minimum_clk} edges, "
+                     f"while the results of sweep {record.sweep} leave")
+    run.sweep(gratings)
+    run.sweep(gratings)
+    run.shadow = [[0] * numerics.GATE_POINTS for _ in range(run.lanes)]
+    edge = load_all(run, release + 6, tables)
+    run.write(edge, ADDRESS_CONTROL, 2)
     run.settle()
     run.commit(run.bus_free(), range(run.lanes))
     return run

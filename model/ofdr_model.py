@@ -163,6 +163,7 @@ class Record:
         self.pdrop = 0
         self.pskip = 0
         self.killed = False
+        self.cut = None
         self.boundary = None
         self.trailer_edge = None
         self.index = None
@@ -294,11 +295,13 @@ class Datapath:
         for record in accepted:
             record.boundary = record.commit + c["BIN0_DELAY"]
             record.trailer_edge = record.commit + c["LATENCY"]
+            # A record whose first gate cannot have ended before rst_n sends
+            # nothing. Otherwise rst_n cuts its results after any of them.
             if record.trailer_edge >= cutoff:
                 if cutoff <= record.boundary + numerics.GATE_POINTS - 1:
                     record.killed = True
                 else:
-                    raise ModelError(f"rst_n at {cutoff} cuts the results of the record committed at {record.commit}")
+                    record.cut = cutoff
         self.records.extend(accepted)
 
     def in_reset(self, edge):
@@ -596,6 +599,14 @@ class Model:
                     lines.append(f"F {record.sweep} {k} b {int(frozen[1])}")
                     mask |= 1 << (39 + k)
                 outcome.results[(record.sweep, record.commit, k)] = (words_a, words_b)
+            if record.cut is not None:
+                if mask:
+                    raise ModelError(f"rst_n at {record.cut} cuts sweep {record.sweep}, which has two outcomes")
+                lines.append(f"C {record.cut}")
+                outcome.expected_lines += lines
+                outcome.notes.append(f"rst_n at {record.cut} cuts the results of the record committed at "
+                                     f"{record.commit} (sweep {record.sweep})")
+                continue
             word = trailer_word(record.sweep, record.count, frozen_bits, record.rdrop, record.pdrop, record.pskip)
             lines.append(f"T {record.trailer_edge} {word:016x} {mask:016x}")
             outcome.expected_lines += lines
@@ -654,8 +665,9 @@ class Model:
                     continue
                 for k in range(self.lanes):
                     words, memory = outputs[(record.index, k)][0][index]
+                    last = record.trailer_edge if record.cut is None else record.cut - 1
                     if memory:
-                        writes[k].append((record.boundary, record.trailer_edge, memory))
+                        writes[k].append((record.boundary, last, memory))
             result.append(writes)
         return result
 

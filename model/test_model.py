@@ -97,8 +97,24 @@ def test_records_closer_than_1024_edges_are_dropped():
 
 
 def test_committed_cases_agree_with_the_model():
-    for name in ("frontend", "records"):
+    for name in ("frontend", "records", "resets"):
         assert compare_case(CASES / name, MODEL) == [], name
+
+
+def test_rst_n_during_results_cuts_the_record():
+    scenario, marks = scenario_with([1024, 1024])
+    boundary = MODEL.datapath(scenario).records[0].boundary
+    # a reset after the first gate could have ended cuts the record, with no trailer
+    scenario.clk_resets.append((boundary + 200, boundary + 216))
+    scenario.host = [Transfer(30, True, ADDRESS_GATE, (1 << 31) | 100), Transfer(31, True, ADDRESS_COMMIT, 1)]
+    outcome = MODEL.run(scenario)
+    assert outcome.expected_lines[-1] == f"C {boundary + 200}", outcome.expected_lines
+    assert [l[0] for l in outcome.expected_lines] == ["R", "C"]
+    assert outcome.commit_lines == []
+    # one before that edge, nothing of it can have left
+    scenario.clk_resets[1] = (boundary + 31, boundary + 47)
+    outcome = MODEL.run(scenario)
+    assert outcome.expected_lines == [] and outcome.commit_lines == []
 
 
 def test_points_after_the_record_are_dropped():

@@ -65,6 +65,7 @@ module ofdr_result_checker
   bit          variant_present [SLOTS];
   int          frozen_expected [SLOTS];
   bit          key_has_variants [KEYS];
+  bit          key_cut [KEYS];
 
   int          trailer_edges [$];
   logic [63:0] trailer_words [$];
@@ -88,6 +89,7 @@ module ofdr_result_checker
     end
     for (int i = 0; i < KEYS; i++) begin
       key_has_variants[i] = 1'b0;
+      key_cut[i] = 1'b0;
     end
   endtask
 
@@ -163,10 +165,11 @@ module ofdr_result_checker
 
   held_line_t held [$];
 
-  task automatic place_held(input int epoch, input string path);
+  task automatic place_held(input int epoch, input bit cut);
     int key;
     foreach (held[i]) begin
       key = (epoch * 256 + held[i].sweep) * 4 + held[i].lane;
+      key_cut[key] = cut;
       variant_present[key * 3 + held[i].variant] = 1'b1;
       if (held[i].variant != 0) begin
         key_has_variants[key] = 1'b1;
@@ -219,7 +222,19 @@ module ofdr_result_checker
           fail($sformatf("%s line %0d: trailer edge outside epochs 0 to %0d", path, line_number, EPOCHS - 1));
           held.delete();
         end else begin
-          place_held(epoch, path);
+          place_held(epoch, 1'b0);
+        end
+        continue;
+      end
+
+      // a record cut by rst_n at this edge: its words may stop after any of them
+      if (words[0] == "C") begin
+        epoch = words.size() == 2 && is_decimal(words[1]) ? epoch_at(words[1].atoi() - 1) : -1;
+        if (epoch < 0 || epoch >= EPOCHS) begin
+          fail($sformatf("%s line %0d: cannot read '%s'", path, line_number, line));
+          held.delete();
+        end else begin
+          place_held(epoch, 1'b1);
         end
         continue;
       end
@@ -250,6 +265,9 @@ module ofdr_result_checker
     for (int i = 0; i < KEYS; i++) begin
       if (key_has_variants[i] && variant_present[i * 3]) begin
         fail($sformatf("%s: %s has both fixed and variant lines", path, key_name(i)));
+      end
+      if (key_has_variants[i] && key_cut[i]) begin
+        fail($sformatf("%s: %s is cut by rst_n and has two outcomes", path, key_name(i)));
       end
     end
   endtask
@@ -565,7 +583,7 @@ module ofdr_result_checker
     for (int key = 0; key < KEYS; key++) begin
       if (key_has_variants[key]) begin
         check_variants(key);
-      end else if (fixed_position[key] < list_length[key * 3]) begin
+      end else if (fixed_position[key] < list_length[key * 3] && !key_cut[key]) begin
         fail($sformatf("%s: %0d of %0d words missing, first %s", key_name(key),
                        list_length[key * 3] - fixed_position[key], list_length[key * 3],
                        describe(word_store[fixed_position[key] == 0 ? list_head[key * 3]
