@@ -1,11 +1,13 @@
-# ofdr block: synthesis and layout
+# ofdr block: synthesis, layout, views and sign-off
 
 LANES ?= 1
 
 PDK_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 STDCELL_SLOW_LIB = $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_FAST_LIB = $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(PDK_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+SRAM_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(PDK_LIBS)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 SRAM_LEFS = $(foreach macro,$(SRAM_MACROS),$(PDK_LIBS)/sg13g2_sram/lef/$(macro).lef)
 TECH_LEF = $(PDK_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef
 TECH_LEF_FLOW = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -16,23 +18,54 @@ PACKAGES = rtl/ofdr_tables_pkg.sv rtl/ofdr_pkg.sv
 RTL_FILES = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),\
   $(PACKAGES) $(filter-out $(PACKAGES),$(wildcard rtl/*.sv)))
 
-.PHONY: synth floorplan place cts route gds cases tables test
+# Hand-off files
+FINAL_DIR = build/flow/final
+VIEWS_DIR = build/views
+
+.PHONY: synth floorplan place cts route final gds picture views signoff signoff-timing ci-flow equivalence early cases tables test
 
 include tools/tools.mk
+include scripts/checks.mk
 
 synth: $(SYNTH_NETLIST)
-
-cts route gds:
-	@echo "$@: not part of the flow yet"
-	@false
 
 # the README's test command: lock, design and testbench checks of sign-off
 test:
 	signoff run signoff/ofdr.toml --only lock,design,bench
+
+# Layout picture for the README, without the supply grid
+picture: gds
+	DEF_IN=$(FINAL_DIR)/ofdr.def IMAGE=doc/layout.png LEF_FILES="$(TECH_LEF_FLOW) $(STDCELL_LEF) $(SRAM_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl
+
+# Sign-off of the whole block from a clean checkout, then the project's own checks
+signoff:
+	rm -rf build/flow build/synth $(VIEWS_DIR)
+	$(MAKE) gds views
+	signoff run signoff/ofdr.toml
+	$(MAKE) checks
+
+# Slack and electrical checks of the routed layout alone
+signoff-timing: gds
+	signoff run signoff/ofdr.toml --only slack,electrical --out build/signoff-timing
+
+# Early checks on the placed layout
+early: place
+	signoff run signoff/ofdr.toml --early $(FLOW_WORK)/def/detail_place.def
+
+# Continuous integration: the flow through detailed routing, equivalence of
+# its netlist, the early checks and the floorplan check
+ci-flow:
+	$(MAKE) route
+	python3 flow/check_route.py --log-dir $(FLOW_WORK)/logs/ihp-sg13g2/ofdr/base --reports $(FLOW_WORK)/reports \
+	  --pending signoff/pending
+	$(MAKE) equivalence
+	signoff run signoff/ofdr.toml --early $(FLOW_WORK)/def/detail_place.def
+	python3 scripts/check_floorplan.py --floorplan $(FLOW_WORK)/def/grid.def --placed $(FLOW_WORK)/def/detail_place.def \
+	  --config flow/config.mk --lanes $(LANES) --lef $(STDCELL_LEF) $(SRAM_LEFS)
 
 cases:
 	python3 model/gen_cases.py
 
 tables:
 	python3 model/gen_tables.py
-include scripts/checks.mk

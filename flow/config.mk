@@ -62,6 +62,10 @@ export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+# One site of padding either side in global placement spreads the
+# transform's multipliers under the delay row, where global routing found
+# Metal2 and Metal3 full between the records and the transform's memories
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_BAND = 40
@@ -79,6 +83,7 @@ export TREE_BALANCE_STEP = 0.1
 export TREE_BALANCE_CELL = sg13g2_buf_4
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.1
+export ROUTED_HOLD_SLACK_MARGIN = 0.03
 export DATAPATH_MAX_FANOUT = 24
 
 # Routing
