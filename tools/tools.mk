@@ -1,5 +1,7 @@
 # The installed tools and the steps that call them
 
+SHELL = /bin/bash
+
 GATESYN = gatesyn
 LAYPNR = /usr/local/bin/laypnr
 OPENROAD = openroad
@@ -29,13 +31,13 @@ floorplan: $(SYNTH_NETLIST)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(STAGE) netlist - $(RESULTS)/1_synth.odb $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk -- do-1_synth
-	$(STAGE) floorplan $(STAMPS)/netlist $(RESULTS)/2_1_floorplan.odb flow/floorplan_die.tcl flow/scan_swap.tcl -- do-2_1_floorplan
+	$(STAGE) floorplan $(STAMPS)/netlist $(RESULTS)/2_1_floorplan.odb flow/floorplan_die.tcl flow/scan_swap.tcl flow/tracks.tcl -- do-2_1_floorplan
 	$(STAGE) macros $(STAMPS)/floorplan $(RESULTS)/2_2_floorplan_macro.odb flow/macro_place.tcl flow/pin_place.tcl -- do-2_2_floorplan_macro
-	$(STAGE) grid $(STAMPS)/macros $(RESULTS)/2_floorplan.odb flow/grid.tcl flow/grid_check.tcl -- \
+	$(STAGE) grid $(STAMPS)/macros $(RESULTS)/2_floorplan.odb flow/rows.tcl flow/grid.tcl flow/grid_check.tcl -- \
 	  do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 place: floorplan
-	$(STAGE) global_place $(STAMPS)/grid $(RESULTS)/3_4_place_resized.odb flow/config.mk -- \
+	$(STAGE) global_place $(STAMPS)/grid $(RESULTS)/3_4_place_resized.odb flow/config.mk flow/scan_stitch.tcl -- \
 	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
 	$(STAGE) detail_place $(STAMPS)/global_place $(RESULTS)/3_place.odb flow/config.mk -- \
 	  do-3_5_place_dp do-3_place do-3_place.sdc
@@ -45,3 +47,47 @@ place: floorplan
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_WORK)/def/grid.def --placed $(FLOW_WORK)/def/detail_place.def \
 	  --config flow/config.mk --lanes $(LANES) --lef $(STDCELL_LEF) $(SRAM_LEFS)
+
+cts: place
+	$(STAGE) cts $(STAMPS)/detail_place $(RESULTS)/4_cts.odb flow/config.mk flow/cts_setup.tcl flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_latency.tcl \
+	  flow/fanout_clones.tcl constraints/func.sdc -- do-4_1_cts do-4_cts
+
+route: cts
+	$(STAGE) global_route $(STAMPS)/cts $(RESULTS)/5_1_grt.odb flow/config.mk flow/routing_layers.tcl -- do-5_1_grt
+	POST_DETAIL_ROUTE_TCL=$(abspath tools/routed_repair.tcl) \
+	  $(STAGE) detail_route $(STAMPS)/global_route $(RESULTS)/5_2_route.odb flow/config.mk tools/routed_repair.tcl -- do-5_2_route
+	$(STAGE) fill $(STAMPS)/detail_route $(RESULTS)/5_route.odb flow/config.mk -- do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: route
+	$(STAGE) final $(STAMPS)/fill $(RESULTS)/6_final.odb flow/config.mk -- \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+gds: final
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/ofdr.def
+	cp $(RESULTS)/6_final.v $(FINAL_DIR)/ofdr.v
+	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/ofdr.gds
+
+# Routed layout against the CI rules
+route-check: route
+	ODB_IN=$(RESULTS)/5_route.odb SDC_IN=$(RESULTS)/5_route.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  SLOW_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" FAST_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS)" \
+	  DRC_REPORT=$(FLOW_WORK)/reports/ihp-sg13g2/ofdr/base/5_route_drc.rpt PENDING=signoff/pending \
+	  $(LAYPNR) -exit -threads $(THREADS) flow/check_route.tcl 2>&1 | tee $(FLOW_WORK)/route_check.log; exit $${PIPESTATUS[0]}
+
+# Equivalence of the routed netlist with the RTL. The checker refuses a path
+# through a link and inputs in its own folder, so it runs in the real folder
+# with its inputs one level down. Scan outputs come off both sides and
+# scan_en is held at 0.
+EQ_DIR = $(realpath build)/equivalence
+equivalence: route
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top ofdr --lib $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) --remove-port scan_out \
+	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) 2>&1 | tee $(EQ_DIR)/ref.log
+	ODB_IN=$(RESULTS)/5_route.odb NETLIST_OUT=$(EQ_DIR)/in/layout.v $(LAYPNR) -exit tools/write_netlist.tcl
+	python3 tools/remove_port.py $(EQ_DIR)/in/layout.v scan_out > $(EQ_DIR)/in/netlist.v
+	sed -e "s|@LIBS@|$$(echo $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) | sed 's/ /, /g')|" tools/equivalence.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml 2>&1 | tee $(EQ_DIR)/eqcheck.log; exit $${PIPESTATUS[0]}
