@@ -35,3 +35,39 @@ area in mm2.
      - \-
      - \-
      - 3.15
+   * - 003 floorplan and placement, one lane
+     - c679f68
+     - detailed placement
+     - -0.058
+     - -0.144
+     - -0.665 (unrepaired)
+     - \-
+     - \-
+     - 1.99
+   * - 004 clock trunk and tree balance
+     - cab5ca0
+     - clock tree
+     - +0.394
+     - 0
+     - +0.100
+     - \-
+     - \-
+     - 2.02
+   * - 005 global routing capacity
+     - 1668dcf
+     - detailed routing
+     - +0.11
+     - 0
+     - -0.06 (fast)
+     - 19 (729 before)
+     - 0
+     - 2.03
+   * - 006 routed repair
+     - e741a95
+     - detailed routing, GDS
+     - +0.114
+     - 0
+     - +0.086
+     - 19
+     - 0
+     - 2.04
