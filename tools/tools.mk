@@ -1,6 +1,7 @@
 # The installed tools and the steps that call them
 
 SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
 
 GATESYN = gatesyn
 LAYPNR = /usr/local/bin/laypnr
@@ -75,7 +76,7 @@ route-check: route
 	ODB_IN=$(RESULTS)/5_route.odb SDC_IN=$(RESULTS)/5_route.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	  SLOW_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" FAST_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS)" \
 	  DRC_REPORT=$(FLOW_WORK)/reports/ihp-sg13g2/ofdr/base/5_route_drc.rpt PENDING=signoff/pending \
-	  $(LAYPNR) -exit -threads $(THREADS) flow/check_route.tcl 2>&1 | tee $(FLOW_WORK)/route_check.log; exit $${PIPESTATUS[0]}
+	  $(LAYPNR) -exit -threads $(THREADS) flow/check_route.tcl 2>&1 | tee $(FLOW_WORK)/route_check.log
 
 # Equivalence of the routed netlist with the RTL. The checker refuses a path
 # through a link and inputs in its own folder, so it runs in the real folder
@@ -85,9 +86,27 @@ EQ_DIR = $(realpath build)/equivalence
 equivalence: route
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	$(GATESYN) ref --top ofdr --lib $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) --remove-port scan_out \
+	$(GATESYN) ref --top ofdr $(foreach lib,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
 	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) 2>&1 | tee $(EQ_DIR)/ref.log
 	ODB_IN=$(RESULTS)/5_route.odb NETLIST_OUT=$(EQ_DIR)/in/layout.v $(LAYPNR) -exit tools/write_netlist.tcl
 	python3 tools/remove_port.py $(EQ_DIR)/in/layout.v scan_out > $(EQ_DIR)/in/netlist.v
 	sed -e "s|@LIBS@|$$(echo $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) | sed 's/ /, /g')|" tools/equivalence.yaml > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && eqcheck --config job.yaml 2>&1 | tee $(EQ_DIR)/eqcheck.log; exit $${PIPESTATUS[0]}
+	cd $(EQ_DIR) && eqcheck --config job.yaml 2>&1 | tee $(EQ_DIR)/eqcheck.log
+
+# Hand-off views, each corner in a layout session of its own
+VIEW_ENV = ODB_IN=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/ofdr.sdc \
+  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+views: gds
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_DIR)/ofdr.gds $(VIEWS_DIR)/ofdr.gds
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS_DIR)/ofdr.sdc
+	$(VIEW_ENV) VIEW_CORNER=slow VIEW_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" \
+	  $(LAYPNR) -exit -threads $(THREADS) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/slow.log
+	$(VIEW_ENV) VIEW_CORNER=fast VIEW_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS)" \
+	  $(LAYPNR) -exit -threads $(THREADS) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/fast.log
+
+# SRAM read paths against each macro's clock, on the routed block
+sram-report: route
+	ODB_IN=$(RESULTS)/5_route.odb SDC_IN=$(RESULTS)/5_route.sdc SLOW_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" \
+	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules REPORT_DIR=$(FLOW_WORK)/reports \
+	  $(LAYPNR) -exit -threads $(THREADS) flow/sram_report.tcl 2>&1 | tee $(FLOW_WORK)/sram_report.log
