@@ -22,7 +22,7 @@ RTL_FILES = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(
 FINAL_DIR = build/flow/final
 VIEWS_DIR = build/views
 
-.PHONY: synth floorplan place cts route final gds picture views signoff signoff-timing ci-flow equivalence early cases tables test
+.PHONY: synth floorplan place cts route route-check final gds picture views signoff signoff-timing ci-flow equivalence early cases tables test
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -35,7 +35,7 @@ test:
 
 # Layout picture for the README, without the supply grid
 picture: gds
-	DEF_IN=$(FINAL_DIR)/ofdr.def IMAGE=doc/layout.png LEF_FILES="$(TECH_LEF_FLOW) $(STDCELL_LEF) $(SRAM_LEFS)" \
+	DEF_IN=$(FINAL_DIR)/ofdr.def IMAGE=doc/layout.png IMAGE_WIDTH=480 LEF_FILES="$(TECH_LEF_FLOW) $(STDCELL_LEF) $(SRAM_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl
 
 # Sign-off of the whole block from a clean checkout, then the project's own checks
@@ -56,9 +56,7 @@ early: place
 # Continuous integration: the flow through detailed routing, equivalence of
 # its netlist, the early checks and the floorplan check
 ci-flow:
-	$(MAKE) route
-	python3 flow/check_route.py --log-dir $(FLOW_WORK)/logs/ihp-sg13g2/ofdr/base --reports $(FLOW_WORK)/reports \
-	  --pending signoff/pending
+	$(MAKE) route-check
 	$(MAKE) equivalence
 	signoff run signoff/ofdr.toml --early $(FLOW_WORK)/def/detail_place.def
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_WORK)/def/grid.def --placed $(FLOW_WORK)/def/detail_place.def \

@@ -3,4 +3,4 @@ foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
 read_def $::env(DEF_IN)
-save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Layers/TopMetal1 false} $::env(IMAGE)
+save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 900}] -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Layers/TopMetal1 false} $::env(IMAGE)
