@@ -328,6 +328,13 @@ def frontend(model):
     run.idle(10)
     down = waveforms.phases_from_counts([0] + [1] * (length - 1), direction=-1)
     marks["decreasing"] = run.samples(down, gratings, positions=[float(n) for n in range(length)])
+    run.idle(10)
+
+    # falling steps of 1.4 and 0.6 quarter turns in turn: two crossings, then none
+    counts = [0] + [2 * (n % 2) for n in range(1, length)]
+    fractions = [0.2 + 0.6 * (n % 2) for n in range(length)]
+    pairs = waveforms.phases_from_counts(counts, start=0.2, direction=-1, fractions=fractions)
+    marks["falling_pairs"] = run.samples(pairs, gratings, positions=[pairs[0] - phase for phase in pairs])
     gaps = [0] + [run.random.choice((0, 0, 0, 0, 1, 2, 3)) for _ in range(length - 1)]
     marks["valid_gaps"] = run.samples(steady(1.0), gratings, gaps=gaps)
     run.idle(10)
