@@ -402,9 +402,23 @@ module ofdr_tb;
     #(hclk_drive_ns);
   endtask
 
+  // Between transfers the bus shows in turn an IDLE with the block
+  // selected, an IDLE with it deselected, and a NONSEQ write of all ones to
+  // CONTROL that is meant for another subordinate. The block must answer
+  // each with a zero-wait OKAY and take none of them.
+  int idle_pattern = 0;
+
   task automatic bus_idle();
     ahb_htrans = 2'b00;
-    ahb_hsel = 1'b0;
+    ahb_hsel = idle_pattern % 3 == 0;
+    if (idle_pattern % 3 == 2) begin
+      ahb_htrans = 2'b10;
+      ahb_haddr = ADDRESS_CONTROL;
+      ahb_hwrite = 1'b1;
+      ahb_hsize = 3'b010;
+      ahb_hwdata = '1;
+    end
+    idle_pattern++;
   endtask
 
   // One NONSEQ transfer, then IDLE. It starts at the next hclk edge at
@@ -468,6 +482,7 @@ module ofdr_tb;
           host_error++;
         end
         read_data = bus_read_data;
+        bus_idle();
         return;
       end
       waited++;
