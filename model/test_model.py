@@ -173,6 +173,31 @@ def test_commit_and_boundary_variants():
     assert variants[0].startswith("R 2 0 a")
 
 
+def test_tables_case_reads_the_review_rejects():
+    # {0} * 32, {992, 0, 32}, {100, 50, 90}, {900, 100, 132} and {1000}, in rounds over the lanes
+    lanes = MODEL.lanes
+    expected = [0xFFFFFFFE, 0b110, 0b110, 0b110, 0b1]
+    reads = [line.split() for line in (CASES / "tables" / "host.txt").read_text().splitlines()]
+    rejects = [int(fields[5], 16) for fields in reads if fields[1] == "R" and 0x14 <= int(fields[2], 16) < 0x24]
+    assert rejects[:len(expected)] == expected, rejects
+    assert len(rejects) == len(expected) if lanes == 1 else len(rejects) >= len(expected)
+
+
+def test_boundary_case_has_both_outcomes_of_freeze_and_commit():
+    lines = [line.split() for line in (CASES / "boundary" / "expected.txt").read_text().splitlines()]
+    frozen = {}
+    words = {}
+    for fields in lines:
+        if fields[0] == "F":
+            frozen.setdefault((fields[1], fields[2]), {})[fields[3]] = fields[4]
+        if fields[0] == "R" and fields[3] in "ab":
+            words.setdefault((fields[1], fields[2]), {}).setdefault(fields[3], []).append(fields[4])
+    freezes = [key for key, value in frozen.items() if value["a"] != value["b"]]
+    commits = [key for key, value in frozen.items() if value["a"] == value["b"] == "0"
+               and words.get(key, {}).get("a") != words.get(key, {}).get("b")]
+    assert len(freezes) >= 40 and len(commits) >= 40, (len(freezes), len(commits))
+
+
 def test_result_words():
     word = trailer_word(200, 1024, 0b101, 15, 4095, 7)
     assert decode_trailer(word) == {"kind": 2, "sweep": 200, "count": 1024, "frozen": 5,
