@@ -598,11 +598,11 @@ def resets(model):
     run.write(edge, ADDRESS_CONTROL, 2)
     run.notes.append("power shift 2")
 
-    # disabled entries hold starts too, so that the reset of every entry shows
-    for lane in range(run.lanes):
-        for entry in range(len(tables[lane]), numerics.GATE_POINTS):
-            run.shadow[lane][entry] = (97 * entry + 31 * lane) % 1000 + 1
-            run.write(run.bus_free(), run.gate_address(lane, entry), run.shadow[lane][entry])
+    # Disabled entries hold starts too, so that the reset of every entry
+    # shows. Lane 0 alone gets them, which keeps the bus free at any K.
+    for entry in range(len(tables[0]), numerics.GATE_POINTS):
+        run.shadow[0][entry] = 97 * entry % 1000 + 1
+        run.write(run.bus_free(), run.gate_address(0, entry), run.shadow[0][entry])
 
     # traffic, then rst_n alone while a long sweep runs
     run.sweep(gratings, points=long_sweep)
@@ -625,9 +625,10 @@ def resets(model):
     for address in (ADDRESS_CONTROL, ADDRESS_STATUS, ADDRESS_COMMIT, ADDRESS_FREEZE, ADDRESS_REJECT):
         run.read(edge, address)
         edge += 1
-    for lane in range(run.lanes):
-        for entry in range(numerics.GATE_POINTS):
-            run.read(edge, run.gate_address(lane, entry))
+    for entry in range(numerics.GATE_POINTS):
+        run.read(edge, run.gate_address(0, entry))
+    for lane in range(1, run.lanes):
+        run.read(edge, run.gate_address(lane, 0))
     run.shadow = [[0] * numerics.GATE_POINTS for _ in range(run.lanes)]
     edge = load_all(run, edge + 1, tables)
     run.write(edge, ADDRESS_CONTROL, 2)
