@@ -288,6 +288,11 @@ synchronizer. If ``rst_n`` is first seen high at edge r, ADC samples are
 accepted from edge r + 2 on. A sweep in progress when ``rst_n`` rises
 produces nothing; the first record opens at the next mark.
 
+The bus side learns of the compute side's release through a synchronizer.
+A transfer whose address phase is at the fourth ``hclk`` edge after the
+first ``clk`` edge with ``rst_n`` high, or later, is served; an earlier one
+may still get ERROR.
+
 ``hresetn`` is taken directly by the AHB-facing registers. A transfer
 whose address phase is at the first ``hclk`` edge with ``hresetn`` high is
 served. The request crossing is a four-phase handshake, so a request

@@ -610,6 +610,11 @@ module ofdr_tb;
   // synchronizer and the crossing of the reset state take about ten.
   localparam int CLK_SETTLE_EDGES = 24;
 
+  // The interface document serves every transfer whose address phase is at
+  // least this many hclk edges after the first clk edge with rst_n high.
+  localparam int RELEASE_SERVED_EDGES = 4;
+  localparam int RELEASE_OFFSETS = 8;
+
   task automatic run_reset_phases();
     int          outcome;
     logic [31:0] data;
@@ -654,6 +659,37 @@ module ofdr_tb;
       set_control(label);
     end
     $display("NOTE rst_n offsets 0 to %0d, write outcomes: %s", CLK_OFFSETS - 1, outcomes);
+
+    // a read in each of the first hclk cycles after rst_n is released
+    outcomes = "";
+    for (int offset = 0; offset < RELEASE_OFFSETS; offset++) begin
+      label = $sformatf("read %0d hclk edges after rst_n rises", offset);
+      start = clk_edge + 3;
+      clk_reset_first.push_back(start);
+      clk_reset_end.push_back(start + CLK_RESET_EDGES);
+      wait (clk_edge >= start + CLK_RESET_EDGES);
+      first = hclk_edge;
+      while (hclk_edge < first + offset) begin
+        wait_hclk();
+      end
+      #0.002;
+      host_transfer(1'b0, ADDRESS_ID, '0, 3'b010, outcome, data);
+      outcomes = {outcomes, outcome == OUTCOME_OKAY ? "O" : outcome == OUTCOME_ERROR ? "E" : "A"};
+      if (outcome == OUTCOME_HUNG) begin
+        fail($sformatf("%s: the read got no response", label));
+        return;
+      end
+      if (outcome == OUTCOME_OKAY && (data[31:16] !== 16'h0FD2)) begin
+        fail($sformatf("%s: ID read 0x%08h", label, data));
+      end
+      if (offset >= RELEASE_SERVED_EDGES && outcome != OUTCOME_OKAY) begin
+        fail($sformatf("%s: must be served, got %s", label, outcome_name(outcome)));
+      end
+      wait (clk_edge >= start + CLK_RESET_EDGES + CLK_SETTLE_EDGES);
+      #0.002;
+      set_control(label);
+    end
+    $display("NOTE reads 0 to %0d hclk edges after rst_n rises: %s", RELEASE_OFFSETS - 1, outcomes);
 
     // hresetn asserted at each hclk edge of a CONTROL write
     outcomes = "";
