@@ -29,9 +29,9 @@ include scripts/checks.mk
 
 synth: $(SYNTH_NETLIST)
 
-# the README's test command: lock, design and testbench checks of sign-off
+# the README's test command: lock, design, testbench, coverage and mutant checks of sign-off
 test:
-	signoff run signoff/ofdr.toml --only lock,design,bench
+	signoff run signoff/ofdr.toml --only lock,design,bench,coverage,mutants
 
 # Layout picture for the README, without the supply grid
 picture: gds
