@@ -115,6 +115,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Reset synchronizer against rst_n in shift
+# In shift scan_mode bypasses the synchronizer and rst_n is timed as an
+# ordinary input, so its direct path into the synchronizer's own reset pins
+# needs removal margin that the functional constraints never ask for. One
+# delay cell in front of those pins gives it. The functional bound on that
+# path is a whole clk period.
+set reset_pins [get_pins -quiet u_reset_sync.*_stage*/RESET_B]
+if {[llength $reset_pins]} {
+  set_dont_touch [insert_buffer -buffer_cell $::env(RESET_REMOVAL_CELL) -load_pins $reset_pins \
+    -buffer_name reset_removal -net_name reset_removal]
+}
+
 # Setup and hold at both corners
 estimate_parasitics -placement
 repair_timing_helper

@@ -62,6 +62,10 @@ export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+# Repairs keep edges under 0.75 ns, against the kit's 2.5 ns, because
+# sign-off read nets of weak gates with 0.8 to 1.1 ns edges in the
+# transform's twiddle tables up to 0.2 ns later than the flow did
+export SLEW_MARGIN = 70
 # One site of padding either side in global placement spreads the
 # transform's multipliers under the delay row, where global routing found
 # Metal2 and Metal3 full between the records and the transform's memories
@@ -81,10 +85,15 @@ export CLOCK_TREE_MAX_SKEW = 0.3
 export SRAM_CLOCK_LEAD = 0.3
 export TREE_BALANCE_STEP = 0.1
 export TREE_BALANCE_CELL = sg13g2_buf_4
-export SETUP_SLACK_MARGIN = 0.0
+# Sign-off extracts the slow corner with its maximum RC, which read up to
+# 0.18 ns more on weak gates with long wires than the flow's extraction, so
+# every repair aims 0.2 ns above zero setup slack
+export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.1
+export ROUTED_SETUP_SLACK_MARGIN = 0.2
 export ROUTED_HOLD_SLACK_MARGIN = 0.03
 export DATAPATH_MAX_FANOUT = 24
+export RESET_REMOVAL_CELL = sg13g2_dlygate4sd3_1
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

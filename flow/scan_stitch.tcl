@@ -72,16 +72,24 @@ proc serpentine {flops} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
-# Net of a port, made if the port has none
-proc port_net {name} {
+# Net behind a scan input, through a buffer at the pin. The placer's port
+# buffering ran while the scan inputs were still unconnected.
+proc port_net {name index} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "${name}_net"]
+    set net [odb::dbNet_create $block "scan_in_$index"]
     $bterm connect $net
   }
-  return $net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_$index"]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [expr {max([$pin_box yMax], [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$buffer findITerm X] connect $buffered
+  return $buffered
 }
 
 # The scan output takes the last flip-flop's Q through a buffer at the
@@ -89,7 +97,7 @@ proc port_net {name} {
 # removal may have joined to the port directly.
 proc stitch {chain flops} {
   set block [ord::get_db_block]
-  set previous [port_net "scan_in\[$chain\]"]
+  set previous [port_net "scan_in\[$chain\]" $chain]
   foreach inst $flops {
     set scd [$inst findITerm SCD]
     $scd disconnect
