@@ -37,7 +37,7 @@ read_sdc -read_dir /opt/signoff [file join [file dirname [info script]] .. const
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 set_thread_count $::env(SYNTH_THREADS)
-synthesize
+synthesize -stages [file join $out_dir stages]
 report_results
 report_results > [file join $out_dir results.txt]
 report_cell_usage > [file join $out_dir cells.txt]

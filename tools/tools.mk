@@ -31,7 +31,7 @@ floorplan: $(SYNTH_NETLIST)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
-	$(STAGE) netlist - $(RESULTS)/1_synth.odb $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk -- do-1_synth
+	$(STAGE) netlist - $(RESULTS)/1_synth.odb $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk tools/tools.mk -- do-1_synth
 	$(STAGE) floorplan $(STAMPS)/netlist $(RESULTS)/2_1_floorplan.odb flow/floorplan_die.tcl flow/scan_swap.tcl flow/tracks.tcl -- do-2_1_floorplan
 	$(STAGE) macros $(STAMPS)/floorplan $(RESULTS)/2_2_floorplan_macro.odb flow/macro_place.tcl flow/pin_place.tcl -- do-2_2_floorplan_macro
 	$(STAGE) grid $(STAMPS)/macros $(RESULTS)/2_floorplan.odb flow/rows.tcl flow/grid.tcl flow/grid_check.tcl -- \
@@ -86,6 +86,7 @@ EQ_DIR = $(realpath build)/equivalence
 equivalence: route
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	$(GATESYN) ref --top ofdr $(foreach lib,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
 	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) 2>&1 | tee $(EQ_DIR)/ref.log
 	ODB_IN=$(RESULTS)/5_route.odb NETLIST_OUT=$(EQ_DIR)/in/layout.v $(LAYPNR) -exit tools/write_netlist.tcl
