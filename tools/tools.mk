@@ -81,7 +81,10 @@ route-check: route
 # Equivalence of the routed netlist with the RTL. The checker refuses a path
 # through a link and inputs in its own folder, so it runs in the real folder
 # with its inputs one level down. Scan outputs come off both sides and
-# scan_en is held at 0.
+# scan_en is held at 0. The fanout clones are folded onto their originals
+# once their inputs are shown to be the same, because a copy of a register
+# without reset can power up unlike its original, which no state of the RTL
+# matches, and the check then ends with no answer.
 EQ_DIR = $(realpath build)/equivalence
 equivalence: route
 	rm -rf $(EQ_DIR)
@@ -90,7 +93,8 @@ equivalence: route
 	$(GATESYN) ref --top ofdr $(foreach lib,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
 	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) 2>&1 | tee $(EQ_DIR)/ref.log
 	ODB_IN=$(RESULTS)/5_route.odb NETLIST_OUT=$(EQ_DIR)/in/layout.v $(LAYPNR) -exit tools/write_netlist.tcl
-	python3 tools/remove_port.py $(EQ_DIR)/in/layout.v scan_out > $(EQ_DIR)/in/netlist.v
+	python3 tools/remove_port.py $(EQ_DIR)/in/layout.v scan_out > $(EQ_DIR)/in/unfolded.v
+	python3 tools/fold_clones.py $(EQ_DIR)/in/unfolded.v > $(EQ_DIR)/in/netlist.v
 	sed -e "s|@LIBS@|$$(echo $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) | sed 's/ /, /g')|" tools/equivalence.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml 2>&1 | tee $(EQ_DIR)/eqcheck.log
 
