@@ -71,3 +71,12 @@ area in mm2.
      - 19
      - 0
      - 2.04
+   * - 007 slack and electrical sign-off
+     - 9eb0d26
+     - GDS, sign-off slack and electrical
+     - +0.145
+     - 0
+     - +0.053
+     - 14
+     - 0
+     - 2.04
