@@ -69,7 +69,9 @@ def main():
 
     for start, end in sorted(spans, reverse=True):
         text = text[:start] + text[end:]
-    text = PIN.sub(lambda found: f".{found.group(1)}({mapping.get(found.group(2).strip(), found.group(2))})", text)
+    # An escaped name ends at white space, so a moved net keeps one before the parenthesis
+    text = PIN.sub(lambda found: f".{found.group(1)}({mapping[found.group(2).strip()]} )"
+                   if found.group(2).strip() in mapping else found.group(0), text)
     sys.stdout.write(text)
     print(f"{len(spans)} clones folded onto their originals", file=sys.stderr)
     return 0
