@@ -1,152 +1,176 @@
 # Clones of flip-flops with more than DATAPATH_MAX_FANOUT sinks
 #
-# Sinks are counted through the placement's repair buffers. The buffers of
-# such a flip-flop are taken out, its sinks are split by location into
-# groups of at most DATAPATH_MAX_FANOUT, and each further group gets a
-# copy of the flip-flop at its centre. The copies share every input with
-# the original, so in shift they load the same bit and leave the chain as
-# it was. The next flip-flop of the chain stays on the original.
+# Sinks are counted through the placement's buffers and inverters. The
+# buffers and inverters of such a flip-flop are taken out, its sinks are
+# split by location into groups of at most DATAPATH_MAX_FANOUT, and each
+# further group gets a copy of the flip-flop at its centre. Sinks that saw
+# the inverted value get one inverter of their own in each group. The
+# copies share every input with the original, so in shift they load the
+# same bit and leave the chain as it was. The next flip-flop of the chain
+# stays on the original. The bus side of the host bridge and its response
+# words keep single registers, because the crossing constraints name them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set limit $::env(DATAPATH_MAX_FANOUT)
 
-# Sink pins behind a net, through buffers; the buffers found go to a list
-proc buffered_sinks {net buffers_name} {
-  upvar $buffers_name buffers
-  set sinks {}
+# Leaf pins behind a net, each with the count of inverters passed (0 or 1);
+# the buffers and inverters passed go to a list
+proc leaf_sinks {net parity cells_name} {
+  upvar $cells_name cells
+  set leaves {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-      lappend buffers $inst
-      lappend sinks {*}[buffered_sinks [[$inst findITerm X] getNet] buffers]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_\d+$} $master] && ![$inst isDoNotTouch]} {
+      set inverting [string match sg13g2_inv_* $master]
+      lappend cells $inst
+      set output [[$inst findITerm [expr {$inverting ? "Y" : "X"}]] getNet]
+      lappend leaves {*}[leaf_sinks $output [expr {$parity ^ $inverting}] cells]
     } else {
-      lappend sinks $iterm
+      lappend leaves [list $iterm $parity]
     }
   }
-  return $sinks
+  return $leaves
 }
 
-# Sinks an inverter stands for, counted through further buffers and inverters
-proc sink_weight {iterm} {
-  set inst [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  if {[[$iterm getMTerm] getName] eq "SCD"} {
-    return 0
-  }
-  if {![regexp {^sg13g2_(buf|inv)_} $master]} {
-    return 1
-  }
-  set weight 0
-  foreach load [[[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet] getITerms] {
-    if {[$load isInputSignal]} {
-      incr weight [sink_weight $load]
-    }
-  }
-  return $weight
+# A scan input carries the chain, not data, so it does not count
+proc leaf_weight {leaf} {
+  expr {[[[lindex $leaf 0] getMTerm] getName] eq "SCD" ? 0 : 1}
 }
 
-proc sink_location {iterm} {
-  set box [[$iterm getInst] getBBox]
+proc leaf_location {leaf} {
+  set box [[[lindex $leaf 0] getInst] getBBox]
   list [$box xCenter] [$box yCenter]
 }
 
 # Split by location, across the wider spread, until every group fits
-proc split_sinks {sinks limit} {
-  set total [tcl::mathop::+ 0 {*}[lmap iterm $sinks { sink_weight $iterm }]]
-  if {$total <= $limit || [llength $sinks] < 2} {
-    return [list $sinks]
+proc split_leaves {leaves limit} {
+  set total [tcl::mathop::+ 0 {*}[lmap leaf $leaves { leaf_weight $leaf }]]
+  if {$total <= $limit || [llength $leaves] < 2} {
+    return [list $leaves]
   }
-  set xs [lmap iterm $sinks { lindex [sink_location $iterm] 0 }]
-  set ys [lmap iterm $sinks { lindex [sink_location $iterm] 1 }]
+  set xs [lmap leaf $leaves { lindex [leaf_location $leaf] 0 }]
+  set ys [lmap leaf $leaves { lindex [leaf_location $leaf] 1 }]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set keyed [lsort -integer -index 0 [lmap iterm $sinks { list [lindex [sink_location $iterm] $axis] $iterm }]]
+  set keyed [lsort -integer -index 0 [lmap leaf $leaves { list [lindex [leaf_location $leaf] $axis] $leaf }]]
   set first {}
   set second {}
   set count 0
   foreach entry $keyed {
-    set iterm [lindex $entry 1]
+    set leaf [lindex $entry 1]
     if {$count < $total / 2 || ![llength $first]} {
-      lappend first $iterm
-      incr count [sink_weight $iterm]
+      lappend first $leaf
+      incr count [leaf_weight $leaf]
     } else {
-      lappend second $iterm
+      lappend second $leaf
     }
   }
   if {![llength $second]} {
     return [list $first]
   }
-  concat [split_sinks $first $limit] [split_sinks $second $limit]
+  concat [split_leaves $first $limit] [split_leaves $second $limit]
 }
 
 # Flip-flops that drive a clock gate, an asynchronous reset or a scan
-# enable are control, not datapath, and keep their repair buffers
-proc drives_control {sinks} {
-  foreach iterm $sinks {
-    set pin [[$iterm getMTerm] getName]
-    if {$pin in {RESET_B SET_B SCE GATE CLK}} {
+# enable are control, not datapath, and keep their buffers
+proc drives_control {leaves} {
+  foreach leaf $leaves {
+    if {[[[lindex $leaf 0] getMTerm] getName] in {RESET_B SET_B SCE GATE CLK}} {
       return 1
     }
   }
   return 0
 }
 
+# Leaves of a group onto a net, the inverted ones through an inverter at
+# their centre
+proc connect_group {group net name} {
+  set block [ord::get_db_block]
+  set inverted {}
+  foreach leaf $group {
+    lassign $leaf iterm parity
+    if {$parity} {
+      lappend inverted $iterm
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
+  if {![llength $inverted]} return
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_2] "${name}_invert"]
+  [$inverter findITerm A] connect $net
+  set inverted_net [odb::dbNet_create $block "${name}_invert"]
+  [$inverter findITerm Y] connect $inverted_net
+  set x 0
+  set y 0
+  foreach iterm $inverted {
+    $iterm disconnect
+    $iterm connect $inverted_net
+    set box [[$iterm getInst] getBBox]
+    incr x [$box xCenter]
+    incr y [$box yCenter]
+  }
+  $inverter setLocation [expr {$x / [llength $inverted]}] [expr {$y / [llength $inverted]}]
+  $inverter setPlacementStatus PLACED
+}
+
 set wide {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL" || [string match u_host.* [$inst getName]]} continue
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[string match u_host.u_bus.* [$inst getName]] || [string match u_host.u_registers.response_* [$inst getName]]} continue
   set net [[$inst findITerm Q] getNet]
   if {$net eq "NULL"} continue
-  set buffers {}
-  set sinks [buffered_sinks $net buffers]
-  set weight [tcl::mathop::+ 0 {*}[lmap iterm $sinks { sink_weight $iterm }]]
-  if {$weight > $limit && ![drives_control $sinks]} {
-    lappend wide [list $inst $net $sinks $buffers]
+  set cells {}
+  set leaves [leaf_sinks $net 0 cells]
+  set weight [tcl::mathop::+ 0 {*}[lmap leaf $leaves { leaf_weight $leaf }]]
+  if {$weight > $limit && ![drives_control $leaves]} {
+    lappend wide [list $inst $net $leaves $cells]
   }
 }
 
 set clones 0
 foreach entry $wide {
-  lassign $entry inst net sinks buffers
+  lassign $entry inst net leaves cells
 
-  # Sinks back onto the flip-flop's own net, buffers out
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  foreach buffer $buffers {
-    set buffer_net [[$buffer findITerm X] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $buffer_net
+  # Buffers and inverters out, with their nets
+  foreach cell [lsort -unique $cells] {
+    set output [[$cell findITerm [expr {[string match sg13g2_inv_* [[$cell getMaster] getName]] ? "Y" : "X"}]] getNet]
+    odb::dbInst_destroy $cell
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
   }
 
   # The group with the chain's next flip-flop stays with the original
-  set groups [split_sinks $sinks $limit]
+  set groups [split_leaves $leaves $limit]
   foreach group $groups {
-    foreach iterm $group {
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
+    foreach leaf $group {
+      if {[[[lindex $leaf 0] getMTerm] getName] eq "SCD"} {
         set groups [concat [list $group] [lsearch -all -inline -not -exact $groups $group]]
       }
     }
   }
+  connect_group [lindex $groups 0] $net [$inst getName]
 
   foreach group [lrange $groups 1 end] {
     incr clones
-    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone$clones"]
+    set name "[$inst getName]_clone$clones"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
     foreach iterm [$inst getITerms] {
       set pin_net [$iterm getNet]
       if {$pin_net eq "NULL" || [[$iterm getMTerm] getName] eq "Q" || [$pin_net getSigType] in {POWER GROUND}} continue
       [$copy findITerm [[$iterm getMTerm] getName]] connect $pin_net
     }
-    set copy_net [odb::dbNet_create $block "[$inst getName]_clone$clones"]
+    set copy_net [odb::dbNet_create $block $name]
     [$copy findITerm Q] connect $copy_net
+    connect_group $group $copy_net $name
     set x 0
     set y 0
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $copy_net
-      lassign [sink_location $iterm] sink_x sink_y
-      incr x $sink_x
-      incr y $sink_y
+    foreach leaf $group {
+      lassign [leaf_location $leaf] leaf_x leaf_y
+      incr x $leaf_x
+      incr y $leaf_y
     }
     $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     $copy setPlacementStatus PLACED
