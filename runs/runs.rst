@@ -80,3 +80,12 @@ area in mm2.
      - 14
      - 0
      - 2.04
+   * - 009 datapath fanout
+     - 6060c21
+     - GDS, sign-off slack and electrical
+     - +0.096
+     - 0
+     - +0.015
+     - 14
+     - 0
+     - 2.06
