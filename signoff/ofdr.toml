@@ -29,3 +29,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow after the first global placement"
+
+# The kit's extra rules run on one core and take over an hour on this die;
+# a release run leaves them out above 10,000 cells as well.
+[decks]
+extra_rules = false
