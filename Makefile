@@ -53,10 +53,13 @@ signoff-timing: gds
 early: place
 	signoff run signoff/ofdr.toml --early $(FLOW_WORK)/def/detail_place.def
 
-# Continuous integration: the flow through detailed routing, equivalence of
-# its netlist, the early checks and the floorplan check
+# Continuous integration: the flow through detailed routing and its checks,
+# slack as sign-off reads it (a miss that signoff/pending lists passes),
+# equivalence of the routed netlist, the early checks and the floorplan check
 ci-flow:
 	$(MAKE) route-check
+	$(MAKE) final
+	signoff run signoff/ofdr.toml --only slack --out build/signoff-ci
 	$(MAKE) equivalence
 	signoff run signoff/ofdr.toml --early $(FLOW_WORK)/def/detail_place.def
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_WORK)/def/grid.def --placed $(FLOW_WORK)/def/detail_place.def \
