@@ -62,20 +62,20 @@ route: cts
 final: route
 	$(STAGE) final $(STAMPS)/fill $(RESULTS)/6_final.odb flow/config.mk -- \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/ofdr.def
+	cp $(RESULTS)/6_final.v $(FINAL_DIR)/ofdr.v
 
 gds: final
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	  WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) do-gds
-	mkdir -p $(FINAL_DIR)
-	cp $(RESULTS)/6_final.def $(FINAL_DIR)/ofdr.def
-	cp $(RESULTS)/6_final.v $(FINAL_DIR)/ofdr.v
 	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/ofdr.gds
 
 # Routed layout against the CI rules
 route-check: route
 	ODB_IN=$(RESULTS)/5_route.odb SDC_IN=$(RESULTS)/5_route.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	  SLOW_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" FAST_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS)" \
-	  DRC_REPORT=$(FLOW_WORK)/reports/ihp-sg13g2/ofdr/base/5_route_drc.rpt PENDING=signoff/pending \
+	  DRC_REPORT=$(FLOW_WORK)/reports/ihp-sg13g2/ofdr/base/5_route_drc.rpt \
 	  $(LAYPNR) -exit -threads $(THREADS) flow/check_route.tcl 2>&1 | tee $(FLOW_WORK)/route_check.log
 
 # Equivalence of the routed netlist with the RTL. The checker refuses a path
