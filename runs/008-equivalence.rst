@@ -35,7 +35,9 @@ Routed, clones folded       replace     equivalent       8.5 min
 Glitches and crossings are not checked (``control_rule: off``, needed
 with two clocks), and the clones are checked by structure only.
 
-``make ci-flow`` from an empty build folder on 7 cores took 9 minutes 26
-seconds: the flow through detailed routing and its check in 3:21, then
-equivalence, the early sign-off checks and the floorplan check in 6:05.
-Every step passed.
+``make ci-flow`` at commit 44de400, from an empty build folder on 8
+cores, took 15 minutes 1 second and 2.5 GB: the flow through detailed
+routing and its check, the final stage, sign-off's slack check (3 minutes,
+setup +0.096 ns, hold +0.015 ns), equivalence (8 minutes, 469 clones
+folded), the early sign-off checks and the floorplan check. Every step
+passed.
