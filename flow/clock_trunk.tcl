@@ -48,7 +48,8 @@ proc trunk_buffer {name x y input_net} {
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set output_net [odb::dbNet_create $block $name]
+  # A net never shares its name with a cell, which a netlist forbids
+  set output_net [odb::dbNet_create $block ${name}_clock]
   $output_net setSigType CLOCK
   [$inst findITerm X] connect $output_net
   puts [format "  %-22s %8.1f %8.1f" $name $x $y]

@@ -5,13 +5,25 @@
 # split by location into groups of at most DATAPATH_MAX_FANOUT, and each
 # further group gets a copy of the flip-flop at its centre. Sinks that saw
 # the inverted value get one inverter of their own in each group. The
-# copies share every input with the original, so in shift they load the
-# same bit and leave the chain as it was. The next flip-flop of the chain
-# stays on the original. The bus side of the host bridge and its response
+# copies share every input but the scan input with the original, and join
+# the chain behind it. The bus side of the host bridge and its response
 # words keep single registers, because the crossing constraints name them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set limit $::env(DATAPATH_MAX_FANOUT)
+
+# The scan output buffers are held against repair; they are let go while
+# their chain moves to a clone, and held again at the end
+set scan_out_buffers {}
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} {
+      lappend scan_out_buffers [$iterm getInst]
+      [$iterm getInst] setDoNotTouch 0
+    }
+  }
+}
 
 # Leaf pins behind a net, each with the count of inverters passed (0 or 1);
 # the buffers and inverters passed go to a list
@@ -22,7 +34,7 @@ proc leaf_sinks {net parity cells_name} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_\d+$} $master] && ![$inst isDoNotTouch]} {
+    if {[regexp {^sg13g2_(buf|inv)_\d+$} $master] && ![$inst isDoNotTouch] && ![is_chain_pin $iterm]} {
       set inverting [string match sg13g2_inv_* $master]
       lappend cells $inst
       set output [[$inst findITerm [expr {$inverting ? "Y" : "X"}]] getNet]
@@ -34,9 +46,25 @@ proc leaf_sinks {net parity cells_name} {
   return $leaves
 }
 
-# A scan input carries the chain, not data, so it does not count
+# A scan input, or the buffer of a scan output, carries the chain, not
+# data, so it does not count
+proc is_chain_pin {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SCD"} {
+    return 1
+  }
+  foreach output [[$iterm getInst] getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach bterm [[$output getNet] getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc leaf_weight {leaf} {
-  expr {[[[lindex $leaf 0] getMTerm] getName] eq "SCD" ? 0 : 1}
+  expr {[is_chain_pin [lindex $leaf 0]] ? 0 : 1}
 }
 
 proc leaf_location {leaf} {
@@ -100,7 +128,7 @@ proc connect_group {group net name} {
   if {![llength $inverted]} return
   set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_2] "${name}_invert"]
   [$inverter findITerm A] connect $net
-  set inverted_net [odb::dbNet_create $block "${name}_invert"]
+  set inverted_net [odb::dbNet_create $block "${name}_inverted"]
   [$inverter findITerm Y] connect $inverted_net
   set x 0
   set y 0
@@ -146,24 +174,37 @@ foreach entry $wide {
   set groups [split_leaves $leaves $limit]
   foreach group $groups {
     foreach leaf $group {
-      if {[[[lindex $leaf 0] getMTerm] getName] eq "SCD"} {
+      if {[is_chain_pin [lindex $leaf 0]]} {
         set groups [concat [list $group] [lsearch -all -inline -not -exact $groups $group]]
       }
     }
   }
   connect_group [lindex $groups 0] $net [$inst getName]
 
+  # The copies join the scan chain right after the original: each takes
+  # the chain from the one before it, and the chain's next flip-flop moves
+  # to the last copy.
+  set chain_next {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_chain_pin $iterm]} {
+      lappend chain_next $iterm
+    }
+  }
+  set chain_net $net
   foreach group [lrange $groups 1 end] {
     incr clones
     set name "[$inst getName]_clone$clones"
     set copy [odb::dbInst_create $block [$inst getMaster] $name]
     foreach iterm [$inst getITerms] {
       set pin_net [$iterm getNet]
-      if {$pin_net eq "NULL" || [[$iterm getMTerm] getName] eq "Q" || [$pin_net getSigType] in {POWER GROUND}} continue
-      [$copy findITerm [[$iterm getMTerm] getName]] connect $pin_net
+      set pin_name [[$iterm getMTerm] getName]
+      if {$pin_net eq "NULL" || $pin_name in {Q SCD} || [$pin_net getSigType] in {POWER GROUND}} continue
+      [$copy findITerm $pin_name] connect $pin_net
     }
-    set copy_net [odb::dbNet_create $block $name]
+    [$copy findITerm SCD] connect $chain_net
+    set copy_net [odb::dbNet_create $block "${name}_q"]
     [$copy findITerm Q] connect $copy_net
+    set chain_net $copy_net
     connect_group $group $copy_net $name
     set x 0
     set y 0
@@ -175,6 +216,13 @@ foreach entry $wide {
     $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     $copy setPlacementStatus PLACED
   }
+  foreach iterm $chain_next {
+    $iterm disconnect
+    $iterm connect $chain_net
+  }
+}
+foreach buffer $scan_out_buffers {
+  $buffer setDoNotTouch 1
 }
 global_connect
 puts "Fanout clones: [llength $wide] flip-flops over $limit sinks, $clones copies"

@@ -95,8 +95,30 @@ proc port_net {name index} {
 # The scan output takes the last flip-flop's Q through a buffer at the
 # pin. Synthesis left the port on a tie cell, which the placer's buffer
 # removal may have joined to the port directly.
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc stitch {chain flops} {
   set block [ord::get_db_block]
+
+  # The chain ends on a flip-flop with a reset, so that the scan output is
+  # known once reset has acted
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    if {[has_reset [lindex $flops $index]]} {
+      set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+      break
+    }
+  }
   set previous [port_net "scan_in\[$chain\]" $chain]
   foreach inst $flops {
     set scd [$inst findITerm SCD]
@@ -116,6 +138,7 @@ proc stitch {chain flops} {
     set input [$driver findITerm A]
     $input disconnect
     $input connect $previous
+    $driver setDoNotTouch 1
     return
   }
   $port disconnect
@@ -127,6 +150,7 @@ proc stitch {chain flops} {
   set port_net [odb::dbNet_create $block "scan_out_$chain"]
   [$buffer findITerm X] connect $port_net
   $port connect $port_net
+  $buffer setDoNotTouch 1
 }
 
 set ordered [serpentine $clk_flops]
