@@ -2,9 +2,10 @@
 """Prints a flat netlist with every fanout clone folded onto its original.
 
 A clone (instance NAME_cloneN) must be the same cell as its original, in
-any drive strength, and
-reach the same D, SCD, SCE, clock and reset nets through buffers, delay
-cells and inverters of the same parity (tie cells count as their constant).
+any drive strength, and reach the same D, SCE, clock and reset nets
+through buffers, delay cells and inverters of the same parity (tie cells
+count as their constant). Its scan input comes from the original's or an
+earlier clone's output, since clones join the chain behind the original.
 Its loads then move to the original's Q and the clone goes. Exits 1 if a
 clone differs from its original.
 """
@@ -43,6 +44,12 @@ def main():
             net = pins["A"]
         return (net, inverted)
 
+    copies = {}
+    for name in instances:
+        original = re.sub(r"_clone\d+$", "", name)
+        if original != name:
+            copies.setdefault(original, []).append(name)
+
     mapping = {}
     spans = []
     faults = []
@@ -56,7 +63,11 @@ def main():
         original_pins = instances[original][1]
         if master.rsplit("_", 1)[0] != instances[original][0].rsplit("_", 1)[0]:
             faults.append(f"{name}: {master}, original {instances[original][0]}")
-        for pin in ("D", "SCD", "SCE", "CLK", "RESET_B"):
+        # A clone joins the scan chain behind its original or an earlier clone
+        chain = {instances[other][1].get("Q") for other in [original] + copies[original] if other != name}
+        if root(pins.get("SCD", "")) not in {(net, 0) for net in chain}:
+            faults.append(f"{name}: SCD from {root(pins.get('SCD', ''))}, not from its original or an earlier clone")
+        for pin in ("D", "SCE", "CLK", "RESET_B"):
             if root(pins.get(pin, "")) != root(original_pins.get(pin, "")):
                 faults.append(f"{name}: {pin} from {root(pins.get(pin, ''))}, original from {root(original_pins.get(pin, ''))}")
         mapping[pins["Q"]] = original_pins["Q"]
