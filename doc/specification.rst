@@ -228,6 +228,22 @@ reaches the four quadrants before the tree builder takes over. Insertion
 must stay at or below 2.7 ns at the slow corner, and the port registers
 within 0.3 ns of their mean arrival at every corner.
 
+At K = 1 synthesis gives 100,036 cells. With every flip-flop counted as
+its scan twin and every tie cell split, the cells take 1.99 mm2, and the
+six macros 0.79 mm2:
+
+.. code-block:: text
+
+   core area = (1,990,756 + 794,038) um2 / 0.63 = 4,420,308 um2
+   core      = 2,496.0 x 1,772.8 um (1.4:1 on the placement grid)
+   die       = core + 20 um on every side = 2,536.0 x 1,812.8 um
+             = 4.60 mm2, aspect 1.399
+
+The single spectrum memory stands just east of the 260 um pin gap, which
+is centred on the clock pin 230 um east of the south edge's centre. That
+puts it under its lane's logic and next to the result pins on the east
+edge, while the west half of the south edge is left to the front end.
+
 The grid uses Metal1 rails, Metal5 straps across the macros' Metal4
 supply pins, and TopMetal1 straps that carry the block's supply pins.
 TopMetal2 is left to the chip. Static IR drop is at most 3% on each rail,
@@ -248,3 +264,13 @@ nearest the planned 112,000. K is therefore 1 (parameter ``LANES`` of
 With one lane the south edge holds its spectrum memory and the pin gap
 beside it. The transform row on the north edge and the records island are
 as planned, and the die follows from 63% starting utilization at 1.4:1.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 96cfad1 (``LANES`` = 1), with coverage of
+99.2% of lines and 99.0% of branches over the bench's ten runs. The die
+that the 63% starting utilization gives at that commit is 2,536.0 x
+1,812.8 um (4.60 mm2). After the freeze, an RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit
+message.
