@@ -47,25 +47,32 @@ module ofdr_fft_twiddle #(
     assign weight_table_im[k] = ofdr_tables_pkg::TWIDDLE_IM[exponent(k)];
   end
 
-  // offset of the incoming sample in its block, and its weight
-  logic [OFFSET_BITS-1:0] offset;
-  logic [OFFSET_BITS-1:0] offset_next;
+  // Offset of the next sample in its block when no block starts, and the
+  // weight. The table is read from this register alone, so that no
+  // increment or select sits ahead of the 1,024-entry table of the last
+  // multiplier.
+  logic [OFFSET_BITS-1:0] lookahead;
   logic signed [15:0]     weight_re;
   logic signed [15:0]     weight_im;
 
-  assign offset_next = in_first_next ? '0 : offset + 1'b1;
-
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      offset <= '0;
+      lookahead <= OFFSET_BITS'(1);
+    end else if (in_first_next) begin
+      lookahead <= OFFSET_BITS'(1);
     end else begin
-      offset <= offset_next;
+      lookahead <= lookahead + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    weight_re <= weight_table_re[offset_next];
-    weight_im <= weight_table_im[offset_next];
+    if (in_first_next) begin
+      weight_re <= weight_table_re[0];
+      weight_im <= weight_table_im[0];
+    end else begin
+      weight_re <= weight_table_re[lookahead];
+      weight_im <= weight_table_im[lookahead];
+    end
   end
 
   // Partial products. Each weight is split into a signed high byte and an
