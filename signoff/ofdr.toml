@@ -34,3 +34,36 @@ reason = "scan chains are stitched in the layout flow after the first global pla
 # a release run leaves them out above 10,000 cells as well.
 [decks]
 extra_rules = false
+
+# Crossings between clk and hclk, all inside the host bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_bus.request_level", "u_host.u_registers.acknowledge_level"]
+reason = "the bridge's four-phase request and acknowledge levels, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the compute reset is applied asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_host.u_bus.bus_reset_flag", "u_host.u_registers.compute_reset_flag"]
+reason = "each side's reset state is synchronized into the other side, where it aborts a transfer in flight"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_bus.request_address", "u_host.u_bus.request_write", "u_host.u_bus.request_data"]
+reason = "held request words, taken by the compute side only while the synchronized request level is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_registers.response_data", "u_host.u_registers.response_error"]
+reason = "held response words, taken by the bus side only while the synchronized acknowledge level is high"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE, and the subordinate treats each pair alike"
