@@ -95,30 +95,8 @@ proc port_net {name index} {
 # The scan output takes the last flip-flop's Q through a buffer at the
 # pin. Synthesis left the port on a tie cell, which the placer's buffer
 # removal may have joined to the port directly.
-proc has_reset {inst} {
-  set net [[$inst findITerm RESET_B] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
-      return 0
-    }
-  }
-  return 1
-}
-
 proc stitch {chain flops} {
   set block [ord::get_db_block]
-
-  # The chain ends on a flip-flop with a reset, so that the scan output is
-  # known once reset has acted
-  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
-    if {[has_reset [lindex $flops $index]]} {
-      set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
-      break
-    }
-  }
   set previous [port_net "scan_in\[$chain\]" $chain]
   foreach inst $flops {
     set scd [$inst findITerm SCD]
@@ -126,31 +104,31 @@ proc stitch {chain flops} {
     $scd connect $previous
     set previous [[$inst findITerm Q] getNet]
   }
+
+  # The port leaves its tie cell, or the placer's buffer after it
   set port [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$port getNet]
-  set driver ""
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+  if {$out_net ne "NULL"} {
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
     }
+    $port disconnect
   }
-  if {$driver ne "" && [[$driver getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
-    set input [$driver findITerm A]
-    $input disconnect
-    $input connect $previous
-    $driver setDoNotTouch 1
-    return
-  }
-  $port disconnect
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+
+  # Many flip-flops have no reset, so the chain's end is gated by scan_mode
+  # to keep the scan output at 0, and known, in functional operation
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$chain"]
   set pin_box [[lindex [$port getBPins] 0] getBBox]
-  $buffer setLocation [$pin_box xMin] [expr {max([$pin_box yMax], [[$block getCoreArea] yMin])}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $previous
+  $gate setLocation [$pin_box xMin] [expr {max([$pin_box yMax], [[$block getCoreArea] yMin])}]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
   set port_net [odb::dbNet_create $block "scan_out_$chain"]
-  [$buffer findITerm X] connect $port_net
+  [$gate findITerm X] connect $port_net
   $port connect $port_net
-  $buffer setDoNotTouch 1
+  $gate setDoNotTouch 1
 }
 
 set ordered [serpentine $clk_flops]
