@@ -2,7 +2,7 @@
 #
 # Sinks are counted through the placement's buffers and inverters. The
 # buffers and inverters of such a flip-flop are taken out, its sinks are
-# split by location into groups of at most DATAPATH_MAX_FANOUT, and each
+# split by location into groups of at most DATAPATH_CLONE_GROUP, and each
 # further group gets a copy of the flip-flop at its centre. Sinks that saw
 # the inverted value get one inverter of their own in each group. The
 # copies share every input but the scan input with the original, and join
@@ -10,18 +10,15 @@
 # words keep single registers, because the crossing constraints name them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set limit $::env(DATAPATH_MAX_FANOUT)
+set limit $::env(DATAPATH_CLONE_GROUP)
 
-# The scan output buffers are held against repair; they are let go while
-# their chain moves to a clone, and held again at the end
-set scan_out_buffers {}
-foreach bterm [$block getBTerms] {
-  if {![string match scan_out* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} {
-      lappend scan_out_buffers [$iterm getInst]
-      [$iterm getInst] setDoNotTouch 0
-    }
+# The scan output gates and buffers are held against repair; they are let
+# go while their chain moves to a clone, and held again at the end
+set scan_out_cells {}
+foreach inst [$block getInsts] {
+  if {[string match scan_out_* [$inst getName]] && [$inst isDoNotTouch]} {
+    lappend scan_out_cells $inst
+    $inst setDoNotTouch 0
   }
 }
 
@@ -46,25 +43,14 @@ proc leaf_sinks {net parity cells_name} {
   return $leaves
 }
 
-# A scan input, or the buffer of a scan output, carries the chain, not
-# data, so it does not count
+# A scan input, or the gate of a scan output, carries the chain. A scan
+# input does not count as a sink; the gate does, as any cell input.
 proc is_chain_pin {iterm} {
-  if {[[$iterm getMTerm] getName] eq "SCD"} {
-    return 1
-  }
-  foreach output [[$iterm getInst] getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-    foreach bterm [[$output getNet] getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        return 1
-      }
-    }
-  }
-  return 0
+  expr {[[$iterm getMTerm] getName] eq "SCD" || [string match scan_out_gate_* [[$iterm getInst] getName]]}
 }
 
 proc leaf_weight {leaf} {
-  expr {[is_chain_pin [lindex $leaf 0]] ? 0 : 1}
+  expr {[[[lindex $leaf 0] getMTerm] getName] eq "SCD" ? 0 : 1}
 }
 
 proc leaf_location {leaf} {
@@ -143,86 +129,105 @@ proc connect_group {group net name} {
   $inverter setPlacementStatus PLACED
 }
 
-set wide {}
-foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL"} continue
-  if {[string match u_host.u_bus.* [$inst getName]] || [string match u_host.u_registers.response_* [$inst getName]]} continue
+# A flip-flop's net and sinks when it is wide datapath, else an empty net
+proc wide_sinks {inst limit} {
   set net [[$inst findITerm Q] getNet]
-  if {$net eq "NULL"} continue
+  if {$net eq "NULL"} {
+    return {"" {} {}}
+  }
   set cells {}
   set leaves [leaf_sinks $net 0 cells]
   set weight [tcl::mathop::+ 0 {*}[lmap leaf $leaves { leaf_weight $leaf }]]
-  if {$weight > $limit && ![drives_control $leaves]} {
-    lappend wide [list $inst $net $leaves $cells]
+  if {$weight <= $limit || [drives_control $leaves]} {
+    return {"" {} {}}
   }
+  list $net $leaves $cells
 }
 
+# A copy of a flip-flop adds a load to whatever drives its D, which can
+# widen a flip-flop already split, so passes repeat until none is wide.
+# Every copy is named after the first original, so that a copy of a copy
+# still folds onto it.
 set clones 0
-foreach entry $wide {
-  lassign $entry inst net leaves cells
-
-  # Buffers and inverters out, with their nets
-  foreach cell [lsort -unique $cells] {
-    set output [[$cell findITerm [expr {[string match sg13g2_inv_* [[$cell getMaster] getName]] ? "Y" : "X"}]] getNet]
-    odb::dbInst_destroy $cell
-    if {$output ne "NULL"} {
-      odb::dbNet_destroy $output
+set cloned 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set wide {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[string match u_host.u_bus.* [$inst getName]] || [string match u_host.u_registers.response_* [$inst getName]]} continue
+    if {[lindex [wide_sinks $inst $limit] 0] ne ""} {
+      lappend wide $inst
     }
   }
+  if {![llength $wide]} break
+  foreach inst $wide {
+    lassign [wide_sinks $inst $limit] net leaves cells
+    if {$net eq ""} continue
+    incr cloned
 
-  # The group with the chain's next flip-flop stays with the original
-  set groups [split_leaves $leaves $limit]
-  foreach group $groups {
-    foreach leaf $group {
-      if {[is_chain_pin [lindex $leaf 0]]} {
-        set groups [concat [list $group] [lsearch -all -inline -not -exact $groups $group]]
+    # Buffers and inverters out, with their nets
+    foreach cell [lsort -unique $cells] {
+      set output [[$cell findITerm [expr {[string match sg13g2_inv_* [[$cell getMaster] getName]] ? "Y" : "X"}]] getNet]
+      odb::dbInst_destroy $cell
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
       }
     }
-  }
-  connect_group [lindex $groups 0] $net [$inst getName]
 
-  # The copies join the scan chain right after the original: each takes
-  # the chain from the one before it, and the chain's next flip-flop moves
-  # to the last copy.
-  set chain_next {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [is_chain_pin $iterm]} {
-      lappend chain_next $iterm
+    # The group with the chain's next flip-flop stays with the original
+    set groups [split_leaves $leaves $limit]
+    foreach group $groups {
+      foreach leaf $group {
+        if {[is_chain_pin [lindex $leaf 0]]} {
+          set groups [concat [list $group] [lsearch -all -inline -not -exact $groups $group]]
+        }
+      }
     }
-  }
-  set chain_net $net
-  foreach group [lrange $groups 1 end] {
-    incr clones
-    set name "[$inst getName]_clone$clones"
-    set copy [odb::dbInst_create $block [$inst getMaster] $name]
-    foreach iterm [$inst getITerms] {
-      set pin_net [$iterm getNet]
-      set pin_name [[$iterm getMTerm] getName]
-      if {$pin_net eq "NULL" || $pin_name in {Q SCD} || [$pin_net getSigType] in {POWER GROUND}} continue
-      [$copy findITerm $pin_name] connect $pin_net
+    connect_group [lindex $groups 0] $net [$inst getName]
+
+    # The copies join the scan chain right after the original: each takes
+    # the chain from the one before it, and the chain's next flip-flop moves
+    # to the last copy.
+    set chain_next {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_chain_pin $iterm]} {
+        lappend chain_next $iterm
+      }
     }
-    [$copy findITerm SCD] connect $chain_net
-    set copy_net [odb::dbNet_create $block "${name}_q"]
-    [$copy findITerm Q] connect $copy_net
-    set chain_net $copy_net
-    connect_group $group $copy_net $name
-    set x 0
-    set y 0
-    foreach leaf $group {
-      lassign [leaf_location $leaf] leaf_x leaf_y
-      incr x $leaf_x
-      incr y $leaf_y
+    set chain_net $net
+    foreach group [lrange $groups 1 end] {
+      incr clones
+      set name "[regsub {_clone\d+$} [$inst getName] {}]_clone$clones"
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach iterm [$inst getITerms] {
+        set pin_net [$iterm getNet]
+        set pin_name [[$iterm getMTerm] getName]
+        if {$pin_net eq "NULL" || $pin_name in {Q SCD} || [$pin_net getSigType] in {POWER GROUND}} continue
+        [$copy findITerm $pin_name] connect $pin_net
+      }
+      [$copy findITerm SCD] connect $chain_net
+      set copy_net [odb::dbNet_create $block "${name}_q"]
+      [$copy findITerm Q] connect $copy_net
+      set chain_net $copy_net
+      connect_group $group $copy_net $name
+      set x 0
+      set y 0
+      foreach leaf $group {
+        lassign [leaf_location $leaf] leaf_x leaf_y
+        incr x $leaf_x
+        incr y $leaf_y
+      }
+      $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $copy setPlacementStatus PLACED
     }
-    $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $copy setPlacementStatus PLACED
-  }
-  foreach iterm $chain_next {
-    $iterm disconnect
-    $iterm connect $chain_net
+    foreach iterm $chain_next {
+      $iterm disconnect
+      $iterm connect $chain_net
+    }
   }
 }
-foreach buffer $scan_out_buffers {
-  $buffer setDoNotTouch 1
+foreach inst $scan_out_cells {
+  $inst setDoNotTouch 1
 }
 global_connect
-puts "Fanout clones: [llength $wide] flip-flops over $limit sinks, $clones copies"
+puts "Fanout clones: $cloned flip-flops over $limit sinks in [expr {$pass}] passes, $clones copies"

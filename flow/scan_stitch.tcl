@@ -125,10 +125,19 @@ proc stitch {chain flops} {
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm X] connect $gated_net
+
+  # port buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+  $buffer setLocation [$pin_box xMin] [expr {max([$pin_box yMax], [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated_net
   set port_net [odb::dbNet_create $block "scan_out_$chain"]
-  [$gate findITerm X] connect $port_net
+  [$buffer findITerm X] connect $port_net
   $port connect $port_net
   $gate setDoNotTouch 1
+  $buffer setDoNotTouch 1
 }
 
 set ordered [serpentine $clk_flops]
