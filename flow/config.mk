@@ -94,8 +94,8 @@ export ROUTED_SETUP_SLACK_MARGIN = 0.2
 export ROUTED_HOLD_SLACK_MARGIN = 0.03
 export DATAPATH_MAX_FANOUT = 24
 # Clones split a wide flip-flop's sinks into groups of at most this many,
-# because timing repair may later clone a load gate and add a sink
-export DATAPATH_CLONE_GROUP = 20
+# because timing repair may later clone or remap a load gate and add sinks
+export DATAPATH_CLONE_GROUP = 16
 export RESET_REMOVAL_CELL = sg13g2_dlygate4sd3_1
 
 # Routing
