@@ -4,8 +4,10 @@
 A clone (instance NAME_cloneN) must be the same cell as its original, in
 any drive strength, and reach the same D, SCE, clock and reset nets
 through buffers, delay cells and inverters of the same parity (tie cells
-count as their constant). Its scan input comes from the original's or an
-earlier clone's output, since clones join the chain behind the original.
+count as their constant), where a net driven by another clone counts as
+driven by that clone's original. Its scan input comes from the original's
+or another clone's output, since clones join the chain behind the
+original.
 Its loads then move to the original's Q and the clone goes. Exits 1 if a
 clone differs from its original.
 """
@@ -50,6 +52,14 @@ def main():
         if original != name:
             copies.setdefault(original, []).append(name)
 
+    # A pin fed by a clone counts as fed by that clone's original
+    copy_outputs = {instances[name][1].get("Q"): instances[original][1].get("Q")
+                    for original, names in copies.items() if original in instances for name in names}
+
+    def source(net):
+        found, inverted = root(net)
+        return (copy_outputs.get(found, found), inverted)
+
     mapping = {}
     spans = []
     faults = []
@@ -63,13 +73,12 @@ def main():
         original_pins = instances[original][1]
         if master.rsplit("_", 1)[0] != instances[original][0].rsplit("_", 1)[0]:
             faults.append(f"{name}: {master}, original {instances[original][0]}")
-        # A clone joins the scan chain behind its original or an earlier clone
-        chain = {instances[other][1].get("Q") for other in [original] + copies[original] if other != name}
-        if root(pins.get("SCD", "")) not in {(net, 0) for net in chain}:
-            faults.append(f"{name}: SCD from {root(pins.get('SCD', ''))}, not from its original or an earlier clone")
+        # A clone joins the scan chain behind its original or another clone
+        if root(pins.get("SCD", ""))[0] == pins["Q"] or source(pins.get("SCD", "")) != (original_pins["Q"], 0):
+            faults.append(f"{name}: SCD from {root(pins.get('SCD', ''))}, not from its original or another clone")
         for pin in ("D", "SCE", "CLK", "RESET_B"):
-            if root(pins.get(pin, "")) != root(original_pins.get(pin, "")):
-                faults.append(f"{name}: {pin} from {root(pins.get(pin, ''))}, original from {root(original_pins.get(pin, ''))}")
+            if source(pins.get(pin, "")) != source(original_pins.get(pin, "")):
+                faults.append(f"{name}: {pin} from {source(pins.get(pin, ''))}, original from {source(original_pins.get(pin, ''))}")
         mapping[pins["Q"]] = original_pins["Q"]
         spans.append(span)
 
