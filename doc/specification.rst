@@ -228,16 +228,16 @@ reaches the four quadrants before the tree builder takes over. Insertion
 must stay at or below 2.7 ns at the slow corner, and the port registers
 within 0.3 ns of their mean arrival at every corner.
 
-At K = 1 synthesis gives 100,036 cells. With every flip-flop counted as
+At K = 1 synthesis gives 99,659 cells. With every flip-flop counted as
 its scan twin and every tie cell split, the cells take 1.99 mm2, and the
 six macros 0.79 mm2:
 
 .. code-block:: text
 
-   core area = (1,990,756 + 794,038) um2 / 0.63 = 4,420,308 um2
-   core      = 2,496.0 x 1,772.8 um (1.4:1 on the placement grid)
-   die       = core + 20 um on every side = 2,536.0 x 1,812.8 um
-             = 4.60 mm2, aspect 1.399
+   core area = (1,985,122 + 794,038) um2 / 0.63 = 4,411,365 um2
+   core      = 2,493.6 x 1,772.8 um (1.4:1 on the placement grid)
+   die       = core + 20 um on every side = 2,533.6 x 1,812.8 um
+             = 4.59 mm2, aspect 1.398
 
 The single spectrum memory stands just east of the 260 um pin gap, which
 is centred on the clock pin 230 um east of the south edge's centre. That
@@ -268,9 +268,12 @@ as planned, and the die follows from 63% starting utilization at 1.4:1.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 96cfad1 (``LANES`` = 1), with coverage of
-99.2% of lines and 99.0% of branches over the bench's ten runs. The die
-that the 63% starting utilization gives at that commit is 2,536.0 x
-1,812.8 um (4.60 mm2). After the freeze, an RTL change needs a reason
-from a report, a review finding or a failing test, named in its commit
-message.
+The RTL was frozen at commit 96cfad1 (``LANES`` = 1), with coverage of
+99.2% of lines and 99.0% of branches over the bench's ten runs, and a die
+of 2,536.0 x 1,812.8 um (4.60 mm2) at 63% starting utilization. After the
+freeze, an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit message. One change has been made since:
+commit 206efd9 reads the transform's twiddle tables from a look-ahead
+register, because sign-off's slow-corner setup check missed by 0.133 ns
+on that path. It changes no value and no latency, and the die it gives is
+the 2,533.6 x 1,812.8 um above.
