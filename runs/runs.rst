@@ -89,3 +89,12 @@ area in mm2.
      - 14
      - 0
      - 2.06
+   * - 010 full sign-off
+     - 130a745
+     - GDS, whole sign-off
+     - +0.165
+     - 0
+     - +0.040
+     - 1 (40 after repair's incremental route)
+     - 0
+     - 2.11

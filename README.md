@@ -5,32 +5,62 @@ The OFDR interrogator DSP of a fibre-sensing SoC, hardened as one macro
 beat signal and the auxiliary interferometer's quadrature pair. The block
 resamples the beat at every quarter turn of the auxiliary phase, stores
 1,024 points a sweep in a ping-pong record, transforms them to range bins,
-and lets each gate lane window, inverse-transform and centroid the 32-bin
+and lets its gate lane window, inverse-transform and centroid the 32-bin
 gate of each grating. One 64-bit result per grating and a trailer per sweep
-leave on the result stream, a fixed 2,160 cycles after the sweep's record
-commits. Firmware loads gate tables and reads spectra over AHB-Lite.
+leave on the result stream, exactly 2,160 cycles after the sweep's record
+commits. Firmware loads gate tables and reads spectra over AHB-Lite. The
+first synthesis sized the block at one lane (`LANES` = 1, see the
+specification, Sizing).
 
-![placed layout](doc/placed.png)
+![routed layout](doc/layout.png)
 
 ## Targets and results
 
-Figures name the run (see `runs/`) and the commit they come from.
+Figures come from the routed layout of commit 130a745 and its whole
+sign-off run (run 010 in `runs/`), and from the project's own checks on
+the same layout.
 
-| Target | Limit | Result | Run, commit |
+| Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Bit-exact results against the model | every word | 9 of 10 bench runs pass (random-start run fixed since) | sign-off bench, 7d8c917 |
-| Throughput | 1,024 cycles a sweep | 1,024 | bench `workload`, 7d8c917 |
-| Fixed latency, commit to trailer | at most 2,200, equal in every run | 2,160 in every run | sign-off bench, 7d8c917 |
-| Cells | planned 112,000 | 164,064 at K = 3, so K = 1 (about 100,700) | run 001, 7d8c917 |
-| Compute clock, slow corner | 7.692 ns | +0.090 ns placed, ideal clocks, K = 3 | run 002, d4331eb |
-| Die area and aspect | 7 mm2, 1.39 to 1.41 | 6.95 mm2, 1.399 at K = 3 | run 002, d4331eb |
-| Clock insertion, skew, IR drop, DRC, LVS | see the specification | not yet measured | - |
+| Results bit-exact to the model | every word | 10 of 10 bench runs pass | sign-off bench, run 010 |
+| Throughput | 1,024 cycles a sweep | 1,024 | bench `workload`, run 010 |
+| Latency, commit to trailer | at most 2,200, equal in every run | 2,160 in every run | sign-off bench, run 010 |
+| Coverage | 90% lines and branches | 99.2% lines, 99.0% branches | sign-off coverage, run 010 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | sign-off mutants, run 010 |
+| Compute clock, slow corner, 5% OCV | 7.692 ns, 0.25 ns uncertainty | setup +0.165 ns, hold +0.040 ns, worst of both modes at slow, typical and fast | sign-off slack, run 010 |
+| Clock insertion, slow corner | at most 2.7 ns | 2.331 ns (sign-off), 2.512 ns latest register (own check) | run 010 |
+| Port registers about their mean | 0.3 ns (0.6 ns skew) | 0.051 ns (clk), 0.004 ns (hclk); skew 0.303 ns | own clock check, sign-off clocks, run 010 |
+| Static IR drop | 3% per rail | 0.46% (5.5 mV) at 236 mW | sign-off ir, run 010 |
+| Stage balance, transform and lane | 1.5 ns | 1.170 ns largest gap | own stage check, run 010 |
+| Datapath fanout, routed | 24 sinks | 20 | own fanout check, run 010 |
+| DRC, LVS | no marker | 0 DRC markers (main rules), LVS clean, 0 router markers | sign-off decks, run 010 |
+| Die | 7 mm2, aspect 1.39 to 1.41 | 2,533.6 x 1,812.8 um, 4.59 mm2, 1.398 | sign-off, run 010 |
+| Starting utilization | 63% | 62.9% (65.9% after the tree and repairs) | floorplan check, sign-off, run 010 |
+| TopMetal2 | empty, TM2.bR | no shape | own TopMetal2 check, run 010 |
 
 ## State
 
-Open: the clock tree, routing, GDS and the sign-off run of the layout are
-not done yet; coverage and mutants are not yet run. The block is not
-signed off. `signoff/pending` lists every known miss with its figure.
+Every check of the sign-off command passed on the routed layout of commit
+130a745 except `record`, which needs `runs/signoff.csv`; that file was then
+written by a run with `--record` on the same layout. The block is not
+signed off until one `make signoff` from a clean checkout gives SIGNOFF
+PASS, which has not been run end to end. The project's own checks pass on
+the same layout.
+
+Open, with figures in `signoff/pending` and the run records:
+
+- Global routing ends with 1 track over on 1 gcell edge (40 after repair's
+  incremental route), against a reduced capacity reservation; detailed
+  routing is clean.
+- The fanout clones are proved by the equivalence run only after a script
+  folds each onto its original, having checked that it has the same cell
+  and the same sources.
+- The kit's extra DRC rules were not run.
+
+Flat timing across a hierarchy does not apply: the block is one level.
+The kit's extra DRC rules are left out of sign-off runs (`[decks]
+extra_rules = false`), as a release run leaves them out above 10,000
+cells; the main, back-end and well rules run.
 
 ## Use
 
@@ -38,11 +68,22 @@ The test command is
 
     make test
 
-which runs the sign-off command's lock, design and bench checks. The
-sign-off command `signoff` (installed on the machine) is a required tool:
-it is the project's sign-off, and only its `SIGNOFF PASS` counts. The tools
-that synthesize, lay out, simulate and check equivalence are named, with
-their versions and the steps they run, in `tools/README.rst`.
+which runs the sign-off command's lock, design, bench, coverage and mutant
+checks (about five minutes). The sign-off command `signoff`, installed on
+the machine, is a required tool: it is the project's sign-off, and only
+its `SIGNOFF PASS` counts. The tools that synthesize, lay out, simulate
+and check equivalence are named, with their versions and the steps they
+run, in `tools/README.rst`.
+
+| Command | What it does |
+| --- | --- |
+| `make gds` | synthesis, floorplan, placement, clock tree, routing and GDS |
+| `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF, Liberty (slow, fast), SDC |
+| `make checks` | the project's own checks of the layout (stage balance, fanout, clock arrival and slew, TopMetal2, four-state reset, scan shift) |
+| `make checks-demo` | each own check run once on a bad input, to see it fail |
+| `make signoff` | everything from a clean build, then sign-off and the own checks |
+| `make ci-flow` | the layout flow and its checks as CI runs them |
+| `make cases` | regenerate the bench's cases from the reference model |
 
 | Folder | Contents |
 | --- | --- |
@@ -56,5 +97,4 @@ their versions and the steps they run, in `tools/README.rst`.
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `runs/` | table and records of the runs |
 
-`build/` is never committed; make it a link to a scratch folder if you
-like.
+`build/` is never committed.
