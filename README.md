@@ -83,6 +83,7 @@ run, in `tools/README.rst`.
 | `make checks-demo` | each own check run once on a bad input, to see it fail |
 | `make signoff` | everything from a clean build, then sign-off and the own checks |
 | `make ci-flow` | the layout flow and its checks as CI runs them |
+| `make bench-four-state` | every bench run in the four-state simulator |
 | `make cases` | regenerate the bench's cases from the reference model |
 
 | Folder | Contents |
