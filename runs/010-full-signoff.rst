@@ -84,8 +84,18 @@ The run on the layout of commit 130a745 then gave:
    N/A   faults       no [[fault]] is listed for this run
    ERROR record       0 of 1 items passed, 0 s
 
-``record`` failed only because ``runs/signoff.csv`` did not exist yet; a
-run with ``--record`` wrote it. The figures of that run:
+``record`` failed only because ``runs/signoff.csv`` did not exist yet. A
+second run on the same layout with ``--record`` wrote it and ended:
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 1234 s
+   PASS  drc          3 of 3 items passed, 1277 s
+   PASS  rtl          7 of 7 items passed, 1293 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ofdr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures of the first run:
 
 =============================== ==================
 Figure                          Value
