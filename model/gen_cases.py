@@ -141,7 +141,7 @@ class Run:
         write_case(folder, self.scenario, outcome, self.model.constants, self.notes)
 
 
-# signal helpers
+# signal shapes
 
 def lane_starts(lanes):
     """Dense tables: lane k's gates start at 32 i + offset_k."""

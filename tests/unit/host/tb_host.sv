@@ -300,7 +300,7 @@ module tb_host;
     previous_no_transfer = ahb_hreadyout && !(ahb_hsel && ahb_htrans[1]);
   end
 
-  // Transfer helpers
+  // Transfer tasks
   function automatic int push(input bit write, input logic [15:0] address, input logic [31:0] data,
                               input int expect_response, input bit check_data = 1'b0,
                               input logic [31:0] expected_data = 32'd0,
