@@ -98,3 +98,12 @@ area in mm2.
      - 1 (40 after repair's incremental route)
      - 0
      - 2.11
+   * - 011 make signoff, clean checkout
+     - 2846571
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.165
+     - 0
+     - +0.040
+     - 1 (40 after repair's incremental route)
+     - 0
+     - 2.11

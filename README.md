@@ -16,42 +16,40 @@ specification, Sizing).
 
 ## Targets and results
 
-Figures come from the routed layout of commit 130a745 and its whole
-sign-off run (run 010 in `runs/`), and from the project's own checks on
-the same layout.
+Figures come from `make signoff` on a clean checkout of commit 2846571
+(run 011 in `runs/`; the layout is that of run 010 at 130a745), and from
+the project's own checks on the same layout.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Results bit-exact to the model | every word | 10 of 10 bench runs pass | sign-off bench, run 010 |
-| Throughput | 1,024 cycles a sweep | 1,024 | bench `workload`, run 010 |
-| Latency, commit to trailer | at most 2,200, equal in every run | 2,160 in every run | sign-off bench, run 010 |
-| Coverage | 90% lines and branches | 99.2% lines, 99.0% branches | sign-off coverage, run 010 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | sign-off mutants, run 010 |
-| Compute clock, slow corner, 5% OCV | 7.692 ns, 0.25 ns uncertainty | setup +0.165 ns, hold +0.040 ns, worst of both modes at slow, typical and fast | sign-off slack, run 010 |
-| Clock insertion, slow corner | at most 2.7 ns | 2.331 ns (sign-off), 2.512 ns latest register (own check) | run 010 |
-| Port registers about their mean | 0.3 ns (0.6 ns skew) | 0.051 ns (clk), 0.004 ns (hclk); skew 0.303 ns | own clock check, sign-off clocks, run 010 |
-| Static IR drop | 3% per rail | 0.46% (5.5 mV) at 236 mW | sign-off ir, run 010 |
-| Stage balance, transform and lane | 1.5 ns | 1.170 ns largest gap | own stage check, run 010 |
-| Datapath fanout, routed | 24 sinks | 20 | own fanout check, run 010 |
-| DRC, LVS | no marker | 0 DRC markers (main rules), LVS clean, 0 router markers | sign-off decks, run 010 |
-| Die | 7 mm2, aspect 1.39 to 1.41 | 2,533.6 x 1,812.8 um, 4.59 mm2, 1.398 | sign-off, run 010 |
-| Starting utilization | 63% | 62.9% (65.9% after the tree and repairs) | floorplan check, sign-off, run 010 |
-| TopMetal2 | empty, TM2.bR | no shape | own TopMetal2 check, run 010 |
+| Results bit-exact to the model | every word | 10 of 10 bench runs pass | sign-off bench, run 011 |
+| Throughput | 1,024 cycles a sweep | 1,024 | bench `workload`, run 011 |
+| Latency, commit to trailer | at most 2,200, equal in every run | 2,160 in every run | sign-off bench, run 011 |
+| Coverage | 90% lines and branches | 99.2% lines, 99.0% branches | sign-off coverage, run 011 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | sign-off mutants, run 011 |
+| Compute clock, slow corner, 5% OCV | 7.692 ns, 0.25 ns uncertainty | setup +0.165 ns, hold +0.040 ns, worst of both modes at slow, typical and fast | sign-off slack, run 011 |
+| Clock insertion, slow corner | at most 2.7 ns | 2.331 ns (sign-off), 2.512 ns latest register (own check) | run 011 |
+| Port registers about their mean | 0.3 ns (0.6 ns skew) | 0.051 ns (clk), 0.004 ns (hclk); skew 0.303 ns | own clock check, sign-off clocks, run 011 |
+| Static IR drop | 3% per rail | 0.46% (5.5 mV) at 236 mW | sign-off ir, run 011 |
+| Stage balance, transform and lane | 1.5 ns | 1.170 ns largest gap | own stage check, run 011 |
+| Datapath fanout, routed | 24 sinks | 20 | own fanout check, run 011 |
+| DRC, LVS | no marker | 0 DRC markers (main rules), LVS clean, 0 router markers | sign-off decks, run 011 |
+| Die | 7 mm2, aspect 1.39 to 1.41 | 2,533.6 x 1,812.8 um, 4.59 mm2, 1.398 | sign-off, run 011 |
+| Starting utilization | 63% | 62.9% (65.9% after the tree and repairs) | floorplan check, sign-off, run 011 |
+| TopMetal2 | empty, TM2.bR | no shape | own TopMetal2 check, run 011 |
 
 ## State
 
-Every check of the sign-off command passed on the routed layout of commit
-130a745 except `record`, which needs `runs/signoff.csv`; that file was then
-written by a run with `--record` on the same layout. The block is not
-signed off until one `make signoff` from a clean checkout gives SIGNOFF
-PASS, which has not been run end to end. The project's own checks pass on
-the same layout.
+Signed off: `make signoff` from a clean checkout of commit 2846571 gave
+SIGNOFF PASS (30 checks passed, frozen, rebuilt, levels and faults not
+applicable) and every own check passed on the same layout (run 011). The
+figures above are that run's; run 010 had the same layout.
 
-Open, with figures in `signoff/pending` and the run records:
+Open:
 
-- Global routing ends with 1 track over on 1 gcell edge (40 after repair's
-  incremental route), against a reduced capacity reservation; detailed
-  routing is clean.
+- Global routing ends with 1 track over on 1 gcell edge (40 after the
+  incremental route of repair), against a reduced capacity reservation;
+  detailed routing is clean. Listed in `signoff/pending`.
 - The fanout clones are proved by the equivalence run only after a script
   folds each onto its original, having checked that it has the same cell
   and the same sources.
