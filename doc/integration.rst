@@ -18,7 +18,8 @@ Abstract                     ``build/views/ofdr.lef``
 Netlist                      ``build/views/ofdr.v``
 Parasitics (slow, fast)      ``build/views/ofdr_slow.spef``, ``ofdr_fast.spef``
 Timing (slow, fast)          ``build/views/ofdr_slow.lib``, ``ofdr_fast.lib``
-Constraints                  ``constraints/func.sdc``, ``constraints/shift.sdc``
+Constraints                  ``build/views/ofdr.sdc`` (functional, without the
+                             driving cells), ``constraints/func.sdc``, ``shift.sdc``
 ============================ ==============================================
 
 Each Liberty view is written in a session with only its own corner
