@@ -44,6 +44,14 @@ Fixes, each from the report that called for it:
   wide and groups hold at most 16 sinks.
 - ``[decks] extra_rules = false``, as a release run has it above 10,000
   cells.
+- CI from a fresh clone failed twice on the way. At commit 9384060 its
+  slack step stopped on the same twiddle path (before commit 206efd9).
+  At commit 130a745 the equivalence step stopped because the clone fold
+  refused a clone whose D came from another clone
+  (``u_frontend.stage_valid[7]$_DFF_PN0__clone686``, D from
+  ``stage_valid[6]``'s clone 1281); the fold now counts a pin fed by a
+  clone as fed by its original (commit cc830f1) and still refuses a clone
+  whose D comes from elsewhere.
 
 The run on the layout of commit 130a745 then gave:
 

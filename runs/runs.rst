@@ -80,6 +80,15 @@ area in mm2.
      - 14
      - 0
      - 2.04
+   * - 008 equivalence of the routed netlist
+     - eef49ae
+     - GDS, equivalence (inconclusive with clones, equal once folded)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - 009 datapath fanout
      - 6060c21
      - GDS, sign-off slack and electrical
