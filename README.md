@@ -14,29 +14,32 @@ specification, Sizing).
 
 ![routed layout](doc/layout.png)
 
+The picture is the routed layout of run 011. `doc/placed.png` is the
+placed layout of run 002, at three lanes, before the sizing decision.
+
 ## Targets and results
 
 Figures come from `make signoff` on a clean checkout of commit 2846571
 (run 011 in `runs/`; the layout is that of run 010 at 130a745), and from
 the project's own checks on the same layout.
 
-| Target | Limit | Result | Run |
+| Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| Results bit-exact to the model | every word | 10 of 10 bench runs pass | sign-off bench, run 011 |
-| Throughput | 1,024 cycles a sweep | 1,024 | bench `workload`, run 011 |
-| Latency, commit to trailer | at most 2,200, equal in every run | 2,160 in every run | sign-off bench, run 011 |
-| Coverage | 90% lines and branches | 99.2% lines, 99.0% branches | sign-off coverage, run 011 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | sign-off mutants, run 011 |
-| Compute clock, slow corner, 5% OCV | 7.692 ns, 0.25 ns uncertainty | setup +0.165 ns, hold +0.040 ns, worst of both modes at slow, typical and fast | sign-off slack, run 011 |
-| Clock insertion, slow corner | at most 2.7 ns | 2.331 ns (sign-off), 2.512 ns latest register (own check) | run 011 |
-| Port registers about their mean | 0.3 ns (0.6 ns skew) | 0.051 ns (clk), 0.004 ns (hclk); skew 0.303 ns | own clock check, sign-off clocks, run 011 |
-| Static IR drop | 3% per rail | 0.46% (5.5 mV) at 236 mW | sign-off ir, run 011 |
-| Stage balance, transform and lane | 1.5 ns | 1.170 ns largest gap | own stage check, run 011 |
-| Datapath fanout, routed | 24 sinks | 20 | own fanout check, run 011 |
-| DRC, LVS | no marker | 0 DRC markers (main rules), LVS clean, 0 router markers | sign-off decks, run 011 |
-| Die | 7 mm2, aspect 1.39 to 1.41 | 2,533.6 x 1,812.8 um, 4.59 mm2, 1.398 | sign-off, run 011 |
-| Starting utilization | 63% | 62.9% (65.9% after the tree and repairs) | floorplan check, sign-off, run 011 |
-| TopMetal2 | empty, TM2.bR | no shape | own TopMetal2 check, run 011 |
+| Results bit-exact to the model | every word | 10 of 10 bench runs pass | sign-off bench, run 011, 2846571 |
+| Throughput | 1,024 cycles a sweep | 1,024 | bench `workload`, run 011, 2846571 |
+| Latency, commit to trailer | at most 2,200, equal in every run | 2,160 in every run | sign-off bench, run 011, 2846571 |
+| Coverage | 90% lines and branches | 99.2% lines, 99.0% branches | sign-off coverage, run 011, 2846571 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | sign-off mutants, run 011, 2846571 |
+| Compute clock, slow corner, 5% OCV | 7.692 ns, 0.25 ns uncertainty | setup +0.165 ns, hold +0.040 ns, worst of both modes at slow, typical and fast | sign-off slack, run 011, 2846571 |
+| Clock insertion, slow corner | at most 2.7 ns | 2.331 ns (sign-off), 2.512 ns latest register (own check) | run 011, 2846571 |
+| Port registers about their mean | 0.3 ns (0.6 ns skew) | 0.051 ns (clk), 0.004 ns (hclk); skew 0.303 ns | own clock check, sign-off clocks, run 011, 2846571 |
+| Static IR drop | 3% per rail | 0.46% (5.5 mV) at 236 mW | sign-off ir, run 011, 2846571 |
+| Stage balance, transform and lane | 1.5 ns | 1.170 ns largest gap | own stage check, run 011, 2846571 |
+| Datapath fanout, routed | 24 sinks | 20 | own fanout check, run 011, 2846571 |
+| DRC, LVS | no marker | 0 DRC markers (main rules), LVS clean, 0 router markers | sign-off decks, run 011, 2846571 |
+| Die | 7 mm2, aspect 1.39 to 1.41 | 2,533.6 x 1,812.8 um, 4.59 mm2, 1.398 | sign-off, run 011, 2846571 |
+| Starting utilization | 63% | 62.9% (65.9% after the tree and repairs) | floorplan check, sign-off, run 011, 2846571 |
+| TopMetal2 | empty, TM2.bR | no shape | own TopMetal2 check, run 011, 2846571 |
 
 ## State
 
