@@ -237,7 +237,13 @@ six macros 0.79 mm2:
    core area = (1,985,122 + 794,038) um2 / 0.63 = 4,411,365 um2
    core      = 2,493.6 x 1,772.8 um (1.4:1 on the placement grid)
    die       = core + 20 um on every side = 2,533.6 x 1,812.8 um
-             = 4.59 mm2, aspect 1.398
+             = 4,592,910 um2, aspect 1.398
+
+The die area limit of the specification is 4,600,000 um2, the outline
+that 63% starting utilization gave at RTL freeze (2,536.0 x 1,812.8 um).
+The die above lies 7,090 um2 inside it, so the floorplan has no room to
+grow: a larger cell area must be met by placement density, not by a
+larger die.
 
 The single spectrum memory stands just east of the 260 um pin gap, which
 is centred on the clock pin 230 um east of the south edge's centre. That
