@@ -25,6 +25,7 @@ VIEWS_DIR = build/views
 .PHONY: synth floorplan place cts route route-check final gds picture views signoff signoff-timing ci-flow equivalence early cases tables test
 
 include tools/tools.mk
+include tools/views.mk
 include tools/bench.mk
 include scripts/checks.mk
 
