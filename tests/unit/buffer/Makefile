@@ -1,6 +1,6 @@
 # Sweep buffer unit bench: make test, or make fail to see it catch a wrong expectation
 ROOT := $(abspath ../../..)
-BUILD ?= $(ROOT)/build/buffer/buffer
+BUILD ?= $(ROOT)/build/units/buffer
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SEED ?= 1
 

@@ -1,6 +1,6 @@
 # Forward transform unit bench: make test, or make fail to see it catch a wrong expectation
 ROOT := $(abspath ../../..)
-BUILD ?= $(ROOT)/build/fft
+BUILD ?= $(ROOT)/build/units/fft
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SEED ?= 1
 

@@ -1,6 +1,6 @@
 # Front-end unit bench: make test, or make fail to see it catch a wrong expectation
 ROOT := $(abspath ../../..)
-BUILD ?= $(ROOT)/build/frontend
+BUILD ?= $(ROOT)/build/units/frontend
 SEED ?= 1
 
 # FRONTEND_QUEUE and FRONTEND_OUTPUT default to the package's values

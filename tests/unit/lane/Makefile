@@ -1,6 +1,6 @@
 # Lane unit benches: make test, or make fail to see both catch a wrong expectation
 ROOT := $(abspath ../../..)
-BUILD ?= $(ROOT)/build/lane
+BUILD ?= $(ROOT)/build/units/lane
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SEED ?= 1
 

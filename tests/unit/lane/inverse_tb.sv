@@ -44,7 +44,7 @@ module inverse_tb;
     int failed;
 
     if (!$value$plusargs("cases=%s", directory)) begin
-      directory = "build/lane/inverse";
+      directory = "build/units/lane/inverse";
     end
     stimulus = $fopen({directory, "/stimulus.txt"}, "r");
     expected = $fopen({directory, "/expected.txt"}, "r");

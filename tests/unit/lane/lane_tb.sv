@@ -1,4 +1,4 @@
-// Lane unit bench: replays build/lane stimulus and checks every output edge by edge
+// Lane unit bench: replays the generated stimulus and checks every output edge by edge
 `timescale 1ns / 1ps
 
 module lane_tb;
@@ -213,7 +213,7 @@ module lane_tb;
     logic [15:0] values [16];
 
     if (!$value$plusargs("cases=%s", directory)) begin
-      directory = "build/lane/cases";
+      directory = "build/units/lane/cases";
     end
     load_expected(directory);
     stimulus = $fopen({directory, "/stimulus.txt"}, "r");

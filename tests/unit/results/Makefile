@@ -1,6 +1,6 @@
 # Result stream unit bench: make test, or make fail to see it catch a wrong trailer edge and a late result
 ROOT := $(abspath ../../..)
-BUILD ?= $(ROOT)/build/buffer/results
+BUILD ?= $(ROOT)/build/units/results
 SEED ?= 1
 
 SOURCES := \
