@@ -1,7 +1,7 @@
-# Host bridge unit bench, built in build/host
+# Host bridge unit benches, built in build/units/host
 
 ROOT := $(abspath ../../..)
-BUILD := $(ROOT)/build/host
+BUILD := $(ROOT)/build/units/host
 THREADS ?= 3
 SEEDS ?= 1 2 3
 LANES ?= 3
@@ -15,16 +15,31 @@ SOURCES := \
 	tb_host_lane.sv \
 	tb_host.sv
 
-.PHONY: all run clean
+BUS_SOURCES := \
+	$(ROOT)/rtl/ofdr_host_bus.sv \
+	tb_host_bus.sv
 
-all: run
+VERILATOR_FLAGS := --binary --timing -j $(THREADS) --build-jobs $(THREADS) \
+	--x-assign unique --x-initial unique \
+	-Wno-fatal -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-IMPLICITSTATIC
+
+# The bus side with its acknowledge made to ignore a compute reset seen on the same edge
+FAULT_MATCH := if (acknowledge_synced) begin
+FAULT_REPLACE := if (acknowledge_synced \&\& !compute_reset_synced) begin
+
+.PHONY: all run bus fault-demo clean
+
+all: run bus
 
 $(BUILD)/lanes$(LANES)/Vtb_host: $(SOURCES)
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j $(THREADS) --build-jobs $(THREADS) \
-		--x-assign unique --x-initial unique \
-		-Wno-fatal -Wno-TIMESCALEMOD -Wno-INITIALDLY -Wno-IMPLICITSTATIC \
-		-GLANES=$(LANES) -Mdir $(BUILD)/lanes$(LANES) --top-module tb_host $(SOURCES) > $(BUILD)/build_$(LANES).log 2>&1
+	verilator $(VERILATOR_FLAGS) -GLANES=$(LANES) -Mdir $(BUILD)/lanes$(LANES) --top-module tb_host $(SOURCES) \
+		> $(BUILD)/build_$(LANES).log 2>&1
+
+$(BUILD)/bus/Vtb_host_bus: $(BUS_SOURCES)
+	mkdir -p $(BUILD)/bus
+	verilator $(VERILATOR_FLAGS) -GLANES=$(LANES) -Mdir $(BUILD)/bus --top-module tb_host_bus $(BUS_SOURCES) \
+		> $(BUILD)/bus/build.log 2>&1
 
 # Every seed starts from its own random register state
 run: $(BUILD)/lanes$(LANES)/Vtb_host
@@ -34,6 +49,24 @@ run: $(BUILD)/lanes$(LANES)/Vtb_host
 		grep -E "^(FAIL|host:|[A-Za-z_0-9 ,-]+: [0-9]+ hclk|rst_n sweep|hresetn sweep)" $(BUILD)/run_$(LANES)_$$seed.log | sed "s/^/lanes $(LANES) seed $$seed: /"; \
 		test $$status -eq 0 || exit 1; \
 	done
+
+bus: $(BUILD)/bus/Vtb_host_bus
+	for seed in $(SEEDS); do \
+		$(BUILD)/bus/Vtb_host_bus +verilator+rand+reset+2 +verilator+seed+$$seed > $(BUILD)/bus/run_$$seed.log 2>&1; \
+		status=$$?; \
+		grep -E "^(FAIL|host bus:)" $(BUILD)/bus/run_$$seed.log | sed "s/^/seed $$seed: /"; \
+		test $$status -eq 0 || exit 1; \
+	done
+
+fault-demo:
+	mkdir -p $(BUILD)/fault
+	sed 's/$(FAULT_MATCH)/$(FAULT_REPLACE)/' $(ROOT)/rtl/ofdr_host_bus.sv > $(BUILD)/fault/ofdr_host_bus.sv
+	test "$$(diff $(ROOT)/rtl/ofdr_host_bus.sv $(BUILD)/fault/ofdr_host_bus.sv | grep -c '^>')" -eq 1
+	verilator $(VERILATOR_FLAGS) -GLANES=$(LANES) -Mdir $(BUILD)/fault/obj --top-module tb_host_bus \
+		$(BUILD)/fault/ofdr_host_bus.sv tb_host_bus.sv > $(BUILD)/fault/build.log 2>&1
+	! $(BUILD)/fault/obj/Vtb_host_bus > $(BUILD)/fault/run.log 2>&1
+	grep "^FAIL" $(BUILD)/fault/run.log
+	grep -q "^FAIL .*acknowledge and compute reset on the same edge, [a-z]*: ERROR, expected OKAY" $(BUILD)/fault/run.log
 
 clean:
 	rm -rf $(BUILD)
