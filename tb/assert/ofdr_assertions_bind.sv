@@ -1,0 +1,17 @@
+// Checkers bound into every transform and lane instance
+
+bind ofdr_fft ofdr_fft_spacing_check u_spacing_check (
+  .clk        (clk),
+  .reset_n    (reset_n),
+  .pair_valid (pair_valid),
+  .pair_first (pair_first)
+);
+
+bind ofdr_lane ofdr_lane_commit_check u_commit_check (
+  .clk            (clk),
+  .reset_n        (reset_n),
+  .table_write    (table_write),
+  .commit_request (commit_request),
+  .commit_busy    (commit_busy),
+  .commit_pending (commit_pending)
+);
