@@ -14,15 +14,18 @@ SOURCES := \
   $(ROOT)/rtl/ofdr_sram_2p512x32.sv \
   $(ROOT)/rtl/ofdr_sram_2p256x32.sv \
   $(wildcard $(ROOT)/rtl/ofdr_fft*.sv) \
+  $(ROOT)/tb/assert/ofdr_fft_spacing_check.sv \
+  $(ROOT)/tb/assert/ofdr_lane_commit_check.sv \
+  $(ROOT)/tb/assert/ofdr_assertions_bind.sv \
   fft_tb.sv
 
 VERILATOR_FLAGS := --binary --timing --assert -j 3 +define+FUNCTIONAL \
   --x-assign unique --x-initial unique \
   -Wno-fatal -Wno-lint -Wno-style --top-module fft_tb -Mdir $(BUILD)/obj
 
-LINT_SOURCES := $(filter-out fft_tb.sv,$(SOURCES))
+LINT_SOURCES := $(filter-out fft_tb.sv $(ROOT)/tb/assert/%,$(SOURCES))
 
-.PHONY: test fail lint
+.PHONY: test fail spacing-fail lint
 
 test: $(BUILD)/obj/Vfft_tb
 	python3 fft_reference.py $(BUILD)/cases --seed $(SEED)
@@ -32,6 +35,12 @@ test: $(BUILD)/obj/Vfft_tb
 fail: $(BUILD)/obj/Vfft_tb
 	python3 fft_reference.py $(BUILD)/corrupt --seed $(SEED) --corrupt
 	! $(BUILD)/obj/Vfft_tb +cases=$(BUILD)/corrupt +verilator+rand+reset+2 +verilator+seed+$(SEED)
+
+spacing-fail: $(BUILD)/obj/Vfft_tb
+	python3 fft_reference.py $(BUILD)/cases --seed $(SEED)
+	! $(BUILD)/obj/Vfft_tb +cases=$(BUILD)/cases +restart_at=1022 +verilator+rand+reset+2 +verilator+seed+$(SEED) \
+	  > $(BUILD)/spacing_fail.log 2>&1
+	grep "ASSERT record_spacing" $(BUILD)/spacing_fail.log
 
 # warnings in the kit's models are not ours, so only the transform's files count
 lint:

@@ -76,6 +76,10 @@ module fft_tb;
     end
   endtask
 
+  // +restart_at=N also marks the pair at edge N of the first record as a start,
+  // a bad input that the spacing checker must refuse.
+  int restart_at;
+
   task automatic drive();
     int offset;
     pair_valid = 1'b0;
@@ -84,7 +88,7 @@ module fft_tb;
       offset = upcoming - start_edge[r];
       if (offset >= 0 && offset < 2 * PAIRS && offset % 2 == 0) begin
         pair_valid = 1'b1;
-        pair_first = offset == 0;
+        pair_first = offset == 0 || (r == 0 && offset == restart_at);
         pair_a_re = pairs[r * PAIRS + offset / 2][63:48];
         pair_a_im = pairs[r * PAIRS + offset / 2][47:32];
         pair_b_re = pairs[r * PAIRS + offset / 2][31:16];
@@ -178,6 +182,9 @@ module fft_tb;
     $readmemh({directory, "/pairs.hex"}, pairs);
     $readmemh({directory, "/expected.hex"}, expected);
     records = int'(schedule[0]);
+    if (!$value$plusargs("restart_at=%d", restart_at)) begin
+      restart_at = -1;
+    end
 
     // reset is released before edge 5
     upcoming = 1;
