@@ -12,6 +12,9 @@ LANE_SOURCES := \
   $(ROOT)/rtl/ofdr_clock_gate.sv \
   $(ROOT)/rtl/ofdr_sram_2p512x32.sv \
   $(wildcard $(ROOT)/rtl/ofdr_lane*.sv) \
+  $(ROOT)/tb/assert/ofdr_fft_spacing_check.sv \
+  $(ROOT)/tb/assert/ofdr_lane_commit_check.sv \
+  $(ROOT)/tb/assert/ofdr_assertions_bind.sv \
   lane_tb.sv
 
 INVERSE_SOURCES := \
@@ -24,7 +27,7 @@ INVERSE_SOURCES := \
 VERILATOR_FLAGS := --binary --timing --assert -j 3 +define+FUNCTIONAL \
   -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
 
-.PHONY: test fail
+.PHONY: test fail pending-fail
 
 test: $(BUILD)/obj/Vlane_tb $(BUILD)/inverse_obj/Vinverse_tb
 	python3 inverse_vectors.py $(BUILD)/inverse --seed $(SEED)
@@ -38,6 +41,13 @@ fail: $(BUILD)/obj/Vlane_tb $(BUILD)/inverse_obj/Vinverse_tb
 	! $(BUILD)/inverse_obj/Vinverse_tb +cases=$(BUILD)/inverse_corrupt
 	python3 lane_vectors.py $(BUILD)/corrupt --seed $(SEED) --corrupt
 	! $(BUILD)/obj/Vlane_tb +cases=$(BUILD)/corrupt
+
+pending-fail: $(BUILD)/obj/Vlane_tb
+	python3 lane_vectors.py $(BUILD)/cases --seed $(SEED)
+	! $(BUILD)/obj/Vlane_tb +cases=$(BUILD)/cases +while_pending=write > $(BUILD)/pending_write.log 2>&1
+	grep "ASSERT lane_commit_open: .* table write while its commit was pending" $(BUILD)/pending_write.log
+	! $(BUILD)/obj/Vlane_tb +cases=$(BUILD)/cases +while_pending=commit > $(BUILD)/pending_commit.log 2>&1
+	grep "ASSERT lane_commit_open: .* commit while its commit was pending" $(BUILD)/pending_commit.log
 
 $(BUILD)/obj/Vlane_tb: $(LANE_SOURCES)
 	mkdir -p $(BUILD)/obj

@@ -205,6 +205,12 @@ module lane_tb;
     end
   end
 
+  // +while_pending=write or +while_pending=commit adds one table write or
+  // commit at the first edge with a commit pending, a bad input that the
+  // commit checker must refuse.
+  string while_pending;
+  bit    bad_input_sent = 1'b0;
+
   initial begin
     string directory;
     int stimulus;
@@ -214,6 +220,9 @@ module lane_tb;
 
     if (!$value$plusargs("cases=%s", directory)) begin
       directory = "build/units/lane/cases";
+    end
+    if (!$value$plusargs("while_pending=%s", while_pending)) begin
+      while_pending = "";
     end
     load_expected(directory);
     stimulus = $fopen({directory, "/stimulus.txt"}, "r");
@@ -251,6 +260,14 @@ module lane_tb;
       spectrum_read = values[13][0];
       spectrum_address = values[14][8:0];
       result_ready = values[15][0];
+      if (commit_pending && while_pending == "write" && !bad_input_sent) begin
+        table_write = 1'b1;
+        bad_input_sent = 1'b1;
+      end
+      if (commit_pending && while_pending == "commit" && !bad_input_sent) begin
+        commit_request = 1'b1;
+        bad_input_sent = 1'b1;
+      end
       #1;
       check_edge(edge_number);
       edge_number++;
