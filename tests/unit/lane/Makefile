@@ -48,6 +48,10 @@ pending-fail: $(BUILD)/obj/Vlane_tb
 	grep "ASSERT lane_commit_open: .* table write while its commit was pending" $(BUILD)/pending_write.log
 	! $(BUILD)/obj/Vlane_tb +cases=$(BUILD)/cases +while_pending=commit > $(BUILD)/pending_commit.log 2>&1
 	grep "ASSERT lane_commit_open: .* commit while its commit was pending" $(BUILD)/pending_commit.log
+	! $(BUILD)/obj/Vlane_tb +cases=$(BUILD)/cases +while_pending=write_in_check > $(BUILD)/check_write.log 2>&1
+	grep "ASSERT lane_commit_open: .* table write while its commit was being checked" $(BUILD)/check_write.log
+	! $(BUILD)/obj/Vlane_tb +cases=$(BUILD)/cases +while_pending=commit_in_check > $(BUILD)/check_commit.log 2>&1
+	grep "ASSERT lane_commit_open: .* commit while its commit was being checked" $(BUILD)/check_commit.log
 
 $(BUILD)/obj/Vlane_tb: $(LANE_SOURCES)
 	mkdir -p $(BUILD)/obj

@@ -206,8 +206,9 @@ module lane_tb;
   end
 
   // +while_pending=write or +while_pending=commit adds one table write or
-  // commit at the first edge with a commit pending, a bad input that the
-  // commit checker must refuse.
+  // commit at the first edge with a commit pending, and write_in_check or
+  // commit_in_check at the first edge of a commit check. These are bad
+  // inputs that the commit checker must refuse.
   string while_pending;
   bit    bad_input_sent = 1'b0;
 
@@ -260,11 +261,13 @@ module lane_tb;
       spectrum_read = values[13][0];
       spectrum_address = values[14][8:0];
       result_ready = values[15][0];
-      if (commit_pending && while_pending == "write" && !bad_input_sent) begin
+      if (!bad_input_sent && ((commit_pending && while_pending == "write")
+                              || (commit_busy && while_pending == "write_in_check"))) begin
         table_write = 1'b1;
         bad_input_sent = 1'b1;
       end
-      if (commit_pending && while_pending == "commit" && !bad_input_sent) begin
+      if (!bad_input_sent && ((commit_pending && while_pending == "commit")
+                              || (commit_busy && while_pending == "commit_in_check"))) begin
         commit_request = 1'b1;
         bad_input_sent = 1'b1;
       end
