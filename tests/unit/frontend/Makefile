@@ -1,6 +1,7 @@
 # Front-end unit bench: make test, or make fail to see it catch a wrong expectation
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/units/frontend
+VECTORS := $(ROOT)/tests/cases/frontend_unit
 SEED ?= 1
 
 # FRONTEND_QUEUE and FRONTEND_OUTPUT default to the package's values
@@ -20,16 +21,17 @@ VERILATOR_FLAGS := --binary --timing --assert -j 3 \
 .PHONY: test fail vectors
 
 test: $(BUILD)/obj/Vfrontend_tb vectors
-	$(BUILD)/obj/Vfrontend_tb +vectors=vectors
+	$(BUILD)/obj/Vfrontend_tb +vectors=$(VECTORS)
 
-# the committed vectors must be what the reference gives now
+# the committed vectors must be what the reference gives now, byte for byte
 vectors:
-	python3 frontend_cases.py $(BUILD)/vectors --seed $(SEED) $(DELAYS)
-	diff -r -q vectors $(BUILD)/vectors
+	rm -rf $(BUILD)/vectors
+	python3 -B $(VECTORS)/frontend_cases.py $(BUILD)/vectors --seed $(SEED) $(DELAYS)
+	diff -r -q -x '*.py' -x '*.rst' $(VECTORS) $(BUILD)/vectors
 
 # must end in a mismatch: one expected point is changed by one LSB
 fail: $(BUILD)/obj/Vfrontend_tb
-	python3 frontend_cases.py $(BUILD)/corrupt --seed $(SEED) $(DELAYS) --corrupt ripple
+	python3 -B $(VECTORS)/frontend_cases.py $(BUILD)/corrupt --seed $(SEED) $(DELAYS) --corrupt ripple
 	! $(BUILD)/obj/Vfrontend_tb +vectors=$(BUILD)/corrupt
 
 $(BUILD)/obj/Vfrontend_tb: $(SOURCES)
