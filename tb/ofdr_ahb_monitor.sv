@@ -33,49 +33,62 @@ module ofdr_ahb_monitor (
     end
   endtask
 
-  // rst_n at the last clk edges, to tell whether a request can have
-  // reached the compute side
-  localparam int HISTORY = 64;
+  // Compute reset intervals in time. The logic behind the bridge is in
+  // reset from the fall of rst_n until the reset synchronizer releases, at
+  // the second clk edge with rst_n high (r + 1 for the first such edge r).
+  localparam int RESETS = 64;
 
-  realtime clk_times [HISTORY];
-  bit      clk_reset_low [HISTORY];
-  int      clk_count = 0;
+  realtime reset_start [RESETS];
+  realtime reset_end [RESETS];
+  int      reset_count = 0;
+  bit      compute_in_reset = 1'b1;
+  int      high_edges = 0;
 
   initial begin
-    for (int i = 0; i < HISTORY; i++) begin
-      clk_times[i] = 0.0;
-      clk_reset_low[i] = 1'b0;
+    reset_start[0] = 0.0;
+    reset_end[0] = 1.0e30;
+    reset_count = 1;
+  end
+
+  always @(negedge rst_n) begin
+    if (!compute_in_reset) begin
+      reset_start[reset_count % RESETS] = $realtime;
+      reset_end[reset_count % RESETS] = 1.0e30;
+      reset_count = reset_count + 1;
+      compute_in_reset = 1'b1;
     end
+    high_edges = 0;
   end
 
   always @(posedge clk) begin
-    clk_times[clk_count % HISTORY] = $realtime;
-    clk_reset_low[clk_count % HISTORY] = (rst_n !== 1'b1);
-    clk_count = clk_count + 1;
+    if (rst_n !== 1'b1) begin
+      high_edges = 0;
+    end else if (compute_in_reset) begin
+      high_edges = high_edges + 1;
+      if (high_edges == 2) begin
+        reset_end[(reset_count - 1) % RESETS] = $realtime;
+        compute_in_reset = 1'b0;
+      end
+    end
   end
 
-  // The request passes a two-stage synchronizer, so the compute side can
-  // act on it no earlier than the second clk edge after the address phase.
-  // With rst_n low at the address phase or at either of those edges the
-  // transfer must end in ERROR.
-  function automatic bit reset_before_request(input realtime address_time);
-    int found;
-    found = 0;
-    for (int back = HISTORY - 1; back >= 1 && found < 2; back--) begin
+  function automatic bit reset_overlaps(input realtime from_time, input realtime to_time);
+    for (int back = 1; back <= RESETS && back <= reset_count; back++) begin
       int index;
-      if (clk_count - back < 0) begin
-        continue;
-      end
-      index = (clk_count - back) % HISTORY;
-      if (clk_times[index] > address_time) begin
-        found++;
-        if (clk_reset_low[index]) begin
-          return 1'b1;
-        end
+      index = (reset_count - back) % RESETS;
+      if (reset_start[index] <= to_time && reset_end[index] >= from_time) begin
+        return 1'b1;
       end
     end
     return 1'b0;
   endfunction
+
+  // Times of the last hclk edges. The acknowledge of an OKAY is first
+  // sampled three edges before the edge that completes the transfer.
+  localparam int HCLK_HISTORY = 8;
+  localparam int ACKNOWLEDGE_EDGES = 3;
+
+  realtime hclk_times [HCLK_HISTORY];
 
   // The block's outputs are taken at the falling edge, which is what the
   // next rising edge registers. The bench never changes bus inputs in the
@@ -103,11 +116,16 @@ module ofdr_ahb_monitor (
   logic [2:0]  data_size = '0;
   bit          error_first = 1'b0;
   realtime     address_time = 0.0;
-  bit          address_in_reset = 1'b0;
+  logic [31:0] read_data_held = '0;
 
   always @(posedge hclk) begin
     hclk_edge = hclk_edge + 1;
+    hclk_times[hclk_edge % HCLK_HISTORY] = $realtime;
     if (sampled_hresetn !== 1'b1) begin
+      if (reset_before && sampled_hrdata !== '0) begin
+        fail($sformatf("hclk edge %0d: hrdata %08h during hresetn, expected 0", hclk_edge, sampled_hrdata));
+      end
+      read_data_held = '0;
       if (reset_before && (sampled_hreadyout !== 1'b1 || sampled_hresp !== 1'b0)) begin
         fail($sformatf("hclk edge %0d: hreadyout %b hresp %b during hresetn, expected 1 0", hclk_edge,
                        sampled_hreadyout, sampled_hresp));
@@ -124,20 +142,31 @@ module ofdr_ahb_monitor (
         data_address = ahb_haddr;
         data_size = ahb_hsize;
         address_time = $realtime;
-        address_in_reset = rst_n !== 1'b1;
       end
       reset_before = 1'b0;
     end
   end
 
   task automatic check_response();
-    string transfer;
+    string   transfer;
+    realtime acknowledge_time;
+    bit      read_okay;
     transfer = $sformatf("hclk edge %0d: %s 0x%04h size %0d", hclk_edge,
                          data_write ? string'("write") : string'("read"), data_address, data_size);
     if ($isunknown(sampled_hreadyout) || $isunknown(sampled_hresp)) begin
       fail($sformatf("hclk edge %0d: hreadyout %b hresp %b unknown", hclk_edge, sampled_hreadyout, sampled_hresp));
       return;
     end
+    // Only a read that ends with OKAY changes the read data.
+    read_okay = data_phase && !data_write && !error_first && sampled_hreadyout === 1'b1 && sampled_hresp === 1'b0;
+    if (read_okay) begin
+      read_data_held = sampled_hrdata;
+    end else if (sampled_hrdata !== read_data_held) begin
+      fail($sformatf("hclk edge %0d: hrdata changed from %08h to %08h without a read that got OKAY", hclk_edge,
+                     read_data_held, sampled_hrdata));
+      read_data_held = sampled_hrdata;
+    end
+
     if (!data_phase) begin
       if (sampled_hreadyout !== 1'b1 || sampled_hresp !== 1'b0) begin
         fail($sformatf("hclk edge %0d: hreadyout %b hresp %b with no transfer in its data phase, expected a zero-wait OKAY",
@@ -160,9 +189,10 @@ module ofdr_ahb_monitor (
         error_first = 1'b1;
       end
     end else if (sampled_hreadyout === 1'b1) begin
-      if (address_in_reset || reset_before_request(address_time)) begin
-        fail($sformatf("%s: OKAY although rst_n was low before the request could reach the compute side",
-                       transfer));
+      acknowledge_time = hclk_times[(hclk_edge - ACKNOWLEDGE_EDGES) % HCLK_HISTORY];
+      if (reset_overlaps(address_time, acknowledge_time)) begin
+        fail($sformatf("%s: OKAY although the compute side was in reset between the address phase and hclk edge %0d",
+                       transfer, hclk_edge - ACKNOWLEDGE_EDGES));
       end
       // Spectrum words never written since power-up have no defined value.
       if (!data_write && data_address < 16'h8000 && $isunknown(sampled_hrdata)) begin
