@@ -435,6 +435,7 @@ module tb_host;
   endtask
 
   localparam logic [31:0] ID_VALUE = {16'h0FD2, 12'd0, 4'(LANES)};
+  localparam logic [31:0] LANE_MASK = 32'(2 ** LANES - 1);
 
   // Watchdog
   initial begin
@@ -515,13 +516,13 @@ module tb_host;
     last_sweep = 8'hA7;
     tag = read_word(16'h0008, {8'd0, 8'hA7, 8'd0, 4'(2 ** LANES - 1), 4'd0});
     tag = write_word(16'h0010, 32'h0000_0002);
-    tag = read_word(16'h0010, 32'h0000_0002);
+    tag = read_word(16'h0010, 32'h0000_0002 & LANE_MASK);
     drain();
     for (int lane = 0; lane < LANES; lane++) begin
       pulse_boundary(lane);
     end
     repeat (4) @(posedge clk);
-    tag = read_word(16'h0008, {8'd0, 8'hA7, 8'd0, 4'd2, 4'd0});
+    tag = read_word(16'h0008, {8'd0, 8'hA7, 8'd0, 4'd2 & 4'(LANE_MASK), 4'd0});
     tag = write_word(16'h0010, 32'h0000_0000);
     drain();
 
@@ -585,7 +586,9 @@ module tb_host;
     write_gate(0, 0, 1'b1, 992);
     write_gate(0, 1, 1'b1, 0);
     write_gate(0, 2, 1'b1, 32);
-    write_gate(1, 3, 1'b1, 1000);
+    if (LANES > 1) begin
+      write_gate(1, 3, 1'b1, 1000);
+    end
     drain();
     tag = write_word(16'h000C, 32'h0000_0001);
     drain();
@@ -593,7 +596,7 @@ module tb_host;
     check(commit_pending[0] && !commit_busy[0], "lane 0 pending once its COMMIT write completes");
     tag = read_word(16'h0014, expected_reject(0));
     tag = read_word(16'h000C, 32'h0000_0001);
-    tag = read_word(16'h0008, {8'd0, 8'hA7, 8'd0, 4'd2, 4'd1});
+    tag = read_word(16'h0008, {8'd0, 8'hA7, 8'd0, 4'd2 & 4'(LANE_MASK), 4'd1});
     drain();
     check(expected_reject(0) == 32'h0000_0006, "bench reference of {992, 0, 32}");
 
@@ -603,15 +606,18 @@ module tb_host;
     tag = write_word(gate_address(0, 5), 32'h8000_0100, EXPECT_ERROR);
     tag = read_word(gate_address(0, 5), 32'd0);
     drain();
-    check(commits[0] == 1 && commits[1] == 0, "refused commits reached a lane");
+    check(commits.sum() == 1, "refused commits reached a lane");
 
-    // Other lanes may commit meanwhile, two at once
-    tag = write_word(16'h000C, 32'h0000_0006);
-    drain();
-    tag = read_word(16'h0018, expected_reject(1));
-    tag = read_word(16'h001C, expected_reject(2));
-    tag = read_word(16'h000C, 32'h0000_0007);
-    drain();
+    // Other lanes may commit meanwhile, all at once
+    if (LANES > 1) begin
+      tag = write_word(16'h000C, LANE_MASK & ~32'd1);
+      drain();
+      for (int lane = 1; lane < LANES; lane++) begin
+        tag = read_word(16'(16'h0014 + 4 * lane), expected_reject(lane));
+      end
+      tag = read_word(16'h000C, LANE_MASK);
+      drain();
+    end
 
     // Boundaries clear the pending bits
     for (int lane = 0; lane < LANES; lane++) begin
@@ -629,7 +635,9 @@ module tb_host;
     tag = write_word(16'h000C, 32'h0000_0000);
     tag = read_word(16'h000C, 32'h0000_0000);
     drain();
-    check(commits[0] == 1 && commits[1] == 1 && commits[2] == 1, "commit count per lane");
+    for (int lane = 0; lane < LANES; lane++) begin
+      check(commits[lane] == 1, $sformatf("lane %0d took %0d commits, expected 1", lane, commits[lane]));
+    end
 
     // Address phase errors
     $display("-- errors");
