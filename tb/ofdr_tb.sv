@@ -606,14 +606,48 @@ module ofdr_tb;
   localparam int CLK_OFFSETS = 44;
   localparam int HCLK_OFFSETS = 16;
 
-  // Edges after rst_n rises before the bridge must serve again. The reset
-  // synchronizer and the crossing of the reset state take about ten.
-  localparam int CLK_SETTLE_EDGES = 24;
+  // The bridge serves again from the second hclk edge after the first hclk
+  // edge that follows clk edge r + 2, where r is the first clk edge with
+  // rst_n high. At the edge before that it still answers ERROR.
+  localparam int COMPUTE_FLAG_EDGES = 2;
+  localparam int RELEASE_TESTS = 16;
+  localparam int BUS_RESET_TESTS = 8;
 
-  // The interface document serves every transfer whose address phase is at
-  // least this many hclk edges after the first clk edge with rst_n high.
-  localparam int RELEASE_SERVED_EDGES = 4;
-  localparam int RELEASE_OFFSETS = 8;
+  // Wait until the next transfer's address phase falls at hclk edge k +
+  // hclk_after, with k the first hclk edge after clk edge release + 2.
+  task automatic wait_compute_release(input int release_edge, input int hclk_after, input string label);
+    if (clk_edge >= release_edge + COMPUTE_FLAG_EDGES) begin
+      fail($sformatf("%s: the bench reached clk edge %0d after the release edge %0d", label, clk_edge,
+                     release_edge + COMPUTE_FLAG_EDGES));
+    end
+    wait (clk_edge >= release_edge + COMPUTE_FLAG_EDGES);
+    repeat (hclk_after) begin
+      wait_hclk();
+    end
+  endtask
+
+  // A write whose address phase is at the last hclk edge of hresetn. The
+  // bus side takes nothing in reset, so it must complete as a zero-wait
+  // OKAY at the first edge with hresetn high and change nothing.
+  task automatic write_in_bus_reset(input logic [31:0] write_data, input int release_edge, input string label);
+    while (hclk_edge < release_edge - 2) begin
+      wait_hclk();
+    end
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = ADDRESS_CONTROL;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'b010;
+    wait_hclk();
+    ahb_htrans = 2'b00;
+    ahb_hwdata = write_data;
+    wait_hclk();
+    if (bus_ready !== 1'b1 || bus_response !== 1'b0) begin
+      fail($sformatf("%s: write in the last edge of hresetn got hreadyout %b hresp %b, expected a zero-wait OKAY",
+                     label, bus_ready, bus_response));
+    end
+    bus_idle();
+  endtask
 
   task automatic run_reset_phases();
     int          outcome;
@@ -652,44 +686,46 @@ module ofdr_tb;
                        outcome_name(outcome)));
       end
       outcomes = {outcomes, outcome == OUTCOME_OKAY ? "O" : outcome == OUTCOME_ERROR ? "E" : "A"};
-      wait (clk_edge >= start + offset + CLK_RESET_EDGES + CLK_SETTLE_EDGES);
-      #0.002;
-      check_control({label, ", CONTROL after the reset"}, 5'd0);
+      wait_compute_release(start + offset + CLK_RESET_EDGES, 2, label);
+      check_control({label, ", CONTROL at the first served edge"}, 5'd0);
       check_id(label);
       set_control(label);
     end
     $display("NOTE rst_n offsets 0 to %0d, write outcomes: %s", CLK_OFFSETS - 1, outcomes);
 
-    // a read in each of the first hclk cycles after rst_n is released
+    // Accesses at the last hclk edge that still gets ERROR after rst_n and
+    // at the first one that is served, reads and writes in turn. The hclk
+    // phase drifts by about 3 ns from one reset to the next.
     outcomes = "";
-    for (int offset = 0; offset < RELEASE_OFFSETS; offset++) begin
-      label = $sformatf("read %0d hclk edges after rst_n rises", offset);
+    for (int test = 0; test < RELEASE_TESTS; test++) begin
+      bit served;
+      bit write;
+      served = test % 2;
+      write = (test / 2) % 2;
+      label = $sformatf("%s at hclk edge k + %0d after rst_n", write ? "write" : "read", served ? 2 : 1);
       start = clk_edge + 3;
       clk_reset_first.push_back(start);
       clk_reset_end.push_back(start + CLK_RESET_EDGES);
-      wait (clk_edge >= start + CLK_RESET_EDGES);
-      first = hclk_edge;
-      while (hclk_edge < first + offset) begin
-        wait_hclk();
-      end
-      #0.002;
-      host_transfer(1'b0, ADDRESS_ID, '0, 3'b010, outcome, data);
+      control_count++;
+      new_value = next_control(control_count);
+      wait_compute_release(start + CLK_RESET_EDGES, served ? 2 : 1, label);
+      host_transfer(write, write ? ADDRESS_CONTROL : ADDRESS_ID, new_value, 3'b010, outcome, data);
       outcomes = {outcomes, outcome == OUTCOME_OKAY ? "O" : outcome == OUTCOME_ERROR ? "E" : "A"};
       if (outcome == OUTCOME_HUNG) begin
-        fail($sformatf("%s: the read got no response", label));
+        fail($sformatf("%s: no response", label));
         return;
       end
-      if (outcome == OUTCOME_OKAY && (data[31:16] !== 16'h0FD2)) begin
+      if (served && outcome != OUTCOME_OKAY) begin
+        fail($sformatf("%s: must be served, got %s", label, outcome_name(outcome)));
+      end else if (!served && outcome != OUTCOME_ERROR) begin
+        fail($sformatf("%s: must get ERROR, got %s", label, outcome_name(outcome)));
+      end else if (!write && served && data[31:16] !== 16'h0FD2) begin
         fail($sformatf("%s: ID read 0x%08h", label, data));
       end
-      if (offset >= RELEASE_SERVED_EDGES && outcome != OUTCOME_OKAY) begin
-        fail($sformatf("%s: must be served, got %s", label, outcome_name(outcome)));
-      end
-      wait (clk_edge >= start + CLK_RESET_EDGES + CLK_SETTLE_EDGES);
-      #0.002;
+      check_control({label, ", CONTROL after it"}, write && served ? new_value[4:0] : 5'd0);
       set_control(label);
     end
-    $display("NOTE reads 0 to %0d hclk edges after rst_n rises: %s", RELEASE_OFFSETS - 1, outcomes);
+    $display("NOTE accesses at hclk edges k + 1 and k + 2 after rst_n in turn: %s", outcomes);
 
     // hresetn asserted at each hclk edge of a CONTROL write
     outcomes = "";
@@ -740,6 +776,28 @@ module ofdr_tb;
     end
     $display("NOTE hresetn offsets 0 to %0d, write outcomes: %s", HCLK_OFFSETS - 1, outcomes);
 
+    // a write at the last hclk edge of hresetn, then one at the first edge after it
+    for (int test = 0; test < BUS_RESET_TESTS; test++) begin
+      label = $sformatf("hresetn test %0d", test);
+      wait_hclk();
+      first = hclk_edge + 2;
+      hclk_reset_first.push_back(first);
+      hclk_reset_end.push_back(first + HCLK_RESET_EDGES);
+      control_count++;
+      new_value = next_control(control_count);
+      write_in_bus_reset(new_value, first + HCLK_RESET_EDGES, label);
+      check_control({label, ", CONTROL after the write in reset"}, control_value[4:0]);
+
+      wait_hclk();
+      first = hclk_edge + 2;
+      hclk_reset_first.push_back(first);
+      hclk_reset_end.push_back(first + HCLK_RESET_EDGES);
+      while (hclk_edge < first + HCLK_RESET_EDGES - 1) begin
+        wait_hclk();
+      end
+      set_control({label, ", write at the first edge after hresetn"});
+    end
+
     // both resets in one write
     label = "both resets";
     control_count++;
@@ -757,9 +815,10 @@ module ofdr_tb;
       fail($sformatf("%s: the write got no response", label));
       return;
     end
-    wait (clk_edge >= start + 2 + CLK_RESET_EDGES + CLK_SETTLE_EDGES
-          && hclk_edge >= first + 1 + HCLK_RESET_EDGES);
-    #0.002;
+    wait_compute_release(start + 2 + CLK_RESET_EDGES, 2, label);
+    while (hclk_reset_at(hclk_edge + 1)) begin
+      wait_hclk();
+    end
     check_control({label, ", CONTROL after them"}, 5'd0);
     check_id(label);
     set_control(label);
