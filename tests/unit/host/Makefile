@@ -4,6 +4,7 @@ ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/units/host
 THREADS ?= 3
 SEEDS ?= 1 2 3
+LANE_COUNTS ?= 1 3
 LANES ?= 3
 
 SOURCES := \
@@ -31,10 +32,10 @@ FAULT_REPLACE := if (acknowledge_synced \&\& !compute_reset_synced) begin
 
 all: run bus
 
-$(BUILD)/lanes$(LANES)/Vtb_host: $(SOURCES)
+$(BUILD)/lanes%/Vtb_host: $(SOURCES)
 	mkdir -p $(BUILD)
-	verilator $(VERILATOR_FLAGS) -GLANES=$(LANES) -Mdir $(BUILD)/lanes$(LANES) --top-module tb_host $(SOURCES) \
-		> $(BUILD)/build_$(LANES).log 2>&1
+	verilator $(VERILATOR_FLAGS) -GLANES=$* -Mdir $(BUILD)/lanes$* --top-module tb_host $(SOURCES) \
+		> $(BUILD)/build_$*.log 2>&1
 
 $(BUILD)/bus/Vtb_host_bus: $(BUS_SOURCES)
 	mkdir -p $(BUILD)/bus
@@ -42,12 +43,14 @@ $(BUILD)/bus/Vtb_host_bus: $(BUS_SOURCES)
 		> $(BUILD)/bus/build.log 2>&1
 
 # Every seed starts from its own random register state
-run: $(BUILD)/lanes$(LANES)/Vtb_host
-	for seed in $(SEEDS); do \
-		$(BUILD)/lanes$(LANES)/Vtb_host +verilator+rand+reset+2 +verilator+seed+$$seed > $(BUILD)/run_$(LANES)_$$seed.log 2>&1; \
-		status=$$?; \
-		grep -E "^(FAIL|host:|[A-Za-z_0-9 ,-]+: [0-9]+ hclk|rst_n sweep|hresetn sweep)" $(BUILD)/run_$(LANES)_$$seed.log | sed "s/^/lanes $(LANES) seed $$seed: /"; \
-		test $$status -eq 0 || exit 1; \
+run: $(foreach lanes,$(LANE_COUNTS),$(BUILD)/lanes$(lanes)/Vtb_host)
+	for lanes in $(LANE_COUNTS); do \
+		for seed in $(SEEDS); do \
+			$(BUILD)/lanes$$lanes/Vtb_host +verilator+rand+reset+2 +verilator+seed+$$seed > $(BUILD)/run_$${lanes}_$$seed.log 2>&1; \
+			status=$$?; \
+			grep -E "^(FAIL|host:|[A-Za-z_0-9 ,-]+: [0-9]+ hclk|rst_n sweep|hresetn sweep)" $(BUILD)/run_$${lanes}_$$seed.log | sed "s/^/lanes $$lanes seed $$seed: /"; \
+			test $$status -eq 0 || exit 1; \
+		done; \
 	done
 
 bus: $(BUILD)/bus/Vtb_host_bus
