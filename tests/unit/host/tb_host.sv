@@ -543,8 +543,8 @@ module tb_host;
 
     // Reads and writes mixed back to back, some SEQ
     for (int step = 0; step < 40; step++) begin
-      int lane = step % LANES;
-      int entry = (step * 7) % 32;
+      automatic int lane = step % LANES;
+      automatic int entry = (step * 7) % 32;
       if (step % 3 == 0) begin
         write_gate(lane, entry, 1'b1, step * 20);
       end else if (step % 3 == 1) begin
@@ -758,7 +758,7 @@ module tb_host;
     for (int offset = 0; offset < handshake_hclk + 3; offset++) begin
       for (int kind = 0; kind < 2; kind++) begin
         int cut_tag;
-        int word = 100 + offset;
+        automatic int word = 100 + offset;
         tag = write_word(16'h0004, 32'h0000_000A);
         drain();
         if (kind == 0) begin
