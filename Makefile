@@ -22,10 +22,13 @@ RTL_FILES = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(
 FINAL_DIR = build/flow/final
 VIEWS_DIR = build/views
 
-.PHONY: synth floorplan place cts route route-check final gds picture views signoff signoff-timing ci-flow equivalence early cases tables test
+UNIT_BENCHES = buffer results frontend fft lane
+
+.PHONY: units synth floorplan place cts route route-check final gds picture views signoff signoff-timing ci-flow equivalence early cases tables test
 
 include tools/tools.mk
 include tools/views.mk
+include tools/units.mk
 include tools/bench.mk
 include scripts/checks.mk
 
@@ -66,6 +69,13 @@ ci-flow:
 	signoff run signoff/ofdr.toml --early $(FLOW_WORK)/def/detail_place.def
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_WORK)/def/grid.def --placed $(FLOW_WORK)/def/detail_place.def \
 	  --config flow/config.mk --lanes $(LANES) --lef $(STDCELL_LEF) $(SRAM_LEFS)
+
+# Unit benches, each with its bad-input runs, which pass only when the bench fails
+units:
+	$(foreach unit,$(UNIT_BENCHES),$(MAKE) -C tests/unit/$(unit) test fail &&) true
+	$(MAKE) -C tests/unit/fft spacing-fail
+	$(MAKE) -C tests/unit/lane pending-fail
+	$(MAKE) -C tests/unit/host all fault-demo
 
 cases:
 	python3 model/gen_cases.py
