@@ -85,6 +85,8 @@ run, in `tools/README.rst`.
 | `make signoff` | everything from a clean build, then sign-off and the own checks |
 | `make ci-flow` | the layout flow and its checks as CI runs them |
 | `make bench-four-state` | every bench run in the four-state simulator |
+| `make units` | every unit bench, with its bad-input runs expected to fail |
+| `make units-four-state` | the same in the four-state simulator |
 | `make cases` | regenerate the bench's cases from the reference model |
 
 | Folder | Contents |
