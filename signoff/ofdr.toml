@@ -67,3 +67,12 @@ reason = "held response words, taken by the bus side only while the synchronized
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE, and the subordinate treats each pair alike"
+
+# Hand-off views that make views rebuilds from the routed layout
+[[rebuilt]]
+committed = "views/ofdr.lef"
+built = "build/views/ofdr.lef"
+
+[[rebuilt]]
+committed = "views/ofdr_*.lib"
+built = "build/views/ofdr_*.lib"
