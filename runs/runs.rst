@@ -116,3 +116,30 @@ area in mm2.
      - 1 (40 after repair's incremental route)
      - 0
      - 2.11
+   * - 018 hand-off constraints against sign-off's port slacks
+     - 1710ed6
+     - hand-off views, sign-off slack check
+     - +0.165
+     - 0
+     - +0.040
+     - \-
+     - \-
+     - \-
+   * - 019 corner parasitics and Liberty views against flat timing
+     - 1710ed6
+     - hand-off views
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 020 abstract check and committed views
+     - 1710ed6
+     - hand-off views
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
