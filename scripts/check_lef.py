@@ -257,6 +257,11 @@ def main():
                    for box in obstructions + pins]
         clipped = [box for box in clipped if box[2] > box[0] and box[3] > box[1]]
         covered = union_area(clipped)
+        blocked = [box for box in pins
+                   if any(min(box[2], cover[2]) > max(box[0], cover[0]) and min(box[3], cover[3]) > max(box[1], cover[1])
+                          for cover in obstructions)]
+        if blocked:
+            failures.append(f"{len(blocked)} pin shapes on {layer} lie under an obstruction")
         if covered < width * height * (1 - 1e-9):
             failures.append(f"{layer} is open over {width * height - covered:.3f} um2 outside pins and obstructions")
     for layer in FREE_LAYERS:
