@@ -29,6 +29,7 @@ views-write:
 	VIEWS_DIR=$(VIEWS_DIR) DEF_IN=$(FINAL_DIR)/ofdr.def VIEW_LEFS="$(VIEW_LEFS)" RCX_RULES=$(VIEW_RULES) \
 	  $(OPENROAD) -no_splash -no_init -threads $(VIEW_THREADS) -exit flow/views_extract.tcl 2>&1 | tee $(VIEWS_DIR)/extract.log
 	VIEW_CORNER=slow VIEW_LIBS="$(VIEW_LIBS_slow)" $(VIEW_ENV) $(VIEW_LAYOUT_TOOL) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/slow.log
+	python3 flow/views_obstruct.py $(VIEWS_DIR)/ofdr.lef
 	VIEW_CORNER=fast VIEW_LIBS="$(VIEW_LIBS_fast)" $(VIEW_ENV) $(VIEW_LAYOUT_TOOL) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/fast.log
 	grep -v '^set_driving_cell' $(VIEWS_DIR)/ofdr_func_slow.sdc > $(VIEWS_DIR)/model/ofdr_func_slow.sdc
 	grep -v '^set_driving_cell' $(VIEWS_DIR)/ofdr_func_fast.sdc > $(VIEWS_DIR)/model/ofdr_func_fast.sdc
@@ -42,14 +43,16 @@ views-write:
 views-check:
 	python3 scripts/check_lef.py --lef $(VIEWS_DIR)/ofdr.lef --def $(FINAL_DIR)/ofdr.def --pins $(VIEWS_DIR)/pins.csv
 
-# The abstract check on two damaged copies, each of which it must fail: a
-# TopMetal2 obstruction, and adc_valid moved up by 1 um
+# The abstract check on three damaged copies, each of which it must fail: a
+# TopMetal2 obstruction, adc_valid moved up by 1 um, and obstructions over
+# the pins
 views-check-demo:
 	mkdir -p $(VIEWS_DIR)/demo
+	python3 flow/views_obstruct.py --whole $(VIEWS_DIR)/ofdr.lef --out $(VIEWS_DIR)/demo/covered_pins.lef
 	sed 's/^    LAYER TopMetal1 ;$$/    LAYER TopMetal2 ;/' $(VIEWS_DIR)/ofdr.lef > $(VIEWS_DIR)/demo/topmetal2.lef
 	awk '/^  PIN adc_valid$$/ { pin = 1 } pin && /RECT/ { $$3 += 1; $$5 += 1; sub(/^/, "        ") } \
 	  { print } /^  END adc_valid$$/ { pin = 0 }' $(VIEWS_DIR)/ofdr.lef > $(VIEWS_DIR)/demo/moved_pin.lef
-	for damaged in topmetal2 moved_pin; do \
+	for damaged in topmetal2 moved_pin covered_pins; do \
 	  python3 scripts/check_lef.py --lef $(VIEWS_DIR)/demo/$$damaged.lef --def $(FINAL_DIR)/ofdr.def \
 	    > $(VIEWS_DIR)/demo/$$damaged.log 2>&1; status=$$?; cat $(VIEWS_DIR)/demo/$$damaged.log; \
 	  if [ $$status -eq 0 ] || ! grep -q '^FAIL:' $(VIEWS_DIR)/demo/$$damaged.log; then \
