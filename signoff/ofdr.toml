@@ -76,3 +76,7 @@ built = "build/views/ofdr.lef"
 [[rebuilt]]
 committed = "views/ofdr_*.lib"
 built = "build/views/ofdr_*.lib"
+
+[[rebuilt]]
+committed = "constraints/handoff/ofdr_*.sdc"
+built = "build/views/ofdr_*_*.sdc"
