@@ -16,7 +16,7 @@ import waveforms
 from case_files import write_case
 from ofdr_model import (ADDRESS_COMMIT, ADDRESS_CONTROL, ADDRESS_FREEZE, ADDRESS_GATE, ADDRESS_REJECT,
                         ADDRESS_SPECTRUM, ADDRESS_STATUS, GATE_STRIDE, MAX_GATE_START, ROOT, SPECTRUM_STRIDE,
-                        Model, ModelError, Scenario, Transfer, hclk_to_clk, transfer_windows)
+                        Model, ModelError, Scenario, Transfer, effect_range, hclk_to_clk, transfer_windows)
 
 CASES = ROOT / "tests" / "cases"
 ENABLE = 1 << 31
@@ -24,6 +24,11 @@ TAIL = 20
 
 # edges from the result of a gate at start 992 to its trailer, measured on the RTL
 RESULT_LEAD = 13
+
+# First host line after the release edge of rst_n that the bridge serves in
+# every hclk phase. Six edges after it, the address phase can still fall
+# before the bus side has seen the release.
+SERVED_AFTER_RELEASE = 7
 
 
 class Run:
@@ -82,16 +87,18 @@ class Run:
 
     def bus_free(self):
         """An edge by which every transfer so far has completed."""
-        windows = transfer_windows(self.host)
+        windows = transfer_windows(self.host, self.lanes)
         return windows[-1][2] + 1 if windows else 0
 
-    def clear_edge(self, edge, avoid=()):
-        """First edge at or after edge where a new transfer's window meets no
-        lane boundary (nor any edge in avoid)."""
+    def clear_edge(self, edge, avoid=(), address=ADDRESS_COMMIT):
+        """First edge at or after edge where the window of a new write to
+        address, from its access edge to its effect, meets no lane boundary
+        (nor any edge in avoid)."""
         boundaries = self.boundaries() + list(avoid)
         while True:
-            windows = transfer_windows(self.host + [Transfer(edge, True, 0)])
-            lo, hi, _ = windows[-1]
+            transfer = Transfer(edge, True, address)
+            lo, hi, _ = transfer_windows(self.host + [transfer], self.lanes)[-1]
+            hi = effect_range(transfer, self.lanes, lo, hi)[1]
             if not any(lo - 2 <= b <= hi + 2 for b in boundaries):
                 return edge
             edge += 1
@@ -621,7 +628,7 @@ def resets(model):
     check(first_long + 2600 > release + 200, "resets: the sweep must outlast rst_n")
 
     # after rst_n every register is clear: read them, reload the tables
-    edge = release + 6
+    edge = release + SERVED_AFTER_RELEASE
     for address in (ADDRESS_CONTROL, ADDRESS_STATUS, ADDRESS_COMMIT, ADDRESS_FREEZE, ADDRESS_REJECT):
         run.read(edge, address)
         edge += 1
@@ -669,7 +676,7 @@ def resets(model):
     run.notes.append(f"marks at edges {release}, {release + 1} and {release + 2}: only the last one is taken")
 
     edge = hclk_to_clk(reset_edge // 2 + minimum_hclk) * 101 // 100 + 20
-    edge = max(edge, release + 6)
+    edge = max(edge, release + SERVED_AFTER_RELEASE)
     write_and_read(run, edge, ADDRESS_CONTROL, 2)
     run.shadow = [[0] * numerics.GATE_POINTS for _ in range(run.lanes)]
     edge = load_all(run, edge + 2, tables)
@@ -696,7 +703,7 @@ def resets(model):
     run.sweep(gratings)
     run.sweep(gratings)
     run.shadow = [[0] * numerics.GATE_POINTS for _ in range(run.lanes)]
-    edge = load_all(run, release + 6, tables)
+    edge = load_all(run, release + SERVED_AFTER_RELEASE, tables)
     run.write(edge, ADDRESS_CONTROL, 2)
     run.settle()
     run.commit(run.bus_free(), range(run.lanes))
@@ -766,7 +773,7 @@ def host(model):
     run.write(commit_edge + 1, ADDRESS_COMMIT, 1 << 1)
     run.write(commit_edge + 1, run.gate_address(1, 2), ENABLE | 300)
     run.write(commit_edge + 1, ADDRESS_COMMIT, 1)
-    check(transfer_windows(run.host)[-1][1] < target - 2, "host: pending checks reach the boundary")
+    check(transfer_windows(run.host, lanes)[-1][1] < target - 2, "host: pending checks reach the boundary")
     after = run.clear_edge(target + 1)
     run.read(after, ADDRESS_COMMIT)
     run.read(after, ADDRESS_STATUS)
@@ -788,7 +795,7 @@ def host(model):
     for word in range(numerics.GATE_POINTS * 16):
         run.read(edge, ADDRESS_SPECTRUM + 4 * word)
     run.notes.append(f"lane 0 frozen from sweep {frozen_at.sweep}; its memory holds sweep {previous.sweep}")
-    check(transfer_windows(run.host)[-1][2] < records[-1].trailer_edge, "host: add sweeps for the readout")
+    check(transfer_windows(run.host, lanes)[-1][2] < records[-1].trailer_edge, "host: add sweeps for the readout")
     return run
 
 

@@ -25,12 +25,28 @@ RECORD_POINTS = 1024
 QUEUE_DEPTH = 8
 MAX_GATE_START = numerics.FFT_POINTS - numerics.GATE_POINTS
 
-# Host transfer timing, in clk edges. A lone transfer takes effect within
-# WINDOW edges of its line's edge; one queued behind another completes
-# at most QUEUED edges after the previous one.
-WINDOW = 150
-QUEUED = 44
-FIRST = 44
+# Host transfer timing, in clk edges, as the interface document gives it.
+# The compute side carries out a transfer at its access edge D, the third
+# clk edge after the first one that follows the hclk edge where the request
+# level rises: the address phase for a read, one hclk cycle later for a
+# write. A host line at edge e has its address phase within the following
+# hclk period (two clk periods, at most 1% longer), so D is one of three
+# edges after e. Reads and checks see the registers as they are before D.
+# CONTROL and FREEZE change at D, and a commit check ends at D + 33.
+HCLK_RATIO = 2.02
+READ_ACCESS = (4, 6)
+WRITE_ACCESS = (6, 8)
+COMMIT_CHECK = 33
+
+# Edges from the access edge to the acknowledge, by kind of transfer. The
+# bus completes the transfer 7 to 9 edges after the acknowledge.
+ACKNOWLEDGE_DELAY = {"commit": 34, "gate_read": 2, "spectrum": 6}
+COMPLETION = (7, 9)
+
+# A transfer queued behind another has its address phase at the hclk edge
+# after the previous one completes, and may wait up to two more hclk cycles
+# for the previous acknowledge to fall.
+QUEUE_WAIT = 5
 
 ID_VALUE = 0x0FD2 << 16
 ADDRESS_CONTROL = 0x0004
@@ -128,22 +144,57 @@ class Scenario:
         self.host = []
 
 
-def transfer_windows(transfers):
-    """(lo, hi, done) per transfer: earliest and latest effect edge and
-    latest completion edge."""
+def transfer_kind(transfer, lanes):
+    """None for a transfer refused in its address phase, else the kind that
+    sets its timing."""
+    target = decode(transfer.address, transfer.size, lanes)
+    if target is None or (transfer.write and target[0] in READ_ONLY):
+        return None
+    if transfer.write:
+        return "commit" if target[0] == "commit" else "write"
+    if target[0] == "gate":
+        return "gate_read"
+    if target[0] == "spectrum":
+        return "spectrum"
+    return "read"
+
+
+def transfer_windows(transfers, lanes):
+    """(lo, hi, done) per transfer: earliest and latest access edge and the
+    latest edge by which it has completed. A transfer refused in its
+    address phase has no access edge and is given its line's edge."""
     windows = []
-    lo_previous, hi_previous, done_previous = -1, -1, -1
+    hi_previous, done_previous, early_previous = -1, -1, -1
     for transfer in transfers:
-        lo = max(transfer.edge, lo_previous + 1)
         if transfer.wait:
+            lo = max(transfer.edge, hi_previous + 1)
             done = max(transfer.edge, done_previous)
-            hi = max(done, hi_previous)
+            windows.append((lo, max(lo, done), done))
+            early_previous = max(transfer.edge, early_previous)
+            continue
+        kind = transfer_kind(transfer, lanes)
+        queued = transfer.edge <= done_previous
+        first = max(transfer.edge, early_previous)
+        last = max(transfer.edge, done_previous) + (QUEUE_WAIT if queued else 0)
+        if kind is None:
+            lo, hi = first, last
+            done_lo, done = first + 5, last + 7
         else:
-            done = max(transfer.edge + FIRST, done_previous + QUEUED)
-            hi = max(transfer.edge + WINDOW, done, hi_previous + 1)
+            access = READ_ACCESS if kind in ("read", "gate_read", "spectrum") else WRITE_ACCESS
+            lo, hi = first + access[0], last + access[1]
+            delay = ACKNOWLEDGE_DELAY.get(kind, 0)
+            done_lo = lo + COMPLETION[0] + (2 if kind == "gate_read" else 0)
+            done = hi + delay + COMPLETION[1]
         windows.append((lo, hi, done))
-        lo_previous, hi_previous, done_previous = lo, hi, done
+        hi_previous, done_previous, early_previous = hi, done, done_lo
     return windows
+
+
+def effect_range(transfer, lanes, lo, hi):
+    """Edges at which a transfer changes what a lane boundary takes."""
+    if transfer_kind(transfer, lanes) == "commit":
+        return lo + COMMIT_CHECK, hi + COMMIT_CHECK
+    return lo, hi
 
 
 def hclk_to_clk(hclk_edge):
@@ -305,11 +356,33 @@ class Datapath:
         self.records.extend(accepted)
 
     def in_reset(self, edge):
-        """True where the compute side holds its reset (host transfers get ERROR)."""
+        """True where the compute side holds its reset and does nothing."""
         for first, end in self.resets:
             if first <= edge < end + 2:
                 return True
         return False
+
+    def bus_sees_reset(self, kind, access):
+        """(certain, possible): whether the bus side answers ERROR because it
+        sees the compute side's reset flag, for a transfer with this access
+        edge. The flag is high from the fall of rst_n, just after edge
+        first - 1, to edge end + 2, and the bus samples it at every hclk edge
+        from two before the address phase to the one where the acknowledge
+        is first sampled."""
+        if kind in ("read", "gate_read", "spectrum"):
+            start = (access - 4 - 2 * HCLK_RATIO, access - 7)
+        else:
+            start = (access - 4 - 3 * HCLK_RATIO, access - 9)
+        acknowledge = access + ACKNOWLEDGE_DELAY.get(kind, 0)
+        finish = (acknowledge, acknowledge + HCLK_RATIO)
+        certain = possible = False
+        for first, end in self.resets:
+            fall = first - 1
+            if fall < finish[0] and end + 2 > start[1]:
+                certain = True
+            if fall < finish[1] and end + 2 > start[0]:
+                possible = True
+        return certain, possible
 
 
 # host registers
@@ -441,6 +514,7 @@ class World:
 
     def __init__(self, datapath, transfers, windows, lanes, late):
         self.lanes = lanes
+        self.datapath = datapath
         events = []
         for first, end in datapath.resets:
             events.append((first, 0, "reset", None))
@@ -450,7 +524,16 @@ class World:
                 events.append((record.boundary, 2, "boundary", record))
         events.sort(key=lambda e: (e[0], e[1]))
         self.events = events
-        self.event_times = [e[0] for e in events]
+
+        # Access edges at which an outcome can change: around each event, for
+        # reads, writes and the end of a commit check, and near every reset.
+        edges = set()
+        for time, _, _, _ in events:
+            edges.update(range(time - COMMIT_CHECK - 1, time - COMMIT_CHECK + 1))
+            edges.update(range(time - 1, time + 2))
+        for first, end in datapath.resets:
+            edges.update(range(first - 16, end + 16))
+        self.candidate_edges = sorted(edges)
         self.state = HostState(lanes)
         self.position = 0
         self.configs = {}
@@ -465,23 +548,52 @@ class World:
                 self.times.append((start, start, start))
                 previous = start
                 continue
-            effect = hi if late else start
-            candidates = [start] + [t for t in self.event_times[bisect.bisect_right(self.event_times, start):
-                                                                  bisect.bisect_right(self.event_times, hi)]] + [hi]
+            kind = transfer_kind(transfer, lanes)
+            if kind is None:
+                response, data, touched = access(self.state, transfer, False, lanes)
+                self.outcomes.append(({(response, data, False, None)}, touched))
+                self.times.append((start, start, max(start, hi)))
+                continue
+            effect = max(start, hi) if late else start
             results = set()
-            for candidate in sorted(set(candidates)):
+            last = max(start, hi)
+            candidates = {start, last}
+            candidates.update(self.candidate_edges[bisect.bisect_left(self.candidate_edges, start):
+                                                   bisect.bisect_right(self.candidate_edges, last)])
+            for candidate in sorted(candidates):
                 trial = copy.deepcopy(self.state)
-                self._advance(trial, self.position, candidate)
-                before = trial.signature()
-                response, data, touched = access(trial, transfer, datapath.in_reset(candidate), lanes)
-                changed = trial.signature() if trial.signature() != before else None
-                results.add((response, data, changed is not None, self._effect_key(trial, changed)))
-            self.position = self._advance(self.state, self.position, effect)
-            response, data, touched = access(self.state, transfer, datapath.in_reset(effect), lanes)
+                results |= self._transfer(trial, self.position, transfer, kind, candidate)[0]
+            outcome, touched, self.position = self._transfer(self.state, self.position, transfer, kind, effect)
             self.outcomes.append((results, touched))
-            self.times.append((start, effect, hi))
+            self.times.append((start, effect, max(start, hi)))
             previous = effect
         self._advance(self.state, self.position, float("inf"))
+
+    def _transfer(self, state, position, transfer, kind, edge):
+        """Carry out a transfer with access edge edge. Returns the set of
+        possible (response, data, changed, effect) tuples, the lanes whose
+        boundary inputs it changed, and the new event position."""
+        datapath = self.datapath
+        certain, possible = datapath.bus_sees_reset(kind, edge)
+        refused = any(datapath.in_reset(t) for t in range(edge - 3, edge + 1))
+        position = self._advance(state, position, edge - 1)
+        target = decode(transfer.address, transfer.size, self.lanes)
+        if transfer.write and target[0] in ("control", "freeze"):
+            position = self._advance(state, position, edge)
+        elif kind == "commit" and not refused:
+            check = copy.deepcopy(state)
+            if access(check, transfer, False, self.lanes)[0] == "OKAY":
+                position = self._advance(state, position, edge + COMMIT_CHECK)
+        before = state.signature()
+        response, data, touched = access(state, transfer, refused, self.lanes)
+        changed = state.signature() if state.signature() != before else None
+        effect = (changed is not None, self._effect_key(state, changed))
+        results = set()
+        if not certain:
+            results.add((response, data) + effect)
+        if possible:
+            results.add(("ERROR", None) + effect)
+        return results, touched, position
 
     @staticmethod
     def _effect_key(state, changed):
@@ -563,7 +675,7 @@ class Model:
         outcome = Outcome()
         outcome.datapath = datapath
         transfers = scenario.host
-        windows = transfer_windows(transfers)
+        windows = transfer_windows(transfers, self.lanes)
         self._check_hresetn(scenario, windows)
         early = World(datapath, transfers, windows, self.lanes, late=False)
         late = World(datapath, transfers, windows, self.lanes, late=True)
@@ -645,8 +757,7 @@ class Model:
                 for number, transfer in enumerate(transfers):
                     if early.outcomes[number] is None:
                         continue
-                    start = early.times[number][0]
-                    hi = windows[number][1]
+                    start, hi = effect_range(transfer, self.lanes, early.times[number][0], windows[number][1])
                     touched = early.outcomes[number][1] | late.outcomes[number][1]
                     if start < record.boundary <= hi and k in touched:
                         straddles.append(transfer)
@@ -709,6 +820,7 @@ class Model:
             for index, world in enumerate(worlds):
                 start, effect, hi = world.times[number]
                 lo = worlds[0].times[number][0]
+                hi += ACKNOWLEDGE_DELAY["spectrum"]
                 values.add(self._spectrum_word(memories[index], resets, target[1], target[2], lo, hi))
             value = values.pop() if len(values) == 1 else None
             return response, value

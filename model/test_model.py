@@ -166,11 +166,24 @@ def test_commit_and_boundary_variants():
                      Transfer(300, True, ADDRESS_COMMIT, 1)]
     outcome = MODEL.run(scenario, datapath)
     assert not [l for l in outcome.expected_lines if l.split()[2] in "ab" and l[0] == "R"]
-    scenario.host[1] = Transfer(boundary - 60, True, ADDRESS_COMMIT, 1)
-    outcome = MODEL.run(scenario, datapath)
-    variants = [l for l in outcome.expected_lines if l[0] in "RF" and l.split()[3] in "ab"]
-    assert len(variants) == 3, variants
-    assert variants[0].startswith("R 2 0 a")
+
+    # The check ends 33 edges after an access edge of e + 6 to e + 8, so a
+    # commit line at the boundary minus 41 or 40 has two outcomes. One edge
+    # either side, the table is taken at that boundary or certainly not.
+    def variants(edge):
+        scenario.host[1] = Transfer(edge, True, ADDRESS_COMMIT, 1)
+        outcome = MODEL.run(scenario, datapath)
+        return [l for l in outcome.expected_lines if l[0] in "RF" and l.split()[3] in "ab"], outcome
+
+    for edge in (boundary - 41, boundary - 40):
+        found, outcome = variants(edge)
+        assert len(found) == 3, (edge, found)
+        assert found[0].startswith("R 2 0 a")
+    for edge, taken in ((boundary - 42, True), (boundary - 39, False)):
+        found, outcome = variants(edge)
+        assert found == [], (edge, found)
+        results = [l for l in outcome.expected_lines if l.startswith("R 2 0")]
+        assert bool(results) == taken, (edge, results)
 
 
 def test_tables_case_reads_the_review_rejects():
@@ -195,7 +208,12 @@ def test_boundary_case_has_both_outcomes_of_freeze_and_commit():
     freezes = [key for key, value in frozen.items() if value["a"] != value["b"]]
     commits = [key for key, value in frozen.items() if value["a"] == value["b"] == "0"
                and words.get(key, {}).get("a") != words.get(key, {}).get("b")]
-    assert len(freezes) >= 40 and len(commits) >= 40, (len(freezes), len(commits))
+    # two line edges of each write fall inside the three-edge window
+    assert len(freezes) >= 2 and len(commits) >= 2, (len(freezes), len(commits))
+    # and the steps on either side have one outcome, frozen or not
+    trailers = [int(fields[3], 16) for fields in lines if fields[0] == "T"]
+    frozen_bits = {(word >> 39) & 1 for word in trailers}
+    assert frozen_bits == {0, 1}, frozen_bits
 
 
 def test_result_words():
