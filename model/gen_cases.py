@@ -384,6 +384,11 @@ def peak_margin(grating, start, target):
 # entries comes first so that later changes need only a few writes
 REVIEW_TABLES = [[0] * 32, [992, 0, 32], [100, 50, 90], [900, 100, 132], [1000]]
 
+# Gates 33 bins apart keep three gates in flight, with an odd number of
+# edges between hits. A lane that handed out its metadata slots in any other
+# order than the four in turn would then mix up the words of two gates.
+SPACED_TABLE = [33 * i for i in range(31)]
+
 
 def tables_run(model):
     run = Run("tables", model, 4)
@@ -392,10 +397,11 @@ def tables_run(model):
     run.scenario.hclk_resets.append((0, 8))
     run.idle(24)
 
-    # lanes take the review tables in rounds, lane k the k-th of each round
+    # lanes take the review tables and the spaced one in rounds, lane k the k-th of each round
+    all_tables = REVIEW_TABLES + [SPACED_TABLE]
     rounds = []
-    for first in range(0, len(REVIEW_TABLES), lanes):
-        rounds.append(REVIEW_TABLES[first:first + lanes])
+    for first in range(0, len(all_tables), lanes):
+        rounds.append(all_tables[first:first + lanes])
     bins = sorted({s + 16 for t in REVIEW_TABLES for s in t} | {1008, 16})
     background = [waveforms.Grating(b, 900.0, run.random.uniform(150, 870), 50.0, run.random.uniform(0, 6.28))
                   for b in bins if b not in (16, 1008)]
@@ -450,7 +456,8 @@ def tables_run(model):
         check(run.bus_free() < boundaries[2 * number], f"tables: round {number} is late")
         for lane in range(len(tables)):
             run.read(run.bus_free(), ADDRESS_REJECT + 4 * lane)
-    run.notes.append(f"review tables in {len(rounds)} rounds of {lanes} lanes, two sweeps a round")
+    run.notes.append(f"review tables and gates 33 bins apart in {len(rounds)} rounds of {lanes} lanes, "
+                     "two sweeps a round")
 
     # entry 5 at 992, then at 0, for each peak position
     starts = [None] * 5 + [992]

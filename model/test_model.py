@@ -187,9 +187,10 @@ def test_commit_and_boundary_variants():
 
 
 def test_tables_case_reads_the_review_rejects():
-    # {0} * 32, {992, 0, 32}, {100, 50, 90}, {900, 100, 132} and {1000}, in rounds over the lanes
+    # {0} * 32, {992, 0, 32}, {100, 50, 90}, {900, 100, 132}, {1000} and gates 33 apart,
+    # in rounds over the lanes
     lanes = MODEL.lanes
-    expected = [0xFFFFFFFE, 0b110, 0b110, 0b110, 0b1]
+    expected = [0xFFFFFFFE, 0b110, 0b110, 0b110, 0b1, 0]
     reads = [line.split() for line in (CASES / "tables" / "host.txt").read_text().splitlines()]
     rejects = [int(fields[5], 16) for fields in reads if fields[1] == "R" and 0x14 <= int(fields[2], 16) < 0x24]
     assert rejects[:len(expected)] == expected, rejects
