@@ -155,8 +155,8 @@ the lane's sweep boundary, and bins follow at one an edge.
 Each lane has a 32-entry gate table. An entry holds an enable bit and a
 start bin; its gate is bins start to start + 31. At a sweep boundary the
 lane takes, for the whole sweep, its committed table, its freeze bit and
-the power shift. A commit or freeze written before the boundary applies
-from that sweep on. For each valid entry in index order the lane windows
+the power shift. Which writes reach a given boundary is set out under
+Commit and freeze at the boundary. For each valid entry in index order the lane windows
 the gate, transforms it back and forms the 32 powers
 (``gate_spectrum``, with the power shift of ``CONTROL``). A frozen lane
 writes no spectra and sends no results for that sweep.
@@ -268,6 +268,74 @@ set: once STATUS shows the lane frozen at a boundary, and the previous
 sweep's last gate has left (c + L of that sweep), the lane's memory holds
 one sweep's spectra and stays unchanged.
 
+Read data. ``ahb_hrdata`` changes only at the end of a read that gets
+OKAY, and then holds that word until the next such read ends. Writes,
+IDLE transfers and every ERROR response leave it unchanged, and it reads 0
+during and after ``hresetn`` until the first read.
+
+Bridge timing
+~~~~~~~~~~~~~
+
+The compute side carries out each transfer that passes the address-phase
+checks at one clk edge, its access edge D. The request level rises at the
+address phase of a read, and one hclk cycle later for a write, whose data
+come in the data phase. It crosses a two-stage synchronizer, so D is the
+third clk edge after the first clk edge that follows the rise.
+
+============================ =================================================
+Transfer                     At the access edge D
+============================ =================================================
+read of a register           returns the value before edge D (an update at D
+                             or later is not seen)
+CONTROL or FREEZE write      the register changes at D
+GATE write                   refused with ERROR if lane k had a commit pending
+                             before D, else written
+COMMIT write                 refused with ERROR as listed above, else the
+                             check runs over the next 32 edges and the table
+                             is pending from edge D + 33
+============================ =================================================
+
+The acknowledge is raised at D, at D + 2 for a GATE read, at D + 4 for a
+spectrum read (up to D + 6 when it meets the lane's writes) and at D + 34
+for a COMMIT write that is accepted. The bus side samples it at the first
+hclk edge after that and completes the transfer three hclk edges later.
+
+Because the clocks are asynchronous, D is known to within the phase of
+hclk. For a transfer whose address phase falls in the hclk period after
+clk edge e (hclk at half the clk rate, or up to 1% slower), D is one of
+three edges:
+
+========= ===================
+Transfer  Access edge D
+========= ===================
+read      e + 4 to e + 6
+write     e + 6 to e + 8
+========= ===================
+
+For example, a FREEZE write whose address phase follows clk edge 1000
+changes the FREEZE register at edge 1006, 1007 or 1008. In silicon the
+synchronizer may resolve one clk edge later than in simulation, so
+firmware should allow one more edge than these figures.
+
+Commit and freeze at the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane samples its inputs at its boundary edge b (c + ``BIN0_DELAY``).
+A FREEZE or CONTROL write applies from the sweep of b when its access edge
+is before b (D < b), and from the next sweep otherwise. A COMMIT write
+applies from that sweep when its check has ended before b (D + 33 < b).
+A boundary that comes during the check takes the old table, and the
+checked table then stays pending until the next boundary. A STATUS read
+shows the frozen and pending bits of every boundary before its access
+edge.
+
+With the timing above, a write issued near a boundary has two possible
+outcomes only when b falls within its three possible edges. A FREEZE write
+after clk edge e is certainly taken at b when e <= b - 9, certainly not
+when e >= b - 6, and either way at e = b - 8 or b - 7. For a COMMIT write
+the edges are 33 earlier (taken at e <= b - 42, either way at b - 41 and
+b - 40).
+
 Resets
 ------
 
@@ -288,14 +356,23 @@ synchronizer. If ``rst_n`` is first seen high at edge r, ADC samples are
 accepted from edge r + 2 on. A sweep in progress when ``rst_n`` rises
 produces nothing; the first record opens at the next mark.
 
-The bus side learns of the compute side's release through a synchronizer.
-A transfer whose address phase is at the fourth ``hclk`` edge after the
-first ``clk`` edge with ``rst_n`` high, or later, is served; an earlier one
-may still get ERROR.
+The compute side is in reset from the fall of ``rst_n`` until its reset
+synchronizer releases at clk edge r + 1. Its reset flag falls at edge
+r + 2 and reaches the bus side through a two-stage synchronizer on hclk.
+Let k be the first hclk edge after clk edge r + 2. A transfer whose
+address phase is at hclk edge k + 2 or later is served, and one at k + 1,
+or at any earlier edge since ``rst_n`` fell, gets ERROR. With hclk at half the clk rate, k + 2 is the third
+or fourth hclk edge after clk edge r. A transfer never gets OKAY when the
+compute side was in reset at any time between its address phase and the
+hclk edge where its acknowledge is first sampled, which is the third
+hclk edge before the one that completes it.
 
 ``hresetn`` is taken directly by the AHB-facing registers. A transfer
 whose address phase is at the first ``hclk`` edge with ``hresetn`` high is
-served. The request crossing is a four-phase handshake, so a request
+served. At an edge with ``hresetn`` low the bus side takes nothing: a
+NONSEQ there (which AHB-Lite does not allow during reset) sees
+``ahb_hreadyout`` high, completes as a zero-wait OKAY at the next edge and
+has no effect. The request crossing is a four-phase handshake, so a request
 level cut by either reset is never taken as a new one. After either reset
 ends, the bridge waits until both levels are low before it starts a
 transfer, and answers with wait states meanwhile.
