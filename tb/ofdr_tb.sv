@@ -604,6 +604,7 @@ module ofdr_tb;
   localparam int CLK_RESET_EDGES = 16;
   localparam int HCLK_RESET_EDGES = 8;
   localparam int CLK_OFFSETS = 44;
+  localparam int CLK_EARLY_OFFSETS = 3;
   localparam int HCLK_OFFSETS = 16;
 
   // The bridge serves again from the second hclk edge after the first hclk
@@ -665,13 +666,15 @@ module ofdr_tb;
     check_control("CONTROL after reset", 5'd0);
     set_control("CONTROL write");
 
-    // rst_n asserted at each clk edge of a CONTROL write
+    // rst_n asserted at each clk edge of a CONTROL write. It also falls up
+    // to three edges before the write starts, so that the bus side first
+    // sees the reset in the write's address phase or in its data phase.
     outcomes = "";
-    for (int offset = 0; offset < CLK_OFFSETS; offset++) begin
+    for (int offset = -CLK_EARLY_OFFSETS; offset < CLK_OFFSETS; offset++) begin
       label = $sformatf("rst_n at clk offset %0d", offset);
       control_count++;
       new_value = next_control(control_count);
-      start = clk_edge + 3;
+      start = clk_edge + 3 + CLK_EARLY_OFFSETS;
       clk_reset_first.push_back(start + offset);
       clk_reset_end.push_back(start + offset + CLK_RESET_EDGES);
       wait (clk_edge >= start);
@@ -681,7 +684,7 @@ module ofdr_tb;
         fail($sformatf("%s: the write got no response", label));
         return;
       end
-      if (offset == 0 && outcome != OUTCOME_ERROR) begin
+      if (offset <= 0 && outcome != OUTCOME_ERROR) begin
         fail($sformatf("%s: a write that starts in reset must get ERROR, got %s", label,
                        outcome_name(outcome)));
       end
@@ -691,7 +694,7 @@ module ofdr_tb;
       check_id(label);
       set_control(label);
     end
-    $display("NOTE rst_n offsets 0 to %0d, write outcomes: %s", CLK_OFFSETS - 1, outcomes);
+    $display("NOTE rst_n offsets %0d to %0d, write outcomes: %s", -CLK_EARLY_OFFSETS, CLK_OFFSETS - 1, outcomes);
 
     // Accesses at the last hclk edge that still gets ERROR after rst_n and
     // at the first one that is served, reads and writes in turn. The hclk
