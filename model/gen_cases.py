@@ -829,7 +829,12 @@ def boundary(model):
     # a commit pending for the GATE writes. A commit that lands late stays
     # pending over the next boundary, so no other commit of its lane may
     # share those sweeps.
-    tests = 80
+    # Offsets step one edge from 50 before to 17 after the boundary, then
+    # visit the edges around each write's window twice more, at other hclk
+    # phases, so that the window's ends meet more than one access edge. The
+    # run stays below 256 sweeps, where sweep numbers would repeat.
+    offsets = [step - 50 for step in range(68)] + [-42, -41, -40, -39, -9, -8, -7, -6] * 2
+    tests = len(offsets)
     setup = 2
     if lanes < 3:
         plan = [(step, role) for step in range(tests) for role in ("commit", "freeze", "pending")]
@@ -851,7 +856,7 @@ def boundary(model):
     freeze = 0
     for number, (step, role) in enumerate(plan):
         edge_of = records[setup + number].boundary
-        offset = -55 + step
+        offset = offsets[step]
         lines = []
 
         # next table of the committing lane, then its commit across the boundary
@@ -893,6 +898,8 @@ def boundary(model):
                 lines.append((edge_of - 399, "W", ADDRESS_COMMIT, 1))
                 lines.append((edge_of - 398, "R", run.gate_address(0, 31), 0))
             lines.append((edge_of - 190 + 3 * step, "W", run.gate_address(0, 0), run.shadow[0][0]))
+            # a STATUS read whose access edge meets the boundary that clears the pending bit
+            lines.append((edge_of - 2 - step % 6, "R", ADDRESS_STATUS, 0))
         for when, kind, address, data in sorted(lines):
             if kind == "W":
                 run.write(when, address, data)
@@ -901,13 +908,15 @@ def boundary(model):
 
     if lanes < 3:
         run.notes.append("in steps of three sweeps from sweep 2 on, a COMMIT write and then a FREEZE write "
-                         "of lane 0 move one edge a step from 55 edges before to 24 edges after the boundary")
+                         "of lane 0 move one edge a step from 50 edges before to 17 edges after the boundary, "
+                         "then visit 42 to 39 and 9 to 6 edges before it twice more")
         run.notes.append("in the third sweep of each step lane 0 has a commit pending: a GATE write with a new "
-                         "start and a COMMIT write get ERROR, and a GATE write moves three edges a step "
-                         "from 190 edges before the boundary")
+                         "start and a COMMIT write get ERROR, a GATE write moves three edges a step "
+                         "from 190 edges before the boundary, and a STATUS read falls 2 to 7 edges before it")
     else:
         run.notes.append("FREEZE (lane 0) and COMMIT (lanes 1 and up in turn) writes step one edge a sweep "
-                         "from 55 edges before to 25 edges after the boundary, from sweep 2 on")
+                         "from 50 edges before to 17 edges after the boundary, from sweep 2 on, then visit "
+                         "42 to 39 and 9 to 6 edges before it twice more")
         run.notes.append("a GATE write to lane 0, whose commit is pending, steps three edges a sweep "
                          "from 190 edges before the boundary")
     return run
