@@ -121,15 +121,31 @@ foreach inst [$block getInsts] {
 # needs removal margin that the functional constraints never ask for. One
 # delay cell in front of those pins gives it. The functional bound on that
 # path is a whole clk period.
-set reset_pins [get_pins -quiet u_reset_sync.*_stage*/RESET_B]
-if {[llength $reset_pins]} {
-  set_dont_touch [insert_buffer -buffer_cell $::env(RESET_REMOVAL_CELL) -load_pins $reset_pins \
+# Placement may have buffered one of the pins, so there is a delay cell for
+# each net that reaches them.
+set reset_nets {}
+foreach pin [get_pins -quiet u_reset_sync.*_stage*/RESET_B] {
+  dict lappend reset_nets [get_full_name [get_nets -of $pin]] $pin
+}
+dict for {net pins} $reset_nets {
+  set_dont_touch [insert_buffer -buffer_cell $::env(RESET_REMOVAL_CELL) -load_pins $pins \
     -buffer_name reset_removal -net_name reset_removal]
 }
 
 # Setup and hold at both corners
 estimate_parasitics -placement
 repair_timing_helper
+
+# Slew and fanout on routed estimates
+# Setup repair takes out buffers of the slew and fanout repair, and wires
+# estimated from global routes then put about 2,000 nets over the slew
+# margin. Repaired only after the first global route, their 1,000 buffers
+# were routed without rip-up, 40 tracks over capacity. A trial route here
+# lets the repair put them in before the first route of the next stage.
+source [file join [file dirname [info script]] routing_layers.tcl]
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+repair_design_helper
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

@@ -70,6 +70,12 @@ export SLEW_MARGIN = 70
 # transform's multipliers under the delay row, where global routing found
 # Metal2 and Metal3 full between the records and the transform's memories
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+# Global placement judges routes against the whole capacity of each layer,
+# while global routing holds part of it back, so cells swell from 90% of
+# capacity on, not from 100%
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/table_padding.tcl
+export TABLE_PAD_SITES = 2
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_BAND = 40
@@ -91,7 +97,9 @@ export TREE_BALANCE_CELL = sg13g2_buf_4
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.1
 export ROUTED_SETUP_SLACK_MARGIN = 0.2
-export ROUTED_HOLD_SLACK_MARGIN = 0.03
+# Sign-off read fast-corner hold 3 ps below the routed repair's own figure
+# (+0.040 against +0.043 ns), so the routed repair aims at 0.08 ns
+export ROUTED_HOLD_SLACK_MARGIN = 0.08
 export DATAPATH_MAX_FANOUT = 24
 # Clones split a wide flip-flop's sinks into groups of at most this many,
 # because timing repair may later clone or remap a load gate and add sinks
