@@ -38,24 +38,34 @@ module ofdr_ahb_monitor (
   // the second clk edge with rst_n high (r + 1 for the first such edge r).
   localparam int RESETS = 64;
 
+  // The compute side's reset flag, which the bus side sees through its own
+  // synchronizer, stays high one clk edge longer, until edge r + 2.
   realtime reset_start [RESETS];
   realtime reset_end [RESETS];
+  realtime flag_end [RESETS];
   int      reset_count = 0;
   bit      compute_in_reset = 1'b1;
+  bit      flag_high = 1'b1;
   int      high_edges = 0;
 
   initial begin
     reset_start[0] = 0.0;
     reset_end[0] = 1.0e30;
+    flag_end[0] = 1.0e30;
     reset_count = 1;
   end
 
   always @(negedge rst_n) begin
     if (!compute_in_reset) begin
+      if (flag_high) begin
+        flag_end[(reset_count - 1) % RESETS] = $realtime;
+      end
       reset_start[reset_count % RESETS] = $realtime;
       reset_end[reset_count % RESETS] = 1.0e30;
+      flag_end[reset_count % RESETS] = 1.0e30;
       reset_count = reset_count + 1;
       compute_in_reset = 1'b1;
+      flag_high = 1'b1;
     end
     high_edges = 0;
   end
@@ -63,14 +73,29 @@ module ofdr_ahb_monitor (
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
       high_edges = 0;
-    end else if (compute_in_reset) begin
+    end else if (flag_high) begin
       high_edges = high_edges + 1;
       if (high_edges == 2) begin
         reset_end[(reset_count - 1) % RESETS] = $realtime;
         compute_in_reset = 1'b0;
       end
+      if (high_edges == 3) begin
+        flag_end[(reset_count - 1) % RESETS] = $realtime;
+        flag_high = 1'b0;
+      end
     end
   end
+
+  function automatic bit flag_high_at(input realtime sample_time);
+    for (int back = 1; back <= RESETS && back <= reset_count; back++) begin
+      int index;
+      index = (reset_count - back) % RESETS;
+      if (reset_start[index] <= sample_time && flag_end[index] > sample_time) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   function automatic bit reset_overlaps(input realtime from_time, input realtime to_time);
     for (int back = 1; back <= RESETS && back <= reset_count; back++) begin
@@ -116,6 +141,7 @@ module ofdr_ahb_monitor (
   logic [2:0]  data_size = '0;
   bit          error_first = 1'b0;
   realtime     address_time = 0.0;
+  int          address_edge = 0;
   logic [31:0] read_data_held = '0;
 
   always @(posedge hclk) begin
@@ -142,10 +168,28 @@ module ofdr_ahb_monitor (
         data_address = ahb_haddr;
         data_size = ahb_hsize;
         address_time = $realtime;
+        address_edge = hclk_edge;
       end
       reset_before = 1'b0;
     end
   end
+
+  // An ERROR decided after the address phase, for a transfer that the
+  // compute side never refuses (all but COMMIT and GATE writes), must come
+  // from the compute reset flag. The decision edge is the one before the
+  // first ERROR cycle, and it acts on the flag as the first synchronizer
+  // stage took it two edges earlier.
+  task automatic check_late_error(input string transfer);
+    bit refusable;
+    refusable = data_write && (data_address == 16'h000C || data_address[15:9] == 7'h08);
+    if (hclk_edge - 1 == address_edge || refusable) begin
+      return;
+    end
+    if (!flag_high_at(hclk_times[(hclk_edge - 3) % HCLK_HISTORY])) begin
+      fail($sformatf("%s: ERROR although the compute reset flag was low at hclk edge %0d", transfer,
+                     hclk_edge - 3));
+    end
+  endtask
 
   task automatic check_response();
     string   transfer;
@@ -187,6 +231,7 @@ module ofdr_ahb_monitor (
         data_phase = 1'b0;
       end else begin
         error_first = 1'b1;
+        check_late_error(transfer);
       end
     end else if (sampled_hreadyout === 1'b1) begin
       acknowledge_time = hclk_times[(hclk_edge - ACKNOWLEDGE_EDGES) % HCLK_HISTORY];
