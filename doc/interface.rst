@@ -365,7 +365,11 @@ or at any earlier edge since ``rst_n`` fell, gets ERROR. With hclk at half the c
 or fourth hclk edge after clk edge r. A transfer never gets OKAY when the
 compute side was in reset at any time between its address phase and the
 hclk edge where its acknowledge is first sampled, which is the third
-hclk edge before the one that completes it.
+hclk edge before the one that completes it. A transfer that is past its
+address phase when the bus side first samples the flag high, at hclk edge
+s, gets ERROR unless its acknowledge was sampled at or before s. Its first
+ERROR cycle is then seen at edge s + 3. Apart from the COMMIT and GATE
+write errors, this is the only ERROR that follows wait states.
 
 ``hresetn`` is taken directly by the AHB-facing registers. A transfer
 whose address phase is at the first ``hclk`` edge with ``hresetn`` high is
