@@ -43,9 +43,9 @@ run_mode = $(word 1,$(subst -, ,$(1)))
 run_corner = $(word 2,$(subst -, ,$(1)))
 
 CHECK_TARGETS = check-stages check-fanout check-clocks check-clock-slew check-topmetal2 check-xprop check-scan
-DEMO_TARGETS = $(patsubst check-%,demo-%,$(CHECK_TARGETS)) demo-missing
+DEMO_TARGETS = $(patsubst check-%,demo-%,$(CHECK_TARGETS)) demo-missing demo-route-overflow
 
-.PHONY: checks checks-demo $(CHECK_TARGETS) $(DEMO_TARGETS)
+.PHONY: checks checks-demo report-paths $(CHECK_TARGETS) $(DEMO_TARGETS)
 
 CHECK_LOGS = stages fanout $(addprefix clocks_,$(CHECK_RUNS)) $(addprefix clock_slew_,$(CHECK_RUNS)) topmetal2 xprop scan
 
@@ -104,6 +104,15 @@ check-scan: $(CHECK_NETLIST) | $(CHECK_WORK)
 	  +netlist=$(CHECK_NETLIST) +scan_flops=$$(grep -c '^ *sg13g2_sdf' $(CHECK_NETLIST))) \
 	  > $(CHECK_WORK)/scan.log 2>&1; status=$$?; cat $(CHECK_WORK)/scan.log; exit $$status
 
+# Worst setup and hold path of each group, a report beside the checks
+PATH_RUNS = func-slow func-fast shift-slow shift-fast
+
+report-paths: | $(CHECK_WORK)
+	@$(MAKE) --no-print-directory -k $(addprefix report-paths-,$(PATH_RUNS))
+
+report-paths-%: | $(CHECK_WORK)
+	@$(call run_timing,$(call run_mode,$*),$(call run_corner,$*),scripts/path_groups.tcl,$(CHECK_WORK)/paths_$*.log)
+
 # Each check once on a bad input, which it must fail
 checks-demo:
 	@$(MAKE) --no-print-directory -k $(DEMO_TARGETS)
@@ -154,3 +163,12 @@ demo-missing: CHECK_DB = $(CHECK_WORK)/missing.odb
 demo-missing: | $(CHECK_WORK)
 	@($(call run_timing,func,slow,scripts/stage_balance.tcl,$(CHECK_WORK)/demo_missing.log)); \
 	  $(call expect_failure,$(CHECK_WORK)/demo_missing.log)
+
+# A global route that ends one track over, against a pending list without
+# its row
+demo-route-overflow: | $(CHECK_WORK)
+	@grep -v global_route_overflow signoff/pending > $(CHECK_WORK)/demo_pending
+	@python3 tools/route_overflow.py tools/global_route_sample.log > $(CHECK_WORK)/demo_route_overflow.txt; \
+	  python3 scripts/check_route_overflow.py $(CHECK_WORK)/demo_route_overflow.txt --pending $(CHECK_WORK)/demo_pending \
+	  > $(CHECK_WORK)/demo_route_overflow.log 2>&1; status=$$?; cat $(CHECK_WORK)/demo_route_overflow.log; (exit $$status); \
+	  $(call expect_failure,$(CHECK_WORK)/demo_route_overflow.log)
