@@ -38,7 +38,7 @@ floorplan: $(SYNTH_NETLIST)
 	  do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 place: floorplan
-	$(STAGE) global_place $(STAMPS)/grid $(RESULTS)/3_4_place_resized.odb flow/config.mk flow/scan_stitch.tcl -- \
+	$(STAGE) global_place $(STAMPS)/grid $(RESULTS)/3_4_place_resized.odb flow/config.mk flow/table_padding.tcl flow/scan_stitch.tcl -- \
 	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
 	$(STAGE) detail_place $(STAMPS)/global_place $(RESULTS)/3_place.odb flow/config.mk -- \
 	  do-3_5_place_dp do-3_place do-3_place.sdc
@@ -51,10 +51,11 @@ place: floorplan
 
 cts: place
 	$(STAGE) cts $(STAMPS)/detail_place $(RESULTS)/4_cts.odb flow/config.mk flow/cts_setup.tcl flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_latency.tcl \
-	  flow/fanout_clones.tcl constraints/func.sdc -- do-4_1_cts do-4_cts
+	  flow/fanout_clones.tcl flow/routing_layers.tcl constraints/func.sdc -- do-4_1_cts do-4_cts
 
 route: cts
-	$(STAGE) global_route $(STAMPS)/cts $(RESULTS)/5_1_grt.odb flow/config.mk flow/routing_layers.tcl -- do-5_1_grt
+	POST_GLOBAL_ROUTE_TCL=$(abspath tools/global_route_overflow.tcl) \
+	  $(STAGE) global_route $(STAMPS)/cts $(RESULTS)/5_1_grt.odb flow/config.mk flow/routing_layers.tcl tools/global_route_overflow.tcl -- do-5_1_grt
 	POST_DETAIL_ROUTE_TCL=$(abspath tools/routed_repair.tcl) \
 	  $(STAGE) detail_route $(STAMPS)/global_route $(RESULTS)/5_2_route.odb flow/config.mk tools/routed_repair.tcl -- do-5_2_route
 	$(STAGE) fill $(STAMPS)/detail_route $(RESULTS)/5_route.odb flow/config.mk -- do-5_3_fillcell do-5_route do-5_route.sdc
@@ -77,6 +78,8 @@ route-check: route
 	  SLOW_LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" FAST_LIBS="$(STDCELL_FAST_LIB) $(SRAM_FAST_LIBS)" \
 	  DRC_REPORT=$(FLOW_WORK)/reports/ihp-sg13g2/ofdr/base/5_route_drc.rpt \
 	  $(LAYPNR) -exit -threads $(THREADS) flow/check_route.tcl 2>&1 | tee $(FLOW_WORK)/route_check.log
+	python3 tools/route_overflow.py $(FLOW_WORK)/logs/ihp-sg13g2/ofdr/base/5_1_grt.log > $(FLOW_WORK)/route_overflow.txt || true
+	python3 scripts/check_route_overflow.py $(FLOW_WORK)/route_overflow.txt --pending signoff/pending 2>&1 | tee -a $(FLOW_WORK)/route_check.log
 
 # Equivalence of the routed netlist with the RTL. The checker refuses a path
 # through a link and inputs in its own folder, so it runs in the real folder
