@@ -143,3 +143,39 @@ area in mm2.
      - \-
      - \-
      - \-
+   * - 012 twiddle table padding
+     - b644aec and changes
+     - global route
+     - \-
+     - \-
+     - \-
+     - 1 (23 after repair's incremental route)
+     - \-
+     - \-
+   * - 013 repair on a trial route
+     - b644aec and changes
+     - global route, three placement seeds
+     - \-
+     - \-
+     - \-
+     - 1, 1, 8 (0, 0, 7 after repair)
+     - \-
+     - \-
+   * - 014 routability target 0.9
+     - b644aec and changes
+     - global route, four placement seeds
+     - \-
+     - \-
+     - \-
+     - 0, 2, 0, 0 (0 after repair)
+     - \-
+     - \-
+   * - 015 closing layout
+     - 7fac006
+     - GDS, sign-off slack and electrical
+     - +0.317
+     - 0
+     - +0.109 (fast)
+     - 0 (0 after repair)
+     - 0
+     - 2.12
