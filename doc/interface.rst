@@ -394,6 +394,9 @@ reaches the bus side
 ``rst_n`` low after the         the transfer completes as it would
 acknowledge reaches the bus     without the reset (OKAY with the data)
 side
+The compute reset and the      the acknowledge wins: the transfer
+acknowledge reach the bus side  completes (OKAY with the data); an access
+on the same ``hclk`` edge       refused for another reason still gets ERROR
 ``hresetn`` low at any phase    the transfer is abandoned with the bus; a
                                 write may or may not take effect (the order
                                 is free)
