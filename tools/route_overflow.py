@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Overflow of each global route in the layout tool's log of the global route stage.
-
-Prints one line "overflow ROUTE TRACKS" for the first route, for each
-incremental route after a repair, and for the routes as the stage leaves
-them (after_repair, from tools/global_route_overflow.tcl).
-"""
+"""Overflow of each global route, from the layout tool's log of the global route stage."""
 import argparse
 import re
 import sys
@@ -84,6 +79,7 @@ def main():
     if 'after_repair' not in figures:
         print(f'FAIL: no overflow figure after the repairs in {arguments.log}')
         return 1
+    # One line for each route, the last one (after_repair) from the hook
     for route in dict.fromkeys(order):
         print(f'overflow {route} {max(figures[route], default=0)}')
     return 0
