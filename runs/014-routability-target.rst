@@ -52,8 +52,8 @@ times on bad input:
 
 .. code-block:: text
 
-   $ make demo-route-overflow    # the sample log of seed 1 without padding, pending without the row
-   FAIL: global routing overflow (first_route 1) is not listed in build/checks/demo_pending
+   $ make demo-route-overflow CHECK_WORK=build/pd/checks   # the sample log: seed 1 without padding
+   FAIL: global routing overflow (first_route 1) is not listed in build/pd/checks/demo_pending
    $ python3 tools/route_overflow.py build/base-flow/logs/ihp-sg13g2/ofdr/base/5_1_grt.log
    FAIL: no overflow figure after the repairs in build/base-flow/logs/ihp-sg13g2/ofdr/base/5_1_grt.log
    $ make route-check            # layout of run 015, with the old row still in signoff/pending

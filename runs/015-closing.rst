@@ -96,10 +96,18 @@ Router DRC markers                0               0
    b644aec shares. The other figures of that column are from the base
    layout.
 
+The early sign-off checks pass on the placed DEF, and the project's own
+checks pass on the final database: stage balance (largest gap 1.279 ns,
+1.170 ns in run 011), datapath fanout (at most 20 sinks), clock arrival
+(``clk`` registers at 2.228 to 2.416 ns at the slow corner, port
+registers within 0.021 ns of their mean), clock-path slew (no limit
+set), TopMetal2 (no shape), scan shift through all 16 chains (18,473
+flip-flops) and the four-state reset (no output unknown).
+
 Not run: the whole sign-off (DRC, LVS, IR drop, clocks, power, gate-level
-simulation, equivalence) and ``make ci-flow``. Clock latency and skew
-were not measured. The project's own timing checks read the kit's
-Liberty from ``libs.ref``, which is slower than the copy that the flow
-reads, and on this layout they put the front end and the lane at
--0.016 and -0.021 ns of setup at the slow corner, against +0.325 and
-+0.365 ns with the flow's Liberty. Sign-off reads +0.317 ns worst.
+simulation, equivalence) and ``make ci-flow``. The project's own timing
+checks read the kit's Liberty from ``libs.ref``, which is slower than the
+copy that the flow and sign-off read. With it the path report puts the
+front end and the lane at -0.016 and -0.021 ns of setup at the slow
+corner, against +0.325 and +0.365 ns with the flow's copy, and sign-off
+reads +0.317 ns worst.
