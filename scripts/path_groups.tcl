@@ -98,6 +98,11 @@ proc limit_of {delay start_delay cells wires skew} {
 
 puts [format "%-40s %-5s %8s %8s %8s %8s %8s %8s  %-20s %s" group check slack launch start cells wires capture limit "start -> end"]
 foreach {name selection} $groups {
+  foreach {option objects} $selection {
+    if {![llength $objects]} {
+      check_fail "group $name: $option matches nothing"
+    }
+  }
   foreach delay {max min} {
     set found [find_timing_paths {*}$selection -path_delay $delay -group_path_count 1 -sort_by_slack]
     if {![llength $found]} {
