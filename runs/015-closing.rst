@@ -106,8 +106,8 @@ flip-flops) and the four-state reset (no output unknown).
 
 Not run: the whole sign-off (DRC, LVS, IR drop, clocks, power, gate-level
 simulation, equivalence) and ``make ci-flow``. The project's own timing
-checks read the kit's Liberty from ``libs.ref``, which is slower than the
-copy that the flow and sign-off read. With it the path report puts the
-front end and the lane at -0.016 and -0.021 ns of setup at the slow
-corner, against +0.325 and +0.365 ns with the flow's copy, and sign-off
-reads +0.317 ns worst.
+checks read the kit's Liberty from ``libs.ref``, whose cells are slower
+than those of the copy that the flow reads. With it the path report puts
+the front end and the lane at -0.016 and -0.021 ns of setup at the slow
+corner, against +0.325 and +0.365 ns with the flow's copy. Sign-off reads
++0.317 ns worst, which agrees with the flow's copy.
