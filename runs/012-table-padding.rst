@@ -50,15 +50,14 @@ route:
   on Metal2 to Metal5. All three made the stock-reservation figure worse
   (198, 157 and 68 tracks, against 135 and 63).
 
-================================= ========== ============== ===============
-Figure (global route)              Base       Table padding  + repair after
-                                                             setup repair
-================================= ========== ============== ===============
-First route, reservation in use   1          \-             1
-First route, stock reservation    135        27 to 11 [1]_  63
-First incremental route           40         \-             23
-Setup after routed repair, ns     +0.297     \-             +0.280
-================================= ========== ============== ===============
+=============================== ====== ============= ======================
+Figure (global route)           Base   Table padding Padding, second repair
+=============================== ====== ============= ======================
+First route, reservation in use 1      \-            1
+First route, stock reservation  135    27 to 11 [1]_ 63
+First incremental route         40     \-            23
+Setup after routed repair, ns   +0.297 \-            +0.280
+=============================== ====== ============= ======================
 
 .. [1] Global placement and route only, without the clock tree.
 

@@ -19,16 +19,15 @@ run 012. The seed is only an experiment here and not in the flow.
    base seed 2:  overflow first_route 3 post_repair_design 85 post_repair_timing 0
    trial seed 2: overflow first_route 1 post_repair_design 0 post_repair_timing 0
 
-======================================= =========== ==================
-Figure (global route, seeds 1, 2, 3)     Base        Padding and trial
-                                                     route
-======================================= =========== ==================
-First route, tracks over                1, 3, 4     1, 1, 8
-First incremental route (repair_design) 40, 85, 59  0, 0, 7
+======================================== ========== =======================
+Figure (global route, seeds 1, 2, 3)     Base       Padding and trial route
+======================================== ========== =======================
+First route, tracks over                 1, 3, 4    1, 1, 8
+First incremental route (repair_design)  40, 85, 59 0, 0, 7
 Second incremental route (repair_timing) 0, 0, 15   0, 0, 6
-Buffers added at global routing          1,014       171 (seed 1)
-Setup after routed repair, ns            +0.297      +0.280 (seed 1)
-======================================= =========== ==================
+Buffers added at global routing          1,014      171 (seed 1)
+Setup after routed repair, ns            +0.297     +0.280 (seed 1)
+======================================== ========== =======================
 
 The incremental routes now add nothing to what the first route leaves,
 but the first route still ends one track over in two seeds of three, in

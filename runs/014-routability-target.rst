@@ -26,14 +26,14 @@ padding the same settings left one and two tracks over (seeds 1 and 3),
 so both changes are needed. The flow runs with the placer's default seed,
 which is seed 1.
 
-====================================== =========== ============ ============
-Figure (global route)                   Base        Run 013      Target 0.9
-====================================== =========== ============ ============
-First route, seeds 1 to 3 or 4          1, 3, 4     1, 1, 8      0, 2, 0, 0
-After all incremental routes, seed 1    0           0            0
-Tightest spot, share of DR fill, seed 1 108%        99%          100%
-Setup after routed repair, ns, seed 1   +0.297      +0.280       +0.291
-====================================== =========== ============ ============
+======================================= ======= ======= ==========
+Figure (global route)                   Base    Run 013 Target 0.9
+======================================= ======= ======= ==========
+First route, seeds 1 to 3 or 4          1, 3, 4 1, 1, 8 0, 2, 0, 0
+After all incremental routes, seed 1    0       0       0
+Tightest spot, share of DR fill, seed 1 108%    99%     100%
+Setup after routed repair, ns, seed 1   +0.297  +0.280  +0.291
+======================================= ======= ======= ==========
 
 The reservation stays at 0.45, 0.35 and 0.1, now stated and justified in
 ``flow/routing_layers.tcl``. The stock figures guard the detailed
