@@ -2,21 +2,16 @@ Run 012: global routing overflow over the twiddle tables
 =========================================================
 
 The base layout of commit b644aec (``make gds``, 2 min 41 s with synthesis)
-left global routing with one track over, and the first incremental route
-after the repairs with 40:
-
-.. code-block:: text
-
-   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
-   Metal2          474494        130996           27.61%             0 /  1 /  1
-   [INFO GRT-9011] Tightest area (2347.2, 518.4) (2376.0, 547.2) um: 108% of what detailed routing can fill
-   [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 40. Rerouting them with
-   the nets around the congestion, in up to 3 passes.
+left global routing with one track over on one gcell edge, and the first
+incremental route after the repairs with 40 tracks over before its own
+rerouting passes cleared them. The router put the tightest spot at
+(2,347, 518) um, at 108% of what detailed routing can fill, and 0.1% of
+the die above 100%.
 
 The edge over capacity is a vertical Metal2 edge at (525.6, 1260.0) um
 (capacity 6, usage 7), on nets of the transform. To see more of the map we
 routed the same tree-stage database with the stock reservation (0.65,
-0.5, 0.15), which gave 135 tracks on 107 edges: 110 of them lie in one
+0.5, 0.15), which gave 135 tracks on 107 edges, and 110 of those tracks lie in one
 block of about 300 x 150 um at x = 450 to 750 um, y = 1,200 to 1,350 um,
 mostly vertical. The placed picture shows a dense oval there, just above
 the pin row of ``u_record[0]``. It holds the fan-in cone of the weight

@@ -5,11 +5,8 @@ Global placement swells cells where its own route estimate passes the
 target ratio of demand to capacity, which was 1.0. It judges against the
 whole capacity of each layer, while global routing holds 45% of Metal2,
 35% of Metal3 and 10% above back for pin access. At its last look the
-estimate was under the target everywhere, the tables included:
-
-.. code-block:: text
-
-   [INFO GPL-0047] Routing estimate: top 1% at 0.993 of the target, top 5% 0.717 horizontal, 0.770 vertical
+estimate put the top 1% of the die at 0.993 of the target, so it swelled
+nothing more over the tables.
 
 With the target at 0.9 (``GLOBAL_PLACEMENT_ARGS``), the padding of
 run 012 and the trial route of run 013, on a copy of the checkout at
