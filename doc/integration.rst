@@ -3,56 +3,193 @@ Integration notes
 
 The ofdr macro has one instance in the SoC. It sits between the receiver
 and ADC macro to the west and the controller and DMA to the east, with the
-fabric's AHB-Lite and the test and clock pins on the south edge.
+fabric's AHB-Lite and the test, clock and reset pins in a gap on the south
+edge. The die is 2,533.6 x 1,812.82 um. Signals use Metal2 to Metal5
+inside, the supplies come up on TopMetal1, and TopMetal2 is left to the
+chip. Figures below come from the release layout (Release 1.0, see the
+release note) unless a run is named.
 
 Views
 -----
 
-``make views`` builds the hand-off views from a clean checkout:
+The abstract, the two timing views and the hand-off constraints are
+committed, and ``make views`` rebuilds all of them from a clean checkout
+together with the layout, netlist and parasitics. Sign-off holds every
+committed view to the one that its run rebuilds.
 
-============================ ==============================================
-View                         File
-============================ ==============================================
-Layout                       ``build/views/ofdr.gds``
-Abstract                     ``build/views/ofdr.lef``
-Netlist                      ``build/views/ofdr.v``
-Parasitics (slow, fast)      ``build/views/ofdr_slow.spef``, ``ofdr_fast.spef``
-Timing (slow, fast)          ``build/views/ofdr_slow.lib``, ``ofdr_fast.lib``
-Constraints                  ``build/views/ofdr.sdc`` (functional, without the
-                             driving cells), ``constraints/func.sdc``, ``shift.sdc``
-============================ ==============================================
+=================================== =========================================
+View                                File
+=================================== =========================================
+Layout                              ``build/views/ofdr.gds``
+Abstract                            ``views/ofdr.lef``
+Netlist                             ``build/views/ofdr.v`` (without fill)
+Parasitics, slow and fast           ``build/views/ofdr_slow.spef``, ``ofdr_fast.spef``
+Timing, slow and fast (``func``)    ``views/ofdr_slow.lib``, ``views/ofdr_fast.lib``
+Constraints, per mode and corner    ``constraints/handoff/ofdr_{func,shift}_{slow,fast}.sdc``
+=================================== =========================================
 
-Each Liberty view is written in a session with only its own corner
-loaded, so the fast view carries the fast clock-to-output delays.
+The constraints are plain SDC with no sourced file. The port budgets are
+written against each clock with the block's own mean clock arrival filled
+in as a figure, so they differ between corners only in those figures.
+Each SPEF is extracted at its own corner (capacitance times 1.12 at slow
+and 0.88 at fast), and each Liberty view is written from its own SPEF in a
+session that loads only its corner.
 
-Clocks and resets
------------------
+At the top level, propagate the clocks and put no derate of your own on
+the ofdr instance: the views already carry the 5% early and late derates.
+With an ideal clock the clock-to-output arcs lose the block's insertion
+delay. Run 018 timed the hand-off netlist, SPEF and SDC in a fresh timer
+and matched sign-off's port slacks within 0.6 ps, and run 019 matched each
+Liberty view's port arcs with flat timing of the block within 6.4 ps on
+an earlier layout. On the release layout the ports still match within
+0.6 ps, and the arcs are within 5.1 ps except the hold arcs of
+``ahb_hready``, ``ahb_hsel`` and ``ahb_htrans`` at slow, where the view
+asks 31.7 ps more hold time than flat timing does (run 016).
 
-``clk`` (130 MHz) and ``hclk`` (65 MHz) are asynchronous to each other.
-The clock tree inside the macro is built to an insertion of at most
-2.7 ns at the slow corner, and the port registers lie within 0.3 ns of
-their mean arrival, so the ADC macro's and the DMA's port registers can be
-balanced against that mean. Port budgets (3.1 ns in on the ADC bus, 3.8 ns
-out on the results, 7.0 ns both ways on AHB-Lite) count from it.
+Pins
+----
 
-``rst_n`` may be asserted at any time and must stay low for at least 16
-``clk`` cycles. ``hresetn`` must be released synchronously to ``hclk``
-and stay low for at least 8 ``hclk`` cycles. Either reset may be applied
-alone.
+Every signal pin is a 0.72 um stub at the die edge. Positions are pin
+centres in um from the die's lower-left corner, bit 0 first, so a bus
+counts up the edge (west and east) or to the east (south). The LEF holds
+every pin's exact shape.
 
-Power
------
+=============================== ===== ====== =============== ========================= ======= =====================
+Pins                            Dir   Side   Layer           Position (um)             Clock   Budget
+=============================== ===== ====== =============== ========================= ======= =====================
+``adc_valid``, ``adc_sweep``    in    west   Metal3          y 834.54, 837.06          clk     3.1 ns in
+``adc_beat_i[13:0]``            in    west   Metal3          y 839.58 to 872.34        clk     3.1 ns in
+``adc_beat_q[13:0]``            in    west   Metal3          y 874.86 to 907.62        clk     3.1 ns in
+``adc_aux_i[13:0]``             in    west   Metal3          y 910.14 to 942.90        clk     3.1 ns in
+``adc_aux_q[13:0]``             in    west   Metal3          y 945.42 to 978.18        clk     3.1 ns in
+``res_valid``                   out   east   Metal3          y 825.72                  clk     3.8 ns out
+``res_data[63:0]``              out   east   Metal3          y 828.24 to 987.00        clk     3.8 ns out
+``ahb_hsel``                    in    south  Metal2          x 1410.24                 hclk    7.0 ns in
+``ahb_haddr[15:0]``             in    south  Metal2, Metal4  x 1411.20 to 1425.60      hclk    7.0 ns in
+``ahb_htrans[1:0]``             in    south  Metal2, Metal4  x 1426.56, 1427.52        hclk    7.0 ns in
+``ahb_hwrite``                  in    south  Metal4          x 1428.48                 hclk    7.0 ns in
+``ahb_hsize[2:0]``              in    south  Metal2, Metal4  x 1429.44 to 1431.36      hclk    7.0 ns in
+``ahb_hwdata[31:0]``            in    south  Metal2, Metal4  x 1432.32 to 1462.08      hclk    7.0 ns in
+``ahb_hready``                  in    south  Metal4          x 1463.04                 hclk    7.0 ns in
+``ahb_hrdata[31:0]``            out   south  Metal2, Metal4  x 1464.00 to 1493.76      hclk    7.0 ns out
+``ahb_hreadyout``               out   south  Metal2          x 1494.72                 hclk    7.0 ns out
+``ahb_hresp``                   out   south  Metal4          x 1495.68                 hclk    7.0 ns out
+``clk``                         in    south  Metal2          x 1496.64                 \-      \-
+``rst_n``                       in    south  Metal4          x 1497.60                 none    7.692 ns to its synchronizer
+``hclk``                        in    south  Metal2          x 1498.56                 \-      \-
+``hresetn``                     in    south  Metal4          x 1499.52                 hclk    7.0 ns in
+``scan_en``                     in    south  Metal2          x 1500.48                 clk     1.923 ns in
+``scan_mode``                   in    south  Metal4          x 1501.44                 clk     1.923 ns in
+``scan_in[15:0]``               in    south  Metal2, Metal4  x 1502.40 to 1516.80      clk, hclk  1.923 or 3.846 ns in
+``scan_out[15:0]``              out   south  Metal2, Metal4  x 1517.76 to 1532.16      clk, hclk  1.923 or 3.846 ns out
+=============================== ===== ====== =============== ========================= ======= =====================
 
-The supplies are ``VDD`` and ``VSS`` on TopMetal1 straps. TopMetal2 is
-left empty for the chip's grid, which joins the straps with its own vias.
-The macro's own static IR drop is budgeted at 3% per rail, so the chip's
-share comes on top of it.
+A budget is the time that the block leaves to the outside, counted from
+the block's mean clock arrival at its registers (the next section). The
+pins of a bus step by 2.52 um on the west and east edges and by 0.96 um
+on the south edge, where Metal2 and Metal4 alternate. Chains 0 to 14 of
+the scan ports are on clk and chain 15 on hclk. In shift mode every port
+has 10 ns of a 40 ns period.
+
+Clock arrival
+-------------
+
+The ADC macro's and the DMA's port registers should be balanced against
+the block's mean clock arrival. Arrivals are in ns from the clock pin,
+with the 5% derates, over all of a clock's registers and over the port
+registers alone:
+
+======== ========================= ================== =========================
+Corner   clk, 18,388 registers     clk, 124 port      hclk, 90 registers
+         (early, late, mean)       registers (mean)   (early, late, mean)
+======== ========================= ================== =========================
+slow     2.234, 2.469, 2.352       2.359              0.336, 0.372, 0.354
+typical  1.452, 1.605, 1.528       1.525              0.213, 0.236, 0.225
+fast     1.003, 1.109, 1.056       1.058              0.143, 0.158, 0.151
+======== ========================= ================== =========================
+
+The slow and fast rows are written into the hand-off constraints. The
+typical row was read in the same way from the typical SPEF of
+``make views`` with the kit's typical Liberty, in a session of its own.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are pins on TopMetal1 straps that run north to south
+over the whole core:
+
+====== ========= =========== =============================== ===============
+Net    Straps    Width       Pitch                           First centre
+====== ========= =========== =============================== ===============
+VSS    50        4.0 um      50 um (25 um to the other net)  x = 30.16 um
+VDD    50        4.0 um      50 um (25 um to the other net)  x = 55.16 um
+====== ========= =========== =============================== ===============
+
+The VSS straps run from y = 22.05 to 1,792.35 um and the VDD straps from
+y = 22.46 to 1,791.94 um. The chip's TopMetal2 grid joins them from above
+with TopVia2 wherever its stripes cross them, so horizontal TopMetal2
+stripes suit best. The block puts no shape on TopMetal2, which leaves the
+whole layer to the chip. The chip's stripes over the block must keep the
+kit's rule TM2.bR: two TopMetal2 lines at least 5.0 um apart where one is
+wider than 5.0 um and they run side by side for more than 50 um.
+
+The block draws 238 mW at 130 MHz on the workload at the typical corner
+(run 016). Its own static IR drop, with ideal supplies on every strap, is
+0.38% (4.6 mV) on VDD and 0.04% on VSS (run 016). The budget is 3% per rail inside the block, so the chip's
+grid and package get the rest of the total drop budget.
+
+Resets
+------
+
+Both resets are active low and independent. ``rst_n`` is asynchronous and
+must stay low for at least 16 clk cycles. ``hresetn`` must stay low for at
+least 8 hclk cycles and be released on hclk. Either may be applied alone.
+
+After ``rst_n`` rises, let r be the first clk edge with it high. ADC
+samples count from edge r + 2 and the first record opens at the next sweep
+mark. Let k be the first hclk edge after clk edge r + 2: a transfer whose
+address phase is at hclk edge k + 2 or later is served, and an earlier one
+gets ERROR. With hclk at half the clk rate, k + 2 is the third or fourth
+hclk edge after r. After ``hresetn`` rises, a transfer at the first hclk
+edge with it high is served. The interface document (Resets) gives the
+outcome of a transfer that a reset cuts in each phase.
+
+Scan
+----
+
+The layout flow replaces every flip-flop outside the synchronizers' first
+stages with its scan twin and stitches 16 chains by location. Chains 0 to
+14 are clocked by clk and hold 1,140 or 1,141 flip-flops each at
+placement, and the fanout clones added with the clock tree join them.
+Chain 15 holds the 88 flip-flops on hclk. Every chain shifts on the rising
+edge of its own clock at 25 MHz (40 ns) with ``scan_en`` and ``scan_mode``
+both high. ``scan_mode`` also takes the compute reset synchronizer out of
+the way and opens every clock gate, so ``rst_n`` reaches the registers
+directly. Each ``scan_out`` is the AND of its chain's last flip-flop and
+``scan_mode``, so it is 0 in functional operation. Hold ``scan_en`` and
+``scan_mode`` at 0 outside test. The project's scan check shifts a pattern
+through all 16 chains of the routed netlist.
 
 Firmware
 --------
 
 Results are matched to sweeps by a fixed offset. The trailer of a sweep
-leaves exactly ``LATENCY`` clk cycles after the record's commit, which is
-``LATENCY`` plus the front end's latency after the ADC sample of the
-sweep's last point (see the interface document, Records). Every gate
-result carries its sweep number as well.
+leaves exactly 2,160 clk cycles (``LATENCY``) after the sweep's record
+commits, which is 2,160 plus the front end's latency after the ADC sample
+of the sweep's last point (see the interface document, Records). Every
+gate result carries its sweep number as well.
+
+Not verified
+------------
+
+- The kit's extra DRC rules were not run. A release run of over 10,000
+  cells leaves them out, so only the main, back-end and well rules ran.
+- The inside of the SRAM macros was not checked. DRC and LVS see them as
+  the kit's black boxes, with their pins and the spacing to their metal
+  checked.
+- Metal density and fill were not checked. The chip's fill must cover the
+  block.
+- No Liberty view exists for the typical corner or for shift mode, and
+  the ``rst_n`` arcs of the views are not compared with flat timing.
+- The abstract's obstructions were checked against the pins by the
+  project's own LEF check, not by a top-level router.
