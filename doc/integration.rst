@@ -143,7 +143,8 @@ Resets
 
 Both resets are active low and independent. ``rst_n`` is asynchronous and
 must stay low for at least 16 clk cycles. ``hresetn`` must stay low for at
-least 8 hclk cycles and be released on hclk. Either may be applied alone.
+least 8 hclk cycles and be released on hclk. Either may be applied alone,
+and both clocks must keep running while either is low.
 
 After ``rst_n`` rises, let r be the first clk edge with it high. ADC
 samples count from edge r + 2 and the first record opens at the next sweep

@@ -351,6 +351,10 @@ Reset       Minimum   Effect
                       keeps processing sweeps and sending results.
 =========== ========= =====================================================
 
+Both clocks must keep running while either reset is low. With ``clk``
+stopped during ``hresetn``, the bus side can take a stale acknowledge
+after the release and answer the first read with stale data.
+
 ``rst_n`` is applied asynchronously and released through a two-stage
 synchronizer. If ``rst_n`` is first seen high at edge r, ADC samples are
 accepted from edge r + 2 on. A sweep in progress when ``rst_n`` rises
