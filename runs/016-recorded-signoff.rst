@@ -79,5 +79,17 @@ fast (largest difference 5.1 ps) and failed at slow on three hold arcs:
 time in the slow view than flat timing gives. The view is the more
 pessimistic side there. Every other arc was within 5.1 ps.
 
+These three inputs meet at the AND-OR gate in front of
+``u_host.u_bus.request_address[3]``, whose A1 and B2 inputs carry one net
+and its inverse (through a repair buffer). The layout tool, which writes
+the view, times two inputs of one gate that carry the same signal as
+switching together, which shortens their early delay (0.092 against
+0.119 ns for A1 to Y), while the timer of the comparison and of sign-off
+takes the table delay. With that setting off, the layout tool's own flat
+timing gives the comparison's figures, and with it on, flat timing in the
+layout tool agrees with the view within 0.1 ps on every hold arc at both
+corners. The view's most optimistic hold figure against the comparison is
+0.7 ps (``adc_beat_i[3]`` at slow).
+
 Not run: the kit's extra DRC rules (a release of over 10,000 cells leaves
 them out) and metal density.
