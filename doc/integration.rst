@@ -160,13 +160,13 @@ Scan
 
 The layout flow replaces every flip-flop outside the synchronizers' first
 stages with its scan twin and stitches 16 chains by location. Chains 0 to
-14 are clocked by clk and hold 1,140 or 1,141 flip-flops each at
-placement, and the fanout clones added with the clock tree join them.
+14 are clocked by clk and hold 1,141 to 1,365 flip-flops each, with the
+fanout clones of the clock stage threaded in (run 017 has each length).
 Chain 15 holds the 88 flip-flops on hclk. Every chain shifts on the rising
 edge of its own clock at 25 MHz (40 ns) with ``scan_en`` and ``scan_mode``
-both high. ``scan_mode`` also takes the compute reset synchronizer out of
-the way and opens every clock gate, so ``rst_n`` reaches the registers
-directly. Each ``scan_out`` is the AND of its chain's last flip-flop and
+both high. ``scan_en`` also opens every clock gate, and ``scan_mode``
+takes the compute reset synchronizer out of the way, so ``rst_n`` reaches
+the registers directly. Each ``scan_out`` is the AND of its chain's last flip-flop and
 ``scan_mode``, so it is 0 in functional operation. Hold ``scan_en`` and
 ``scan_mode`` at 0 outside test. The project's scan check shifts a pattern
 through all 16 chains of the routed netlist.
