@@ -116,33 +116,6 @@ area in mm2.
      - 1 (40 after repair's incremental route)
      - 0
      - 2.11
-   * - 018 hand-off constraints against sign-off's port slacks
-     - 1710ed6
-     - hand-off views, sign-off slack check
-     - +0.165
-     - 0
-     - +0.040
-     - \-
-     - \-
-     - \-
-   * - 019 corner parasitics and Liberty views against flat timing
-     - 1710ed6
-     - hand-off views
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-   * - 020 abstract check and committed views
-     - 1710ed6
-     - hand-off views
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
    * - 012 twiddle table padding
      - b644aec and changes
      - global route
@@ -179,3 +152,48 @@ area in mm2.
      - 0 (0 after repair)
      - 0
      - 2.12
+   * - 016 recorded sign-off of the closing layout
+     - 7fac006 (layout), 90e7bcf (views)
+     - GDS, whole sign-off, SIGNOFF PASS, --record
+     - +0.317
+     - 0
+     - +0.109 (fast)
+     - 0 (0 after repair)
+     - 0
+     - 2.12
+   * - 017 release: make signoff from a clean checkout, then --release
+     - 2f26516
+     - GDS, views, whole sign-off, own checks, release bars
+     - +0.317
+     - 0
+     - +0.109 (fast)
+     - 0 (0 after repair)
+     - 0
+     - 2.12
+   * - 018 hand-off constraints against sign-off's port slacks
+     - 1710ed6
+     - hand-off views, sign-off slack check
+     - +0.165
+     - 0
+     - +0.040
+     - \-
+     - \-
+     - \-
+   * - 019 corner parasitics and Liberty views against flat timing
+     - 1710ed6
+     - hand-off views
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 020 abstract check and committed views
+     - 1710ed6
+     - hand-off views
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
