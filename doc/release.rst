@@ -64,7 +64,7 @@ Known limits
 - The kit's extra DRC rules and metal density were not checked, and the
   SRAM macros are checked only at their pins and edges.
 - Sign-off's comparison of the synthesized netlist with the RTL rests on
-  20,000 random cycles for 2,085 of its 57,834 compare points (the
+  20,000 random cycles for 2,085 of its 57,834 compare points (among them the
   transform's twiddle multipliers), not on a proof (run 017).
 - Three mutants survive. Each is argued in the testbench's README as not
   visible at the ports.

@@ -22,8 +22,9 @@ The picture is the routed layout of Release 1.0 (run 015).
 Release 1.0 is the commit tagged `v1.0`, which adds the release note
 (`doc/release.rst`). Its layout was made by the flow of commit 7fac006
 (run 015) and its hand-off views at commit 90e7bcf. Later commits up to
-the tag change only documents, run records and `tools/README.rst`, none
-of which a build reads. The figures below come from the recorded sign-off
+the tag change only documents, run records, the recorded sign-off
+figures (`runs/signoff.csv`) and `tools/README.rst`, none of which a
+build reads. The figures below come from the recorded sign-off
 of that layout (run 016) and from `make signoff` and
 `signoff run signoff/ofdr.toml --release` on a clean checkout (run 017);
 the project's own checks ran in the same `make signoff`.
@@ -75,7 +76,7 @@ Open:
   in run 014, so a change to the netlist or placement can bring it back.
   The route check in CI fails on it.
 - Sign-off's comparison of the synthesized netlist with the RTL rests
-  on 20,000 random cycles for 2,085 of its 57,834 compare points (the
+  on 20,000 random cycles for 2,085 of its 57,834 compare points (among them the
   transform's twiddle multipliers), not on a proof (run 017).
 - Three mutants survive, each argued in `tb/README.rst` as not visible at
   the ports.
