@@ -42,6 +42,19 @@ check holds the LEF and the Liberty views to each rebuild.
 The committed files follow the layout and must be written again from each
 final layout with ``make views`` and then ``make views-update``.
 
-Not checked: the LEF against the GDS (sign-off's own ``lef`` check covers
-that), antenna figures in the LEF, and the SDC by ``rebuilt``. The
-``rebuilt`` check itself was not run here.
+Not checked: the LEF against the GDS, antenna figures in the LEF, and the
+SDC by ``rebuilt`` at the time of this run (see below). The ``rebuilt``
+check itself was not run here.
+
+Later, at commit 6b27cd5, the abstract's obstructions were cut back from
+the pins. The layout tool writes one obstruction over the whole die on
+each layer from Metal1 to TopMetal1, which also covers every signal pin
+and both supplies' TopMetal1 straps, so a top-level router could find the
+pins blocked. ``flow/views_obstruct.py`` now rewrites each layer's
+obstruction as the die less that layer's pin shapes, and the LEF check
+fails where a pin shape lies under an obstruction. A third damaged copy,
+with the whole-die obstructions put back, joined the demonstration, which
+it failed with 64, 123, 64 and 100 covered pin shapes on Metal2, Metal3,
+Metal4 and TopMetal1. The hand-off SDC went under ``rebuilt`` at commit
+0eef31a, and sign-off's ``rebuilt`` check passed on the closing layout in
+runs 016 and 017.
