@@ -3,7 +3,7 @@ Release 1.0
 
 Release 1.0 is the first hand-off of the ofdr macro: one gate lane
 (``LANES`` = 1), 1,024 points a sweep at 130 MHz, and results 2,160 clk
-cycles after each record commits. It is the commit tagged ``v1.0``.
+cycles after each record commits. It is commit 20d15f7, tagged ``v1.0``.
 
 Contents
 --------

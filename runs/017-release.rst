@@ -91,3 +91,10 @@ commit 862b4f5, failed its mutants check once because the sign-off
 command could not start one bench run ("Text file busy"). The same
 check passed in runs 016 and 017 and in every ``make test`` since.
 Nothing else in that run failed.
+
+Repeated at the release commit 20d15f7 (tag ``v1.0``), which differs from
+2f26516 only in documents, run records and ``tools/README.rst``, from a
+fresh checkout beside the specification's lock: ``make signoff`` in
+20 min 20 s gave ``SIGNOFF PASS ofdr: 31 passed; not applicable: frozen,
+levels, faults`` and every own check passed, and ``--release`` in
+18 min 15 s gave the same verdict, with the same figures.

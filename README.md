@@ -19,15 +19,17 @@ The picture is the routed layout of Release 1.0 (run 015).
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, which adds the release note
-(`doc/release.rst`). Its layout was made by the flow of commit 7fac006
+Release 1.0 is commit 20d15f7 (tag `v1.0`), described in the release
+note (`doc/release.rst`). Its layout was made by the flow of commit 7fac006
 (run 015) and its hand-off views at commit 90e7bcf. Later commits up to
 the tag change only documents, run records, the recorded sign-off
 figures (`runs/signoff.csv`) and `tools/README.rst`, none of which a
 build reads. The figures below come from the recorded sign-off
 of that layout (run 016) and from `make signoff` and
-`signoff run signoff/ofdr.toml --release` on a clean checkout (run 017);
-the project's own checks ran in the same `make signoff`.
+`signoff run signoff/ofdr.toml --release` on a clean checkout of
+2f26516 and again of 20d15f7 (run 017); the project's own checks ran in
+the same `make signoff`. Commits after 20d15f7 change only run records
+and this README.
 
 ## Targets and results
 
