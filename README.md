@@ -28,8 +28,8 @@ build reads. The figures below come from the recorded sign-off
 of that layout (run 016) and from `make signoff` and
 `signoff run signoff/ofdr.toml --release` on a clean checkout of
 2f26516 and again of 20d15f7 (run 017); the project's own checks ran in
-the same `make signoff`. Commits after 20d15f7 change only run records
-and this README.
+the same `make signoff`. Commits after 20d15f7 change only run records,
+this README and the release note.
 
 ## Targets and results
 
