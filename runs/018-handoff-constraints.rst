@@ -6,8 +6,8 @@ Layout: the base layout of b644aec. Views from ``make views-write`` at
 check alone on the same layout.
 
 The functional SDC counts every port budget from the mean clock arrival at
-the registers, through the sign-off command's own helper, which no
-integrator has. The hand-off SDC of each mode is now plain SDC, written per
+the registers, through a procedure that the sign-off command's own SDC
+file defines, which no integrator has. The hand-off SDC of each mode is now plain SDC, written per
 corner with the arrivals as figures. For the budgets to mean what sign-off
 means by them, an input's ``-max`` delay is its budget after the late mean
 arrival, an output's is its budget less the late mean arrival, and the
