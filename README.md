@@ -33,27 +33,27 @@ this README and the release note.
 
 ## Targets and results
 
-| Target | Limit | Result | Run |
+| Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| Results bit-exact to the model | every word | 10 of 10 bench runs pass | sign-off bench, runs 016, 017 |
-| Throughput | 1,024 cycles a sweep | 1,024 | bench `workload`, runs 016, 017 |
-| Latency, commit to trailer | at most 2,200, equal in every run | 2,160 in every run | sign-off bench, runs 016, 017 |
-| Coverage | 90% lines and branches | 99.4% lines, 99.3% branches | sign-off coverage, runs 016, 017 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off mutants, runs 016, 017 |
-| Compute clock, slow corner, 5% OCV | 7.692 ns, 0.25 ns uncertainty | setup +0.317 ns, hold +0.109 ns, worst of both modes at slow, typical and fast | sign-off slack, runs 016, 017 |
-| Clock insertion, slow corner | at most 2.7 ns | 2.352 ns mean (sign-off), 2.416 ns latest register (own check) | runs 016, 017 |
-| Port registers about their mean | 0.3 ns | 0.073 ns (clk), 0.004 ns (hclk) at slow | sign-off clocks, runs 016, 017 |
-| Static IR drop | 3% per rail | 0.38% (4.6 mV) VDD, 0.04% VSS | sign-off ir, runs 016, 017 |
-| Power at the workload, typical | none | 238 mW | sign-off power, runs 016, 017 |
-| Stage balance, transform and lane | 1.5 ns | 1.279 ns largest gap | own stage check, run 017 |
-| Datapath fanout, routed | 24 sinks | 20 | own fanout check, run 017 |
-| Global routing | no overflow | 0 at the first route and after every repair | route check, run 015 |
-| DRC, LVS | no marker | 0 DRC markers (main rules), LVS clean, 0 router markers | sign-off decks, runs 016, 017 |
-| Die | 4,600,000 um2, aspect 1.39 to 1.41 | 2,533.6 x 1,812.8 um, 4,592,910 um2, 1.398 | sign-off goals, runs 016, 017 |
-| Starting utilization | 63% | 62.9% | floorplan check, run 015 |
-| TopMetal2 | empty, TM2.bR | no shape | own TopMetal2 check, run 017 |
-| Hand-off SDC against sign-off | 10 ps | 0.6 ps largest port-slack difference | views-ports, run 016 |
-| Liberty views against flat timing | 20 ps | 5.1 ps, except three hold arcs at slow (31.7 ps, the view the more pessimistic) | views-arcs, run 016 |
+| Results bit-exact to the model | every word | 10 of 10 bench runs pass | sign-off bench, run 016 at 90e7bcf, run 017 at 20d15f7 |
+| Throughput | 1,024 cycles a sweep | 1,024 | bench `workload`, run 016 at 90e7bcf, run 017 at 20d15f7 |
+| Latency, commit to trailer | at most 2,200, equal in every run | 2,160 in every run | sign-off bench, run 016 at 90e7bcf, run 017 at 20d15f7 |
+| Coverage | 90% lines and branches | 99.4% lines, 99.3% branches | sign-off coverage, run 016 at 90e7bcf, run 017 at 20d15f7 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off mutants, run 016 at 90e7bcf, run 017 at 20d15f7 |
+| Compute clock, slow corner, 5% OCV | 7.692 ns, 0.25 ns uncertainty | setup +0.317 ns, hold +0.109 ns, worst of both modes at slow, typical and fast | sign-off slack, run 016 at 90e7bcf, run 017 at 20d15f7 |
+| Clock insertion, slow corner | at most 2.7 ns | 2.352 ns mean (sign-off), 2.416 ns latest register (own check) | run 016 at 90e7bcf, run 017 at 20d15f7 |
+| Port registers about their mean | 0.3 ns | 0.073 ns (clk), 0.004 ns (hclk) at slow | sign-off clocks, run 016 at 90e7bcf, run 017 at 20d15f7 |
+| Static IR drop | 3% per rail | 0.38% (4.6 mV) VDD, 0.04% VSS | sign-off ir, run 016 at 90e7bcf, run 017 at 20d15f7 |
+| Power at the workload, typical | none | 238 mW | sign-off power, run 016 at 90e7bcf, run 017 at 20d15f7 |
+| Stage balance, transform and lane | 1.5 ns | 1.279 ns largest gap | own stage check, run 017 at 20d15f7 |
+| Datapath fanout, routed | 24 sinks | 20 | own fanout check, run 017 at 20d15f7 |
+| Global routing | no overflow | 0 at the first route and after every repair | route check, run 015 at 7fac006 |
+| DRC, LVS | no marker | 0 DRC markers (main rules), LVS clean, 0 router markers | sign-off decks, run 016 at 90e7bcf, run 017 at 20d15f7 |
+| Die | 4,600,000 um2, aspect 1.39 to 1.41 | 2,533.6 x 1,812.8 um, 4,592,910 um2, 1.398 | sign-off goals, run 016 at 90e7bcf, run 017 at 20d15f7 |
+| Starting utilization | 63% | 62.9% | floorplan check, run 015 at 7fac006 |
+| TopMetal2 | empty, TM2.bR | no shape | own TopMetal2 check, run 017 at 20d15f7 |
+| Hand-off SDC against sign-off | 10 ps | 0.6 ps largest port-slack difference | views-ports, run 016 at 90e7bcf |
+| Liberty views against flat timing | 20 ps (aim) | 5.1 ps, except three hold arcs at slow: 31.7 ps, missed (the view the more pessimistic) | views-arcs, run 016 at 90e7bcf |
 
 ## State
 
