@@ -60,7 +60,9 @@ this README and the release note.
 Signed off: the recorded run on the release layout (run 016) and
 `make signoff` from a clean checkout (run 017) gave SIGNOFF PASS, every
 own check passed, and the release bars (`--release`) passed (run 017).
-`signoff/pending` and `tb/pending` hold nothing.
+No sign-off check fails, so `tb/pending` does not exist and
+`signoff/pending` holds one row of the project's own: the Liberty arc
+miss below, with its figure.
 
 Open:
 
