@@ -93,3 +93,10 @@ corners. The view's most optimistic hold figure against the comparison is
 
 Not run: the kit's extra DRC rules (a release of over 10,000 cells leaves
 them out) and metal density.
+
+The typical row of the clock arrivals in the integration notes was read on
+the same layout in a session of its own: the typical SPEF that
+``make views`` extracts, the kit's typical Liberty, and ``flow/views_sdc.tcl``
+with the corner set to typical. It gave a mean of 1.528 ns for clk
+(1.525 ns at the 124 port registers) and 0.225 ns for hclk, which matches
+sign-off's typical figures of this run (1.528 and 0.225 ns).

@@ -197,3 +197,21 @@ area in mm2.
      - \-
      - \-
      - \-
+   * - 021 release bars on the base layout (failed: sign-off could not start a mutant bench run)
+     - 862b4f5
+     - GDS, views, whole sign-off with --release, SIGNOFF FAIL
+     - +0.165
+     - 0
+     - +0.040
+     - 1 (40 after repair's incremental route)
+     - 0
+     - 2.11
+   * - 022 bound checkers in the sign-off bench (failed: the bench may not reach inside)
+     - 83292bd and a changed file list
+     - bench, coverage, mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
