@@ -110,7 +110,8 @@ fast     1.003, 1.109, 1.056       1.058              0.143, 0.158, 0.151
 
 The slow and fast rows are written into the hand-off constraints. The
 typical row was read in the same way from the typical SPEF of
-``make views`` with the kit's typical Liberty, in a session of its own.
+``make views`` with the kit's typical Liberty, in a session of its own
+(run 016).
 
 Supplies
 --------
