@@ -1,6 +1,6 @@
 # ofdr block: synthesis, layout, views and sign-off
 
-LANES ?= 1
+LANES ?= 3
 
 PDK_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist

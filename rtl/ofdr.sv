@@ -1,6 +1,6 @@
 // OFDR interrogator DSP, hardened level ofdr
 module ofdr #(
-  parameter int LANES = 1
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
