@@ -16,7 +16,7 @@ import waveforms
 from case_files import write_case
 from ofdr_model import (ADDRESS_COMMIT, ADDRESS_CONTROL, ADDRESS_FREEZE, ADDRESS_GATE, ADDRESS_REJECT,
                         ADDRESS_SPECTRUM, ADDRESS_STATUS, GATE_STRIDE, MAX_GATE_START, ROOT, SPECTRUM_STRIDE,
-                        Model, ModelError, Scenario, Transfer, effect_range, hclk_to_clk, transfer_windows)
+                        Model, ModelError, Scenario, Transfer, check_table, effect_range, hclk_to_clk, transfer_windows)
 
 CASES = ROOT / "tests" / "cases"
 ENABLE = 1 << 31
@@ -771,14 +771,17 @@ def host(model):
             edge += 1
     shift = power_shift(model, records[0], [s for t in tables for s in t if s <= 992])
     write_and_read(run, run.clear_edge(run.bus_free()), ADDRESS_CONTROL, shift)
-    commit_edge = run.commit(run.bus_free(), range(lanes))
-    target = next(b for b in boundaries if b > commit_edge + 400)
+    # The commit follows a boundary, so that no boundary falls among the
+    # transfers queued behind it while it is pending.
+    after_boundary = next(b for b in boundaries if b > run.bus_free()) + 2
+    commit_edge = run.commit(after_boundary, range(lanes))
+    target = next(b for b in boundaries if b > commit_edge)
     for address in (ADDRESS_COMMIT, ADDRESS_STATUS):
         run.read(commit_edge + 1, address)
     for lane in range(lanes):
         run.read(commit_edge + 1, ADDRESS_REJECT + 4 * lane)
-    run.write(commit_edge + 1, ADDRESS_COMMIT, 1 << 1)
-    run.write(commit_edge + 1, run.gate_address(1, 2), ENABLE | 300)
+    run.write(commit_edge + 1, ADDRESS_COMMIT, 1 << (lanes - 1))
+    run.write(commit_edge + 1, run.gate_address(lanes - 1, 2), ENABLE | 300)
     run.write(commit_edge + 1, ADDRESS_COMMIT, 1)
     check(transfer_windows(run.host, lanes)[-1][1] < target - 2, "host: pending checks reach the boundary")
     after = run.clear_edge(target + 1)
@@ -791,9 +794,14 @@ def host(model):
     write_and_read(run, run.clear_edge(later + 1), ADDRESS_CONTROL, shift + 1)
     run.notes.append(f"power shift {shift}, then {shift + 1} from the boundary after edge {later}")
 
-    # freeze lane 0 and read its whole spectrum memory once it is stable
+    if lanes > 1:
+        pending_lanes(run, boundaries, tables)
+        status_bits(run, boundaries)
+
+    # freeze every lane and read each lane's spectra once they are stable
     freeze_edge = run.clear_edge(run.bus_free())
-    run.write(freeze_edge, ADDRESS_FREEZE, 1)
+    every_lane = (1 << lanes) - 1
+    run.write(freeze_edge, ADDRESS_FREEZE, every_lane)
     run.read(freeze_edge + 1, ADDRESS_FREEZE)
     frozen_at = next(r for r in records if r.boundary > freeze_edge)
     previous = records[records.index(frozen_at) - 1]
@@ -801,9 +809,64 @@ def host(model):
     run.read(edge, ADDRESS_STATUS)
     for word in range(numerics.GATE_POINTS * 16):
         run.read(edge, ADDRESS_SPECTRUM + 4 * word)
-    run.notes.append(f"lane 0 frozen from sweep {frozen_at.sweep}; its memory holds sweep {previous.sweep}")
+    for lane in range(1, lanes):
+        for entry, _ in check_table(run.shadow[lane])[0]:
+            for word in range(16):
+                run.read(edge, ADDRESS_SPECTRUM + lane * SPECTRUM_STRIDE + 4 * (16 * entry + word))
+    run.notes.append(f"every lane frozen from sweep {frozen_at.sweep}; the memories hold sweep {previous.sweep}, "
+                     "lane 0 read whole, the other lanes at the words of their enabled entries")
     check(transfer_windows(run.host, lanes)[-1][2] < records[-1].trailer_edge, "host: add sweeps for the readout")
     return run
+
+
+def pending_lanes(run, boundaries, tables):
+    """Commits and GATE writes on the free lanes while lane 0 has a commit
+    pending, each write read back, all between two boundaries."""
+    lanes = run.lanes
+    edge = next(b for b in boundaries if b > run.bus_free()) + 2
+    target = next(b for b in boundaries if b > edge)
+    entry_0 = len(tables[0]) - 1 if len(tables[0]) < numerics.GATE_POINTS else 10
+    run.write(edge, ADDRESS_COMMIT, 1)
+    run.write(edge, run.gate_address(0, entry_0), ENABLE | 512)
+    run.read(edge, run.gate_address(0, entry_0))
+    for lane in range(1, lanes):
+        entry = len(tables[lane])
+        value = ENABLE | (900 - 40 * lane)
+        run.write(edge, run.gate_address(lane, entry), value)
+        run.shadow[lane][entry] = value
+        run.read(edge, run.gate_address(lane, entry))
+        run.write(edge, ADDRESS_COMMIT, (1 << lane) | 1)
+        run.read(edge, ADDRESS_COMMIT)
+        run.write(edge, ADDRESS_COMMIT, 1 << lane)
+        run.read(edge, ADDRESS_STATUS)
+        run.write(edge, run.gate_address(lane, entry), ENABLE | 1)
+        run.read(edge, run.gate_address(lane, entry))
+    for lane in range(lanes):
+        run.read(edge, ADDRESS_REJECT + 4 * lane)
+    check(transfer_windows(run.host, lanes)[-1][2] < target - 2, "host: pending lanes reach the boundary")
+    after = run.clear_edge(target + 1)
+    run.read(after, ADDRESS_COMMIT)
+    run.read(after, ADDRESS_STATUS)
+    run.notes.append(f"lane 0 pending from edge {edge}: GATE and COMMIT writes of the other lanes are taken, "
+                     f"those of lane 0 refused, until the boundary at edge {target}")
+
+
+def status_bits(run, boundaries):
+    """STATUS with one lane pending and another frozen, each lane in turn,
+    read before and after the boundary that takes them."""
+    lanes = run.lanes
+    for step in range(lanes):
+        edge = next(b for b in boundaries if b > run.bus_free()) + 2
+        target = next(b for b in boundaries if b > edge)
+        frozen = 1 << step
+        pending = 1 << ((step + 1) % lanes)
+        run.write(edge, ADDRESS_FREEZE, frozen)
+        run.write(edge, ADDRESS_COMMIT, pending)
+        run.read(edge, ADDRESS_STATUS)
+        check(transfer_windows(run.host, lanes)[-1][2] < target - 2, "host: STATUS steps reach the boundary")
+        run.read(run.clear_edge(target + 1, address=ADDRESS_STATUS), ADDRESS_STATUS)
+    run.write(run.clear_edge(run.bus_free()), ADDRESS_FREEZE, 0)
+    run.notes.append("STATUS read with lane k frozen and lane k + 1 pending, for each lane k in turn")
 
 
 def boundary(model):
