@@ -2,7 +2,7 @@
 
 import pathlib
 
-from ofdr_model import Scenario, Transfer
+from ofdr_model import HANDOVER_LIMIT, Scenario, Transfer
 
 SAMPLE_MASK = (1 << 14) - 1
 
@@ -51,6 +51,7 @@ def write_case(folder, scenario, outcome, constants, notes=()):
     meta += outcome.commit_lines
     meta.append(f"latency {constants['LATENCY']}")
     meta.append(f"frontend_latency {constants['FRONTEND_LATENCY']}")
+    meta.append(f"handover_limit {HANDOVER_LIMIT}")
     meta += [f"note {note}" for note in list(notes) + outcome.notes]
     (folder / "meta.txt").write_text("\n".join(meta) + "\n")
 

@@ -151,11 +151,15 @@ class Run:
 # signal shapes
 
 def lane_starts(lanes):
-    """Dense tables: lane k's gates start at 32 i + offset_k."""
+    """Dense tables: lane k's gates start at 32 i + offset_k, and every
+    lane's last gate at 992, so that the last results of all lanes are ready
+    at the same edge and meet at the arbiter."""
     offsets = [0, 11, 21, 6][:lanes]
     tables = []
     for offset in offsets:
-        tables.append([32 * i + offset for i in range(32) if 32 * i + offset <= 992])
+        starts = [32 * i + offset for i in range(32) if 32 * i + offset <= MAX_GATE_START]
+        starts[-1] = MAX_GATE_START
+        tables.append(starts)
     return tables
 
 
@@ -389,6 +393,10 @@ REVIEW_TABLES = [[0] * 32, [992, 0, 32], [100, 50, 90], [900, 100, 132], [1000]]
 # order than the four in turn would then mix up the words of two gates.
 SPACED_TABLE = [33 * i for i in range(31)]
 
+# The same 16 gates on every lane, the last at 992: all lanes' results are
+# ready at the same edge 16 times a sweep, and the arbiter serves them in turn.
+ALIGNED_TABLE = [64 * i + 32 for i in range(16)]
+
 
 def tables_run(model):
     run = Run("tables", model, 4)
@@ -402,6 +410,8 @@ def tables_run(model):
     rounds = []
     for first in range(0, len(all_tables), lanes):
         rounds.append(all_tables[first:first + lanes])
+    if lanes > 1:
+        rounds.append([ALIGNED_TABLE] * lanes)
     bins = sorted({s + 16 for t in REVIEW_TABLES for s in t} | {1008, 16})
     background = [waveforms.Grating(b, 900.0, run.random.uniform(150, 870), 50.0, run.random.uniform(0, 6.28))
                   for b in bins if b not in (16, 1008)]
@@ -456,8 +466,8 @@ def tables_run(model):
         check(run.bus_free() < boundaries[2 * number], f"tables: round {number} is late")
         for lane in range(len(tables)):
             run.read(run.bus_free(), ADDRESS_REJECT + 4 * lane)
-    run.notes.append(f"review tables and gates 33 bins apart in {len(rounds)} rounds of {lanes} lanes, "
-                     "two sweeps a round")
+    run.notes.append(f"review tables, gates 33 bins apart and the same 16 gates on every lane in {len(rounds)} "
+                     f"rounds of {lanes} lanes, two sweeps a round")
 
     # entry 5 at 992, then at 0, for each peak position
     starts = [None] * 5 + [992]

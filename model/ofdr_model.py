@@ -48,6 +48,12 @@ COMPLETION = (7, 9)
 # for the previous acknowledge to fall.
 QUEUE_WAIT = 5
 
+# A lane's result is ready LANE_PIPELINE edges after the last bin of its
+# gate reaches the lane's input register, and it must be on the stream at
+# most HANDOVER_LIMIT edges later (the specification, Fixed latency).
+LANE_PIPELINE = 72
+HANDOVER_LIMIT = 5
+
 ID_VALUE = 0x0FD2 << 16
 ADDRESS_CONTROL = 0x0004
 ADDRESS_STATUS = 0x0008
@@ -667,6 +673,13 @@ class Model:
                 memory[entry * 16 + pair] = powers[2 * pair] | (powers[2 * pair + 1] << 16)
         return words, memory
 
+    def ready_edge(self, record, word):
+        """Edge at which the lane's result for this word is ready: the last
+        bin of the gate enters the lane's input register at boundary - 1 +
+        start + 31."""
+        start = word & 0x3FF
+        return record.boundary - 1 + start + numerics.GATE_POINTS - 1 + LANE_PIPELINE
+
     def datapath(self, scenario):
         return Datapath(scenario, self.constants)
 
@@ -702,11 +715,11 @@ class Model:
                 (words_a, _), (words_b, _) = outputs[(record.index, k)][0]
                 frozen = outputs[(record.index, k)][1]
                 if words_a == words_b and frozen[0] == frozen[1]:
-                    lines += [f"R {record.sweep} {k} - {w:016x}" for w in words_a]
+                    lines += [f"R {record.sweep} {k} - {w:016x} {self.ready_edge(record, w)}" for w in words_a]
                     frozen_bits |= int(frozen[0]) << k
                 else:
-                    lines += [f"R {record.sweep} {k} a {w:016x}" for w in words_a]
-                    lines += [f"R {record.sweep} {k} b {w:016x}" for w in words_b]
+                    lines += [f"R {record.sweep} {k} a {w:016x} {self.ready_edge(record, w)}" for w in words_a]
+                    lines += [f"R {record.sweep} {k} b {w:016x} {self.ready_edge(record, w)}" for w in words_b]
                     lines.append(f"F {record.sweep} {k} a {int(frozen[0])}")
                     lines.append(f"F {record.sweep} {k} b {int(frozen[1])}")
                     mask |= 1 << (39 + k)

@@ -57,6 +57,7 @@ module ofdr_result_checker
   localparam int LISTS = SLOTS + KEYS;
 
   logic [63:0] word_store [$];
+  int          word_edge [$];
   int          word_next [$];
   int          list_head [LISTS];
   int          list_tail [LISTS];
@@ -76,6 +77,7 @@ module ofdr_result_checker
   int reset_edges [$];
   int meta_latency = -1;
   int frontend_latency = -1;
+  int handover_limit = -1;
 
   task automatic clear_expected();
     for (int i = 0; i < LISTS; i++) begin
@@ -93,10 +95,13 @@ module ofdr_result_checker
     end
   endtask
 
-  task automatic append(input int list, input logic [63:0] word);
+  // The edge is the result's ready edge for an expected word and the
+  // arrival edge for a received one.
+  task automatic append(input int list, input logic [63:0] word, input int edge_number);
     int index;
     index = word_store.size();
     word_store.push_back(word);
+    word_edge.push_back(edge_number);
     word_next.push_back(-1);
     if (list_head[list] < 0) begin
       list_head[list] = index;
@@ -161,6 +166,7 @@ module ofdr_result_checker
     int          lane;
     int          variant;
     logic [63:0] value;
+    int          ready;
   } held_line_t;
 
   held_line_t held [$];
@@ -177,7 +183,7 @@ module ofdr_result_checker
       if (held[i].frozen_line) begin
         frozen_expected[key * 3 + held[i].variant] = int'(held[i].value);
       end else begin
-        append(key * 3 + held[i].variant, held[i].value);
+        append(key * 3 + held[i].variant, held[i].value, held[i].ready);
       end
     end
     held.delete();
@@ -238,8 +244,9 @@ module ofdr_result_checker
         end
         continue;
       end
-      readable = (words[0] == "R" || words[0] == "F") && words.size() == 5 && is_decimal(words[1])
-                 && is_decimal(words[2]) && is_hex(words[4]);
+      readable = ((words[0] == "R" && words.size() == 6 && is_decimal(words[5]))
+                  || (words[0] == "F" && words.size() == 5))
+                 && is_decimal(words[1]) && is_decimal(words[2]) && is_hex(words[4]);
       if (readable) begin
         sweep = words[1].atoi();
         lane = words[2].atoi();
@@ -256,6 +263,7 @@ module ofdr_result_checker
       entry.lane = lane;
       entry.variant = variant;
       entry.value = entry.frozen_line ? 64'(words[4].atoi()) : hex_value(words[4]);
+      entry.ready = entry.frozen_line ? -1 : words[5].atoi();
       held.push_back(entry);
     end
     $fclose(file);
@@ -291,6 +299,8 @@ module ofdr_result_checker
         meta_latency = words[1].atoi();
       end else if (words.size() == 2 && words[0] == "frontend_latency" && is_decimal(words[1])) begin
         frontend_latency = words[1].atoi();
+      end else if (words.size() == 2 && words[0] == "handover_limit" && is_decimal(words[1])) begin
+        handover_limit = words[1].atoi();
       end
     end
     $fclose(file);
@@ -357,6 +367,33 @@ module ofdr_result_checker
     return 1'b1;
   endfunction
 
+  // hand-over: edges from a lane's result ready to its word on the stream
+  localparam int HANDOVER_BINS = 16;
+
+  int handover_count [HANDOVER_BINS];
+  int handover_largest = -1;
+  int handover_smallest = -1;
+  int handover_words = 0;
+
+  task automatic measure_handover(input int ready, input int arrival, input logic [63:0] word);
+    int edges;
+    edges = arrival - ready;
+    handover_words++;
+    if (handover_largest < 0 || edges > handover_largest) begin
+      handover_largest = edges;
+    end
+    if (handover_smallest < 0 || edges < handover_smallest) begin
+      handover_smallest = edges;
+    end
+    if (edges >= 0 && edges < HANDOVER_BINS) begin
+      handover_count[edges]++;
+    end
+    if (handover_limit < 0 || edges > handover_limit) begin
+      fail($sformatf("edge %0d: %s sent %0d edges after its result was ready at edge %0d, limit %0d", arrival,
+                     describe(word), edges, ready, handover_limit));
+    end
+  endtask
+
   // the epoch in which words arrive, counted from the rst_n input
   int epoch = -1;
   bit epoch_in_reset = 1'b0;
@@ -369,7 +406,7 @@ module ofdr_result_checker
     if (expect_nothing) begin
       fail($sformatf("edge %0d: unexpected word %s", edge_number, describe(word)));
     end else if (key_has_variants[key]) begin
-      append(SLOTS + key, word);
+      append(SLOTS + key, word, edge_number);
       if (!key_mismatch[key] && !prefix_matches(slot + 1, key) && !prefix_matches(slot + 2, key)) begin
         key_mismatch[key] = 1'b1;
         fail($sformatf("edge %0d: %s follows neither outcome of %s", edge_number, describe(word),
@@ -381,6 +418,8 @@ module ofdr_result_checker
         fail($sformatf("edge %0d: got %s", edge_number, describe(word)));
         fail($sformatf("edge %0d: expected %s, word %0d of %s", edge_number,
                        describe(word_store[fixed_cursor[key]]), fixed_position[key], key_name(key)));
+      end else begin
+        measure_handover(word_edge[fixed_cursor[key]], edge_number, word);
       end
       fixed_position[key]++;
     end else begin
@@ -471,6 +510,8 @@ module ofdr_result_checker
   task automatic check_variants(input int key);
     int  trailer;
     int  lane;
+    int  expected;
+    int  received;
     bit  words_equal;
     bit  matched;
     trailer = key / 4;
@@ -485,6 +526,15 @@ module ofdr_result_checker
       if (words_equal && frozen_expected[key * 3 + variant] >= 0 && received_trailer_edge[trailer] >= 0
           && int'(received_trailer_word[trailer][39 + lane]) != frozen_expected[key * 3 + variant]) begin
         words_equal = 1'b0;
+      end
+      if (words_equal && !matched) begin
+        expected = list_head[key * 3 + variant];
+        received = list_head[SLOTS + key];
+        while (received >= 0) begin
+          measure_handover(word_edge[expected], word_edge[received], word_store[received]);
+          received = word_next[received];
+          expected = word_next[expected];
+        end
       end
       matched = matched | words_equal;
     end
@@ -556,6 +606,11 @@ module ofdr_result_checker
     end
     if (missing) begin
       fail("meta.txt has no commit edge for a trailer that arrived");
+    end
+    if (handover_words > 0) begin
+      $display("FIGURE handover_cycles %0d", handover_largest);
+      $display("NOTE hand-over of %0d results: %0d to %0d edges, %0d at 3, %0d at 4, %0d at 5", handover_words,
+               handover_smallest, handover_largest, handover_count[3], handover_count[4], handover_count[5]);
     end
     if (largest >= 0) begin
       $display("FIGURE latency_cycles %0d", largest);
