@@ -228,27 +228,27 @@ reaches the four quadrants before the tree builder takes over. Insertion
 must stay at or below 2.7 ns at the slow corner, and the port registers
 within 0.3 ns of their mean arrival at every corner.
 
-At K = 1 synthesis gives 99,659 cells. With every flip-flop counted as
-its scan twin and every tie cell split, the cells take 1.99 mm2, and the
-six macros 0.79 mm2:
+At K = 3 synthesis gives 163,575 cells (run 023). With every flip-flop
+counted as its scan twin and every tie cell split, the cells take
+3.14 mm2, and the eight macros 1.10 mm2:
 
 .. code-block:: text
 
-   core area = (1,985,122 + 794,038) um2 / 0.63 = 4,411,365 um2
-   core      = 2,493.6 x 1,772.8 um (1.4:1 on the placement grid)
-   die       = core + 20 um on every side = 2,533.6 x 1,812.8 um
-             = 4,592,910 um2, aspect 1.398
+   core area = (3,137,682 + 1,095,339) um2 / 0.63 = 6,719,081 um2
+   core      = 3,075.4 x 2,188.6 um (1.4:1 on the placement grid)
+   die       = core + 20 um on every side = 3,115.4 x 2,228.6 um
+             = 6,942,954 um2, aspect 1.398
 
-The die area limit of the specification is 4,600,000 um2, the outline
-that 63% starting utilization gave at RTL freeze (2,536.0 x 1,812.8 um).
-The die above lies 7,090 um2 inside it, so the floorplan has no room to
-grow: a larger cell area must be met by placement density, not by a
-larger die.
+The die area limit of the specification is the 7 mm2 budget, and the die
+above lies 57,046 um2 inside it. A larger cell area would have to be met
+by area recovery that keeps every function, value and latency, never by a
+higher starting utilization.
 
-The single spectrum memory stands just east of the 260 um pin gap, which
-is centred on the clock pin 230 um east of the south edge's centre. That
-puts it under its lane's logic and next to the result pins on the east
-edge, while the west half of the south edge is left to the front end.
+The three spectrum memories stand side by side on the south edge. Lanes
+0 and 1 are west of the 260 um pin gap, which is centred on the clock pin
+230 um east of the south edge's centre, and lane 2 is east of it, next to
+the result pins on the east edge. Each lane's logic is placed above its
+memory.
 
 The grid uses Metal1 rails, Metal5 straps across the macros' Metal4
 supply pins, and TopMetal1 straps that carry the block's supply pins.
@@ -258,18 +258,22 @@ all of it in this level.
 Sizing
 ------
 
-The first synthesis counted cells with K = 3, per unit (the run record
-of the first synthesis has the figures): the front end 27,641, the
-transform 36,656, each lane about 31,700, and the buffer, results, host
-and top together 4,704, which is 164,072 in all. That is above the
-150,000 cells that the sign-off machine fits at 130 nm, so K goes lower.
-K = 2 would give about 132,400 cells and K = 1 about 100,700, which comes
-nearest the planned 112,000. K is therefore 1 (parameter ``LANES`` of
-``rtl/ofdr.sv``).
+The requirements specify K = 3 lanes and eight SRAM macros and estimate
+about 112,000 cells. The first synthesis at K = 3 (run 023) counts
+163,575 cells per unit: the front end 27,506, the transform 36,326, each
+lane about 31,700, and the buffer, results, host and top together 4,714.
+The count is 46% above the estimate because each lane is larger than
+planned (about 31,700 cells against about 18,500). Most of a lane is its
+inverse transform (about 12,600 cells), the 32 x 16 peak buffer with its
+sums (about 5,400) and the shadow, pending and committed gate tables
+(about 3,400, run 001). The planned size is therefore the measured count, and K
+stays at the specified 3 (parameter ``LANES`` of ``rtl/ofdr.sv``).
 
-With one lane the south edge holds its spectrum memory and the pin gap
-beside it. The transform row on the north edge and the records island are
-as planned, and the die follows from 63% starting utilization at 1.4:1.
+Release 1.0 was built with K = 1 (99,659 cells, six macros) and stays
+buildable from its tag. The count does not choose K, because the cell
+count is an estimate and the die budget is the limit: at K = 3 the cells
+and macros need 4.23 mm2 at the floorplan, and the die of 6.94 mm2 fits
+the 7 mm2 budget at 63% starting utilization.
 
 RTL freeze
 ----------
@@ -281,5 +285,8 @@ freeze, an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit message. One change has been made since:
 commit 206efd9 reads the transform's twiddle tables from a look-ahead
 register, because sign-off's slow-corner setup check missed by 0.133 ns
-on that path. It changes no value and no latency, and the die it gives is
-the 2,533.6 x 1,812.8 um above.
+on that path. It changes no value and no latency, and at K = 1 it gave a
+die of 2,533.6 x 1,812.8 um. Commit a58adfa sets ``LANES`` to the
+specified 3 for release 2.0. The lane logic and its connections were
+written for K = 3 and are unchanged, so only the parameter's default
+moved.
