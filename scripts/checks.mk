@@ -12,12 +12,14 @@ CHECK_SPEF ?= $(firstword $(wildcard $(RESULTS)/6_final.spef))
 CHECK_NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(CHECK_WORK)/layout.v)
 CHECK_LAYOUT ?= $(firstword $(wildcard build/flow/final/ofdr.gds $(RESULTS)/6_final.gds $(FLOW_WORK)/def/route.def $(FLOW_WORK)/def/detail_place.def))
 
-# Liberty by corner
-CHECK_LIBS_slow = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
-CHECK_LIBS_typical = $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+# Liberty by corner, the copies that sign-off reads: the flow platform's
+# standard cells, whose tables differ from the kit's libs.ref copy, and the
+# kit's SRAM views
+SIGNOFF_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+CHECK_LIBS_slow = $(SIGNOFF_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
+CHECK_LIBS_typical = $(SIGNOFF_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach macro,$(SRAM_MACROS),$(PDK_LIBS)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
-CHECK_LIBS_fast = $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(foreach macro,$(SRAM_MACROS),$(PDK_LIBS)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+CHECK_LIBS_fast = $(SIGNOFF_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS)
 CHECK_LEFS = $(TECH_LEF_FLOW) $(STDCELL_LEF) $(SRAM_LEFS)
 
 # Kit models for the gate-level simulations

@@ -1,4 +1,4 @@
-# Worst setup slack by pipeline stage of the forward transform and lane 0
+# Worst setup slack by pipeline stage of the forward transform and each lane
 source [file join [file dirname [info script]] timing_setup.tcl]
 
 set limit 1.5
@@ -12,25 +12,34 @@ set chains {
     u_fft.u_stage[6] u_fft.u_stage[7] u_fft.u_twiddle[3]
     u_fft.u_stage[8] u_fft.u_stage[9]
   }
-  lane0 {
-    u_lane[0].u_unit.u_sequencer u_lane[0].u_unit.u_window
-    u_lane[0].u_unit.u_inverse u_lane[0].u_unit.u_power
-    u_lane[0].u_unit.u_peak u_lane[0].u_unit.u_centroid
-  }
 }
-# Side branches of the lane, each next to the stage that feeds it
-set branches {
-  {u_lane[0].u_unit.u_table u_lane[0].u_unit.u_sequencer}
+set branches {}
+set lane_others {}
+set lane_count 0
+while {[llength [get_cells -quiet "u_lane\\\[$lane_count\\\].u_unit.*"]]} {
+  incr lane_count
 }
-# Groups reported for completeness but outside the balance rule. The
-# spectrum port's registers only hold the memory's write address, data and
-# mask, so they belong to the SRAM access.
-set others {
-  u_lane[0].u_unit.u_spectrum_port
+if {$lane_count == 0} {
+  puts "FAIL: no lane in $check_db"
+  exit 1
+}
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  set unit "u_lane\[$lane\].u_unit"
+  lappend chains lane$lane [lmap stage {u_sequencer u_window u_inverse u_power u_peak u_centroid} {string cat $unit . $stage}]
+
+  # The gate table is a side branch next to the sequencer that reads it
+  lappend branches [list $unit.u_table $unit.u_sequencer]
+
+  # The spectrum port's registers only hold the memory's write address,
+  # data and mask, so they belong to the SRAM access
+  lappend lane_others $unit.u_spectrum_port $unit.u_spectrum $unit.input
+}
+
+# Groups reported for completeness but outside the balance rule
+set others [concat {
   u_fft.input u_fft.u_address128 u_fft.u_address256 u_fft.u_address512
   u_fft.u_delay128 u_fft.u_delay256 u_fft.u_delay512 u_fft.bin
-  u_lane[0].u_unit.u_spectrum u_lane[0].u_unit.input
-}
+} $lane_others]
 
 # Endpoint pins of every group: register and macro inputs other than clocks,
 # asynchronous resets and scan pins, which are no stage logic.
