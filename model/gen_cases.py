@@ -14,7 +14,7 @@ import sys
 import numerics
 import waveforms
 from case_files import write_case
-from ofdr_model import (ADDRESS_COMMIT, ADDRESS_CONTROL, ADDRESS_FREEZE, ADDRESS_GATE, ADDRESS_REJECT,
+from ofdr_model import (COMMIT_CHECK, ADDRESS_COMMIT, ADDRESS_CONTROL, ADDRESS_FREEZE, ADDRESS_GATE, ADDRESS_REJECT,
                         ADDRESS_SPECTRUM, ADDRESS_STATUS, GATE_STRIDE, MAX_GATE_START, ROOT, SPECTRUM_STRIDE,
                         Model, ModelError, Scenario, Transfer, check_table, effect_range, hclk_to_clk, transfer_windows)
 
@@ -622,11 +622,14 @@ def resets(model):
     run.write(edge, ADDRESS_CONTROL, 2)
     run.notes.append("power shift 2")
 
-    # Disabled entries hold starts too, so that the reset of every entry
-    # shows. Lane 0 alone gets them, which keeps the bus free at any K.
-    for entry in range(len(tables[0]), numerics.GATE_POINTS):
-        run.shadow[0][entry] = 97 * entry % 1000 + 1
-        run.write(run.bus_free(), run.gate_address(0, entry), run.shadow[0][entry])
+    # Disabled entries hold starts too, and entry 31 is enabled at a start
+    # that the check rejects, so that the reset of every entry and of every
+    # REJECT register shows.
+    for lane in range(run.lanes):
+        for entry in range(len(tables[lane]), numerics.GATE_POINTS):
+            value = ENABLE | 1000 if entry == numerics.GATE_POINTS - 1 else (97 * entry + 31 * lane) % 1000 + 1
+            run.shadow[lane][entry] = value
+            run.write(run.bus_free(), run.gate_address(lane, entry), value)
 
     # traffic, then rst_n alone while a long sweep runs
     run.sweep(gratings, points=long_sweep)
@@ -638,6 +641,14 @@ def resets(model):
     records = run.datapath.records
     reset_edge = safe_reset_edge(run, records[2].commit + 1, records[3].commit + constants["BIN0_DELAY"])
     check(reset_edge > first_long + 20, "resets: rst_n must fall mid-sweep")
+    for lane in range(run.lanes):
+        run.read(run.bus_free(), ADDRESS_REJECT + 4 * lane)
+
+    # a commit of every lane still pending when rst_n falls
+    pending_edge = reset_edge - 120
+    check(not any(pending_edge - 2 <= b <= reset_edge for b in run.boundaries()), "resets: boundary before rst_n")
+    run.write(pending_edge, ADDRESS_COMMIT, (1 << run.lanes) - 1)
+    run.read(pending_edge + 1, ADDRESS_COMMIT)
     run.scenario.clk_resets.append((reset_edge, reset_edge + minimum_clk))
     check(run.bus_free() < reset_edge - 10, "resets: host busy at rst_n")
     run.notes.append(f"rst_n alone from edge {reset_edge} for {minimum_clk} edges, released mid-sweep")
@@ -646,13 +657,13 @@ def resets(model):
 
     # after rst_n every register is clear: read them, reload the tables
     edge = release + SERVED_AFTER_RELEASE
-    for address in (ADDRESS_CONTROL, ADDRESS_STATUS, ADDRESS_COMMIT, ADDRESS_FREEZE, ADDRESS_REJECT):
+    for address in (ADDRESS_CONTROL, ADDRESS_STATUS, ADDRESS_COMMIT, ADDRESS_FREEZE):
         run.read(edge, address)
         edge += 1
-    for entry in range(numerics.GATE_POINTS):
-        run.read(edge, run.gate_address(0, entry))
-    for lane in range(1, run.lanes):
-        run.read(edge, run.gate_address(lane, 0))
+    for lane in range(run.lanes):
+        run.read(edge, ADDRESS_REJECT + 4 * lane)
+        for entry in range(numerics.GATE_POINTS):
+            run.read(edge, run.gate_address(lane, entry))
     run.shadow = [[0] * numerics.GATE_POINTS for _ in range(run.lanes)]
     edge = load_all(run, edge + 1, tables)
     run.write(edge, ADDRESS_CONTROL, 2)
@@ -701,29 +712,31 @@ def resets(model):
     run.commit(run.bus_free(), range(run.lanes))
 
     # rst_n alone while a record's results leave, aimed at the centroid
-    # division of its fourth gate. The aim rests on RESULT_LEAD, measured on
-    # the RTL; the checks hold wherever the reset falls.
-    del run.rows[run.stimulus_end:]
-    run.sweep(gratings)
-    run.sweep(gratings)
-    run.settle()
-    del run.rows[run.stimulus_end:]
-    record = run.datapath.records[-1]
-    start = tables[0][3]
-    reset_edge = record.trailer_edge - RESULT_LEAD - (MAX_GATE_START - start) - 10
-    check(run.bus_free() < reset_edge - 10, "resets: host busy at the third rst_n")
-    release = reset_edge + minimum_clk
-    run.idle(release + 4 - run.edge)
-    run.scenario.clk_resets.append((reset_edge, release))
-    run.notes.append(f"rst_n alone from edge {reset_edge} for {minimum_clk} edges, "
-                     f"while the results of sweep {record.sweep} leave")
-    run.sweep(gratings)
-    run.sweep(gratings)
-    run.shadow = [[0] * numerics.GATE_POINTS for _ in range(run.lanes)]
-    edge = load_all(run, release + SERVED_AFTER_RELEASE, tables)
-    run.write(edge, ADDRESS_CONTROL, 2)
-    run.settle()
-    run.commit(run.bus_free(), range(run.lanes))
+    # division of lane k's fourth gate, once for every lane. The aim rests on
+    # RESULT_LEAD, measured on the RTL; the checks hold wherever the reset
+    # falls.
+    for lane in range(run.lanes):
+        del run.rows[run.stimulus_end:]
+        run.sweep(gratings)
+        run.sweep(gratings)
+        run.settle()
+        del run.rows[run.stimulus_end:]
+        record = run.datapath.records[-1]
+        start = tables[lane][3]
+        reset_edge = record.trailer_edge - RESULT_LEAD - (MAX_GATE_START - start) - 10
+        check(run.bus_free() < reset_edge - 10, "resets: host busy at an rst_n aimed at a division")
+        release = reset_edge + minimum_clk
+        run.idle(release + 4 - run.edge)
+        run.scenario.clk_resets.append((reset_edge, release))
+        run.notes.append(f"rst_n alone from edge {reset_edge} for {minimum_clk} edges, while the results of "
+                         f"sweep {record.sweep} leave, in the division of lane {lane}'s gate at {start}")
+        run.sweep(gratings)
+        run.sweep(gratings)
+        run.shadow = [[0] * numerics.GATE_POINTS for _ in range(run.lanes)]
+        edge = load_all(run, release + SERVED_AFTER_RELEASE, tables)
+        run.write(edge, ADDRESS_CONTROL, 2)
+        run.settle()
+        run.commit(run.bus_free(), range(run.lanes))
     return run
 
 
@@ -906,18 +919,28 @@ def boundary(model):
     # visit the edges around each write's window twice more, at other hclk
     # phases, so that the window's ends meet more than one access edge. The
     # run stays below 256 sweeps, where sweep numbers would repeat.
-    offsets = [step - 50 for step in range(68)] + [-42, -41, -40, -39, -9, -8, -7, -6] * 2
-    tests = len(offsets)
     setup = 2
     if lanes < 3:
-        plan = [(step, role) for step in range(tests) for role in ("commit", "freeze", "pending")]
+        offsets = [step - 50 for step in range(68)] + [-42, -41, -40, -39, -9, -8, -7, -6] * 2
+        plan = [(step, role) for step in range(len(offsets)) for role in ("commit", "freeze", "pending")]
     else:
-        plan = [(step, "all") for step in range(tests)]
+        # From three lanes on, every step has all three roles, and they turn
+        # over the lanes: lane k freezes, lane k + 1 commits across the
+        # boundary and lane k + 2 has a commit pending. The commit's line is
+        # at offset - 33 and the freeze's at offset + 40, after the commit
+        # has completed. The edges around both windows are then visited once
+        # by every lane, in rounds whose length shares no factor with LANES.
+        critical = [-49, -48, -47, -46, -9, -8, -7, -6]
+        while math.gcd(len(critical), lanes) != 1:
+            critical.append(0)
+        offsets = [step - 50 for step in range(68)] + critical * lanes
+        plan = [(step, "all") for step in range(len(offsets))]
     for number in range(setup + len(plan) + 1):
         run.sweep(drifted(gratings, number % 7), scale=scale)
     datapath = run.settle()
     records = datapath.records
     check(len(records) == setup + len(plan) + 1, "boundary: every sweep must be accepted")
+    check(len(records) < 256, "boundary: sweep numbers would repeat")
 
     shift = power_shift(model, records[0], [s for t in base + moved for s in t if s is not None])
     run.write(30, ADDRESS_CONTROL, shift)
@@ -931,46 +954,47 @@ def boundary(model):
         edge_of = records[setup + number].boundary
         offset = offsets[step]
         lines = []
+        if lanes < 3:
+            frozen_lane, commit_lane, pending_lane = 0, 0, 0
+        else:
+            frozen_lane, commit_lane, pending_lane = step % lanes, (step + 1) % lanes, (step + 2) % lanes
 
         # next table of the committing lane, then its commit across the boundary
         if role in ("commit", "all"):
-            lane = 0 if lanes < 3 else 1 + step % (lanes - 1)
+            lane = commit_lane
             tables[lane] = moved[lane] if tables[lane] is base[lane] else base[lane]
             for entry, start in enumerate(tables[lane]):
                 value = 0 if start is None else ENABLE | start
                 if value != run.shadow[lane][entry]:
                     lines.append((edge_of - 800 + len(lines), "W", run.gate_address(lane, entry), value))
                     run.shadow[lane][entry] = value
-            commit_line = (edge_of + offset, "W", ADDRESS_COMMIT, 1 << lane)
+            commit_edge = edge_of + offset - (COMMIT_CHECK if role == "all" else 0)
+            lines.append((commit_edge, "W", ADDRESS_COMMIT, 1 << lane))
 
-        # a freeze of lane 0 across the boundary, rising on even steps and falling on odd ones
+        # a freeze across the boundary: of lane 0, rising on even steps and
+        # falling on odd ones, or from three lanes on, of this step's lane
+        # alone, which also clears the previous step's freeze
         if role == "freeze":
             if step % 2:
                 lines.append((records[setup + number - 1].boundary + 400, "W", ADDRESS_FREEZE, 1))
             freeze = 0 if step % 2 else 1
             lines.append((edge_of + offset, "W", ADDRESS_FREEZE, freeze))
         elif role == "all":
-            freeze ^= 1
-            pair = [("W", ADDRESS_FREEZE, freeze), commit_line[1:]]
-            if step % 2:
-                pair.reverse()
-            lines.append((edge_of + offset - 15,) + pair[0])
-            lines.append((edge_of + offset - 14,) + pair[1])
-        elif role == "commit":
-            lines.append(commit_line)
+            freeze = 1 << frozen_lane
+            lines.append((edge_of + offset + 40, "W", ADDRESS_FREEZE, freeze))
 
-        # a commit of lane 0 that is certainly pending, writes that must get
-        # ERROR meanwhile, and a GATE write that steps across the boundary
+        # a commit that is certainly pending, writes that must get ERROR
+        # meanwhile, and a GATE write that steps across the boundary
         if role in ("pending", "all"):
+            lane = pending_lane
             if role == "pending" and freeze:
                 freeze = 0
                 lines.append((edge_of - 700, "W", ADDRESS_FREEZE, 0))
-            lines.append((edge_of - 600, "W", ADDRESS_COMMIT, 1))
-            if role == "pending":
-                lines.append((edge_of - 400, "W", run.gate_address(0, 31), ENABLE | (500 + step)))
-                lines.append((edge_of - 399, "W", ADDRESS_COMMIT, 1))
-                lines.append((edge_of - 398, "R", run.gate_address(0, 31), 0))
-            lines.append((edge_of - 190 + 3 * step, "W", run.gate_address(0, 0), run.shadow[0][0]))
+            lines.append((edge_of - 600, "W", ADDRESS_COMMIT, 1 << lane))
+            lines.append((edge_of - 400, "W", run.gate_address(lane, 31), ENABLE | (500 + step)))
+            lines.append((edge_of - 399, "W", ADDRESS_COMMIT, 1 << lane))
+            lines.append((edge_of - 398, "R", run.gate_address(lane, 31), 0))
+            lines.append((edge_of - 190 + 3 * step, "W", run.gate_address(lane, 0), run.shadow[lane][0]))
             # a STATUS read whose access edge meets the boundary that clears the pending bit
             lines.append((edge_of - 2 - step % 6, "R", ADDRESS_STATUS, 0))
         for when, kind, address, data in sorted(lines):
@@ -987,11 +1011,14 @@ def boundary(model):
                          "start and a COMMIT write get ERROR, a GATE write moves three edges a step "
                          "from 190 edges before the boundary, and a STATUS read falls 2 to 7 edges before it")
     else:
-        run.notes.append("FREEZE (lane 0) and COMMIT (lanes 1 and up in turn) writes step one edge a sweep "
-                         "from 50 edges before to 17 edges after the boundary, from sweep 2 on, then visit "
-                         "42 to 39 and 9 to 6 edges before it twice more")
-        run.notes.append("a GATE write to lane 0, whose commit is pending, steps three edges a sweep "
-                         "from 190 edges before the boundary")
+        run.notes.append("from sweep 2 on, one sweep a step, lane k freezes, lane k + 1 commits and lane k + 2 "
+                         "has a commit pending, with k turning over the lanes; the COMMIT write steps one edge "
+                         "a sweep from 83 to 16 edges before the boundary and the FREEZE write from 10 before "
+                         "to 57 after it, then each lane visits 42 to 39 (COMMIT) and 9 to 6 (FREEZE) edges "
+                         "before it")
+        run.notes.append("the lane with a commit pending gets ERROR for a GATE write with a new start and a "
+                         "COMMIT write, reads the entry back, and a GATE write to it steps three edges a sweep "
+                         "from 190 edges before the boundary; a STATUS read falls 2 to 7 edges before it")
     return run
 
 

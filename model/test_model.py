@@ -209,8 +209,13 @@ def test_boundary_case_has_both_outcomes_of_freeze_and_commit():
     freezes = [key for key, value in frozen.items() if value["a"] != value["b"]]
     commits = [key for key, value in frozen.items() if value["a"] == value["b"] == "0"
                and words.get(key, {}).get("a") != words.get(key, {}).get("b")]
-    # two line edges of each write fall inside the three-edge window
+    # two line edges of each write fall inside the three-edge window, and
+    # from three lanes on every lane meets both windows
     assert len(freezes) >= 2 and len(commits) >= 2, (len(freezes), len(commits))
+    if MODEL.lanes >= 3:
+        for lane in range(MODEL.lanes):
+            assert sum(1 for key in freezes if key[1] == str(lane)) >= 2, ("freeze", lane)
+            assert sum(1 for key in commits if key[1] == str(lane)) >= 2, ("commit", lane)
     # and the steps on either side have one outcome, frozen or not
     trailers = [int(fields[3], 16) for fields in lines if fields[0] == "T"]
     frozen_bits = {(word >> 39) & 1 for word in trailers}

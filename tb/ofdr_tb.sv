@@ -540,16 +540,55 @@ module ofdr_tb;
 
   // reset_phases run
 
-  int          lanes = 0;
-  logic [31:0] control_value = '0;
-  int          control_count = 0;
+  // Each step writes one target register: CONTROL (target 0) or one entry
+  // of lane k's gate table (target k + 1), so that every reset phase meets
+  // every lane's table as well as the bus side's own path.
+  localparam int TARGETS_MAX = 5;
 
-  // CONTROL values with junk in the unused bits, which must read back as 0
-  function automatic logic [31:0] next_control(input int count);
-    logic [4:0] shift;
-    shift = 5'((count * 7) % 31 + 1);
-    return {27'h2d5a5a5 ^ 27'(count), shift};
+  int          lanes = 0;
+  int          write_count = 0;
+  logic [31:0] target_value [TARGETS_MAX];
+
+  function automatic int targets();
+    return lanes + 1;
   endfunction
+
+  function automatic int target_entry(input int target);
+    return 9 * target - 6;
+  endfunction
+
+  function automatic logic [15:0] target_address(input int target);
+    if (target == 0) begin
+      return ADDRESS_CONTROL;
+    end
+    return 16'h1000 + 16'(128 * (target - 1)) + 16'(4 * target_entry(target));
+  endfunction
+
+  function automatic logic [31:0] target_mask(input int target);
+    return target == 0 ? 32'h0000_001f : 32'h8000_03ff;
+  endfunction
+
+  function automatic string target_name(input int target);
+    if (target == 0) begin
+      return "CONTROL";
+    end
+    return $sformatf("GATE_%0d[%0d]", target - 1, target_entry(target));
+  endfunction
+
+  // Values with junk in the unused bits, which must read back as 0. The
+  // low five bits change at every count and bit 31 with its parity.
+  function automatic logic [31:0] next_value(input int count);
+    logic [4:0] low;
+    low = 5'((count * 7) % 31 + 1);
+    return {27'h2d5a5a5 ^ 27'(count) ^ {count[0], 26'd0}, low};
+  endfunction
+
+  // every register of the map is cleared by rst_n
+  task automatic clear_targets();
+    for (int target = 0; target < TARGETS_MAX; target++) begin
+      target_value[target] = '0;
+    end
+  endtask
 
   task automatic host_expect_okay(input bit write, input logic [15:0] address,
                                   input logic [31:0] write_data, input string label,
@@ -579,25 +618,32 @@ module ofdr_tb;
     end
   endtask
 
-  task automatic check_control(input string label, input logic [4:0] expected);
+  task automatic check_target(input int target, input string label, input logic [31:0] expected);
     logic [31:0] data;
     bit          okay;
-    host_expect_okay(1'b0, ADDRESS_CONTROL, '0, label, data, okay);
-    if (okay && data !== {27'd0, expected}) begin
-      fail($sformatf("%s: CONTROL read 0x%08h, expected 0x%08h", label, data, {27'd0, expected}));
+    host_expect_okay(1'b0, target_address(target), '0, label, data, okay);
+    if (okay && data !== (expected & target_mask(target))) begin
+      fail($sformatf("%s: %s read 0x%08h, expected 0x%08h", label, target_name(target), data,
+                     expected & target_mask(target)));
     end
   endtask
 
-  // write a fresh CONTROL value and read it back
-  task automatic set_control(input string label);
+  task automatic check_every_target(input string label);
+    for (int target = 0; target < targets(); target++) begin
+      check_target(target, label, target_value[target]);
+    end
+  endtask
+
+  // write a fresh value to the target and read it back
+  task automatic set_target(input int target, input string label);
     logic [31:0] data;
     bit          okay;
-    control_count++;
-    data = next_control(control_count);
-    host_expect_okay(1'b1, ADDRESS_CONTROL, data, label, data, okay);
+    write_count++;
+    data = next_value(write_count);
+    host_expect_okay(1'b1, target_address(target), data, label, data, okay);
     if (okay) begin
-      control_value = next_control(control_count);
-      check_control(label, control_value[4:0]);
+      target_value[target] = next_value(write_count) & target_mask(target);
+      check_target(target, label, target_value[target]);
     end
   endtask
 
@@ -611,8 +657,8 @@ module ofdr_tb;
   // edge that follows clk edge r + 2, where r is the first clk edge with
   // rst_n high. At the edge before that it still answers ERROR.
   localparam int COMPUTE_FLAG_EDGES = 2;
-  localparam int RELEASE_TESTS = 16;
-  localparam int BUS_RESET_TESTS = 8;
+  localparam int RELEASE_TESTS_PER_TARGET = 4;
+  localparam int BUS_RESET_TESTS_PER_TARGET = 2;
 
   // Wait until the next transfer's address phase falls at hclk edge k +
   // hclk_after, with k the first hclk edge after clk edge release + 2.
@@ -630,13 +676,14 @@ module ofdr_tb;
   // A write whose address phase is at the last hclk edge of hresetn. The
   // bus side takes nothing in reset, so it must complete as a zero-wait
   // OKAY at the first edge with hresetn high and change nothing.
-  task automatic write_in_bus_reset(input logic [31:0] write_data, input int release_edge, input string label);
+  task automatic write_in_bus_reset(input logic [15:0] address, input logic [31:0] write_data,
+                                    input int release_edge, input string label);
     while (hclk_edge < release_edge - 2) begin
       wait_hclk();
     end
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
-    ahb_haddr = ADDRESS_CONTROL;
+    ahb_haddr = address;
     ahb_hwrite = 1'b1;
     ahb_hsize = 3'b010;
     wait_hclk();
@@ -650,6 +697,10 @@ module ofdr_tb;
     bus_idle();
   endtask
 
+  function automatic string outcome_letter(input int outcome);
+    return outcome == OUTCOME_OKAY ? "O" : outcome == OUTCOME_ERROR ? "E" : "A";
+  endfunction
+
   task automatic run_reset_phases();
     int          outcome;
     logic [31:0] data;
@@ -657,63 +708,78 @@ module ofdr_tb;
     logic [31:0] new_value;
     int          start;
     int          first;
+    int          target;
     bit          okay;
     string       label;
     string       outcomes;
 
     // transfer in the first hclk cycle after the power-on reset
+    clear_targets();
     check_id("first transfer after hresetn");
-    check_control("CONTROL after reset", 5'd0);
-    set_control("CONTROL write");
-
-    // rst_n asserted at each clk edge of a CONTROL write. It also falls up
-    // to three edges before the write starts, so that the bus side first
-    // sees the reset in the write's address phase or in its data phase.
-    outcomes = "";
-    for (int offset = -CLK_EARLY_OFFSETS; offset < CLK_OFFSETS; offset++) begin
-      label = $sformatf("rst_n at clk offset %0d", offset);
-      control_count++;
-      new_value = next_control(control_count);
-      start = clk_edge + 3 + CLK_EARLY_OFFSETS;
-      clk_reset_first.push_back(start + offset);
-      clk_reset_end.push_back(start + offset + CLK_RESET_EDGES);
-      wait (clk_edge >= start);
-      #0.002;
-      host_transfer(1'b1, ADDRESS_CONTROL, new_value, 3'b010, outcome, data);
-      if (outcome == OUTCOME_HUNG) begin
-        fail($sformatf("%s: the write got no response", label));
-        return;
-      end
-      if (offset <= 0 && outcome != OUTCOME_ERROR) begin
-        fail($sformatf("%s: a write that starts in reset must get ERROR, got %s", label,
-                       outcome_name(outcome)));
-      end
-      outcomes = {outcomes, outcome == OUTCOME_OKAY ? "O" : outcome == OUTCOME_ERROR ? "E" : "A"};
-      wait_compute_release(start + offset + CLK_RESET_EDGES, 2, label);
-      check_control({label, ", CONTROL at the first served edge"}, 5'd0);
-      check_id(label);
-      set_control(label);
+    if (lanes < 1 || lanes > TARGETS_MAX - 1) begin
+      fail($sformatf("ID gives %0d lanes", lanes));
+      return;
     end
-    $display("NOTE rst_n offsets %0d to %0d, write outcomes: %s", -CLK_EARLY_OFFSETS, CLK_OFFSETS - 1, outcomes);
+    check_every_target("after reset");
+    for (target = 0; target < targets(); target++) begin
+      set_target(target, "first write");
+    end
+
+    // rst_n asserted at each clk edge of a write to each target. It also
+    // falls up to three edges before the write starts, so that the bus side
+    // first sees the reset in the write's address phase or in its data phase.
+    for (target = 0; target < targets(); target++) begin
+      outcomes = "";
+      for (int offset = -CLK_EARLY_OFFSETS; offset < CLK_OFFSETS; offset++) begin
+        label = $sformatf("rst_n at clk offset %0d of a %s write", offset, target_name(target));
+        write_count++;
+        new_value = next_value(write_count);
+        start = clk_edge + 3 + CLK_EARLY_OFFSETS;
+        clk_reset_first.push_back(start + offset);
+        clk_reset_end.push_back(start + offset + CLK_RESET_EDGES);
+        wait (clk_edge >= start);
+        #0.002;
+        host_transfer(1'b1, target_address(target), new_value, 3'b010, outcome, data);
+        if (outcome == OUTCOME_HUNG) begin
+          fail($sformatf("%s: the write got no response", label));
+          return;
+        end
+        if (offset <= 0 && outcome != OUTCOME_ERROR) begin
+          fail($sformatf("%s: a write that starts in reset must get ERROR, got %s", label,
+                         outcome_name(outcome)));
+        end
+        outcomes = {outcomes, outcome_letter(outcome)};
+        clear_targets();
+        wait_compute_release(start + offset + CLK_RESET_EDGES, 2, label);
+        check_target(target, {label, ", at the first served edge"}, '0);
+        check_id(label);
+        set_target(target, label);
+      end
+      $display("NOTE rst_n offsets %0d to %0d, %s write outcomes: %s", -CLK_EARLY_OFFSETS, CLK_OFFSETS - 1,
+               target_name(target), outcomes);
+    end
+    check_every_target("after the rst_n offsets");
 
     // Accesses at the last hclk edge that still gets ERROR after rst_n and
-    // at the first one that is served, reads and writes in turn. The hclk
-    // phase drifts by about 3 ns from one reset to the next.
+    // at the first one that is served, reads and writes in turn, for each
+    // target. The hclk phase drifts by about 3 ns from one reset to the next.
     outcomes = "";
-    for (int test = 0; test < RELEASE_TESTS; test++) begin
+    for (int test = 0; test < RELEASE_TESTS_PER_TARGET * targets(); test++) begin
       bit served;
       bit write;
       served = test % 2;
       write = (test / 2) % 2;
-      label = $sformatf("%s at hclk edge k + %0d after rst_n", write ? "write" : "read", served ? 2 : 1);
+      target = test / RELEASE_TESTS_PER_TARGET;
+      label = $sformatf("%s at hclk edge k + %0d after rst_n", write ? target_name(target) : "ID read",
+                        served ? 2 : 1);
       start = clk_edge + 3;
       clk_reset_first.push_back(start);
       clk_reset_end.push_back(start + CLK_RESET_EDGES);
-      control_count++;
-      new_value = next_control(control_count);
+      write_count++;
+      new_value = next_value(write_count);
       wait_compute_release(start + CLK_RESET_EDGES, served ? 2 : 1, label);
-      host_transfer(write, write ? ADDRESS_CONTROL : ADDRESS_ID, new_value, 3'b010, outcome, data);
-      outcomes = {outcomes, outcome == OUTCOME_OKAY ? "O" : outcome == OUTCOME_ERROR ? "E" : "A"};
+      host_transfer(write, write ? target_address(target) : ADDRESS_ID, new_value, 3'b010, outcome, data);
+      outcomes = {outcomes, outcome_letter(outcome)};
       if (outcome == OUTCOME_HUNG) begin
         fail($sformatf("%s: no response", label));
         return;
@@ -725,106 +791,119 @@ module ofdr_tb;
       end else if (!write && served && data[31:16] !== 16'h0FD2) begin
         fail($sformatf("%s: ID read 0x%08h", label, data));
       end
-      check_control({label, ", CONTROL after it"}, write && served ? new_value[4:0] : 5'd0);
-      set_control(label);
+      clear_targets();
+      if (write && served && outcome == OUTCOME_OKAY) begin
+        target_value[target] = new_value & target_mask(target);
+      end
+      check_every_target({label, ", after it"});
+      set_target(target, label);
     end
     $display("NOTE accesses at hclk edges k + 1 and k + 2 after rst_n in turn: %s", outcomes);
 
-    // hresetn asserted at each hclk edge of a CONTROL write
-    outcomes = "";
-    for (int offset = 0; offset < HCLK_OFFSETS; offset++) begin
-      label = $sformatf("hresetn at hclk offset %0d", offset);
-      old_value = control_value;
-      control_count++;
-      new_value = next_control(control_count);
+    // hresetn asserted at each hclk edge of a write to each target
+    for (target = 0; target < targets(); target++) begin
+      outcomes = "";
+      for (int offset = 0; offset < HCLK_OFFSETS; offset++) begin
+        label = $sformatf("hresetn at hclk offset %0d of a %s write", offset, target_name(target));
+        old_value = target_value[target];
+        write_count++;
+        new_value = next_value(write_count);
+        wait_hclk();
+        first = hclk_edge + 2 + offset;
+        hclk_reset_first.push_back(first);
+        hclk_reset_end.push_back(first + HCLK_RESET_EDGES);
+        wait_hclk();
+        host_transfer(1'b1, target_address(target), new_value, 3'b010, outcome, data);
+        outcomes = {outcomes, outcome_letter(outcome)};
+        if (outcome == OUTCOME_HUNG) begin
+          fail($sformatf("%s: the write got no response", label));
+          return;
+        end
+        if (outcome == OUTCOME_ERROR) begin
+          fail($sformatf("%s: the write got ERROR", label));
+        end
+        new_value = new_value & target_mask(target);
+        if (offset == 0 && outcome == OUTCOME_OKAY) begin
+          // it waited for the reset, so it was the first transfer after it
+          target_value[target] = new_value;
+          check_target(target, label, target_value[target]);
+          continue;
+        end
+
+        // the read is at the first hclk edge with hresetn high
+        while (hclk_edge < first + HCLK_RESET_EDGES - 1) begin
+          wait_hclk();
+        end
+        host_expect_okay(1'b0, target_address(target), '0, {label, ", first transfer after it"}, data, okay);
+        if (okay) begin
+          if (outcome == OUTCOME_OKAY && data !== new_value) begin
+            fail($sformatf("%s: %s read 0x%08h after a completed write of 0x%08h", label, target_name(target),
+                           data, new_value));
+          end else if (data !== new_value && data !== old_value) begin
+            fail($sformatf("%s: %s read 0x%08h, neither 0x%08h nor 0x%08h", label, target_name(target), data,
+                           old_value, new_value));
+          end
+          target_value[target] = data;
+          check_target(target, {label, ", second read"}, target_value[target]);
+        end
+        check_id(label);
+        set_target(target, label);
+      end
+      $display("NOTE hresetn offsets 0 to %0d, %s write outcomes: %s", HCLK_OFFSETS - 1, target_name(target),
+               outcomes);
+    end
+    check_every_target("after the hresetn offsets");
+
+    // a write at the last hclk edge of hresetn, then one at the first edge after it
+    for (int test = 0; test < BUS_RESET_TESTS_PER_TARGET * targets(); test++) begin
+      target = test % targets();
+      label = $sformatf("hresetn test %0d, %s", test, target_name(target));
       wait_hclk();
-      first = hclk_edge + 2 + offset;
+      first = hclk_edge + 2;
       hclk_reset_first.push_back(first);
       hclk_reset_end.push_back(first + HCLK_RESET_EDGES);
+      write_count++;
+      new_value = next_value(write_count);
+      write_in_bus_reset(target_address(target), new_value, first + HCLK_RESET_EDGES, label);
+      check_target(target, {label, ", after the write in reset"}, target_value[target]);
+
       wait_hclk();
-      host_transfer(1'b1, ADDRESS_CONTROL, new_value, 3'b010, outcome, data);
-      outcomes = {outcomes, outcome == OUTCOME_OKAY ? "O" : outcome == OUTCOME_ERROR ? "E" : "A"};
+      first = hclk_edge + 2;
+      hclk_reset_first.push_back(first);
+      hclk_reset_end.push_back(first + HCLK_RESET_EDGES);
+      while (hclk_edge < first + HCLK_RESET_EDGES - 1) begin
+        wait_hclk();
+      end
+      set_target(target, {label, ", write at the first edge after hresetn"});
+    end
+
+    // both resets in one write of each target
+    for (target = 0; target < targets(); target++) begin
+      label = $sformatf("both resets in a %s write", target_name(target));
+      write_count++;
+      new_value = next_value(write_count);
+      start = clk_edge + 3;
+      first = hclk_edge + 3;
+      clk_reset_first.push_back(start + 2);
+      clk_reset_end.push_back(start + 2 + CLK_RESET_EDGES);
+      hclk_reset_first.push_back(first + 1);
+      hclk_reset_end.push_back(first + 1 + HCLK_RESET_EDGES);
+      wait (clk_edge >= start);
+      #0.002;
+      host_transfer(1'b1, target_address(target), new_value, 3'b010, outcome, data);
       if (outcome == OUTCOME_HUNG) begin
         fail($sformatf("%s: the write got no response", label));
         return;
       end
-      if (outcome == OUTCOME_ERROR) begin
-        fail($sformatf("%s: the write got ERROR", label));
-      end
-      if (offset == 0 && outcome == OUTCOME_OKAY) begin
-        // it waited for the reset, so it was the first transfer after it
-        control_value = new_value;
-        check_control(label, control_value[4:0]);
-        continue;
-      end
-
-      // the read is at the first hclk edge with hresetn high
-      while (hclk_edge < first + HCLK_RESET_EDGES - 1) begin
+      clear_targets();
+      wait_compute_release(start + 2 + CLK_RESET_EDGES, 2, label);
+      while (hclk_reset_at(hclk_edge + 1)) begin
         wait_hclk();
       end
-      host_expect_okay(1'b0, ADDRESS_CONTROL, '0, {label, ", first transfer after it"}, data, okay);
-      if (okay) begin
-        if (outcome == OUTCOME_OKAY && data !== {27'd0, new_value[4:0]}) begin
-          fail($sformatf("%s: CONTROL read 0x%08h after a completed write of 0x%02h", label, data,
-                         new_value[4:0]));
-        end else if (data !== {27'd0, new_value[4:0]} && data !== {27'd0, old_value[4:0]}) begin
-          fail($sformatf("%s: CONTROL read 0x%08h, neither 0x%02h nor 0x%02h", label, data,
-                         old_value[4:0], new_value[4:0]));
-        end
-        control_value = data;
-        check_control({label, ", second read"}, control_value[4:0]);
-      end
+      check_every_target({label, ", after them"});
       check_id(label);
-      set_control(label);
+      set_target(target, label);
     end
-    $display("NOTE hresetn offsets 0 to %0d, write outcomes: %s", HCLK_OFFSETS - 1, outcomes);
-
-    // a write at the last hclk edge of hresetn, then one at the first edge after it
-    for (int test = 0; test < BUS_RESET_TESTS; test++) begin
-      label = $sformatf("hresetn test %0d", test);
-      wait_hclk();
-      first = hclk_edge + 2;
-      hclk_reset_first.push_back(first);
-      hclk_reset_end.push_back(first + HCLK_RESET_EDGES);
-      control_count++;
-      new_value = next_control(control_count);
-      write_in_bus_reset(new_value, first + HCLK_RESET_EDGES, label);
-      check_control({label, ", CONTROL after the write in reset"}, control_value[4:0]);
-
-      wait_hclk();
-      first = hclk_edge + 2;
-      hclk_reset_first.push_back(first);
-      hclk_reset_end.push_back(first + HCLK_RESET_EDGES);
-      while (hclk_edge < first + HCLK_RESET_EDGES - 1) begin
-        wait_hclk();
-      end
-      set_control({label, ", write at the first edge after hresetn"});
-    end
-
-    // both resets in one write
-    label = "both resets";
-    control_count++;
-    new_value = next_control(control_count);
-    start = clk_edge + 3;
-    first = hclk_edge + 3;
-    clk_reset_first.push_back(start + 2);
-    clk_reset_end.push_back(start + 2 + CLK_RESET_EDGES);
-    hclk_reset_first.push_back(first + 1);
-    hclk_reset_end.push_back(first + 1 + HCLK_RESET_EDGES);
-    wait (clk_edge >= start);
-    #0.002;
-    host_transfer(1'b1, ADDRESS_CONTROL, new_value, 3'b010, outcome, data);
-    if (outcome == OUTCOME_HUNG) begin
-      fail($sformatf("%s: the write got no response", label));
-      return;
-    end
-    wait_compute_release(start + 2 + CLK_RESET_EDGES, 2, label);
-    while (hclk_reset_at(hclk_edge + 1)) begin
-      wait_hclk();
-    end
-    check_control({label, ", CONTROL after them"}, 5'd0);
-    check_id(label);
-    set_control(label);
   endtask
 
   // run control
