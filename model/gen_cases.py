@@ -163,6 +163,15 @@ def lane_starts(lanes):
     return tables
 
 
+def last_in_entry_31(starts, last=None):
+    """A 32-entry table with the last gate (or last) in entry 31 and the
+    entries between disabled, so that every lane's entry 31 holds a gate."""
+    starts = list(starts)
+    if last is None:
+        last = starts.pop()
+    return starts + [None] * (numerics.GATE_POINTS - 1 - len(starts)) + [last]
+
+
 def gratings_for(tables, rng, amplitude=1000.0, drift=0.0):
     gratings = []
     for starts in tables:
@@ -213,10 +222,13 @@ def workload(model):
     edge = 30
     run.write(edge, ADDRESS_CONTROL, shift)
     for lane, starts in enumerate(tables):
-        edge = run.load_table(edge, lane, starts)
+        edge = run.load_table(edge, lane, last_in_entry_31(starts))
     run.commit(run.bus_free(), range(run.lanes))
-    run.notes.append(f"power shift {shift}")
+    run.notes.append(f"power shift {shift}; every lane's gate at 992 is in entry 31")
     return run
+
+
+ODD_LAST_START = 955
 
 
 def small_tables(lanes):
@@ -306,8 +318,9 @@ def records(model):
     run.notes.append(f"700-point records: commit {close_0.commit} (last point arrives at that edge) and "
                      f"{close_5.commit} (last point arrives 5 edges earlier)")
 
-    edge = load_all(run, 30, tables)
-    shift = power_shift(model, datapath.records[0], [s for t in tables for s in t])
+    # entry 31 of every lane at an odd start, where the workload has 992
+    edge = load_all(run, 30, [last_in_entry_31(t, ODD_LAST_START) for t in tables])
+    shift = power_shift(model, datapath.records[0], [s for t in tables for s in t] + [ODD_LAST_START])
     run.write(edge, ADDRESS_CONTROL, shift)
     run.commit(run.bus_free(), range(run.lanes))
     return run
@@ -788,6 +801,10 @@ def host(model):
 
     # tables, read back, commit, then the pending errors before the boundary
     edge = load_all(run, edge, tables)
+    for lane in range(1, lanes):
+        run.shadow[lane][31] = ENABLE | (875 + 30 * lane)
+        run.write(edge, run.gate_address(lane, 31), run.shadow[lane][31])
+        edge += 1
     for lane in range(lanes):
         for entry in (0, 3, 7):
             run.read(edge, run.gate_address(lane, entry))

@@ -389,6 +389,7 @@ module ofdr_tb;
 
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
   localparam logic [15:0] ADDRESS_CONTROL = 16'h0004;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h0008;
 
   int  host_transfers = 0;
   int  host_okay = 0;
@@ -503,6 +504,19 @@ module ofdr_tb;
     endcase
   endfunction
 
+  // name every pending and frozen bit of a STATUS read that differs
+  task automatic report_status_bits(input string where, input logic [31:0] got, input logic [31:0] expected);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (got[lane] !== expected[lane]) begin
+        fail($sformatf("%s: lane %0d pending bit %b, expected %b", where, lane, got[lane], expected[lane]));
+      end
+      if (got[4 + lane] !== expected[4 + lane]) begin
+        fail($sformatf("%s: lane %0d frozen bit %b, expected %b", where, lane, got[4 + lane],
+                       expected[4 + lane]));
+      end
+    end
+  endtask
+
   task automatic run_host_file();
     int          outcome;
     logic [31:0] read_data;
@@ -533,6 +547,9 @@ module ofdr_tb;
       end else if (!entry.write && entry.check_data && outcome == OUTCOME_OKAY
                    && read_data !== entry.expected) begin
         fail($sformatf("%s read 0x%08h, expected 0x%08h", where, read_data, entry.expected));
+        if (entry.address == ADDRESS_STATUS) begin
+          report_status_bits(where, read_data, entry.expected);
+        end
       end
     end
     host_done = 1'b1;
