@@ -6,7 +6,9 @@ package ofdr_tb_pkg;
   typedef string word_list_t [$];
 
   // Split a line at blanks. Verilator's $sscanf gives -1 for a line with
-  // fewer fields than its format, so every field is read on its own.
+  // fewer fields than its format, so every field is read on its own. Blanks
+  // are compared by their codes, because the four-state simulator takes the
+  // escape "\r" for the letter r.
   function automatic word_list_t split_words(input string line);
     word_list_t words;
     string      current;
@@ -14,7 +16,7 @@ package ofdr_tb_pkg;
     current = "";
     for (int i = 0; i < line.len(); i++) begin
       character = line.getc(i);
-      if (character == " " || character == "\t" || character == "\n" || character == "\r") begin
+      if (character == 8'd32 || character == 8'd9 || character == 8'd10 || character == 8'd13) begin
         if (current.len() > 0) begin
           words.push_back(current);
         end

@@ -1,4 +1,4 @@
-// Checkers bound into every transform and lane instance
+// Checkers bound into the top, the transform and every lane instance
 
 bind ofdr_fft ofdr_fft_spacing_check u_spacing_check (
   .clk        (clk),
@@ -14,4 +14,13 @@ bind ofdr_lane ofdr_lane_commit_check u_commit_check (
   .commit_request (commit_request),
   .commit_busy    (commit_busy),
   .commit_pending (commit_pending)
+);
+
+bind ofdr ofdr_handover_check u_handover_check (
+  .clk          (clk),
+  .reset_n      (reset_n),
+  .result_valid (result_valid),
+  .result_ready (result_ready),
+  .res_valid    (res_valid),
+  .res_data     (res_data)
 );
