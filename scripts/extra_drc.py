@@ -33,7 +33,7 @@ def kit_deck():
 # Memory of a process group
 
 def session_rss(session):
-    total = 0
+    by_process = {}
     for entry in os.scandir("/proc"):
         if not entry.name.isdigit():
             continue
@@ -43,10 +43,18 @@ def session_rss(session):
             if int(fields[3]) != session:
                 continue
             with open(f"/proc/{entry.name}/statm") as statm_file:
-                total += int(statm_file.read().split()[1]) * os.sysconf("SC_PAGE_SIZE")
+                rss = int(statm_file.read().split()[1]) * os.sysconf("SC_PAGE_SIZE")
+            with open(f"/proc/{entry.name}/cmdline") as cmdline_file:
+                words = cmdline_file.read().split("\0")
+            deck = next((word[7:] for word in words if word.startswith("tables=")), words[0])
+            by_process[deck] = by_process.get(deck, 0) + rss
         except (OSError, IndexError, ValueError):
             continue
-    return total
+    return by_process
+
+
+def gib(size):
+    return f"{size / 2**30:.2f} GiB"
 
 
 def run_deck(args):
@@ -64,34 +72,47 @@ def run_deck(args):
         "--run_mode=deep",
         f"--mp={args.mp}",
         f"--density_thr={args.density_threads}",
-    ]
+    ] + PARTS[args.part]
     print("command:", " ".join(command), flush=True)
 
     # The deck runs in a session of its own, so that its klayout processes
     # can be measured together and stopped together at the memory limit.
     limit = args.memory_limit * 2**30
     peak = 0
+    peak_split = ""
     start = time.time()
     with open(run_dir / "run_drc.log", "w") as log:
         deck = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT,
                                 cwd=run_dir, start_new_session=True)
         while deck.poll() is None:
-            rss = session_rss(deck.pid)
-            peak = max(peak, rss)
+            by_process = session_rss(deck.pid)
+            rss = sum(by_process.values())
+            if rss > peak:
+                peak = rss
+                peak_split = ", ".join(f"{name} {gib(size)}" for name, size in by_process.items())
             if rss > limit:
                 os.killpg(deck.pid, signal.SIGTERM)
                 deck.wait()
-                fail(f"deck stopped at {rss / 2**30:.1f} GiB, over the "
-                     f"{args.memory_limit} GiB limit")
+                fail(f"deck stopped after {(time.time() - start) / 60:.1f} min at {gib(rss)}, "
+                     f"over the {args.memory_limit} GiB limit ({peak_split})")
             time.sleep(args.poll)
     wall = time.time() - start
-    print(f"wall time {wall / 60:.1f} min, peak summed RSS {peak / 2**30:.2f} GiB "
-          f"(sampled every {args.poll} s)")
+    print(f"wall time {wall / 60:.1f} min, peak summed RSS {gib(peak)} "
+          f"(sampled every {args.poll} s: {peak_split})")
 
     # run_drc.py exits 1 on markers and 0 without
     if deck.returncode not in (0, 1):
         fail(f"run_drc.py exited with {deck.returncode}")
     return run_dir, gds
+
+
+# The extra part runs the maximal deck with the small forbidden and pin
+# tables, which run_drc.py always adds; the main part is the rest.
+PARTS = {
+    "all": [],
+    "extra": ["--no_feol", "--no_beol", "--no_density", "--no_offgrid", "--no_angle"],
+    "main": ["--disable_extra_rules"],
+}
 
 
 # Completeness of the run
@@ -215,6 +236,7 @@ parser.add_argument("gds", nargs="?", help="layout to check")
 parser.add_argument("--report", help="read this marker database instead of running the deck")
 parser.add_argument("--run-dir", default="build/drc-extra/run")
 parser.add_argument("--topcell", default="ofdr")
+parser.add_argument("--part", choices=PARTS, default="all", help="decks to run")
 parser.add_argument("--mp", type=int, default=3)
 parser.add_argument("--density-threads", type=int, default=3)
 parser.add_argument("--memory-limit", type=float, default=10, help="GiB, summed over the deck")
