@@ -947,10 +947,16 @@ def boundary(model):
         # at offset - 33 and the freeze's at offset + 40, after the commit
         # has completed. The edges around both windows are then visited once
         # by every lane, in rounds whose length shares no factor with LANES.
+        # Steps without an offset keep the commit and the freeze away from
+        # the boundary and move the pending lane's GATE write over the
+        # edges where either response is allowed.
         critical = [-49, -48, -47, -46, -9, -8, -7, -6]
         while math.gcd(len(critical), lanes) != 1:
             critical.append(0)
-        offsets = [step - 50 for step in range(68)] + critical * lanes
+        gate_critical = [-9, -8, -7, -6]
+        while math.gcd(len(gate_critical), lanes) != 1:
+            gate_critical.append(-10)
+        offsets = [step - 50 for step in range(68)] + critical * lanes + [None] * (len(gate_critical) * lanes)
         plan = [(step, "all") for step in range(len(offsets))]
     for number in range(setup + len(plan) + 1):
         run.sweep(drifted(gratings, number % 7), scale=scale)
@@ -985,7 +991,10 @@ def boundary(model):
                 if value != run.shadow[lane][entry]:
                     lines.append((edge_of - 800 + len(lines), "W", run.gate_address(lane, entry), value))
                     run.shadow[lane][entry] = value
-            commit_edge = edge_of + offset - (COMMIT_CHECK if role == "all" else 0)
+            if offset is None:
+                commit_edge = edge_of - 50 - COMMIT_CHECK
+            else:
+                commit_edge = edge_of + offset - (COMMIT_CHECK if role == "all" else 0)
             lines.append((commit_edge, "W", ADDRESS_COMMIT, 1 << lane))
 
         # a freeze across the boundary: of lane 0, rising on even steps and
@@ -998,7 +1007,7 @@ def boundary(model):
             lines.append((edge_of + offset, "W", ADDRESS_FREEZE, freeze))
         elif role == "all":
             freeze = 1 << frozen_lane
-            lines.append((edge_of + offset + 40, "W", ADDRESS_FREEZE, freeze))
+            lines.append((edge_of + (60 if offset is None else offset + 40), "W", ADDRESS_FREEZE, freeze))
 
         # a commit that is certainly pending, writes that must get ERROR
         # meanwhile, and a GATE write that steps across the boundary
@@ -1011,7 +1020,11 @@ def boundary(model):
             lines.append((edge_of - 400, "W", run.gate_address(lane, 31), ENABLE | (500 + step)))
             lines.append((edge_of - 399, "W", ADDRESS_COMMIT, 1 << lane))
             lines.append((edge_of - 398, "R", run.gate_address(lane, 31), 0))
-            lines.append((edge_of - 190 + 3 * step, "W", run.gate_address(lane, 0), run.shadow[lane][0]))
+            if offset is None:
+                gate_edge = edge_of + gate_critical[(step - offsets.index(None)) % len(gate_critical)]
+            else:
+                gate_edge = edge_of - 190 + 3 * step
+            lines.append((gate_edge, "W", run.gate_address(lane, 0), run.shadow[lane][0]))
             # a STATUS read whose access edge meets the boundary that clears the pending bit
             lines.append((edge_of - 2 - step % 6, "R", ADDRESS_STATUS, 0))
         for when, kind, address, data in sorted(lines):
@@ -1036,6 +1049,8 @@ def boundary(model):
         run.notes.append("the lane with a commit pending gets ERROR for a GATE write with a new start and a "
                          "COMMIT write, reads the entry back, and a GATE write to it steps three edges a sweep "
                          "from 190 edges before the boundary; a STATUS read falls 2 to 7 edges before it")
+        run.notes.append("in the last steps the commit and the freeze stay away from the boundary, and the GATE "
+                         "write to the pending lane falls 9 to 6 edges before it, on every lane")
     return run
 
 
