@@ -14,7 +14,7 @@ import sys
 import numerics
 import waveforms
 from case_files import write_case
-from ofdr_model import (COMMIT_CHECK, ADDRESS_COMMIT, ADDRESS_CONTROL, ADDRESS_FREEZE, ADDRESS_GATE, ADDRESS_REJECT,
+from ofdr_model import (COMMIT_CHECK, Record, ADDRESS_COMMIT, ADDRESS_CONTROL, ADDRESS_FREEZE, ADDRESS_GATE, ADDRESS_REJECT,
                         ADDRESS_SPECTRUM, ADDRESS_STATUS, GATE_STRIDE, MAX_GATE_START, ROOT, SPECTRUM_STRIDE,
                         Model, ModelError, Scenario, Transfer, check_table, effect_range, hclk_to_clk, transfer_windows)
 
@@ -495,6 +495,29 @@ def tables_run(model):
     return run
 
 
+# one gate of each lane in the corners run's tables (lane_starts)
+BROAD_STARTS = [320, 523, 725, 710]
+
+
+def broad_peaks(model, lanes):
+    """Wide gratings in one gate of each lane, scaled until every lane's
+    peak power is between 50,000 and 65,535 with one bit less of power
+    shift than power_shift gives. Returns the gratings, scale and shift."""
+    positions = [n + 0.5 for n in range(1024)]
+    gratings = [waveforms.Grating(start + 16, 1.0, 250.0 + 200.0 * lane, 150.0, 0.7 * lane)
+                for lane, start in enumerate(BROAD_STARTS[:lanes])]
+    scale = waveforms.peak_scale(positions, gratings)
+    for _ in range(100):
+        points = [(4 * re, 4 * im) for re, im in waveforms.beat(positions, gratings, scale)]
+        record = Record(0, points, 0)
+        shift = power_shift(model, record, BROAD_STARTS[:lanes]) - 1
+        peaks = [max(model.gate(record, start, shift)[0]) for start in BROAD_STARTS[:lanes]]
+        if shift >= 0 and 50000 < min(peaks) and max(peaks) < 65535:
+            return gratings, scale, shift
+        scale *= 0.99
+    raise ModelError("corners: no scale puts every broad peak between 50,000 and 65,535")
+
+
 def corners(model):
     run = Run("corners", model, 5)
     run.scenario.clk_resets.append((0, 16))
@@ -547,9 +570,15 @@ def corners(model):
     run.sweep(single, scale=scale_single)
     run.sweep(single, scale=scale_single)
     run.sweep(many, scale=scale)
+
+    # broad peaks near full power in one gate of each lane, so that the
+    # centroid's sums of the peak and its neighbours pass 2^17
+    broad, scale_broad, shift_broad = broad_peaks(model, run.lanes)
+    run.sweep(broad, scale=scale_broad)
+    run.sweep(broad, scale=scale_broad)
     datapath = run.settle()
     records = datapath.records
-    check(len(records) == 6, "corners: every sweep must be accepted")
+    check(len(records) == 8, "corners: every sweep must be accepted")
     points = records[0].points
     check(points[100][0] == 32767 and points[612][0] == -32768, "corners: butterfly pair not at full scale")
     check(points[64] == (-32768, -32768) and points[576] == (-32768, -32768), "corners: twiddle input not at -32768")
@@ -568,6 +597,15 @@ def corners(model):
     run.write(run.clear_edge(boundaries[2] + 1), ADDRESS_CONTROL, shift_single)
     check(run.bus_free() < boundaries[3], "corners: second power shift is late")
     run.write(run.clear_edge(boundaries[4] + 1), ADDRESS_CONTROL, shift_many)
+    for lane, start in enumerate(BROAD_STARTS[:run.lanes]):
+        powers = model.gate(records[6], start, shift_broad)[0]
+        peak = powers.index(max(powers))
+        three = sum(powers[(peak + k) % 32] for k in (-2, -1, 0))
+        check(three >= 1 << 17, f"corners: lane {lane}'s broad peak sums to {three}, below 2^17")
+    run.write(run.clear_edge(boundaries[5] + 1), ADDRESS_CONTROL, shift_broad)
+    check(run.bus_free() < boundaries[6], "corners: third power shift is late")
+    run.notes.append(f"power shift {shift_broad} for records 6 and 7, whose broad peaks at gates "
+                     f"{BROAD_STARTS[:run.lanes]} sum to 2^17 or more over the peak and the two bins below it")
     run.read(run.bus_free(), ADDRESS_CONTROL)
     return run
 
