@@ -175,6 +175,14 @@ c + L. Results of one lane leave in entry order. The order of results from
 different lanes is free. Results carry their sweep number, and the
 trailer of sweep s may come before or after results of sweep s + 1.
 
+The result of the gate at start bin s is ready in its lane at edge
+c + 1,153 + s, which is 72 edges after the gate's last bin reaches the
+lane (c + 1,081 + s). It is sent at most 5 edges later. Results of
+several lanes that are ready at the same edge are sent one an edge, so the
+last gate (s = 992) is ready at c + 2,145 and sent by c + 2,150. For
+example, with a gate at 992 on each of three lanes, the three results
+leave at c + 2,147, c + 2,148 and c + 2,149, and the trailer at c + 2,160.
+
 Gate result (``res_data[63:62]`` = 2'b01):
 
 ========= ===== ==============================================================
@@ -398,7 +406,7 @@ reaches the bus side
 ``rst_n`` low after the         the transfer completes as it would
 acknowledge reaches the bus     without the reset (OKAY with the data)
 side
-The compute reset and the      the acknowledge wins: the transfer
+The compute reset and the       the acknowledge wins: the transfer
 acknowledge reach the bus side  completes (OKAY with the data); an access
 on the same ``hclk`` edge       refused for another reason still gets ERROR
 ``hresetn`` low at any phase    the transfer is abandoned with the bus; a
