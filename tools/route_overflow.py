@@ -10,13 +10,14 @@ TOTAL = re.compile(r'^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)\s*$')
 FINAL = re.compile(r'^Global route overflow after repair: (\d+) tracks on \d+ gcell edges')
 FIGURES = (
     re.compile(r'\[INFO GRT-9010\] \d+ gcell edges exceed the adjusted capacity by (\d+) tracks'),
-    re.compile(r'\[INFO GRT-0752\] Incremental routing of \d+ nets left an overflow of (\d+)\.'),
     re.compile(r'Incremental routing left (\d+) tracks of overflow'),
     re.compile(r'The global routes already in memory overflow their gcell edges by (\d+) tracks'),
 )
 # Messages about overflow that carry no figure of a finished route: the
-# rounds of the first route and the placement of repairs
-PASSING = re.compile(r'GRT-9038|GRT-1279|GRT-9011|GRT-9041|GPL-|RSZ-')
+# rounds of the first route, the overflow of an incremental route before
+# its own rerouting passes (GRT-0752, whose result comes as GRT-9010 or as
+# the overflow left) and the placement of repairs
+PASSING = re.compile(r'GRT-9038|GRT-0752|GRT-1279|GRT-9011|GRT-9041|GPL-|RSZ-')
 
 
 def read_figures(lines):

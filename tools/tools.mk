@@ -33,12 +33,12 @@ floorplan: $(SYNTH_NETLIST)
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(STAGE) netlist - $(RESULTS)/1_synth.odb $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk tools/tools.mk -- do-1_synth
 	$(STAGE) floorplan $(STAMPS)/netlist $(RESULTS)/2_1_floorplan.odb flow/floorplan_die.tcl flow/scan_swap.tcl flow/tracks.tcl -- do-2_1_floorplan
-	$(STAGE) macros $(STAMPS)/floorplan $(RESULTS)/2_2_floorplan_macro.odb flow/macro_place.tcl flow/pin_place.tcl -- do-2_2_floorplan_macro
+	$(STAGE) macros $(STAMPS)/floorplan $(RESULTS)/2_2_floorplan_macro.odb flow/config.mk flow/macro_place.tcl flow/pin_place.tcl -- do-2_2_floorplan_macro
 	$(STAGE) grid $(STAMPS)/macros $(RESULTS)/2_floorplan.odb flow/rows.tcl flow/grid.tcl flow/grid_check.tcl -- \
 	  do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 place: floorplan
-	$(STAGE) global_place $(STAMPS)/grid $(RESULTS)/3_4_place_resized.odb flow/config.mk flow/table_padding.tcl flow/scan_stitch.tcl -- \
+	$(STAGE) global_place $(STAMPS)/grid $(RESULTS)/3_4_place_resized.odb flow/config.mk flow/global_place_setup.tcl flow/table_padding.tcl flow/lane_regions.tcl flow/global_place_done.tcl flow/scan_stitch.tcl -- \
 	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
 	$(STAGE) detail_place $(STAMPS)/global_place $(RESULTS)/3_place.odb flow/config.mk -- \
 	  do-3_5_place_dp do-3_place do-3_place.sdc
@@ -58,7 +58,31 @@ route: cts
 	  $(STAGE) global_route $(STAMPS)/cts $(RESULTS)/5_1_grt.odb flow/config.mk flow/routing_layers.tcl tools/global_route_overflow.tcl -- do-5_1_grt
 	POST_DETAIL_ROUTE_TCL=$(abspath tools/routed_repair.tcl) \
 	  $(STAGE) detail_route $(STAMPS)/global_route $(RESULTS)/5_2_route.odb flow/config.mk tools/routed_repair.tcl -- do-5_2_route
-	$(STAGE) fill $(STAMPS)/detail_route $(RESULTS)/5_route.odb flow/config.mk -- do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) --no-print-directory hold-eco
+	$(STAGE) fill $(STAMPS)/hold_eco $(RESULTS)/5_route.odb flow/config.mk -- do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Hold ECO on the routed database, against parasitics extracted and scaled
+# as sign-off extracts them. It rewrites 5_2_route.odb, and runs again only
+# when the routed stage or its own inputs change.
+HOLD_ECO_DIR = $(FLOW_WORK)/hold_eco
+HOLD_ECO_INPUTS = tools/hold_eco.tcl flow/views_extract.tcl flow/write_def.tcl flow/routing_layers.tcl constraints/func.sdc flow/config.mk
+HOLD_ECO_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+hold-eco:
+	@wanted=$$(cat $(STAMPS)/detail_route $(HOLD_ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(STAMPS)/hold_eco ] && [ "$$(cat $(STAMPS)/hold_eco)" = "$$wanted" ]; then \
+	  echo "hold_eco: inputs unchanged, kept $(RESULTS)/5_2_route.odb"; exit 0; fi; \
+	rm -f $(STAMPS)/hold_eco; mkdir -p $(HOLD_ECO_DIR); \
+	ODB_IN=$(RESULTS)/5_2_route.odb DEF_OUT=$(HOLD_ECO_DIR)/route.def \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/write_def.tcl > $(HOLD_ECO_DIR)/def.log 2>&1 && \
+	VIEWS_DIR=$(HOLD_ECO_DIR) DEF_IN=$(HOLD_ECO_DIR)/route.def VIEW_LEFS="$(VIEW_LEFS)" RCX_RULES=$(VIEW_RULES) \
+	  $(OPENROAD) -no_splash -no_init -threads 1 -exit flow/views_extract.tcl > $(HOLD_ECO_DIR)/extract.log 2>&1 && \
+	OFDR_SCAN_ENABLE_FREE=1 OFDR_SDC=$(abspath constraints/func.sdc) FLOW_DIR=$(abspath flow) ECO_DIR=$(HOLD_ECO_DIR) \
+	  HOLD_ECO_MARGIN=$$(sed -n 's/^export HOLD_ECO_MARGIN = //p' flow/config.mk) \
+	  ODB_IN=$(RESULTS)/5_2_route.odb ODB_OUT=$(RESULTS)/5_2_route.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  SLOW_LIBS="$(HOLD_ECO_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)" \
+	  FAST_LIBS="$(HOLD_ECO_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS)" \
+	  $(LAYPNR) -exit -threads $(THREADS) tools/hold_eco.tcl > $(HOLD_ECO_DIR)/eco.log 2>&1 && \
+	grep '^Hold ECO' $(HOLD_ECO_DIR)/eco.log && echo $$wanted > $(STAMPS)/hold_eco
 
 final: route
 	$(STAGE) final $(STAMPS)/fill $(RESULTS)/6_final.odb flow/config.mk -- \
