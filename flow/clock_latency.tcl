@@ -24,19 +24,30 @@ proc mean_clock_latency {pins} {
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
-# Clock pins of the flip-flops that capture a macro's read data
+# Clock pins of the flip-flops that capture a macro's read data, through
+# any buffers that repair put on the read nets
 proc sram_capture_clock_pins {macro} {
   set pins {}
+  set nets {}
   foreach iterm [$macro getITerms] {
-    if {![string match {[AB]_DOUT*} [[$iterm getMTerm] getName]]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    foreach load [$net getITerms] {
-      set clock [[$load getInst] findITerm CLK]
-      if {[$load isInputSignal] && $clock ne "NULL"} {
-        lappend pins "[[$load getInst] getName]/CLK"
+    if {[string match {[AB]_DOUT*} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+          lappend pins "[$inst getName]/CLK"
+        } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm X] getNet]
+        }
       }
     }
+    set nets $next
   }
   lsort -unique $pins
 }

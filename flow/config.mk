@@ -51,6 +51,11 @@ export MACRO_HALO = 20
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export PIN_GAP = 260
 export CLOCK_PIN_OFFSET = 230
+# Lanes' band above the core's south edge, under the records island
+export LANE_BAND = 1260
+export LANE_BORDER_SHIFT = 100
+export LANE_EAST_ROOM = 250
+export RECORD_CHANNEL = 80
 
 # Power grid
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
@@ -74,9 +79,9 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 # while global routing holds part of it back, so cells swell from 90% of
 # capacity on, not from 100%
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/table_padding.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_setup.tcl
 export TABLE_PAD_SITES = 2
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
 export SCAN_CHAINS = 16
 export SCAN_BAND = 40
 
@@ -97,9 +102,13 @@ export TREE_BALANCE_CELL = sg13g2_buf_4
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.1
 export ROUTED_SETUP_SLACK_MARGIN = 0.2
-# Sign-off read fast-corner hold 3 ps below the routed repair's own figure
-# (+0.040 against +0.043 ns), so the routed repair aims at 0.08 ns
-export ROUTED_HOLD_SLACK_MARGIN = 0.08
+# The routed repair's own extraction read fast-corner hold up to 0.13 ns
+# better than sign-off on some endpoints (run 024), so it only repairs hold
+# to zero. The hold ECO after it times parasitics extracted and scaled as
+# sign-off's, which agreed with sign-off within 1 ps on all but the ports'
+# reference registers, and aims 0.02 ns above zero for its own rerouting.
+export ROUTED_HOLD_SLACK_MARGIN = 0.0
+export HOLD_ECO_MARGIN = 0.02
 export DATAPATH_MAX_FANOUT = 24
 # Clones split a wide flip-flop's sinks into groups of at most this many,
 # because timing repair may later clone or remap a load gate and add sinks

@@ -13,7 +13,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 10.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail crossing gets a stack of four cuts a layer, 1.5 um wide, not
+# the strap's full 4 um. The full-width pads on Metal2 to Metal4 left 6 of
+# about 21 vertical tracks in the global-route cells under every strap,
+# where the only global-route overflow of the block sat (runs 024 and 026).
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # SRAM grids
 # The SRAMs bring their supplies up on Metal4 stripes that the core grid

@@ -67,12 +67,18 @@ foreach length {128 256 512} {
   set x [expr {$x + $width + 2 * $halo}]
 }
 
-# Records island, back to back west of centre, at the ADC pins' height,
-# record 0 above facing north
+# Records island, back to back west of centre, on top of the lanes' band,
+# record 0 above facing north. With three lanes the lanes' logic fills the
+# south band above the spectrum memories, so the island stands above it,
+# with a channel of rows for the read registers under record 1's pins.
 lassign [macro_size [dict get $records 0]] width height
 set x [expr {$core_left + ($core_right - $core_left) * 0.18}]
-place [dict get $records 0] $x [expr {$core_middle + $halo}] MX
-place [dict get $records 1] $x [expr {$core_middle - $halo - $height}] R0
+set island_bottom [expr {$core_middle - $halo - $height}]
+if {[dict size $spectra] >= 3} {
+  set island_bottom [expr {$core_bottom + $::env(LANE_BAND) + $::env(RECORD_CHANNEL) + $halo}]
+}
+place [dict get $records 1] $x $island_bottom R0
+place [dict get $records 0] $x [expr {$island_bottom + $height + 2 * $halo}] MX
 
 # South edge, pins north. The pin gap is centred on the clock pin. Of the
 # first three lanes the last stands east of the gap, next to the results,

@@ -201,11 +201,11 @@ def main():
             planned = orient == "R0" and top - box[3] <= edge_slack + (top - core_top)
             where = "north edge, pins south"
         elif re.search(r"u_record\[0\]", name):
-            planned = orient == "MX" and box[2] < right * 0.6 and box[1] >= middle_y - halo_size - 1
-            where = "west centre above, pins north"
+            planned = orient == "MX" and box[2] < right * 0.6 and abs(box[1] - middle_y) < height / 4
+            where = "west of centre, upper, pins north"
         elif re.search(r"u_record\[1\]", name):
-            planned = orient == "R0" and box[2] < right * 0.6 and box[3] <= middle_y + halo_size + 1
-            where = "west centre below, pins south"
+            planned = orient == "R0" and box[2] < right * 0.6 and abs(box[3] - middle_y) < height / 4
+            where = "west of centre, lower, pins south"
         elif lane and int(lane.group(1)) < 3:
             planned = orient == "MX" and box[1] - bottom <= edge_slack + (core_bottom - bottom)
             where = "south edge, pins north"
@@ -215,6 +215,11 @@ def main():
         else:
             planned, where = False, "no planned place"
         report.check(planned, f"{name} place", where)
+
+    records = [boxes.get(f"u_buffer.u_record[{index}].u_macro") for index in (0, 1)]
+    report.check(None not in records and records[0][0] == records[1][0] and
+                 abs(records[0][1] - records[1][3] - 2 * halo_size) < 1, "records back to back",
+                 "record 0 above record 1" if None not in records else "missing")
 
     names = sorted(boxes)
     overlaps = [(first, second) for index, first in enumerate(names) for second in names[index + 1:]
@@ -235,6 +240,20 @@ def main():
     report.check(not intruders, "cells in halos", f"{len(intruders)} of {len(cells)}" + (f", such as {intruders[0]}" if intruders else ""))
     unplaced = [part["name"] for part in placed["components"] if not part["placed"]]
     report.check(not unplaced, "unplaced instances", len(unplaced))
+
+    # Each south lane's logic above its memory: the median cell of the lane
+    # lies over the memory's span and above it
+    for lane in range(min(options.lanes, 3)):
+        memory = boxes.get(f"u_lane[{lane}].u_unit.u_spectrum.u_macro")
+        lane_cells = [cell for cell in cells if cell["name"].startswith(f"u_lane[{lane}].")]
+        if memory is None or not lane_cells:
+            report.check(False, f"u_lane[{lane}] logic above its memory", "no memory or no cells")
+            continue
+        xs = sorted(cell["x"] for cell in lane_cells)
+        ys = sorted(cell["y"] for cell in lane_cells)
+        median_x, median_y = xs[len(xs) // 2], ys[len(ys) // 2]
+        report.check(memory[0] <= median_x <= memory[2] and median_y > memory[3], f"u_lane[{lane}] logic above its memory",
+                     f"median cell ({median_x:.0f}, {median_y:.0f}), memory x {memory[0]:.0f} to {memory[2]:.0f}")
 
     # Pins by side
     signal_pins = [pin for pin in placed["pins"] if not pin["special"]]
