@@ -17,7 +17,8 @@ and every pin on its side. Sign-off's slack group passed at once:
 
 Two faults remained.
 
-Global routing overflowed by one track on each of two gcell edges,
+Global routing overflowed by three tracks at the first route and by one
+track on each of two gcell edges after the repairs,
 both over the lanes west of the pin gap, on nets of ``u_lane[0]``:
 
 .. code-block:: text
