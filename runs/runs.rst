@@ -215,3 +215,30 @@ area in mm2.
      - \-
      - \-
      - \-
+   * - 023 synthesis at three lanes for release 2.0
+     - a58adfa
+     - synthesis, floorplan
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2.584
+   * - 024 first layout at three lanes (lanes not over their memories, overflow)
+     - b539968
+     - GDS, slack
+     - +0.220
+     - 0
+     - +0.085
+     - 3 at the first route, 2 after repair
+     - \-
+     - 3.34
+   * - 026 lanes fenced over their memories, hold ECO, four-cut supply stacks
+     - 6c69d9f
+     - GDS, slack, electrical, own clock and stage checks
+     - +0.182
+     - 0
+     - +0.078
+     - 0 at every route
+     - \-
+     - 3.39
