@@ -232,7 +232,7 @@ area in mm2.
      - +0.085
      - 3 at the first route, 2 after repair
      - \-
-     - 3.34
+     - 3.38
    * - 026 lanes fenced over their memories, hold ECO, four-cut supply stacks
      - 6c69d9f
      - GDS, slack, electrical, own clock and stage checks
