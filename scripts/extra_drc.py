@@ -107,11 +107,13 @@ def run_deck(args):
 
 
 # The extra part runs the maximal deck with the small forbidden and pin
-# tables, which run_drc.py always adds; the main part is the rest.
+# tables, which run_drc.py always adds. The main part is the rest, and the
+# density part is the main part's density deck alone.
 PARTS = {
     "all": [],
     "extra": ["--no_feol", "--no_beol", "--no_density", "--no_offgrid", "--no_angle"],
     "main": ["--disable_extra_rules"],
+    "density": ["--density_only"],
 }
 
 
