@@ -4,10 +4,10 @@ Integration notes
 The ofdr macro has one instance in the SoC. It sits between the receiver
 and ADC macro to the west and the controller and DMA to the east, with the
 fabric's AHB-Lite and the test, clock and reset pins in a gap on the south
-edge. The die is 2,533.6 x 1,812.82 um. Signals use Metal2 to Metal5
+edge. The die is 3,115.36 x 2,228.62 um. Signals use Metal2 to Metal5
 inside, the supplies come up on TopMetal1, and TopMetal2 is left to the
-chip. Figures below come from the release layout (Release 1.0, see the
-release note) unless a run is named.
+chip. Figures below come from the layout of release 2.0 (three lanes,
+see the release note) and its sign-off (run 027) unless a run is named.
 
 Views
 -----
@@ -38,13 +38,10 @@ session that loads only its corner.
 At the top level, propagate the clocks and put no derate of your own on
 the ofdr instance: the views already carry the 5% early and late derates.
 With an ideal clock the clock-to-output arcs lose the block's insertion
-delay. Run 018 timed the hand-off netlist, SPEF and SDC in a fresh timer
-and matched sign-off's port slacks within 0.6 ps, and run 019 matched each
-Liberty view's port arcs with flat timing of the block within 6.4 ps on
-an earlier layout. On the release layout the ports still match within
-0.6 ps, and the arcs are within 5.1 ps except the hold arcs of
-``ahb_hready``, ``ahb_hsel`` and ``ahb_htrans`` at slow, where the view
-asks 31.7 ps more hold time than flat timing does (run 016).
+delay. On the release 2.0 layout the hand-off netlist, SPEF and SDC in a
+fresh timer matched sign-off's port slacks within 0.6 ps in both modes
+at slow and fast, and each Liberty view's port arcs matched flat timing
+of the block within 8.0 ps (run 027).
 
 Pins
 ----
@@ -54,35 +51,35 @@ centres in um from the die's lower-left corner, bit 0 first, so a bus
 counts up the edge (west and east) or to the east (south). The LEF holds
 every pin's exact shape.
 
-=============================== ===== ====== =============== ========================= ======= =====================
-Pins                            Dir   Side   Layer           Position (um)             Clock   Budget
-=============================== ===== ====== =============== ========================= ======= =====================
-``adc_valid``, ``adc_sweep``    in    west   Metal3          y 834.54, 837.06          clk     3.1 ns in
-``adc_beat_i[13:0]``            in    west   Metal3          y 839.58 to 872.34        clk     3.1 ns in
-``adc_beat_q[13:0]``            in    west   Metal3          y 874.86 to 907.62        clk     3.1 ns in
-``adc_aux_i[13:0]``             in    west   Metal3          y 910.14 to 942.90        clk     3.1 ns in
-``adc_aux_q[13:0]``             in    west   Metal3          y 945.42 to 978.18        clk     3.1 ns in
-``res_valid``                   out   east   Metal3          y 825.72                  clk     3.8 ns out
-``res_data[63:0]``              out   east   Metal3          y 828.24 to 987.00        clk     3.8 ns out
-``ahb_hsel``                    in    south  Metal2          x 1410.24                 hclk    7.0 ns in
-``ahb_haddr[15:0]``             in    south  Metal2, Metal4  x 1411.20 to 1425.60      hclk    7.0 ns in
-``ahb_htrans[1:0]``             in    south  Metal2, Metal4  x 1426.56, 1427.52        hclk    7.0 ns in
-``ahb_hwrite``                  in    south  Metal4          x 1428.48                 hclk    7.0 ns in
-``ahb_hsize[2:0]``              in    south  Metal2, Metal4  x 1429.44 to 1431.36      hclk    7.0 ns in
-``ahb_hwdata[31:0]``            in    south  Metal2, Metal4  x 1432.32 to 1462.08      hclk    7.0 ns in
-``ahb_hready``                  in    south  Metal4          x 1463.04                 hclk    7.0 ns in
-``ahb_hrdata[31:0]``            out   south  Metal2, Metal4  x 1464.00 to 1493.76      hclk    7.0 ns out
-``ahb_hreadyout``               out   south  Metal2          x 1494.72                 hclk    7.0 ns out
-``ahb_hresp``                   out   south  Metal4          x 1495.68                 hclk    7.0 ns out
-``clk``                         in    south  Metal2          x 1496.64                 \-      \-
-``rst_n``                       in    south  Metal4          x 1497.60                 none    7.692 ns to its synchronizer
-``hclk``                        in    south  Metal2          x 1498.56                 \-      \-
-``hresetn``                     in    south  Metal4          x 1499.52                 hclk    7.0 ns in
-``scan_en``                     in    south  Metal2          x 1500.48                 clk     1.923 ns in
-``scan_mode``                   in    south  Metal4          x 1501.44                 clk     1.923 ns in
-``scan_in[15:0]``               in    south  Metal2, Metal4  x 1502.40 to 1516.80      clk, hclk  1.923 or 3.846 ns in
-``scan_out[15:0]``              out   south  Metal2, Metal4  x 1517.76 to 1532.16      clk, hclk  1.923 or 3.846 ns out
-=============================== ===== ====== =============== ========================= ======= =====================
+============================ === ===== ============== ==================== ========= ============================
+Pins                         Dir Side  Layer          Position (um)        Clock     Budget
+============================ === ===== ============== ==================== ========= ============================
+``adc_valid``, ``adc_sweep`` in  west  Metal3         y 1042.44, 1044.96   clk       3.1 ns in
+``adc_beat_i[13:0]``         in  west  Metal3         y 1047.48 to 1080.24 clk       3.1 ns in
+``adc_beat_q[13:0]``         in  west  Metal3         y 1082.76 to 1115.52 clk       3.1 ns in
+``adc_aux_i[13:0]``          in  west  Metal3         y 1118.04 to 1150.80 clk       3.1 ns in
+``adc_aux_q[13:0]``          in  west  Metal3         y 1153.32 to 1186.08 clk       3.1 ns in
+``res_valid``                out east  Metal3         y 1033.62            clk       3.8 ns out
+``res_data[63:0]``           out east  Metal3         y 1036.14 to 1194.90 clk       3.8 ns out
+``ahb_hsel``                 in  south Metal2         x 1701.12            hclk      7.0 ns in
+``ahb_haddr[15:0]``          in  south Metal2, Metal4 x 1702.08 to 1716.48 hclk      7.0 ns in
+``ahb_htrans[1:0]``          in  south Metal2, Metal4 x 1717.44, 1718.40   hclk      7.0 ns in
+``ahb_hwrite``               in  south Metal4         x 1719.36            hclk      7.0 ns in
+``ahb_hsize[2:0]``           in  south Metal2, Metal4 x 1720.32 to 1722.24 hclk      7.0 ns in
+``ahb_hwdata[31:0]``         in  south Metal2, Metal4 x 1723.20 to 1752.96 hclk      7.0 ns in
+``ahb_hready``               in  south Metal4         x 1753.92            hclk      7.0 ns in
+``ahb_hrdata[31:0]``         out south Metal2, Metal4 x 1754.88 to 1784.64 hclk      7.0 ns out
+``ahb_hreadyout``            out south Metal2         x 1785.60            hclk      7.0 ns out
+``ahb_hresp``                out south Metal4         x 1786.56            hclk      7.0 ns out
+``clk``                      in  south Metal2         x 1787.52            \-        \-
+``rst_n``                    in  south Metal4         x 1788.48            none      7.692 ns to its synchronizer
+``hclk``                     in  south Metal2         x 1789.44            \-        \-
+``hresetn``                  in  south Metal4         x 1790.40            hclk      7.0 ns in
+``scan_en``                  in  south Metal2         x 1791.36            clk       1.923 ns in
+``scan_mode``                in  south Metal4         x 1792.32            clk       1.923 ns in
+``scan_in[15:0]``            in  south Metal2, Metal4 x 1793.28 to 1807.68 clk, hclk 1.923 or 3.846 ns in
+``scan_out[15:0]``           out south Metal2, Metal4 x 1808.64 to 1823.04 clk, hclk 1.923 or 3.846 ns out
+============================ === ===== ============== ==================== ========= ============================
 
 A budget is the time that the block leaves to the outside, counted from
 the block's mean clock arrival at its registers (the next section). The
@@ -96,22 +93,23 @@ Clock arrival
 
 The ADC macro's and the DMA's port registers should be balanced against
 the block's mean clock arrival. Arrivals are in ns from the clock pin,
-with the 5% derates, over all of a clock's registers and over the port
-registers alone:
+with the 5% derates: the mean over all of a clock's registers from
+sign-off (run 027), and the range over the port registers of each
+interface from the project's clock check on the same layout.
 
-======== ========================= ================== =========================
-Corner   clk, 18,388 registers     clk, 124 port      hclk, 90 registers
-         (early, late, mean)       registers (mean)   (early, late, mean)
-======== ========================= ================== =========================
-slow     2.234, 2.469, 2.352       2.359              0.336, 0.372, 0.354
-typical  1.452, 1.605, 1.528       1.525              0.213, 0.236, 0.225
-fast     1.003, 1.109, 1.056       1.058              0.143, 0.158, 0.151
-======== ========================= ================== =========================
+======== ============ ======================= ========================== ============ =====================
+Corner   clk, mean    clk, ADC input          clk, result output         hclk, mean   hclk, AHB port
+         (28,322      registers (59)          registers (65)             (90          registers (87)
+         registers)                                                      registers)
+======== ============ ======================= ========================== ============ =====================
+slow     2.508        2.410 to 2.422          2.454 to 2.471             0.372        0.378 to 0.383
+typical  1.641        1.576 to 1.584          1.583 to 1.594             0.239        0.243 to 0.247
+fast     1.142        1.087 to 1.094          1.081 to 1.089             0.160        0.163 to 0.165
+======== ============ ======================= ========================== ============ =====================
 
-The slow and fast rows are written into the hand-off constraints. The
-typical row was read in the same way from the typical SPEF of
-``make views`` with the kit's typical Liberty, in a session of its own
-(run 016).
+The hand-off constraints carry the slow and fast arrivals as figures.
+Sign-off found every port register within 0.065 ns (clk) and 0.003 ns
+(hclk) of its clock's mean at the slow corner.
 
 Supplies
 --------
@@ -122,21 +120,22 @@ over the whole core:
 ====== ========= =========== =============================== ===============
 Net    Straps    Width       Pitch                           First centre
 ====== ========= =========== =============================== ===============
-VSS    50        4.0 um      50 um (25 um to the other net)  x = 30.16 um
-VDD    50        4.0 um      50 um (25 um to the other net)  x = 55.16 um
+VSS    62        4.0 um      50 um (25 um to the other net)  x = 30.16 um
+VDD    61        4.0 um      50 um (25 um to the other net)  x = 55.16 um
 ====== ========= =========== =============================== ===============
 
-The VSS straps run from y = 22.05 to 1,792.35 um and the VDD straps from
-y = 22.46 to 1,791.94 um. The chip's TopMetal2 grid joins them from above
+The VSS straps run from y = 22.05 to 2,208.15 um and the VDD straps from
+y = 22.46 to 2,207.74 um. The chip's TopMetal2 grid joins them from above
 with TopVia2 wherever its stripes cross them, so horizontal TopMetal2
 stripes suit best. The block puts no shape on TopMetal2, which leaves the
 whole layer to the chip. The chip's stripes over the block must keep the
 kit's rule TM2.bR: two TopMetal2 lines at least 5.0 um apart where one is
 wider than 5.0 um and they run side by side for more than 50 um.
 
-The block draws 238 mW at 130 MHz on the workload at the typical corner
-(run 016). Its own static IR drop, with ideal supplies on every strap, is
-0.38% (4.6 mV) on VDD and 0.04% on VSS (run 016). The budget is 3% per rail inside the block, so the chip's
+The block draws 364 mW at 130 MHz on the workload at the typical corner,
+75 mW of it in the clock network and 43 mW in the SRAMs (run 027). Its
+own static IR drop, with ideal supplies on every strap, is 0.12%
+(1.5 mV) on VDD and 0.98% (11.8 mV) on VSS (run 027). The budget is 3% per rail inside the block, so the chip's
 grid and package get the rest of the total drop budget.
 
 Resets
@@ -161,8 +160,8 @@ Scan
 
 The layout flow replaces every flip-flop outside the synchronizers' first
 stages with its scan twin and stitches 16 chains by location. Chains 0 to
-14 are clocked by clk and hold 1,141 to 1,365 flip-flops each, with the
-fanout clones of the clock stage threaded in (run 017 has each length).
+14 are clocked by clk and hold 1,759 to 2,006 flip-flops each, with the
+fanout clones of the clock stage threaded in, 28,319 in all (run 027).
 Chain 15 holds the 88 flip-flops on hclk. Every chain shifts on the rising
 edge of its own clock at 25 MHz (40 ns) with ``scan_en`` and ``scan_mode``
 both high. ``scan_en`` also opens every clock gate, and ``scan_mode``

@@ -1,19 +1,21 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 is the first hand-off of the ofdr macro: one gate lane
-(``LANES`` = 1), 1,024 points a sweep at 130 MHz, and results 2,160 clk
-cycles after each record commits. It is commit 20d15f7, tagged ``v1.0``.
+Release 2.0 is the specified block: three gate lanes (``LANES`` = 3) and
+eight SRAM macros, 1,024 points a sweep at 130 MHz, and results 2,160 clk
+cycles after each record commits. Release 1.0 was the same RTL built with
+one lane, and it stays buildable from its tag ``v1.0`` (commit 20d15f7).
+Release 2.0 is tagged ``v2.0``; the README names its commit.
 
-Contents
---------
+Contents of release 2.0
+-----------------------
 
 ================================ ============================================
 Item                             Where
 ================================ ============================================
-RTL                              ``rtl/``, frozen at 96cfad1 with one change
-                                 since (the twiddle look-ahead register, see
-                                 the specification, RTL freeze)
+RTL                              ``rtl/``, the frozen RTL of release 1.0 with
+                                 ``LANES`` = 3 (see the specification, RTL
+                                 freeze)
 Abstract                         ``views/ofdr.lef``
 Timing, slow and fast            ``views/ofdr_slow.lib``, ``views/ofdr_fast.lib``
 Constraints, per mode and corner ``constraints/handoff/``
@@ -23,54 +25,89 @@ Documents                        specification, interface, units, design
 Reference model and testbench    ``model/``, ``tb/``, ``tests/``
 ================================ ============================================
 
-The layout comes from the flow of commit 7fac006 and the views were
-written from it at commit 90e7bcf. Every build input is the same at the
-tag, so a clean checkout of ``v1.0`` rebuilds the same layout and views.
+The layout comes from the flow of commits 6c69d9f and afb854d (run 026).
+Every later build input is the same, so a clean checkout of ``v2.0``
+rebuilds the same layout and views.
 
-Figures
--------
+Figures side by side
+--------------------
 
-The figures come from two runs on that layout. Run 016 is the recorded
-sign-off (``signoff run signoff/ofdr.toml --record``), and run 017 is
-``make signoff`` from a clean checkout followed by
-``signoff run signoff/ofdr.toml --release``. Both ended SIGNOFF PASS, and
-every project check passed in run 017.
+Release 1.0 figures come from its recorded sign-off (run 016, layout of
+7fac006) and ``make signoff`` with ``--release`` on a clean checkout of
+20d15f7 (run 017). Release 2.0 figures come from the sign-off of its
+layout (run 027) and are repeated by the release runs (run 028). Routed
+cells by unit count the cells that keep their unit's name; the clock,
+repair and hold buffers that the flow adds are under "added by the flow".
 
-==================================== ======================================
-Figure                               Value
-==================================== ======================================
-Setup, worst mode and corner         +0.317 ns (slow, SRAM read)
-Hold, worst mode and corner          +0.109 ns (fast, scan shift)
-Clock arrival, slow, mean            2.352 ns (clk), 0.354 ns (hclk)
-Power, workload at typical           238 mW
-Static IR drop                       0.38% (VDD), 0.04% (VSS)
-Die                                  2,533.6 x 1,812.8 um (4.59 mm2)
-Cells synthesized                    99,659
-Coverage                             99.4% lines, 99.3% branches
-Mutants caught                       28 of 30, 19 of 20 in control logic
-==================================== ======================================
+=============================== ================== ======================
+Figure                          Release 1.0        Release 2.0
+=============================== ================== ======================
+Lanes, SRAM macros              1, 6               3, 8
+Cells synthesized               99,659             163,575
+- front end                     27,347             27,506
+- record buffer                 999                1,030
+- transform                     36,374             36,326
+- each lane                     31,758             31,696, 31,604, 31,729
+- results, host, top            2,032, 925, 224    2,316, 1,121, 247
+Cells routed                    118,125            193,798
+- front end                     27,196             27,192
+- record buffer                 1,198              1,251
+- transform                     37,194             37,111
+- each lane                     31,357             31,318, 31,238, 31,331
+- results, host                 1,935, 976         2,153, 1,280
+- added by the flow             18,269             30,924
+Hold buffers                    2,629              2,178
+Die (um)                        2,533.6 x 1,812.8  3,115.4 x 2,228.6
+Die area                        4.59 mm2           6.94 mm2
+Power, workload at typical      238 mW             364 mW
+Setup, worst mode and corner    +0.317 ns          +0.285 ns
+Hold, worst mode and corner     +0.109 ns          +0.095 ns
+Clock arrival, slow, mean (clk) 2.352 ns           2.508 ns
+Latest register clock, slow     2.416 ns           2.567 ns
+Static IR drop, VDD and VSS     0.38%, 0.04%       0.12%, 0.98%
+Coverage, lines and branches    99.4%, 99.3%       99.4%, 99.3%
+Mutants, all and control        28 of 30, 19 of 20 27 of 30, 17 of 20
+=============================== ================== ======================
 
-Known limits
-------------
+The synthesized counts are ``make synth`` at 20d15f7 and at a58adfa
+(run 023), and the routed ones ``flow/unit_cells.py`` on the release
+netlists (run 017 and run 027). The latest register clock is the
+project's own clock check. Setup is an SRAM read of ``u_delay512`` in
+both releases.
 
-- The slow Liberty view asks 31.7 ps more hold time than flat timing at
-  ``ahb_hready``, ``ahb_hsel`` and ``ahb_htrans``, over the 20 ps aim.
-  The view is the pessimistic side, so a top that meets it also meets the
-  block. The three inputs meet at one AND-OR gate whose two inputs carry a
-  net and its inverse, which the layout tool that writes the view times as
-  switching together and the comparison's timer does not (run 016).
+Known limits of release 2.0
+---------------------------
+
+- The mutant run catches 27 of 30 and 17 of 20 in control logic, one and
+  two fewer than release 1.0, above sign-off's bars. The six survivors
+  are argued in the testbench's README; one of them (the spectrum port's
+  collision hold in lane 2) is a real hazard that the kit's SRAM model
+  cannot show.
+- Static IR drop on VSS is 0.98%, against 0.04% in release 1.0, since
+  the strap stacks were narrowed to four cuts a layer to free routing
+  tracks. It is a third of the 3% budget.
+- Sign-off's comparison of the synthesized netlist with the RTL rests on
+  20,000 random cycles for 3,112 of its 88,236 compare points (the
+  transform's twiddle multipliers among them), not on a proof (run 027).
+- The kit's extra DRC rules ran once outside sign-off (run 025), with
+  the outcome recorded there. Metal density was not checked, and the SRAM
+  macros are checked only at their pins and edges.
 - There is no typical or shift-mode Liberty view, and the ``rst_n`` arcs
   of the views are tighter than the block's.
-- The kit's extra DRC rules and metal density were not checked, and the
-  SRAM macros are checked only at their pins and edges.
-- Sign-off's comparison of the synthesized netlist with the RTL rests on
-  20,000 random cycles for 2,085 of its 57,834 compare points (among them the
-  transform's twiddle multipliers), not on a proof (run 017).
-- Three mutants survive. Each is argued in the testbench's README as not
-  visible at the ports.
 - Both clocks must keep running while either reset is low (the interface
-  document, Resets). With ``clk`` stopped during ``hresetn``, the first
-  read after the release can see a stale acknowledge and stale data. No
-  bench run stops a clock.
-- Global routing is clean, but one placement seed in four of run 014
-  still left 2 tracks over, so a changed netlist can bring overflow back.
+  document, Resets). No bench run stops a clock.
+- The lanes are held over their memories by fences in global placement
+  only. The floorplan check measures each lane's median cell, not every
+  cell.
+
+Release 1.0
+-----------
+
+Release 1.0 (commit 20d15f7) had one lane and six macros. Its slow
+Liberty view asked 31.7 ps more hold time than flat timing at
+``ahb_hready``, ``ahb_hsel`` and ``ahb_htrans``, over the 20 ps aim (run
+016). On the 2.0 layout the same arcs agree within 0.1 ps and every arc
+within 8.0 ps (run 027). The rest of its limits carry over to release
+2.0 as listed above, except the global-route overflow that one placement
+seed in four still showed (run 014): the narrower strap stacks leave
+every global route of release 2.0 without overflow (run 026).

@@ -242,3 +242,12 @@ area in mm2.
      - 0 at every route
      - \-
      - 3.39
+   * - 027 sign-off of the release 2.0 layout, figures recorded, views rebuilt
+     - fff8852
+     - whole sign-off (all but record passed), --record, views and their comparisons
+     - +0.285
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 3.39

@@ -86,7 +86,7 @@ def main():
     worst = pairs[0][0]
     target = max(0.0, -worst) + options.margin
     worst_signoff = min(pair[2] for pair in pairs)
-    print(f"worst shortfall {max(0.0, -worst):.4f} ns + margin {options.margin:.3f} ns = routed hold target {target:.3f} ns "
+    print(f"worst shortfall {max(0.0, -worst):.4f} ns + margin {options.margin:.3f} ns = hold target {target:.3f} ns "
           f"(current {options.current:.3f} ns); worst sign-off hold slack among them {worst_signoff:+.4f} ns")
     if missing > len(pairs) // 10:
         fail(f"{missing} endpoints of the flow have no sign-off slack")

@@ -5,88 +5,92 @@ The OFDR interrogator DSP of a fibre-sensing SoC, hardened as one macro
 beat signal and the auxiliary interferometer's quadrature pair. The block
 resamples the beat at every quarter turn of the auxiliary phase, stores
 1,024 points a sweep in a ping-pong record, transforms them to range bins,
-and lets its gate lane window, inverse-transform and centroid the 32-bin
-gate of each grating. One 64-bit result per grating and a trailer per sweep
-leave on the result stream, exactly 2,160 cycles after the sweep's record
-commits. Firmware loads gate tables and reads spectra over AHB-Lite. The
-first synthesis sized the block at one lane (`LANES` = 1, see the
-specification, Sizing).
+and lets each of its three gate lanes window, inverse-transform and
+centroid the 32-bin gate of each of its gratings. One 64-bit result per
+grating and a trailer per sweep leave on the result stream, exactly 2,160
+cycles after the sweep's record commits. Firmware loads gate tables and
+reads spectra over AHB-Lite. The block has the specified three lanes
+(`LANES` = 3) and eight SRAM macros; the specification's Sizing section
+gives the measured size.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of Release 1.0 (run 015).
+The picture is the routed layout of release 2.0 (runs 026 and 027), with
+each lane's logic over its spectrum memory on the south edge.
 `doc/placed.png` shows the same layout after placement.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 20d15f7 (tag `v1.0`), described in the release
-note (`doc/release.rst`). Its layout was made by the flow of commit 7fac006
-(run 015) and its hand-off views at commit 90e7bcf. Later commits up to
-the tag change only documents, run records, the recorded sign-off
-figures (`runs/signoff.csv`) and `tools/README.rst`, none of which a
-build reads. The figures below come from the recorded sign-off
-of that layout (run 016) and from `make signoff` and
-`signoff run signoff/ofdr.toml --release` on a clean checkout of
-2f26516 and again of 20d15f7 (run 017); the project's own checks ran in
-the same `make signoff`. Commits after 20d15f7 change only run records,
-this README and the release note.
+Release 2.0 (three lanes) is described with release 1.0 (one lane, tag
+`v1.0`, commit 20d15f7) in the release note (`doc/release.rst`). The 2.0
+layout comes from the flow of commits 6c69d9f and afb854d (run 026), and
+its figures from the sign-off of that layout at fff8852 (run 027). The
+release runs from a clean checkout are run 028.
+
+| Figure | Release 1.0 (one lane) | Release 2.0 (three lanes) |
+| --- | --- | --- |
+| SRAM macros | 6 | 8 |
+| Cells synthesized (front end, buffer, transform, lanes, results, host, top) | 99,659 (27,347, 999, 36,374, 31,758, 2,032, 925, 224); run 023 at 20d15f7 | 163,575 (27,506, 1,030, 36,326, 31,696 + 31,604 + 31,729, 2,316, 1,121, 247); run 023 at a58adfa |
+| Cells routed (same units; added by the flow) | 118,125 (27,196, 1,198, 37,194, 31,357, 1,935, 976; 18,269); run 017 at 20d15f7 | 193,798 (27,192, 1,251, 37,111, 31,318 + 31,238 + 31,331, 2,153, 1,280; 30,924); run 027 at fff8852 |
+| Die | 2,533.6 x 1,812.8 um, 4.59 mm2; run 016 at 90e7bcf | 3,115.4 x 2,228.6 um, 6.94 mm2; run 027 at fff8852 |
+| Power at the workload, typical | 238 mW; run 016 at 90e7bcf | 364 mW; run 027 at fff8852 |
+| Setup, hold (worst of both modes and three corners) | +0.317 ns, +0.109 ns; run 016 at 90e7bcf | +0.285 ns, +0.095 ns; run 027 at fff8852 |
+| Clock insertion, slow (sign-off mean; latest register) | 2.352 ns; 2.416 ns; runs 016, 017 | 2.508 ns; 2.567 ns; run 027 at fff8852 |
+| Static IR drop, VDD and VSS | 0.38%, 0.04%; run 016 at 90e7bcf | 0.12%, 0.98%; run 027 at fff8852 |
 
 ## Targets and results
 
+Release 2.0. The limits are the specification's (`signoff/ofdr.limits.toml`).
+
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| Results bit-exact to the model | every word | 10 of 10 bench runs pass | sign-off bench, run 016 at 90e7bcf, run 017 at 20d15f7 |
-| Throughput | 1,024 cycles a sweep | 1,024 | bench `workload`, run 016 at 90e7bcf, run 017 at 20d15f7 |
-| Latency, commit to trailer | at most 2,200, equal in every run | 2,160 in every run | sign-off bench, run 016 at 90e7bcf, run 017 at 20d15f7 |
-| Coverage | 90% lines and branches | 99.4% lines, 99.3% branches | sign-off coverage, run 016 at 90e7bcf, run 017 at 20d15f7 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off mutants, run 016 at 90e7bcf, run 017 at 20d15f7 |
-| Compute clock, slow corner, 5% OCV | 7.692 ns, 0.25 ns uncertainty | setup +0.317 ns, hold +0.109 ns, worst of both modes at slow, typical and fast | sign-off slack, run 016 at 90e7bcf, run 017 at 20d15f7 |
-| Clock insertion, slow corner | at most 2.7 ns | 2.352 ns mean (sign-off), 2.416 ns latest register (own check) | run 016 at 90e7bcf, run 017 at 20d15f7 |
-| Port registers about their mean | 0.3 ns | 0.073 ns (clk), 0.004 ns (hclk) at slow | sign-off clocks, run 016 at 90e7bcf, run 017 at 20d15f7 |
-| Static IR drop | 3% per rail | 0.38% (4.6 mV) VDD, 0.04% VSS | sign-off ir, run 016 at 90e7bcf, run 017 at 20d15f7 |
-| Power at the workload, typical | none | 238 mW | sign-off power, run 016 at 90e7bcf, run 017 at 20d15f7 |
-| Stage balance, transform and lane | 1.5 ns | 1.279 ns largest gap | own stage check, run 017 at 20d15f7 |
-| Datapath fanout, routed | 24 sinks | 20 | own fanout check, run 017 at 20d15f7 |
-| Global routing | no overflow | 0 at the first route and after every repair | route check, run 015 at 7fac006 |
-| DRC, LVS | no marker | 0 DRC markers (main rules), LVS clean, 0 router markers | sign-off decks, run 016 at 90e7bcf, run 017 at 20d15f7 |
-| Die | 4,600,000 um2, aspect 1.39 to 1.41 | 2,533.6 x 1,812.8 um, 4,592,910 um2, 1.398 | sign-off goals, run 016 at 90e7bcf, run 017 at 20d15f7 |
-| Starting utilization | 63% | 62.9% | floorplan check, run 015 at 7fac006 |
-| TopMetal2 | empty, TM2.bR | no shape | own TopMetal2 check, run 017 at 20d15f7 |
-| Hand-off SDC against sign-off | 10 ps | 0.6 ps largest port-slack difference | views-ports, run 016 at 90e7bcf |
-| Liberty views against flat timing | 20 ps (aim) | 5.1 ps, except three hold arcs at slow: 31.7 ps, missed (the view the more pessimistic) | views-arcs, run 016 at 90e7bcf |
+| Results bit-exact to the model | every word | 10 of 10 bench runs pass, every lane carrying gates | sign-off bench, run 027 at fff8852 |
+| Throughput | 1,024 cycles a sweep | 1,024 | bench `workload`, run 027 at fff8852 |
+| Latency, commit to trailer | at most 2,200, equal in every run | 2,160 in every run | sign-off bench, run 027 at fff8852 |
+| Lane hand-over to the stream | at most 5 edges | 4 edges, all three lanes finishing in one sweep | sign-off bench, run 027 at fff8852 |
+| Coverage | 90% lines and branches | 99.4% lines, 99.3% branches | sign-off coverage, run 027 at fff8852 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 (release 1.0: 28, 19) | sign-off mutants, run 027 at fff8852 |
+| Compute clock, slow corner, 5% OCV | 7.692 ns, 0.25 ns uncertainty | setup +0.285 ns, hold +0.095 ns, worst of both modes at slow, typical and fast | sign-off slack, run 027 at fff8852 |
+| Clock insertion, slow corner | at most 2.7 ns | 2.508 ns mean (sign-off), 2.567 ns latest register (own check) | run 027 at fff8852 |
+| Port registers about their mean | 0.3 ns | 0.065 ns (clk), 0.003 ns (hclk) at slow | sign-off clocks, run 027 at fff8852 |
+| Static IR drop | 3% per rail | 0.12% VDD, 0.98% (11.8 mV) VSS | sign-off ir, run 027 at fff8852 |
+| Power at the workload, typical | none | 364 mW | sign-off power, run 027 at fff8852 |
+| Stage balance, transform and each lane | 1.5 ns | 1.018 ns largest gap | own stage check, run 026 at 6c69d9f |
+| Datapath fanout, routed | 24 sinks | 16 | own fanout check, run 026 at 6c69d9f |
+| Global routing | no overflow | 0 at the first route and after every repair | route check, run 026 at 6c69d9f |
+| Lanes over their memories | each lane's logic above its memory | median cell of every lane over its memory | floorplan check, run 026 at 6c69d9f |
+| Routed hold target | set from measured correlation | 0.02 ns on sign-off-scaled parasitics, which match sign-off within 0.6 ps; 2,178 hold buffers | runs 026, 027 |
+| DRC, LVS | no marker | 0 DRC markers (main rules), LVS clean, 0 router markers | sign-off decks, run 027 at fff8852 |
+| Die | 7,000,000 um2, aspect 1.39 to 1.41 | 3,115.4 x 2,228.6 um, 6,942,954 um2, 1.398 | sign-off goals, run 027 at fff8852 |
+| Starting utilization | 63% | 62.8% | floorplan check, run 026 at 6c69d9f |
+| TopMetal2 | empty, TM2.bR | no shape | own TopMetal2 check, run 027 at fff8852 |
+| Hand-off SDC against sign-off | 10 ps | 0.6 ps largest port-slack difference | views-ports, run 027 at fff8852 |
+| Liberty views against flat timing | 20 ps (aim) | 8.0 ps largest arc difference | views-arcs, run 027 at fff8852 |
 
 ## State
 
-Signed off: the recorded run on the release layout (run 016) and
-`make signoff` from a clean checkout (run 017) gave SIGNOFF PASS, every
-own check passed, and the release bars (`--release`) passed (run 017).
-No sign-off check fails, so `tb/pending` does not exist and
-`signoff/pending` holds one row of the project's own: the Liberty arc
-miss below, with its figure.
+Release 2.0 is closed when the release runs of run 028 pass; until that
+record exists, the figures above rest on run 027, where every sign-off
+check passed but `record` (the recorded figures were still release
+1.0's, and `--record` then renewed them). `signoff/pending` holds no
+row, and `tb/pending` does not exist.
 
 Open:
 
-- The slow Liberty view's hold arcs of `ahb_hready`, `ahb_hsel` and
-  `ahb_htrans` lie 31.7 ps beyond flat timing, over the 20 ps aim. The
-  view is the pessimistic side: the layout tool that writes it times two
-  inputs of one gate carrying the same net as switching together, and the
-  comparison's timer does not (run 016).
-- The kit's extra DRC rules, metal density, and the inside of the SRAM
-  macros were not checked.
+- The mutant run catches one mutant fewer overall and two fewer in
+  control logic than release 1.0. The six survivors are argued in
+  `tb/README.rst`; one is a real hazard that the kit's SRAM model cannot
+  show (the spectrum port's collision hold).
+- The kit's extra DRC rules ran once outside sign-off (run 025); metal
+  density and the inside of the SRAM macros were not checked.
 - The fanout clones are proved by the equivalence run only after a script
   folds each onto its original, having checked that it has the same cell
   and the same sources.
-- One placement seed in four still left 2 tracks of global-route overflow
-  in run 014, so a change to the netlist or placement can bring it back.
-  The route check in CI fails on it.
 - Sign-off's comparison of the synthesized netlist with the RTL rests
-  on 20,000 random cycles for 2,085 of its 57,834 compare points (among them the
-  transform's twiddle multipliers), not on a proof (run 017).
-- Three mutants survive, each argued in `tb/README.rst` as not visible at
-  the ports.
-- The project's own checks read the kit's Liberty, whose cells are slower
-  than the copy the flow and sign-off read, so their timing figures are a
-  little worse than sign-off's.
+  on 20,000 random cycles for 3,112 of its 88,236 compare points (among
+  them the transform's twiddle multipliers), not on a proof (run 027).
+- The lanes are fenced over their memories only in global placement, and
+  the floorplan check measures each lane's median cell.
 
 Flat timing across a hierarchy does not apply: the block is one level.
 The kit's extra DRC rules are left out of sign-off runs (`[decks]
