@@ -243,7 +243,7 @@ area in mm2.
      - \-
      - 3.39
    * - 027 sign-off of the release 2.0 layout, figures recorded, views rebuilt
-     - fff8852
+     - 6c69d9f
      - whole sign-off (all but record passed), --record, views and their comparisons
      - +0.285
      - 0
