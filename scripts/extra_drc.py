@@ -53,6 +53,18 @@ def session_rss(session):
     return by_process
 
 
+def stop_session(deck):
+    # KLayout finishes its current step on SIGTERM, which took a minute on
+    # this layout, so whatever is left after 30 s gets SIGKILL
+    os.killpg(deck.pid, signal.SIGTERM)
+    deck.wait()
+    for _ in range(30):
+        if not session_rss(deck.pid):
+            return
+        time.sleep(1)
+    os.killpg(deck.pid, signal.SIGKILL)
+
+
 def gib(size):
     return f"{size / 2**30:.2f} GiB"
 
@@ -91,8 +103,7 @@ def run_deck(args):
                 peak = rss
                 peak_split = ", ".join(f"{name} {gib(size)}" for name, size in by_process.items())
             if rss > limit:
-                os.killpg(deck.pid, signal.SIGTERM)
-                deck.wait()
+                stop_session(deck)
                 fail(f"deck stopped after {(time.time() - start) / 60:.1f} min at {gib(rss)}, "
                      f"over the {args.memory_limit} GiB limit ({peak_split})")
             time.sleep(args.poll)
@@ -211,9 +222,9 @@ def to_top(cell, box, placements, topcell):
     return box if cell == topcell else None
 
 
-def print_report(report, topcell):
+def print_report(path, report, topcell):
     descriptions, placements, counts, by_cell, first = report
-    print(f"report: {report_path}")
+    print(f"report: {path}")
     print(f"{sum(counts.values())} markers in {len(counts)} rules "
           f"({len(descriptions)} rules in the report)")
     print()
@@ -254,4 +265,4 @@ elif args.gds:
 else:
     parser.error("give a layout or --report")
 
-print_report(read_report(report_path, args.boxes), args.topcell)
+print_report(report_path, read_report(report_path, args.boxes), args.topcell)
