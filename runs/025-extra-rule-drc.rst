@@ -32,8 +32,8 @@ What ran
 Part                       Decks                         Wall time    Peak memory  Result
 ========================== ============================= ============ ============ ========================
 whole deck, ``--mp 3``     maximal, density, 40 tables   11 min       10.1 GiB     stopped at the limit
-extra rules,               maximal, forbidden, pin       over 3 h     7.4 GiB      forbidden and pin: 0,
-``--part extra``                                                                   maximal did not end
+extra rules,               maximal, forbidden, pin       3 h 30 min   8.4 GiB      stopped: 235 of 272 extra
+``--part extra``                                                                   rules ended, no marker
 main deck in one process,  tables, density               3.8 min      3.9 GiB      stopped above 10 GiB
 ``--part main --mp 1``                                                             with the extra rules
 density on 2 threads,      density                       22.5 min     2.5 GiB      147 markers in 11 rules
@@ -54,20 +54,33 @@ The runner has no table name for the extra rules (``--table`` leaves the
 maximal deck out), so they ran first with ``--no_feol --no_beol
 --no_density --no_offgrid --no_angle``, which leaves the maximal deck
 with the small forbidden and pin tables. The maximal deck alone held up
-to 7.4 GiB on one core. The main deck in one process, started beside it,
+to 8.4 GiB on one core. The main deck in one process, started beside it,
 was stopped after 3.8 min, when the two passed 10 GiB together. Its
 density deck alone fitted beside the extra rules on two threads. Of the
 main deck's front-end, back-end and geometry tables, only the Schottky
 diode table ended (no marker), in the stopped first run.
 
-The maximal deck on the whole layout had not ended at 23:52, after 3 h
-5 min on one core, and had written no report, because the deck writes its
-report and its counts by rule only when it ends. When the first run was stopped after 11 min, the
-deck was still deriving layers, in the contact growth of the latch-up
-rules (``ext_enlarge_inside``, 29 sizings of 0.21 um). A window of a
-twentieth of the die took 11 to 15 min (below), so the whole layout may
-need about four hours alone. It cannot run beside the main deck in
-10 GiB.
+The maximal deck on the whole layout had not ended at 00:16, after
+3 h 30 min on one core, and was stopped to end this run in its time. It
+writes its report only when it ends, but its count line for each rule
+reached the log when it was stopped. The 235 rules that had ended, the
+latch-up rules among them, found no marker:
+
+.. code-block:: text
+
+   Rule LU.a: 0 error(s)
+   Rule V4.b1: 0 error(s)
+   Rule M2.c1: 0 error(s)
+   Rule Slt.b.M3: 0 error(s)
+
+The 37 rules left are the slit rules from ``Slt.c.M3`` to ``Slt.h4``
+(Metal3 to TopMetal2), ``NW.c1.dig``, ``NW.d1.dig``, ``NW.e1.dig`` and
+the four ``LBE`` rules. The slit rules ask for slits in metal wider than
+30 um, and our widest metal outside the SRAMs is the 4 um TopMetal1
+strap. The GDS holds no ThickGateOx and no LBE shape, so the other seven
+have nothing to check. A window of a
+twentieth of the die took 11 to 15 min (below), so the whole deck needs
+about four hours alone, and it cannot share 10 GiB with the main deck.
 
 Windows and macros
 ------------------
@@ -106,8 +119,8 @@ Since the copy, the flow wrote the layout of run 026 (commit 6c69d9f,
 ``build/flow/final/ofdr.gds`` of 21:22, sha256 ``e4f8cbc714b5...c277ace``),
 on which run 027's sign-off ran. It moves the lanes over their memories
 and gives each rail crossing under the TopMetal1 straps a stack of four
-cuts. Its south-west, centre, pin-gap and west-middle windows gave no
-marker off the cut either (11.3 to 14.7 min each).
+cuts. The same six windows of that GDS gave no marker off the cut either
+(11.3 to 14.7 min each).
 
 The SRAM masters ran alone with the extra rules (``--part extra --mp 1``)
 and with the main deck (``--part main --mp 1``, the 256 x 32 memory with
@@ -150,9 +163,9 @@ Rule                   Deck       Markers Cause                                 
                                           ``RM_IHPSG13_1P_BLDRV`` of the
                                           single-port SRAM (from the macro
                                           alone)
-extra rules            maximal    \-      did not end on the whole layout;      see Not checked
-                                          none off the cut in ten windows and
-                                          in the three SRAM masters
+extra rules            maximal    0       235 of 272 rules ended on the whole   the other 37: see
+                                          layout; none off the cut in twelve    Not checked
+                                          windows and in the SRAM masters
 forbidden, pin tables  main       0
 ====================== ========== ======= ===================================== =====================
 
@@ -196,12 +209,13 @@ with exit 1.
 Not checked
 -----------
 
-- The extra rules on the whole layout. Their result rests on the ten
-  windows (30% of run 024's die, 20% of run 026's) and on the SRAM
+- 37 of the extra rules on the whole layout (slits on Metal3 to
+  TopMetal2, the three digital NWell rules and the LBE rules). Their result
+  rests on the twelve windows (30% of each layout's die) and on the SRAM
   masters alone, and a window hides any marker within 3 um of its cut.
 - The main deck's front-end, back-end and geometry tables on this GDS,
   beyond the Schottky diode table. Sign-off runs them, without the extra
   rules, and they passed on run 026's layout in run 027.
 - The antenna rules (``--antenna``, off by default) and the density
   sanity markers (``--density_sanity``).
-- Run 026's layout beyond its four windows.
+- Run 026's layout beyond its six windows.

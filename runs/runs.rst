@@ -233,14 +233,14 @@ area in mm2.
      - 3 at the first route, 2 after repair
      - \-
      - 3.38
-   * - 025 kit DRC with the extra rules on run 024's GDS, outside sign-off (extra rules unfinished on the whole layout)
+   * - 025 kit DRC with the extra rules on run 024's GDS, outside sign-off (stopped after 3 h 30 min with 235 of 272 extra rules ended)
      - 87e1972
-     - GDS, kit DRC: density deck, extra rules in ten windows and on the SRAM masters
+     - GDS, kit DRC: density deck, extra rules on the whole layout, in twelve windows and on the SRAM masters
      - \-
      - \-
      - \-
      - \-
-     - 147 density markers (no fill), no extra-rule marker off the windows' cuts
+     - 147 density markers (no fill), 0 extra-rule markers
      - \-
    * - 026 lanes fenced over their memories, hold ECO, four-cut supply stacks
      - 6c69d9f
