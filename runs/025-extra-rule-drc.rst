@@ -31,7 +31,7 @@ What ran
 ========================== ============================= ============ ============ ========================
 Part                       Decks                         Wall time    Peak memory  Result
 ========================== ============================= ============ ============ ========================
-whole deck, ``--mp 3``     maximal, density, 40 tables   11 min       10.1 GiB     stopped at the limit
+whole deck, ``--mp 3``     maximal, density, all tables  11 min       10.1 GiB     stopped at the limit
 extra rules,               maximal, forbidden, pin       3 h 30 min   8.4 GiB      stopped: 235 of 272 extra
 ``--part extra``                                                                   rules ended, no marker
 main deck in one process,  tables, density               3.8 min      3.9 GiB      stopped above 10 GiB
@@ -203,8 +203,8 @@ the density report cut to half its length gave:
    exit 1
 
 The NWell report of the stopped first run, which its deck left unfinished,
-gave ``FAIL: ... holds no rule categories``, and both stopped runs ended
-with exit 1.
+gave ``FAIL: ... holds no rule categories``, and every stopped run ended
+with exit 1 (``FAIL: run_drc.py exited with -15`` for the extra rules).
 
 Not checked
 -----------
