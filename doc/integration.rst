@@ -183,13 +183,23 @@ gate result carries its sweep number as well.
 Not verified
 ------------
 
-- The kit's extra DRC rules were not run. A release run of over 10,000
-  cells leaves them out, so only the main, back-end and well rules ran.
-- The inside of the SRAM macros was not checked. DRC and LVS see them as
-  the kit's black boxes, with their pins and the spacing to their metal
-  checked.
-- Metal density and fill were not checked. The chip's fill must cover the
-  block.
+- Sign-off runs the kit's main, back-end and well rules, and leaves the
+  extra rules out above 10,000 cells. The extra rules ran once outside
+  sign-off on the first three-lane layout (run 025): 235 of their 272
+  rules ended on the whole layout without a marker before the run was
+  stopped after 3 h 30 min, and twelve windows over that layout and the
+  release layout, and each SRAM master alone, showed none. The slit rules
+  and seven rules on layers that the GDS does not hold did not end on
+  the whole layout.
+- The inside of the SRAM macros was not checked by sign-off, which sees
+  them as the kit's black boxes. The kit's off-grid check finds eight
+  Metal1 pin shapes 1 nm off the 5 nm grid inside the single-port SRAM's
+  cell ``RM_IHPSG13_1P_BLDRV`` (run 025).
+- The block holds no metal fill, so every metal layer is under the kit's
+  density rules (Metal1 29.5%, Metal2 to Metal5 9.0 to 15.8%, TopMetal1
+  15.5%, run 025). The chip's fill must cover the block, and because the
+  abstract obstructs Metal1 to TopMetal1 over the whole core, that fill
+  must be made on the merged GDS, not from the abstract.
 - No Liberty view exists for the typical corner or for shift mode, and
   the ``rst_n`` arcs of the views are not compared with flat timing.
 - The abstract's obstructions were checked against the pins by the

@@ -89,9 +89,14 @@ Known limits of release 2.0
 - Sign-off's comparison of the synthesized netlist with the RTL rests on
   20,000 random cycles for 3,112 of its 88,236 compare points (the
   transform's twiddle multipliers among them), not on a proof (run 027).
-- The kit's extra DRC rules ran once outside sign-off (run 025), with
-  the outcome recorded there. Metal density was not checked, and the SRAM
-  macros are checked only at their pins and edges.
+- The kit's extra DRC rules ran once outside sign-off, on the first
+  three-lane layout (run 025): 235 of 272 rules ended without a marker
+  before the run was stopped after 3 h 30 min, and twelve windows and the
+  SRAM masters alone showed none. The block has no metal fill, so every
+  metal layer is under the kit's density rules; the chip must fill the
+  merged GDS. The kit's single-port SRAM has eight pin shapes 1 nm off
+  grid inside its own cell, and sign-off checks the SRAMs only at their
+  pins and edges.
 - There is no typical or shift-mode Liberty view, and the ``rst_n`` arcs
   of the views are tighter than the block's.
 - Both clocks must keep running while either reset is low (the interface

@@ -81,8 +81,15 @@ Open:
   control logic than release 1.0. The six survivors are argued in
   `tb/README.rst`; one is a real hazard that the kit's SRAM model cannot
   show (the spectrum port's collision hold).
-- The kit's extra DRC rules ran once outside sign-off (run 025); metal
-  density and the inside of the SRAM macros were not checked.
+- The kit's extra DRC rules ran once outside sign-off, on the first
+  three-lane layout (run 025): 235 of 272 rules ended without a marker
+  before the run was stopped at 3 h 30 min; the slit rules and seven
+  rules on layers the GDS does not hold did not end on the whole layout.
+- The block holds no metal fill, so the kit's density rules fail on
+  every metal layer (147 markers in 11 rules, run 025); the chip must
+  fill the merged GDS. The kit's single-port SRAM has eight Metal1 pin
+  shapes 1 nm off grid inside its own cell (run 025). Sign-off does not
+  look inside the SRAMs.
 - The fanout clones are proved by the equivalence run only after a script
   folds each onto its original, having checked that it has the same cell
   and the same sources.
