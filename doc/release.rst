@@ -5,7 +5,7 @@ Release 2.0 is the specified block: three gate lanes (``LANES`` = 3) and
 eight SRAM macros, 1,024 points a sweep at 130 MHz, and results 2,160 clk
 cycles after each record commits. Release 1.0 was the same RTL built with
 one lane, and it stays buildable from its tag ``v1.0`` (commit 20d15f7).
-Release 2.0 is tagged ``v2.0``; the README names its commit.
+Release 2.0 is commit 415f141, tagged ``v2.0``.
 
 Contents of release 2.0
 -----------------------
@@ -35,7 +35,9 @@ Figures side by side
 Release 1.0 figures come from its recorded sign-off (run 016, layout of
 7fac006) and ``make signoff`` with ``--release`` on a clean checkout of
 20d15f7 (run 017). Release 2.0 figures come from the sign-off of its
-layout (run 027) and are repeated by the release runs (run 028). Routed
+layout (run 027), and ``make signoff``, ``make views`` and ``--release``
+on a clean checkout of 415f141 passed and gave the same figures (run
+028). Routed
 cells by unit count the cells that keep their unit's name; the clock,
 repair and hold buffers that the flow adds are under "added by the flow".
 

@@ -260,3 +260,12 @@ area in mm2.
      - 0
      - 0
      - 3.39
+   * - 028 release 2.0 from a clean checkout: make signoff, make views, --release
+     - 415f141
+     - whole flow, views, sign-off and own checks, then --release alone, SIGNOFF PASS both
+     - +0.285
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 3.39

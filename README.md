@@ -21,11 +21,16 @@ each lane's logic over its spectrum memory on the south edge.
 
 ## Releases
 
-Release 2.0 (three lanes) is described with release 1.0 (one lane, tag
-`v1.0`, commit 20d15f7) in the release note (`doc/release.rst`). The 2.0
-layout comes from the flow of commits 6c69d9f and afb854d (run 026), and
-its figures from the sign-off of that layout at 6c69d9f (run 027). The
-release runs from a clean checkout are run 028.
+Release 2.0 (three lanes) is commit 415f141 (tag `v2.0`), described with
+release 1.0 (one lane, tag `v1.0`, commit 20d15f7) in the release note
+(`doc/release.rst`). The 2.0 layout comes from the flow of commits
+6c69d9f and afb854d (run 026), unchanged at 415f141. Its figures come
+from the sign-off of that layout at 6c69d9f (run 027) and were repeated
+exactly by `make signoff`, `make views` and
+`signoff run signoff/ofdr.toml --release` on a clean checkout of 415f141
+(run 028), all three passing, the last alone on the machine in 28 min
+37 s with about 41 GB at its peak. Commits after 415f141 change only run
+records, this README and the documents, none of which a build reads.
 
 | Figure | Release 1.0 (one lane) | Release 2.0 (three lanes) |
 | --- | --- | --- |
@@ -69,11 +74,13 @@ Release 2.0. The limits are the specification's (`signoff/ofdr.limits.toml`).
 
 ## State
 
-Release 2.0 is closed when the release runs of run 028 pass; until that
-record exists, the figures above rest on run 027, where every sign-off
-check passed but `record` (the recorded figures were still release
-1.0's, and `--record` then renewed them). `signoff/pending` holds no
-row, and `tb/pending` does not exist.
+Signed off: release 2.0. `make signoff` from a clean checkout of 415f141
+gave SIGNOFF PASS (31 checks) with every own check passing, `make views`
+rebuilt and checked every view, and `--release` gave SIGNOFF PASS
+(run 028). `signoff/pending` holds no row, and `tb/pending` does not
+exist. Every sign-off and own-check figure in the tables above came out
+the same in run 028. The views' comparisons of run 027 hold for its
+views, which the rebuild of run 028 reproduced unchanged.
 
 Open:
 
