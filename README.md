@@ -34,13 +34,13 @@ records, this README and the documents, none of which a build reads.
 
 | Figure | Release 1.0 (one lane) | Release 2.0 (three lanes) |
 | --- | --- | --- |
-| SRAM macros | 6 | 8 |
+| SRAM macros | 6; run 023 at 20d15f7 | 8; run 023 at a58adfa |
 | Cells synthesized (front end, buffer, transform, lanes, results, host, top) | 99,659 (27,347, 999, 36,374, 31,758, 2,032, 925, 224); run 023 at 20d15f7 | 163,575 (27,506, 1,030, 36,326, 31,696 + 31,604 + 31,729, 2,316, 1,121, 247); run 023 at a58adfa |
 | Cells routed (same units; added by the flow) | 118,125 (27,196, 1,198, 37,194, 31,357, 1,935, 976; 18,269); run 017 at 20d15f7 | 193,798 (27,192, 1,251, 37,111, 31,318 + 31,238 + 31,331, 2,153, 1,280; 30,924); run 027 at 6c69d9f |
 | Die | 2,533.6 x 1,812.8 um, 4.59 mm2; run 016 at 90e7bcf | 3,115.4 x 2,228.6 um, 6.94 mm2; run 027 at 6c69d9f |
 | Power at the workload, typical | 238 mW; run 016 at 90e7bcf | 364 mW; run 027 at 6c69d9f |
 | Setup, hold (worst of both modes and three corners) | +0.317 ns, +0.109 ns; run 016 at 90e7bcf | +0.285 ns, +0.095 ns; run 027 at 6c69d9f |
-| Clock insertion, slow (sign-off mean; latest register) | 2.352 ns; 2.416 ns; runs 016, 017 | 2.508 ns; 2.567 ns; run 027 at 6c69d9f |
+| Clock insertion, slow (sign-off mean; latest register) | 2.352 ns; 2.416 ns; run 016 at 90e7bcf, run 017 at 20d15f7 | 2.508 ns; 2.567 ns; run 027 at 6c69d9f |
 | Static IR drop, VDD and VSS | 0.38%, 0.04%; run 016 at 90e7bcf | 0.12%, 0.98%; run 027 at 6c69d9f |
 
 ## Targets and results
@@ -49,26 +49,26 @@ Release 2.0. The limits are the specification's (`signoff/ofdr.limits.toml`).
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| Results bit-exact to the model | every word | 10 of 10 bench runs pass, every lane carrying gates | sign-off bench, run 027 at 6c69d9f |
-| Throughput | 1,024 cycles a sweep | 1,024 | bench `workload`, run 027 at 6c69d9f |
-| Latency, commit to trailer | at most 2,200, equal in every run | 2,160 in every run | sign-off bench, run 027 at 6c69d9f |
-| Lane hand-over to the stream | at most 5 edges | 4 edges, all three lanes finishing in one sweep | sign-off bench, run 027 at 6c69d9f |
-| Coverage | 90% lines and branches | 99.4% lines, 99.3% branches | sign-off coverage, run 027 at 6c69d9f |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 (release 1.0: 28, 19) | sign-off mutants, run 027 at 6c69d9f |
-| Compute clock, slow corner, 5% OCV | 7.692 ns, 0.25 ns uncertainty | setup +0.285 ns, hold +0.095 ns, worst of both modes at slow, typical and fast | sign-off slack, run 027 at 6c69d9f |
-| Clock insertion, slow corner | at most 2.7 ns | 2.508 ns mean (sign-off), 2.567 ns latest register (own check) | run 027 at 6c69d9f |
-| Port registers about their mean | 0.3 ns | 0.065 ns (clk), 0.003 ns (hclk) at slow | sign-off clocks, run 027 at 6c69d9f |
-| Static IR drop | 3% per rail | 0.12% VDD, 0.98% (11.8 mV) VSS | sign-off ir, run 027 at 6c69d9f |
-| Power at the workload, typical | none | 364 mW | sign-off power, run 027 at 6c69d9f |
-| Stage balance, transform and each lane | 1.5 ns | 1.018 ns largest gap | own stage check, run 026 at 6c69d9f |
-| Datapath fanout, routed | 24 sinks | 16 | own fanout check, run 026 at 6c69d9f |
-| Global routing | no overflow | 0 at the first route and after every repair | route check, run 026 at 6c69d9f |
-| Lanes over their memories | each lane's logic above its memory | median cell of every lane over its memory | floorplan check, run 026 at 6c69d9f |
-| Routed hold target | set from measured correlation | 0.02 ns on sign-off-scaled parasitics, which match sign-off within 0.6 ps; 2,178 hold buffers | runs 026, 027 |
-| DRC, LVS | no marker | 0 DRC markers (main rules), LVS clean, 0 router markers | sign-off decks, run 027 at 6c69d9f |
-| Die | 7,000,000 um2, aspect 1.39 to 1.41 | 3,115.4 x 2,228.6 um, 6,942,954 um2, 1.398 | sign-off goals, run 027 at 6c69d9f |
-| Starting utilization | 63% | 62.8% | floorplan check, run 026 at 6c69d9f |
-| TopMetal2 | empty, TM2.bR | no shape | own TopMetal2 check, run 027 at 6c69d9f |
+| Results bit-exact to the model | every word | 10 of 10 bench runs pass, every lane carrying gates | sign-off bench, run 027 at 6c69d9f, run 028 at 415f141 |
+| Throughput | 1,024 cycles a sweep | 1,024 | bench `workload`, run 027 at 6c69d9f, run 028 at 415f141 |
+| Latency, commit to trailer | at most 2,200, equal in every run | 2,160 in every run | sign-off bench, run 027 at 6c69d9f, run 028 at 415f141 |
+| Lane hand-over to the stream | at most 5 edges | 4 edges, all three lanes finishing in one sweep | sign-off bench, run 027 at 6c69d9f, run 028 at 415f141 |
+| Coverage | 90% lines and branches | 99.4% lines, 99.3% branches | sign-off coverage, run 027 at 6c69d9f, run 028 at 415f141 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 (release 1.0: 28, 19) | sign-off mutants, run 027 at 6c69d9f, run 028 at 415f141 |
+| Compute clock, slow corner, 5% OCV | 7.692 ns, 0.25 ns uncertainty | setup +0.285 ns, hold +0.095 ns, worst of both modes at slow, typical and fast | sign-off slack, run 027 at 6c69d9f, run 028 at 415f141 |
+| Clock insertion, slow corner | at most 2.7 ns | 2.508 ns mean (sign-off), 2.567 ns latest register (own check) | run 027 at 6c69d9f, run 028 at 415f141 |
+| Port registers about their mean | 0.3 ns | 0.065 ns (clk), 0.003 ns (hclk) at slow | sign-off clocks, run 027 at 6c69d9f, run 028 at 415f141 |
+| Static IR drop | 3% per rail | 0.12% VDD, 0.98% (11.8 mV) VSS | sign-off ir, run 027 at 6c69d9f, run 028 at 415f141 |
+| Power at the workload, typical | none | 364 mW | sign-off power, run 027 at 6c69d9f, run 028 at 415f141 |
+| Stage balance, transform and each lane | 1.5 ns | 1.018 ns largest gap | own stage check, run 026 at 6c69d9f, run 028 at 415f141 |
+| Datapath fanout, routed | 24 sinks | 16 | own fanout check, run 026 at 6c69d9f, run 028 at 415f141 |
+| Global routing | no overflow | 0 at the first route and after every repair | route check, run 026 at 6c69d9f, run 028 at 415f141 |
+| Lanes over their memories | each lane's logic above its memory | median cell of every lane over its memory | floorplan check, run 026 at 6c69d9f, run 028 at 415f141 |
+| Routed hold target | set from measured correlation | 0.02 ns on sign-off-scaled parasitics, which match sign-off within 0.6 ps; 2,178 hold buffers | run 026 at 6c69d9f, run 027 at 6c69d9f |
+| DRC, LVS | no marker | 0 DRC markers (main rules), LVS clean, 0 router markers | sign-off decks, run 027 at 6c69d9f, run 028 at 415f141 |
+| Die | 7,000,000 um2, aspect 1.39 to 1.41 | 3,115.4 x 2,228.6 um, 6,942,954 um2, 1.398 | sign-off goals, run 027 at 6c69d9f, run 028 at 415f141 |
+| Starting utilization | 63% | 62.8% | floorplan check, run 026 at 6c69d9f, run 028 at 415f141 |
+| TopMetal2 | empty, TM2.bR | no shape | own TopMetal2 check, run 027 at 6c69d9f, run 028 at 415f141 |
 | Hand-off SDC against sign-off | 10 ps | 0.6 ps largest port-slack difference | views-ports, run 027 at 6c69d9f |
 | Liberty views against flat timing | 20 ps (aim) | 8.0 ps largest arc difference | views-arcs, run 027 at 6c69d9f |
 
@@ -77,8 +77,11 @@ Release 2.0. The limits are the specification's (`signoff/ofdr.limits.toml`).
 Signed off: release 2.0. `make signoff` from a clean checkout of 415f141
 gave SIGNOFF PASS (31 checks) with every own check passing, `make views`
 rebuilt and checked every view, and `--release` gave SIGNOFF PASS
-(run 028). `signoff/pending` holds no row, and `tb/pending` does not
-exist. Every sign-off and own-check figure in the tables above came out
+(run 028). No sign-off check fails. `signoff/pending` holds three rows
+of the project's own, for the kit's DRC run outside sign-off (run 025):
+the density rules that fail without metal fill, the off-grid pin shapes
+inside the kit's single-port SRAM, and the extra rules that did not end
+on the whole layout. `tb/pending` does not exist. Every sign-off and own-check figure in the tables above came out
 the same in run 028. The views' comparisons of run 027 hold for its
 views, which the rebuild of run 028 reproduced unchanged.
 
