@@ -30,6 +30,17 @@ fenced, first    1,200    40        75%     5 / 3     +0.161 / +0.054
 fenced, second   1,260    80        70%     1 / 0     +0.182 / +0.078
 ================ ======== ========= ======= ========= ======================
 
+The first fenced layouts failed twice before they reached routing. The
+floorplan check refused record 1 once it stood above the middle of the
+die (the check now asks for the records back to back, west of centre),
+and the clock stage stopped in ``flow/clock_repair.tcl`` because repair
+had buffered record 1's read nets, so the SRAM lead found no capture
+register (``flow/clock_latency.tcl`` now follows buffers):
+
+.. code-block:: text
+
+   Error: cts.tcl, 90 can't use empty string as operand of "-"
+
 The first fenced layout left record 1's read registers no room under its
 pins (the read path crossed four inverters, +0.056 ns in the flow), and
 its lanes were filled to 75 to 81%. The second gave the lanes 60 um

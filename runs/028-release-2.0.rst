@@ -29,10 +29,7 @@ The extra-rule DRC of run 025 was still running beside it, with 7.4 to
 9.6 GB. Memory sampled every 5 s over the process tree of ``make
 signoff`` peaked at 40.5 GB (a sum of resident sets, so shared pages
 count more than once), and the machine's used memory reached its whole
-47 GB during sign-off's DRC and LVS. An earlier attempt at the same
-commit, with a further 3 GB of that DRC beside it, lost sign-off's main
-process to the out-of-memory killer after its IR check; it is not
-counted.
+47 GB during sign-off's DRC and LVS. An earlier attempt at the same commit was killed for memory (run 029).
 
 ``make views``
 --------------

@@ -269,3 +269,12 @@ area in mm2.
      - 0
      - 0
      - 3.39
+   * - 029 release make signoff killed for memory beside the extra-rule DRC (failed, before run 028)
+     - 415f141
+     - GDS, views, sign-off up to ir, then killed
+     - +0.285
+     - 0
+     - +0.095
+     - 0
+     - \-
+     - 3.39
