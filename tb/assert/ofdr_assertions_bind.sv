@@ -24,3 +24,15 @@ bind ofdr ofdr_handover_check u_handover_check (
   .res_valid    (res_valid),
   .res_data     (res_data)
 );
+
+bind ofdr_lane ofdr_handshake_check #(
+  .WIDTH         (64),
+  .POINTER_WIDTH (1)
+) u_result_handshake (
+  .clk          (clk),
+  .reset_n      (reset_n),
+  .valid        (result_valid),
+  .ready        (result_ready),
+  .data         (result_word),
+  .read_pointer (queue_read)
+);
