@@ -25,7 +25,13 @@ VERILATOR_FLAGS := --binary --timing --assert -j 3 +define+FUNCTIONAL \
 
 LINT_SOURCES := $(filter-out fft_tb.sv $(ROOT)/tb/assert/%,$(SOURCES))
 
-.PHONY: test fail spacing-fail lint
+# The same bench with every two-port memory's collision checker bound in
+COLLISION_SOURCES := $(filter-out fft_tb.sv,$(SOURCES)) \
+  $(ROOT)/tb/assert/ofdr_sram_collision_check.sv \
+  $(ROOT)/tb/assert/ofdr_sram_binds.sv \
+  fft_tb.sv
+
+.PHONY: test fail spacing-fail lint collision
 
 test: $(BUILD)/obj/Vfft_tb
 	python3 fft_reference.py $(BUILD)/cases --seed $(SEED)
@@ -42,6 +48,17 @@ spacing-fail: $(BUILD)/obj/Vfft_tb
 	  > $(BUILD)/spacing_fail.log 2>&1
 	grep "ASSERT record_spacing" $(BUILD)/spacing_fail.log
 
+# Known to fail: after each reset both pointers of a memory delay start at
+# word 0, so the first enabled edge reads and writes word 0 of all three
+# memories. The read is discarded, but the macro leaves it undefined. Errors
+# below Verilator's limit leave its exit status at 0, so the log is read too.
+collision: $(BUILD)/collision_obj/Vfft_tb
+	python3 fft_reference.py $(BUILD)/cases --seed $(SEED)
+	$(BUILD)/collision_obj/Vfft_tb +cases=$(BUILD)/cases +verilator+rand+reset+2 +verilator+seed+$(SEED) \
+	  +verilator+error+limit+100 > $(BUILD)/collision.log 2>&1; status=$$?; \
+	  grep -m 20 "ASSERT" $(BUILD)/collision.log; \
+	  test $$status = 0 && grep -q "^PASS" $(BUILD)/collision.log && ! grep -q "ASSERT" $(BUILD)/collision.log
+
 # warnings in the kit's models are not ours, so only the transform's files count
 lint:
 	mkdir -p $(BUILD)
@@ -52,3 +69,7 @@ lint:
 $(BUILD)/obj/Vfft_tb: $(SOURCES)
 	mkdir -p $(BUILD)/obj
 	verilator $(VERILATOR_FLAGS) $(SOURCES)
+
+$(BUILD)/collision_obj/Vfft_tb: $(COLLISION_SOURCES)
+	mkdir -p $(BUILD)/collision_obj
+	verilator $(filter-out -Mdir $(BUILD)/obj,$(VERILATOR_FLAGS)) -Mdir $(BUILD)/collision_obj $(COLLISION_SOURCES)
