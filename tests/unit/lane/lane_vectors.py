@@ -324,6 +324,15 @@ def build(seed):
     for _ in range(20):
         scenario.read(sweep_edge + rng.randint(0, 1200), rng.randint(0, 511))
 
+    # ready low from the edge each result appears, for 1 to 4 edges, so that
+    # the hand-over checker sees words wait. These come after the random
+    # draws to leave the rest of the vectors as they were.
+    for enable, start in table_last:
+        if enable:
+            visible = sweep_edge + start + 31 + RESULT_DELAY
+            scenario.level(visible, "ready", 0)
+            scenario.level(visible + 1 + start % 4, "ready", 1)
+
     # quiet reads of every word written, and table reads
     edge = sweep_edge + 1300
     for address in range(512):
