@@ -59,11 +59,18 @@ module collision_tb;
     end
     $display("collision_tb: legal accesses done");
 
-    // bad input: word 9 read and written at one edge
-    access(1'b1, 9, 1'b1, 9);
+    // bad input: word 9 read and written at one edge, or with +unknown an
+    // unknown read address beside a write, which only a four-state
+    // simulator can show
+    if ($test$plusargs("unknown")) begin
+      access(1'b1, 9, 1'b1, 9);
+      read_address = 'x;
+    end else begin
+      access(1'b1, 9, 1'b1, 9);
+    end
     access(1'b0, 0, 1'b0, 0);
     repeat (2) @(negedge clk);
-    $display("collision_tb: the collision was not reported");
+    $display("collision_tb: bad input sent");
     $finish;
   end
 

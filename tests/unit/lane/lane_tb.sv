@@ -212,6 +212,10 @@ module lane_tb;
   string while_pending;
   bit    bad_input_sent = 1'b0;
 
+  // +ready_unknown drives result_ready unknown at edge 2000, a bad input
+  // for the hand-over checker that only a four-state simulator shows
+  bit    ready_unknown;
+
   initial begin
     string directory;
     int stimulus;
@@ -225,6 +229,7 @@ module lane_tb;
     if (!$value$plusargs("while_pending=%s", while_pending)) begin
       while_pending = "";
     end
+    ready_unknown = $test$plusargs("ready_unknown");
     load_expected(directory);
     stimulus = $fopen({directory, "/stimulus.txt"}, "r");
 
@@ -261,6 +266,9 @@ module lane_tb;
       spectrum_read = values[13][0];
       spectrum_address = values[14][8:0];
       result_ready = values[15][0];
+      if (ready_unknown && edge_number == 2000) begin
+        result_ready = 1'bx;
+      end
       if (!bad_input_sent && ((commit_pending && while_pending == "write")
                               || (commit_busy && while_pending == "write_in_check"))) begin
         table_write = 1'b1;
