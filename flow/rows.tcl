@@ -1,4 +1,29 @@
-# Rows stop at the macro halos, so no cell lands in a keep-out. Above and
-# below, the cut goes 2 um further, because a rail right on the halo edge
-# misses the TopMetal1 straps, which end there.
-cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y [expr {$::env(MACRO_HALO) + 2.0}]
+# Rows stop at the macro halos, so no cell lands in a keep-out
+#
+# Above and below a macro the cut goes 2 um past the halo. The TopMetal1
+# straps end at the halo edge, and the stack on a rail closer than the
+# stack's own half height (0.75 um on TopMetal1) is dropped, which left the
+# first row over the records fed only from its far ends (run 027, 11.8 mV
+# on VSS). cut_rows takes an instance's own halo over -halo_width_y, so each
+# macro's halo is widened for the cut and set back afterwards.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set row_margin [expr {round(($::env(MACRO_HALO) + 2.0) * $dbu)}]
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+foreach inst $macros {
+  odb::dbBox_destroy [$inst getHalo]
+  odb::dbBox_create $inst $halo $row_margin $halo $row_margin
+}
+cut_rows
+foreach inst $macros {
+  odb::dbBox_destroy [$inst getHalo]
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
