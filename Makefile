@@ -24,7 +24,7 @@ VIEWS_DIR = build/views
 
 UNIT_BENCHES = buffer results frontend fft lane
 
-.PHONY: units synth floorplan place cts route hold-eco route-check final gds picture views signoff signoff-timing ci-flow equivalence early cases tables test
+.PHONY: units synth floorplan place cts route hold-eco metal-fill route-check final gds picture views signoff signoff-timing ci-flow equivalence early cases tables test
 
 include tools/tools.mk
 include tools/views.mk

@@ -49,6 +49,10 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pin_place.tcl
 export MACRO_HALO = 20
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+
+# Row rails must meet a strap stack at least every 60 um (each supply has a
+# TopMetal1 strap every 50 um)
+export RAIL_FEED_LIMIT = 60
 export PIN_GAP = 260
 export CLOCK_PIN_OFFSET = 230
 # Lanes' band above the core's south edge, under the records island
@@ -125,4 +129,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Finishing
+# Metal fill is its own stage after the filler cells (flow/metal_fill.tcl
+# with flow/metal_fill.json), so the flow's own fill step stays off. Clock
+# wires keep fill 2 um away.
 export USE_FILL = 0
+export FILL_CLOCK_SPACE = 2.0
