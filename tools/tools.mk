@@ -60,6 +60,7 @@ route: cts
 	  $(STAGE) detail_route $(STAMPS)/global_route $(RESULTS)/5_2_route.odb flow/config.mk tools/routed_repair.tcl -- do-5_2_route
 	$(MAKE) --no-print-directory hold-eco
 	$(STAGE) fill $(STAMPS)/hold_eco $(RESULTS)/5_route.odb flow/config.mk -- do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) --no-print-directory metal-fill
 
 # Hold ECO on the routed database, against parasitics extracted and scaled
 # as sign-off extracts them. It rewrites 5_2_route.odb, and runs again only
@@ -84,8 +85,24 @@ hold-eco:
 	  $(LAYPNR) -exit -threads $(THREADS) tools/hold_eco.tcl > $(HOLD_ECO_DIR)/eco.log 2>&1 && \
 	grep '^Hold ECO' $(HOLD_ECO_DIR)/eco.log && echo $$wanted > $(STAMPS)/hold_eco
 
+# Metal fill of the routed database, after the filler cells. It reads
+# 5_3_fillcell.odb and writes 5_route.odb, and runs again when its inputs
+# change or when the filler stage has copied an unfilled 5_route.odb over it.
+METAL_FILL_INPUTS = flow/metal_fill.tcl flow/metal_fill.json flow/config.mk
+metal-fill:
+	@wanted=$$( (sha256sum $(RESULTS)/5_3_fillcell.odb $(METAL_FILL_INPUTS) | cut -d' ' -f1) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(STAMPS)/metal_fill ] && [ "$$(head -1 $(STAMPS)/metal_fill)" = "$$wanted" ] && \
+	   [ "$$(tail -1 $(STAMPS)/metal_fill)" = "$$(sha256sum $(RESULTS)/5_route.odb | cut -d' ' -f1)" ]; then \
+	  echo "metal_fill: inputs unchanged, kept $(RESULTS)/5_route.odb"; exit 0; fi; \
+	rm -f $(STAMPS)/metal_fill; \
+	ODB_IN=$(RESULTS)/5_3_fillcell.odb ODB_OUT=$(RESULTS)/5_route.odb METAL_FILL_RULES=$(abspath flow/metal_fill.json) \
+	  FILL_CLOCK_SPACE=$$(sed -n 's/^export FILL_CLOCK_SPACE = //p' flow/config.mk) \
+	  $(LAYPNR) -exit -threads $(THREADS) flow/metal_fill.tcl > $(FLOW_WORK)/metal_fill.log 2>&1 && \
+	grep '^Metal fill' $(FLOW_WORK)/metal_fill.log && \
+	(echo $$wanted; sha256sum $(RESULTS)/5_route.odb | cut -d' ' -f1) > $(STAMPS)/metal_fill
+
 final: route
-	$(STAGE) final $(STAMPS)/fill $(RESULTS)/6_final.odb flow/config.mk -- \
+	$(STAGE) final $(STAMPS)/metal_fill $(RESULTS)/6_final.odb flow/config.mk -- \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	mkdir -p $(FINAL_DIR)
 	cp $(RESULTS)/6_final.def $(FINAL_DIR)/ofdr.def
