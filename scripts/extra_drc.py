@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import json
 import os
 import re
 import signal
@@ -244,9 +245,199 @@ def print_report(path, report, topcell):
             print(f"  {cell} {box} {where}".rstrip())
 
 
+
+# Batch of parts from drc_parts.py
+
+RULE_COUNT = re.compile(r"^Rule (\S+): (\d+) error\(s\)", re.MULTILINE)
+
+
+def ended_rules(job):
+    # The maximal deck prints a count line for each rule as it ends
+    stdout = Path(job["stdout"])
+    text = stdout.read_text(errors="replace") if stdout.is_file() else ""
+    return {rule for rule, _ in RULE_COUNT.findall(text)}
+
+
+def check_job(job):
+    problems = []
+    if job.get("status") != "ended":
+        problems.append(f"{job.get('status', 'never started')}")
+    log = Path(job["log"])
+    if not log.is_file() or "completed in" not in log.read_text(errors="replace"):
+        problems.append(f"no completion line in {log.name}")
+    for runner_log in Path(job["folder"]).glob("drc_run_*.log"):
+        text = runner_log.read_text(errors="replace")
+        if "generated an exception" in text or "Traceback" in text:
+            problems.append(f"exception in {runner_log.name}")
+    return problems
+
+
+def read_batch(run_dir, boxes_per_rule, topcell):
+    status_path = Path(run_dir) / "jobs.json"
+    if not status_path.is_file():
+        fail(f"no jobs.json in {run_dir}")
+    try:
+        status = json.loads(status_path.read_text())
+    except json.JSONDecodeError as error:
+        fail(f"cannot parse {status_path}: {error}")
+    jobs = [job for job in status["jobs"] if job.get("status") != "stopped for memory, queued again"]
+    manifest = json.loads(Path(status["manifest"]).read_text())
+
+    failures = []
+    reports = {}
+    print(f"{'job':<28} {'wall':>8} {'peak':>10}  result")
+    for job in jobs:
+        problems = check_job(job)
+        wall = f"{job['wall_s'] / 60:.1f} min" if "wall_s" in job else "-"
+        peak = gib(job.get("peak_rss", 0))
+        if problems:
+            failures.append(f"{job['name']}: {', '.join(problems)}")
+            note = "; ".join(problems)
+            if job["kind"] == "maximal":
+                done = ended_rules(job) & set(job["rules"])
+                note += f"; {len(done)} of {len(job['rules'])} rules ended"
+            print(f"{job['name']:<28} {wall:>8} {peak:>10}  {note}")
+            continue
+        report = read_report(job["report"], boxes_per_rule)
+        reports[job["name"]] = (job, report)
+        descriptions, _, counts, _, _ = report
+        if job["kind"] == "maximal":
+            missing = set(job["rules"]) - set(descriptions)
+            if missing:
+                failures.append(f"{job['name']}: rules without a result: {sorted(missing)}")
+        print(f"{job['name']:<28} {wall:>8} {peak:>10}  {sum(counts.values())} markers in {len(counts)} rules")
+
+    # Every rule of the kit's extra deck must have a result in some part
+    finished = set()
+    for job, report in reports.values():
+        if job["kind"] == "maximal":
+            finished |= set(report[0])
+    missing = set(manifest["rules"]) - finished
+    if missing:
+        failures.append(f"{len(missing)} of {len(manifest['rules'])} extra rules without a result: "
+                        f"{', '.join(sorted(missing))}")
+
+    print()
+    print(f"{'rule':<20} {'markers':>8}  job, cells (markers)")
+    for name, (job, report) in reports.items():
+        _, _, counts, by_cell, _ = report
+        for rule, count in counts.most_common():
+            cells = ", ".join(f"{cell} ({n})" for cell, n in by_cell[rule].most_common(3))
+            if len(by_cell[rule]) > 3:
+                cells += f", {len(by_cell[rule]) - 3} more cells"
+            print(f"{rule:<20} {count:>8}  {name}, {cells}")
+    for name, (job, report) in reports.items():
+        descriptions, placements, counts, _, first = report
+        for rule, _ in counts.most_common():
+            print()
+            print(f"{rule} ({name}): {descriptions.get(rule, '')}")
+            for cell, box in first[rule]:
+                top = to_top(cell, box, placements, topcell)
+                where = f"in {topcell} {top}" if top is not None and cell != topcell else ""
+                print(f"  {cell} {box} {where}".rstrip())
+
+    if failures:
+        print()
+        for failure in failures:
+            print(f"FAIL: {failure}")
+        sys.exit(1)
+    print()
+    print(f"all {len(jobs)} jobs ended, {len(manifest['rules'])} extra rules with a result")
+
+
+# Metal density of the layout
+
+DENSITY_LAYERS = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67),
+                  ("TopMetal1", 126), ("TopMetal2", 134)]
+DRAWING, FILLER, SLIT = 0, 22, 24
+WINDOW = 800.0
+STEP = 400.0
+
+
+class TileAreas(db.TileOutputReceiver):
+    def __init__(self):
+        self.areas = {}
+
+    def put(self, ix, iy, tile, obj, dbu, clip):
+        self.areas[(ix, iy)] = obj
+
+
+def tile_areas(layout, top, layer_indices, origin, frame, dbu):
+    processor = db.TilingProcessor()
+    processor.dbu = dbu
+    for name, (drawing, filler, slit) in layer_indices.items():
+        processor.input(f"{name}_drawing", layout, top.cell_index(), drawing)
+        processor.input(f"{name}_filler", layout, top.cell_index(), filler)
+        processor.input(f"{name}_slit", layout, top.cell_index(), slit)
+    processor.tile_size(STEP, STEP)
+    processor.tile_origin(*origin)
+    processor.frame = frame
+    processor.threads = 2
+    receivers = {}
+    for name in layer_indices:
+        receivers[name] = TileAreas()
+        processor.output(f"{name}_area", receivers[name])
+        processor.queue(f"var metal = ({name}_drawing + {name}_filler - {name}_slit) & _tile; "
+                        f"_output({name}_area, to_f(metal.area) * {dbu} * {dbu})")
+    processor.execute("metal density")
+    return {name: receiver.areas for name, receiver in receivers.items()}
+
+
+def report_density(gds, topcell):
+    layout = db.Layout()
+    layout.read(str(gds))
+    top = layout.cell(topcell)
+    if top is None:
+        fail(f"no cell {topcell} in {gds}")
+    dbu = layout.dbu
+    boundary = layout.find_layer(189, 0)
+    die = top.dbbox_per_layer(boundary) if boundary is not None else db.DBox()
+    if die.empty():
+        die = top.dbbox()
+    layer_indices = {name: tuple(layout.layer(number, datatype) for datatype in (DRAWING, FILLER, SLIT))
+                     for name, number in DENSITY_LAYERS}
+
+    # Windows as the kit's density deck places them: a 400 um step from the
+    # lower left corner, and one more row and column flush with the upper
+    # and right edges
+    xs = [die.left + STEP * i for i in range(int((die.width() - WINDOW) // STEP) + 1)]
+    ys = [die.bottom + STEP * i for i in range(int((die.height() - WINDOW) // STEP) + 1)]
+    xs = sorted(set(xs + [die.right - WINDOW]))
+    ys = sorted(set(ys + [die.top - WINDOW]))
+
+    origins = ({0.0} | {(x0 - die.left) % STEP for x0 in xs},
+               {0.0} | {(y0 - die.bottom) % STEP for y0 in ys})
+    grids = {}
+    for offset_x in origins[0]:
+        for offset_y in origins[1]:
+            origin = (die.left + offset_x, die.bottom + offset_y)
+            grids[origin] = tile_areas(layout, top, layer_indices, origin, die, dbu)
+
+    print(f"die {die.width():.2f} x {die.height():.2f} um, {len(xs) * len(ys)} windows of "
+          f"{WINDOW:.0f} x {WINDOW:.0f} um")
+    print(f"{'layer':<10} {'die':>7} {'lowest window':>14} {'at (um)':>18} {'highest window':>15}")
+    for name, _ in DENSITY_LAYERS:
+        total = sum(grids[(die.left, die.bottom)][name].values())
+        densities = []
+        for x0 in xs:
+            for y0 in ys:
+                origin = (die.left + (x0 - die.left) % STEP, die.bottom + (y0 - die.bottom) % STEP)
+                areas = grids[origin][name]
+                ix = round((x0 - origin[0]) / STEP)
+                iy = round((y0 - origin[1]) / STEP)
+                area = sum(areas.get((ix + dx, iy + dy), 0.0) for dx in (0, 1) for dy in (0, 1))
+                densities.append((area / (WINDOW * WINDOW), x0, y0))
+        low = min(densities)
+        high = max(densities)
+        print(f"{name:<10} {100 * total / die.area():6.1f}% {100 * low[0]:13.1f}% "
+              f"{f'({low[1]:.0f}, {low[2]:.0f})':>18} {100 * high[0]:14.1f}%")
+
+
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("gds", nargs="?", help="layout to check")
 parser.add_argument("--report", help="read this marker database instead of running the deck")
+parser.add_argument("--batch", help="read the jobs of a drc_parts.py run in this folder")
+parser.add_argument("--density", action="store_true", help="measure the metal density of the layout")
 parser.add_argument("--run-dir", default="build/drc-extra/run")
 parser.add_argument("--topcell", default="ofdr")
 parser.add_argument("--part", choices=PARTS, default="all", help="decks to run")
@@ -257,12 +448,20 @@ parser.add_argument("--poll", type=float, default=10, help="seconds between memo
 parser.add_argument("--boxes", type=int, default=3, help="marker boxes listed per rule")
 args = parser.parse_args()
 
+if args.batch:
+    read_batch(args.batch, args.boxes, args.topcell)
+    sys.exit(0)
+if args.density:
+    if not args.gds:
+        parser.error("--density needs a layout")
+    report_density(Path(args.gds), args.topcell)
+    sys.exit(0)
 if args.report:
     report_path = Path(args.report)
 elif args.gds:
     run_dir, gds = run_deck(args)
     report_path = check_run(run_dir, gds, args.topcell)
 else:
-    parser.error("give a layout or --report")
+    parser.error("give a layout, --report, --batch or --density")
 
 print_report(report_path, read_report(report_path, args.boxes), args.topcell)
