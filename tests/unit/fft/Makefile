@@ -17,6 +17,8 @@ SOURCES := \
   $(ROOT)/tb/assert/ofdr_fft_spacing_check.sv \
   $(ROOT)/tb/assert/ofdr_lane_commit_check.sv \
   $(ROOT)/tb/assert/ofdr_assertions_bind.sv \
+  $(ROOT)/tb/assert/ofdr_sram_collision_check.sv \
+  $(ROOT)/tb/assert/ofdr_sram_binds.sv \
   fft_tb.sv
 
 VERILATOR_FLAGS := --binary --timing --assert -j 3 +define+FUNCTIONAL \
@@ -25,11 +27,8 @@ VERILATOR_FLAGS := --binary --timing --assert -j 3 +define+FUNCTIONAL \
 
 LINT_SOURCES := $(filter-out fft_tb.sv $(ROOT)/tb/assert/%,$(SOURCES))
 
-# The same bench with every two-port memory's collision checker bound in
-COLLISION_SOURCES := $(filter-out fft_tb.sv,$(SOURCES)) \
-  $(ROOT)/tb/assert/ofdr_sram_collision_check.sv \
-  $(ROOT)/tb/assert/ofdr_sram_binds.sv \
-  fft_tb.sv
+# The memory collision checkers are bound in every build
+COLLISION_SOURCES := $(SOURCES)
 
 .PHONY: test fail spacing-fail lint collision
 
