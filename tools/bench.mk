@@ -1,5 +1,8 @@
 # Top-level testbench in the four-state simulator, one run per plusargs entry of design.json,
-# with the transform's and lanes' checkers bound in, which the sign-off bench may not do
+# with the bound checkers (transform spacing, lane commits and hand-overs, result
+# hand-over, two-port memory collisions), which the sign-off bench may not hold.
+# A run passes on BENCH PASS with the simulator's exit status 0, since a failed
+# bound assertion sets the status and lets the bench run on to its verdict.
 BENCH_DIR = build/bench-four-state
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -11,11 +14,12 @@ bench-four-state:
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
 	failed=0; \
 	while read -r run; do \
-	  poppy sim -f $(BENCH_DIR)/bench.f --top ofdr_tb --seed 1 $$run +period_ns=7.692 > $(BENCH_DIR)/last.log 2>&1; \
-	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/last.log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/last.log; then \
+	  log=$(BENCH_DIR)/$$(echo $$run | tr -c 'a-zA-Z0-9_=\n' '_').log; \
+	  poppy sim -f $(BENCH_DIR)/bench.f --top ofdr_tb --seed 1 $$run +period_ns=7.692 > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "PASS $$run"; \
 	  else \
-	    echo "FAIL $$run"; failed=1; cat $(BENCH_DIR)/last.log | tail -5; \
+	    echo "FAIL $$run (exit status $$status)"; failed=1; grep -m5 'ASSERT\|Error\|error' $$log; tail -3 $$log; \
 	  fi; \
 	done < $(BENCH_DIR)/runs.txt; \
 	exit $$failed
