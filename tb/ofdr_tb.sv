@@ -923,6 +923,59 @@ module ofdr_tb;
     end
   endtask
 
+  // scan_reset run
+
+  // With scan_mode high the release synchronizer of rst_n is bypassed, so
+  // rst_n must reset the compute side as it does in functional mode. The run
+  // raises scan_mode with no transfer open and keeps scan_en low, so the
+  // clock gates work as in functional mode.
+  localparam int SCAN_SETTLE_EDGES = 4;
+
+  task automatic run_scan_reset();
+    int          outcome;
+    logic [31:0] data;
+    int          start;
+    string       label;
+
+    clear_targets();
+    check_id("first transfer after hresetn");
+    if (lanes < 1 || lanes > TARGETS_MAX - 1) begin
+      fail($sformatf("ID gives %0d lanes", lanes));
+      return;
+    end
+    for (int target = 0; target < targets(); target++) begin
+      set_target(target, "before scan mode");
+    end
+
+    label = "rst_n with scan_mode high";
+    @(posedge clk);
+    #(clk_drive_ns);
+    scan_mode = 1'b1;
+    start = clk_edge + 1 + SCAN_SETTLE_EDGES;
+    clk_reset_first.push_back(start);
+    clk_reset_end.push_back(start + CLK_RESET_EDGES);
+
+    // an ID read whose address phase falls in the reset
+    wait (clk_edge >= start + SCAN_SETTLE_EDGES);
+    #0.002;
+    host_transfer(1'b0, ADDRESS_ID, '0, 3'b010, outcome, data);
+    if (outcome != OUTCOME_ERROR) begin
+      fail($sformatf("%s: an ID read during the reset got %s, expected ERROR", label, outcome_name(outcome)));
+    end
+
+    // scan_mode falls once both synchronizer stages hold the release
+    wait (clk_edge >= start + CLK_RESET_EDGES + SCAN_SETTLE_EDGES);
+    #(clk_drive_ns);
+    scan_mode = 1'b0;
+
+    clear_targets();
+    check_every_target({label, ", after it"});
+    check_id(label);
+    for (int target = 0; target < targets(); target++) begin
+      set_target(target, {label, ", after it"});
+    end
+  endtask
+
   // run control
 
   task automatic finish_run();
@@ -976,7 +1029,7 @@ module ofdr_tb;
     clk_drive_ns = period_ns / 5.0;
     hclk_drive_ns = hclk_period_ns / 5.0;
 
-    if (test_name == "reset_phases") begin
+    if (test_name == "reset_phases" || test_name == "scan_reset") begin
       clk_reset_first.push_back(0);
       clk_reset_end.push_back(CLK_RESET_EDGES);
       hclk_reset_first.push_back(0);
@@ -1011,6 +1064,12 @@ module ofdr_tb;
         watchdog(last_edge);
       join_none
       run_reset_phases();
+      finish_run();
+    end else if (test_name == "scan_reset") begin
+      fork
+        watchdog(last_edge);
+      join_none
+      run_scan_reset();
       finish_run();
     end else begin
       fork
