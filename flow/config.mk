@@ -129,8 +129,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Finishing
-# Metal fill is its own stage after the filler cells (flow/metal_fill.tcl
-# with flow/metal_fill.json), so the flow's own fill step stays off. Clock
-# wires keep fill 2 um away.
+# Metal fill is its own stage after the filler cells (flow/metal_fill.py,
+# rules in flow/metal_fill.json), so the flow's own fill step stays off.
 export USE_FILL = 0
-export FILL_CLOCK_SPACE = 2.0

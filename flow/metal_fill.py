@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+"""Metal fill of the routed block from its unfilled GDS, as boxes for the database."""
+import argparse
+import json
+import sys
+
+import klayout.db as db
+
+GRID = 5  # the kit's drawing grid, in database units
+
+
+def boxes_of(context, kind, layer=None):
+    region = db.Region()
+    for line in open(context):
+        words = line.split()
+        if words[0] == kind and (layer is None or words[1] == layer):
+            region.insert(db.Box(*map(int, words[2:6])))
+    return region
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--top", default="ofdr")
+    parser.add_argument("--context", required=True)
+    parser.add_argument("--rules", required=True)
+    parser.add_argument("--layer", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    rules = json.load(open(args.rules))
+    rule = rules["layers"][args.layer]
+    layout = db.Layout()
+    layout.read(args.gds)
+    top = layout.cell(args.top)
+    if top is None:
+        sys.exit(f"no cell {args.top} in {args.gds}")
+    unit = lambda microns: int(round(microns / layout.dbu))
+
+    # Metal of the layer, drawn and pin shapes, through the whole hierarchy
+    metal = db.Region()
+    for datatype in (0, 2):
+        index = layout.find_layer(rule["gds_layer"], datatype)
+        if index is not None:
+            metal.insert(top.begin_shapes_rec(index))
+    metal.merge()
+
+    # Keep-outs. The spacings get 10 nm more than the rules, so that the
+    # snap of each box to the 5 nm grid cannot bring it closer.
+    margin = unit(0.01)
+    blocked = metal.sized(unit(rule["space_to_metal"]) + margin)
+    if rule["clear_of_macros"]:
+        blocked += boxes_of(args.context, "MACRO").sized(unit(rule["space_to_metal"]) + margin)
+    clocks = boxes_of(args.context, "CLOCK", args.layer)
+    if not clocks.is_empty():
+        blocked += clocks.sized(unit(rule["space_to_clock"]) + margin)
+    die = boxes_of(args.context, "DIE").bbox()
+    space = unit(rule["space_to_fill"]) + margin
+    free = db.Region(die.enlarged(-unit(rule["space_to_edge"]), -unit(rule["space_to_edge"]))) - blocked
+
+    # Largest boxes first; each size fills what the larger ones left, with
+    # its raster aligned to each free polygon on its own
+    scratch = layout.layer(1000, 0)
+    container = layout.create_cell(f"FILL_{args.layer}")
+    for width, height in rule["sizes"]:
+        box = db.Box(0, 0, unit(width), unit(height))
+        cell = layout.create_cell(f"FILL_{args.layer}_{width}x{height}")
+        cell.shapes(scratch).insert(box)
+        remaining = db.Region()
+        too_small = db.Region()
+        container.fill_region(free, cell.cell_index(), box, db.Vector(box.width() + space, 0),
+                              db.Vector(0, box.height() + space), None, remaining, db.Vector(space, space), too_small)
+        free = remaining + too_small
+    container.flatten(-1, True)
+
+    # Boxes snapped down onto the grid
+    count = 0
+    with open(args.out, "w") as out:
+        for shape in container.shapes(scratch).each():
+            box = shape.box
+            dx, dy = box.left % GRID, box.bottom % GRID
+            box = box.moved(-dx, -dy)
+            out.write(f"{args.layer} {box.left} {box.bottom} {box.right} {box.top}\n")
+            count += 1
+    print(f"{args.layer}: {count} fill boxes")
+
+
+if __name__ == "__main__":
+    main()
