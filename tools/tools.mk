@@ -85,19 +85,37 @@ hold-eco:
 	  $(LAYPNR) -exit -threads $(THREADS) tools/hold_eco.tcl > $(HOLD_ECO_DIR)/eco.log 2>&1 && \
 	grep '^Hold ECO' $(HOLD_ECO_DIR)/eco.log && echo $$wanted > $(STAMPS)/hold_eco
 
-# Metal fill of the routed database, after the filler cells. It reads
-# 5_3_fillcell.odb and writes 5_route.odb, and runs again when its inputs
-# change or when the filler stage has copied an unfilled 5_route.odb over it.
-METAL_FILL_INPUTS = flow/metal_fill.tcl flow/metal_fill.json flow/config.mk
+# Metal fill of the routed database, after the filler cells. It streams the
+# unfilled layout, fills each layer from the real shapes (macros and cells
+# included) and puts the boxes into the database, reading 5_3_fillcell.odb
+# and writing 5_route.odb. It runs again when its inputs change or when the
+# filler stage has copied an unfilled 5_route.odb over it.
+METAL_FILL_DIR = $(FLOW_WORK)/results/ihp-sg13g2/ofdr/fill
+METAL_FILL_INPUTS = flow/metal_fill_context.tcl flow/metal_fill.py flow/metal_fill.tcl flow/metal_fill.json flow/config.mk
+METAL_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 metal-fill:
 	@wanted=$$( (sha256sum $(RESULTS)/5_3_fillcell.odb $(METAL_FILL_INPUTS) | cut -d' ' -f1) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(STAMPS)/metal_fill ] && [ "$$(head -1 $(STAMPS)/metal_fill)" = "$$wanted" ] && \
 	   [ "$$(tail -1 $(STAMPS)/metal_fill)" = "$$(sha256sum $(RESULTS)/5_route.odb | cut -d' ' -f1)" ]; then \
 	  echo "metal_fill: inputs unchanged, kept $(RESULTS)/5_route.odb"; exit 0; fi; \
-	rm -f $(STAMPS)/metal_fill; \
-	ODB_IN=$(RESULTS)/5_3_fillcell.odb ODB_OUT=$(RESULTS)/5_route.odb METAL_FILL_RULES=$(abspath flow/metal_fill.json) \
-	  FILL_CLOCK_SPACE=$$(sed -n 's/^export FILL_CLOCK_SPACE = //p' flow/config.mk) \
-	  $(LAYPNR) -exit -threads $(THREADS) flow/metal_fill.tcl > $(FLOW_WORK)/metal_fill.log 2>&1 && \
+	rm -rf $(STAMPS)/metal_fill $(METAL_FILL_DIR); mkdir -p $(METAL_FILL_DIR); \
+	ODB_IN=$(RESULTS)/5_3_fillcell.odb DEF_OUT=$(METAL_FILL_DIR)/6_final.def \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/write_def.tcl > $(METAL_FILL_DIR)/def.log 2>&1 && \
+	ODB_IN=$(RESULTS)/5_3_fillcell.odb CONTEXT_OUT=$(METAL_FILL_DIR)/context.txt \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/metal_fill_context.tcl > $(METAL_FILL_DIR)/context.log 2>&1 && \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) do-klayout_tech do-klayout do-gds-merged \
+	  RESULTS_DIR=$(METAL_FILL_DIR) LOG_DIR=$(METAL_FILL_DIR) GDS_MERGED_FILE=$(METAL_FILL_DIR)/route.gds \
+	  > $(METAL_FILL_DIR)/stream.log 2>&1 && grep -q 'No orphan cells' $(METAL_FILL_DIR)/stream.log && \
+	  ! grep -q '^\[ERROR\]' $(METAL_FILL_DIR)/stream.log || exit 1; \
+	for layer in $(METAL_FILL_LAYERS); do \
+	  python3 flow/metal_fill.py --gds $(METAL_FILL_DIR)/route.gds --context $(METAL_FILL_DIR)/context.txt \
+	    --rules flow/metal_fill.json --layer $$layer --out $(METAL_FILL_DIR)/$$layer.txt > $(METAL_FILL_DIR)/$$layer.log 2>&1 & \
+	done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	cat $(foreach layer,$(METAL_FILL_LAYERS),$(METAL_FILL_DIR)/$(layer).log); [ $$failed = 0 ] || exit 1; \
+	ODB_IN=$(RESULTS)/5_3_fillcell.odb ODB_OUT=$(RESULTS)/5_route.odb \
+	  FILL_BOXES="$(foreach layer,$(METAL_FILL_LAYERS),$(METAL_FILL_DIR)/$(layer).txt)" \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/metal_fill.tcl > $(FLOW_WORK)/metal_fill.log 2>&1 && \
 	grep '^Metal fill' $(FLOW_WORK)/metal_fill.log && \
 	(echo $$wanted; sha256sum $(RESULTS)/5_route.odb | cut -d' ' -f1) > $(STAMPS)/metal_fill
 
