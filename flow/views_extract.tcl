@@ -9,6 +9,23 @@ foreach lef $::env(VIEW_LEFS) {
 }
 read_def $::env(DEF_IN)
 
+# The extraction reads no fill. For the fill's bound on timing the fill is
+# turned into the wires of one grounded net, which the extraction does read.
+if {[info exists ::env(FILL_AS_GROUND)] && $::env(FILL_AS_GROUND)} {
+  set block [ord::get_db_block]
+  set ground [odb::dbNet_create $block fill_ground]
+  $ground setSpecial
+  $ground setSigType GROUND
+  set wire [odb::dbSWire_create $ground ROUTED]
+  set fills [$block getFills]
+  foreach fill $fills {
+    set rect [$fill getRect]
+    odb::dbSBox_create $wire [$fill getTechLayer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] STRIPE
+    odb::dbFill_destroy $fill
+  }
+  puts "Fill as grounded wires: [llength $fills] shapes"
+}
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/ofdr.spef.raw

@@ -44,12 +44,14 @@ CHECK_RUNS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(m
 run_mode = $(word 1,$(subst -, ,$(1)))
 run_corner = $(word 2,$(subst -, ,$(1)))
 
-CHECK_TARGETS = check-stages check-fanout check-clocks check-clock-slew check-topmetal2 check-xprop check-scan
+CHECK_TARGETS = check-stages check-fanout check-clocks check-clock-slew check-topmetal2 check-xprop check-scan \
+  check-fill-density check-fill-effect
 DEMO_TARGETS = $(patsubst check-%,demo-%,$(CHECK_TARGETS)) demo-missing demo-route-overflow
 
 .PHONY: checks checks-demo report-paths $(CHECK_TARGETS) $(DEMO_TARGETS)
 
-CHECK_LOGS = stages fanout $(addprefix clocks_,$(CHECK_RUNS)) $(addprefix clock_slew_,$(CHECK_RUNS)) topmetal2 xprop scan
+CHECK_LOGS = stages fanout $(addprefix clocks_,$(CHECK_RUNS)) $(addprefix clock_slew_,$(CHECK_RUNS)) topmetal2 xprop scan \
+  fill_density fill_effect
 
 checks:
 	@mkdir -p $(CHECK_WORK)
@@ -174,3 +176,32 @@ demo-route-overflow: | $(CHECK_WORK)
 	  python3 scripts/check_route_overflow.py $(CHECK_WORK)/demo_route_overflow.txt --pending $(CHECK_WORK)/demo_pending \
 	  > $(CHECK_WORK)/demo_route_overflow.log 2>&1; status=$$?; cat $(CHECK_WORK)/demo_route_overflow.log; (exit $$status); \
 	  $(call expect_failure,$(CHECK_WORK)/demo_route_overflow.log)
+
+# Metal density of the GDS per layer, against the kit's global and window limits
+check-fill-density: | $(CHECK_WORK)
+	@python3 scripts/fill_density.py $(CHECK_LAYOUT) > $(CHECK_WORK)/fill_density.log 2>&1; status=$$?; \
+	  cat $(CHECK_WORK)/fill_density.log; exit $$status
+
+# Timing with the fill taken as grounded metal, against the same layout
+# without it. Sign-off's extraction reads no fill, so the fill's effect is
+# bounded here: every slack must stay positive and the latest register's
+# clock within the insertion limit with the fill in.
+FILL_EFFECT = $(CHECK_WORK)/fill_effect
+FILL_EFFECT_DEF = $(FINAL_DIR)/ofdr.def
+check-fill-effect: | $(CHECK_WORK)
+	@mkdir -p $(FILL_EFFECT)/plain $(FILL_EFFECT)/ground
+	@for variant in plain ground; do \
+	  VIEWS_DIR=$(FILL_EFFECT)/$$variant DEF_IN=$(FILL_EFFECT_DEF) VIEW_LEFS="$(VIEW_LEFS)" RCX_RULES=$(VIEW_RULES) \
+	    FILL_AS_GROUND=$$([ $$variant = ground ] && echo 1 || echo 0) \
+	    $(OPENROAD) -no_splash -no_init -threads 1 -exit flow/views_extract.tcl > $(FILL_EFFECT)/$$variant/extract.log 2>&1 & \
+	done; wait
+	@libs_slow="$(CHECK_LIBS_slow)"; libs_fast="$(CHECK_LIBS_fast)"; \
+	for variant in plain ground; do for mode in func shift; do for corner in slow fast; do \
+	  libs=libs_$$corner; \
+	  CHECK_DB=$(FILL_EFFECT_DEF) CHECK_SPEF=$(FILL_EFFECT)/$$variant/ofdr_$$corner.spef CHECK_LIBS="$${!libs}" \
+	    CHECK_LEFS="$(CHECK_LEFS)" CHECK_SDC=constraints/$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	    CHECK_WORK=$(FILL_EFFECT) FLOW_HOME=$(FLOW_HOME) $(CHECK_TIMER) scripts/fill_timing.tcl \
+	    > $(FILL_EFFECT)/$$variant/$$mode-$$corner.log 2>&1 & \
+	done; done; wait; done
+	@python3 scripts/fill_effect.py $(FILL_EFFECT) > $(CHECK_WORK)/fill_effect.log 2>&1; status=$$?; \
+	  cat $(CHECK_WORK)/fill_effect.log; exit $$status
