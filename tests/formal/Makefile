@@ -5,20 +5,33 @@ BUILD ?= $(ROOT)/build/proofs/formal
 PROOFS := \
   lane_twiddle_first_delay \
   lane_centroid_dividing \
-  fft_stage_first_next
+  results_pending_compare \
+  host_read_data \
+  fft_stage_first_next \
+  spectrum_collision
 
-# RTL files that each mutant patch changes
+# RTL files that each folder's patches change
 PATCHED_lane_twiddle_first_delay := ofdr_lane_twiddle.sv
 PATCHED_lane_centroid_dividing := ofdr_lane_centroid.sv
+PATCHED_results_pending_compare := ofdr_results.sv
+PATCHED_host_read_data := ofdr_host.sv ofdr_host_bus.sv
 PATCHED_fft_stage_first_next := ofdr_fft_stage.sv
+PATCHED_spectrum_collision := ofdr_lane_spectrum.sv
 
-# tasks that must pass, and tasks that must fail
+# Tasks that must pass, tasks that must end in FAIL because the claim is
+# refuted, and fail tasks that show each miter catching a bad input
 PASS_lane_twiddle_first_delay := proof lemma
 PASS_lane_centroid_dividing := proof lemma
+PASS_results_pending_compare := proof
+PASS_host_read_data := proof
 PASS_fft_stage_first_next := proof
+REFUTE_fft_stage_first_next := every_edge
+REFUTE_spectrum_collision := refute long_wait
 FAIL_lane_twiddle_first_delay := fail short_reset
 FAIL_lane_centroid_dividing := fail
-FAIL_fft_stage_first_next := fail every_edge
+FAIL_results_pending_compare := fail
+FAIL_host_read_data := fail
+FAIL_fft_stage_first_next := fail
 
 .PHONY: all fail $(PROOFS) $(addsuffix -fail,$(PROOFS))
 
@@ -26,17 +39,32 @@ all: $(PROOFS)
 
 fail: $(addsuffix -fail,$(PROOFS))
 
-# Scratch copies of the RTL with the mutant, and with the neighbouring
-# fault of a fail task where there is one
+# Scratch copies of the RTL: the original without the SVA that the formal
+# reader does not take (where assertions.patch exists), the mutant, and the
+# neighbouring fault of a fail task (where fail.patch exists)
 define patched_sources
-	rm -rf $(BUILD)/$(1)/mutant_source $(BUILD)/$(1)/fail_source
-	mkdir -p $(BUILD)/$(1)/mutant_source/rtl
-	cp $(addprefix $(ROOT)/rtl/,$(PATCHED_$(1))) $(BUILD)/$(1)/mutant_source/rtl/
+	rm -rf $(BUILD)/$(1)/original_source $(BUILD)/$(1)/mutant_source $(BUILD)/$(1)/fail_source
+	for copy in original_source mutant_source fail_source; do \
+	  mkdir -p $(BUILD)/$(1)/$$copy/rtl && \
+	  cp $(addprefix $(ROOT)/rtl/,$(PATCHED_$(1))) $(BUILD)/$(1)/$$copy/rtl/ || exit 1; \
+	  if [ -f $(1)/assertions.patch ]; then \
+	    patch -s -p1 -d $(BUILD)/$(1)/$$copy < $(1)/assertions.patch || exit 1; \
+	  fi; \
+	done
 	patch -s -p1 -d $(BUILD)/$(1)/mutant_source < $(1)/mutant.patch
 	if [ -f $(1)/fail.patch ]; then \
-	  mkdir -p $(BUILD)/$(1)/fail_source/rtl && \
-	  cp $(addprefix $(ROOT)/rtl/,$(PATCHED_$(1))) $(BUILD)/$(1)/fail_source/rtl/ && \
 	  patch -s -p1 -d $(BUILD)/$(1)/fail_source < $(1)/fail.patch; \
+	fi
+endef
+
+# sby returns 0 for PASS and 2 for FAIL. A time-out, an error or an
+# unfinished induction ends any target here with an error.
+define expect_fail
+	sby -f -d $(BUILD)/$(1)/$(2) proof.sby $(2); \
+	status=$$?; \
+	if [ $$status -ne 2 ]; then \
+	  echo "$(1) $(2): expected FAIL, sby returned $$status"; \
+	  exit 1; \
 	fi
 endef
 
@@ -45,16 +73,12 @@ $(PROOFS):
 	cd $@ && for task in $(PASS_$@); do \
 	  sby -f -d $(BUILD)/$@/$$task proof.sby $$task || exit 1; \
 	done
+	cd $@ && for task in $(REFUTE_$@); do \
+	  $(call expect_fail,$@,$$task); \
+	done
 
-# Every task here must end in FAIL with a trace. A time-out, an error or a
-# pass fails the target.
 $(addsuffix -fail,$(PROOFS)):
 	$(call patched_sources,$(@:-fail=))
 	cd $(@:-fail=) && for task in $(FAIL_$(@:-fail=)); do \
-	  sby -f -d $(BUILD)/$(@:-fail=)/$$task proof.sby $$task; \
-	  status=$$?; \
-	  if [ $$status -ne 2 ]; then \
-	    echo "$(@:-fail=) $$task: expected FAIL, sby returned $$status"; \
-	    exit 1; \
-	  fi; \
+	  $(call expect_fail,$(@:-fail=),$$task); \
 	done
