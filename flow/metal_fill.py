@@ -54,6 +54,15 @@ def main():
     clocks = boxes_of(args.context, "CLOCK", args.layer)
     if not clocks.is_empty():
         blocked += clocks.sized(unit(rule["space_to_clock"]) + margin)
+
+    # The trunk keeps fill away on its own layer and off the layers directly
+    # above and below it
+    stack = list(rules["layers"])
+    position = stack.index(args.layer)
+    for neighbour in stack[max(position - 1, 0):position + 2]:
+        trunk = boxes_of(args.context, "TRUNK", neighbour)
+        if not trunk.is_empty():
+            blocked += trunk.sized(unit(rules["trunk_clearance"]) + margin)
     die = boxes_of(args.context, "DIE").bbox()
     space = unit(rule["space_to_fill"]) + margin
     free = db.Region(die.enlarged(-unit(rule["space_to_edge"]), -unit(rule["space_to_edge"]))) - blocked
