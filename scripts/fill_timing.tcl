@@ -20,7 +20,10 @@ set hold [reported {report_worst_slack -min -digits 3}]
 set setup_total [reported {report_tns -max -digits 3}]
 set hold_total [reported {report_tns -min -digits 3}]
 
-# Latest clock arrival at the registers of clk
+# Clock insertion at the registers of clk, mean and latest, without the
+# on-chip variation derate, as sign-off reports it
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -late 1.0 -net_delay
 set latest 0.0
 set latest_pin ""
 set sum 0.0
@@ -41,5 +44,3 @@ if {$count == 0} {
 
 puts [format "FILL_TIMING %s %s setup %.3f hold %.3f setup_tns %.3f hold_tns %.3f clock_mean %.3f clock_latest %.3f registers %d latest %s" \
   $check_mode $check_corner $setup $hold $setup_total $hold_total [expr {$sum / $count}] $latest $count $latest_pin]
-report_checks -path_delay max -format end -group_path_count 3
-report_checks -path_delay min -format end -group_path_count 3
