@@ -239,10 +239,11 @@ counted as its scan twin and every tie cell split, the cells take
    die       = core + 20 um on every side = 3,115.4 x 2,228.6 um
              = 6,942,954 um2, aspect 1.398
 
-The die area limit of the specification is the 7 mm2 budget, and the die
-above lies 57,046 um2 inside it. A larger cell area would have to be met
-by area recovery that keeps every function, value and latency, never by a
-higher starting utilization.
+The die area limit of the specification is this three-lane outline,
+frozen with the RTL at 6,950,000 um2 at most, inside the 7 mm2 budget.
+The die above lies 7,046 um2 inside it. A larger cell area would have to
+be met by area recovery that keeps every function, value and latency,
+never by a higher starting utilization.
 
 The three spectrum memories stand side by side on the south edge. Lanes
 0 and 1 are west of the 260 um pin gap, which is centred on the clock pin
@@ -254,6 +255,97 @@ The grid uses Metal1 rails, Metal5 straps across the macros' Metal4
 supply pins, and TopMetal1 straps that carry the block's supply pins.
 TopMetal2 is left to the chip. Static IR drop is at most 3% on each rail,
 all of it in this level.
+
+Supply grid
+-----------
+
+Each supply has a 4 um TopMetal1 strap every 50 um, VSS 10 um and VDD
+35 um from the core's west edge, and these straps are the block's supply
+pins. Every crossing of a strap with a row rail carries a stack of four
+cuts a layer from Metal1 to TopMetal1. Over the macros, Metal5 straps
+2 um wide at a 20 um pitch cross the macros' Metal4 supply pins and join
+the TopMetal1 straps. The rows stop 2 um beyond each macro halo
+(``flow/rows.tcl``). The TopMetal1 straps end at the halo edge, and the
+stack's TopMetal1 pad reaches 0.75 um from the rail, so a rail closer to
+the halo than that gets no stack at all.
+
+Both supplies are drawn alike, but in release 2.0 (run 027) VSS dropped
+0.98% (11.8 mV) against 0.12% on VDD. All 338 pins above 3 mV sat on one
+rail, the VSS rail of the first row above the records, at y = 1,821.96 um,
+between x = 540 and 1,348 um. The records' top edge is at 1,801.62 um, so
+the halo ends at 1,821.62 um, 0.34 um below that rail. The stacks over
+the records were therefore left out, and the rail was fed only from its
+ends, 850 um apart. The same happened to no VDD rail, which is why the two
+supplies differed by a factor of eight. The rows are meant to stop 2 um
+past the halo, but the row cut follows each macro's own halo and ignored
+the wider setting. The halos are now widened for the cut alone, and the
+grid check (``flow/grid_check.tcl``) fails when any row rail goes more
+than 60 um without a stack. On the 2.0 floorplan it names exactly that
+rail (850 um); on the current floorplan the longest gap is 50 um.
+
+Metal fill
+----------
+
+The kit's density rules ask for 35 to 60% of each of Metal1 to Metal5
+over the whole layout, 25 to 75% in every 800 x 800 um window, and 25 to
+70% of TopMetal1. Without fill the block had 29.5% of Metal1, 9.0 to
+15.8% of Metal2 to Metal5 and 15.5% of TopMetal1 (run 025). The block is
+therefore filled on Metal1 to TopMetal1 after the filler cells, and
+TopMetal2 stays empty for the chip, so the kit's TopMetal2 rule (TM2.c, at
+least 25%) can only be met at the chip.
+
+The fill boxes follow the kit's filler rules:
+
+=================== ============================= ============================
+Rule                Kit's value                   Fill
+=================== ============================= ============================
+width (MFil.a1,     1 to 5 um on Metal1 to        boxes of 5 x 5 um first,
+MFil.a2)            Metal5                        then 5 x 2, 5 x 1, 2 x 2,
+                                                  2 x 1 and 1 x 1 um, long
+                                                  side along the layer's
+                                                  routing direction
+space (MFil.b)      0.42 um                       0.43 um
+space to metal      0.42 um                       0.43 um to every drawn and
+(MFil.c)                                          pin shape, cells and macros
+                                                  included
+width (TM1Fil.a,    5 to 10 um on TopMetal1       10 x 10 um first, then
+TM1Fil.a1)                                        10 x 5, 5 x 10 and 5 x 5
+space (TM1Fil.b,    3 um between fill, 3 um to    3.01 um for both
+TM1Fil.c)           TopMetal1
+space to TRANS      1 um (Metal), 4.9 um          no TRANS shape in the block
+(MFil.d, TM1Fil.d)  (TopMetal1)
+=================== ============================= ============================
+
+The extra 10 nm on each space lets every box be snapped down onto the
+5 nm grid after placement. Metal1 to Metal4 fill keeps 0.43 um from each
+macro's outline, since the macros draw their own metal up to Metal4;
+Metal5 and TopMetal1 fill may cross the macros. Fill keeps 0.5 um from
+the die edge (3 um on TopMetal1). The largest boxes come first because
+they give the most area for the fewest shapes, and each smaller size
+fills what the larger ones left, on a raster aligned to each free polygon
+(``flow/metal_fill.py``). The router's own fill step, with the same
+spaces, reached only 21% of Metal2, because its raster is fixed to the
+die.
+
+Clock wires keep fill further away, because fill beside the tree adds
+straight to the insertion delay: 2 um on Metal3 to Metal5, where the
+branches run, and 3 um from the trunk and the tap nets, also on the
+layers directly above and below them. Metal1 and Metal2, which hold only
+the leaf connections, keep the rules' 0.43 um, because Metal2 would
+otherwise fall to 34%.
+
+The fill is left floating. Sign-off extracts parasitics from the DEF
+with OpenROAD's extraction, and that extraction reads no fill: the
+parasitics of the routed block with and without its fill were the same
+byte for byte (run 031). Tying each box to a supply would need a cut to
+the grid for each of about 1.5 million boxes. The fill's effect on
+timing is therefore bounded by the project's own check
+(``make check-fill-effect``). It extracts the block a second time with
+every fill box turned into a wire of one grounded net, which the
+extraction does read and which gives at least the capacitance that
+floating fill adds, and times both modes at the slow and fast corners
+against the unfilled extraction. The same fill boxes are in the routed
+database, the DEF (``FILLS``) and the GDS (datatype 22).
 
 Sizing
 ------
@@ -290,3 +382,13 @@ die of 2,533.6 x 1,812.8 um. Commit a58adfa sets ``LANES`` to the
 specified 3 for release 2.0. The lane logic and its connections were
 written for K = 3 and are unchanged, so only the parameter's default
 moved.
+
+Commit be8e3b6 changes the reset value of the transform's memory read
+pointer (``ofdr_fft_memory_address``) from 0 to 3, the lead it keeps over
+the write pointer at every later edge. The bench's collision checker,
+bound onto every two-port memory, failed because the first enabled edge
+after each reset read and wrote word 0 of all three delay memories. The
+macro leaves such a read undefined. The word read there is older than any
+record and never used, so no value or latency changes, and the transform
+bench and every top-level run give the same results as before. At
+K = 3 the RTL now synthesizes to 163,489 cells (run 031).
