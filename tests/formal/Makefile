@@ -23,7 +23,7 @@ PATCHED_spectrum_collision := ofdr_lane_spectrum.sv
 PASS_lane_twiddle_first_delay := proof lemma
 PASS_lane_centroid_dividing := proof lemma
 PASS_results_pending_compare := proof
-PASS_host_read_data := proof
+PASS_host_read_data := stale_ack lemma proof
 PASS_fft_stage_first_next := proof
 REFUTE_fft_stage_first_next := every_edge
 REFUTE_spectrum_collision := refute long_wait

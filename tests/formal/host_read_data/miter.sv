@@ -112,11 +112,7 @@ module miter (
 
   // Reset lengths. Each reset lasts at least 16 clk and 8 hclk edges: its
   // own minimum, with the other clock running at about half or twice the rate.
-`ifdef SHORT_BUS_RESET
-  localparam int BUS_RESET_CLK_EDGES = 1;
-`else
   localparam int BUS_RESET_CLK_EDGES = 16;
-`endif
 
   logic compute_reset_hold;
   logic bus_reset_hold;
