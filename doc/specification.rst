@@ -265,9 +265,10 @@ pins. Every crossing of a strap with a row rail carries a stack of four
 cuts a layer from Metal1 to TopMetal1. Over the macros, Metal5 straps
 2 um wide at a 20 um pitch cross the macros' Metal4 supply pins and join
 the TopMetal1 straps. The rows stop 2 um beyond each macro halo
-(``flow/rows.tcl``). The TopMetal1 straps end at the halo edge, and the
-stack's TopMetal1 pad reaches 0.75 um from the rail, so a rail closer to
-the halo than that gets no stack at all.
+(``flow/rows.tcl``). The grid generator leaves out every stack that
+reaches into a macro's halo, and a stack's TopMetal1 pad reaches 0.75 um
+from its rail, so a rail closer to the halo than that gets no stack at
+all.
 
 Both supplies are drawn alike, but in release 2.0 (run 027) VSS dropped
 0.98% (11.8 mV) against 0.12% on VDD. All 338 pins above 3 mV sat on one
