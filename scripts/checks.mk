@@ -205,3 +205,17 @@ check-fill-effect: | $(CHECK_WORK)
 	done; done; wait; done
 	@python3 scripts/fill_effect.py $(FILL_EFFECT) > $(CHECK_WORK)/fill_effect.log 2>&1; status=$$?; \
 	  cat $(CHECK_WORK)/fill_effect.log; exit $$status
+
+# The layout before its metal fill, streamed by the fill stage
+demo-fill-density: | $(CHECK_WORK)
+	@python3 scripts/fill_density.py $(FLOW_WORK)/results/ihp-sg13g2/ofdr/fill/route.gds > $(CHECK_WORK)/demo_fill_density.log 2>&1; \
+	  status=$$?; cat $(CHECK_WORK)/demo_fill_density.log; (exit $$status); $(call expect_failure,$(CHECK_WORK)/demo_fill_density.log)
+
+# The fill comparison of check-fill-effect with 0.3 ns of setup taken from
+# its filled run at slow
+demo-fill-effect: | $(CHECK_WORK)
+	@rm -rf $(CHECK_WORK)/demo_fill_effect; cp -r $(FILL_EFFECT) $(CHECK_WORK)/demo_fill_effect
+	@log=$(CHECK_WORK)/demo_fill_effect/ground/func-slow.log; \
+	  awk '/^FILL_TIMING/ { $$5 = sprintf("%.3f", $$5 - 0.3) } { print }' $$log > $$log.new && mv $$log.new $$log
+	@python3 scripts/fill_effect.py $(CHECK_WORK)/demo_fill_effect > $(CHECK_WORK)/demo_fill_effect.log 2>&1; \
+	  status=$$?; tail -3 $(CHECK_WORK)/demo_fill_effect.log; (exit $$status); $(call expect_failure,$(CHECK_WORK)/demo_fill_effect.log)
