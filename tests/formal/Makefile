@@ -33,6 +33,9 @@ FAIL_results_pending_compare := fail
 FAIL_host_read_data := fail
 FAIL_fft_stage_first_next := fail
 
+# a false claim whose induction must stay undecided
+UNDECIDED_results_pending_compare := vacuity
+
 .PHONY: all fail $(PROOFS) $(addsuffix -fail,$(PROOFS))
 
 all: $(PROOFS)
@@ -68,17 +71,30 @@ define expect_fail
 	fi
 endef
 
+# Every task of a folder runs, and the target fails at the end if any
+# task missed.
 $(PROOFS):
 	$(call patched_sources,$@)
-	cd $@ && for task in $(PASS_$@); do \
-	  sby -f -d $(BUILD)/$@/$$task proof.sby $$task || exit 1; \
-	done
-	cd $@ && for task in $(REFUTE_$@); do \
-	  $(call expect_fail,$@,$$task); \
-	done
+	cd $@ && missed=""; \
+	for task in $(PASS_$@); do \
+	  sby -f -d $(BUILD)/$@/$$task proof.sby $$task || missed="$$missed $$task"; \
+	done; \
+	for task in $(REFUTE_$@); do \
+	  sby -f -d $(BUILD)/$@/$$task proof.sby $$task; \
+	  [ $$? -eq 2 ] || missed="$$missed $$task"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "$@: missed$$missed"; exit 1; fi
 
 $(addsuffix -fail,$(PROOFS)):
 	$(call patched_sources,$(@:-fail=))
 	cd $(@:-fail=) && for task in $(FAIL_$(@:-fail=)); do \
 	  $(call expect_fail,$(@:-fail=),$$task); \
+	done
+	cd $(@:-fail=) && for task in $(UNDECIDED_$(@:-fail=)); do \
+	  sby -f -d $(BUILD)/$(@:-fail=)/$$task proof.sby $$task; \
+	  status=$$?; \
+	  if [ $$status -ne 4 ]; then \
+	    echo "$(@:-fail=) $$task: expected UNKNOWN, sby returned $$status"; \
+	    exit 1; \
+	  fi; \
 	done

@@ -153,6 +153,20 @@ module miter (
     end
   end
 
+`ifdef CLOCK_RATIO
+  logic clocks_ok;
+
+  formal_clock_ratio u_clock_ratio (
+    .clk  (clk),
+    .hclk (hclk),
+    .ok   (clocks_ok)
+  );
+
+  always_comb begin
+    assume (clocks_ok);
+  end
+`endif
+
   // same start state
   always_comb begin
     if (first) begin
