@@ -123,6 +123,8 @@ def parse_deck(path):
     for statement in statements:
         if statement.kind == "rule" and not statement.rules:
             fail(f"deck: a rule block without output: {statement.lines[0].strip()}")
+        if statement.kind == "derive" and statement.rules:
+            fail(f"deck: rule {statement.rules[0]} is written outside a rule block")
         statement.needs = {word for word in statement.words
                            if word in defined and word != statement.name}
         if statement.kind == "derive":
@@ -163,7 +165,10 @@ def split(statements, count, timing, default_rule, default_derive):
     derived = {s.name: s for s in statements if s.kind == "derive"}
 
     def cost(statement):
-        return timing.get(statement.key, default_rule if statement.kind == "rule" else default_derive)
+        entry = timing.get(statement.key)
+        if entry is None:
+            return default_rule if statement.kind == "rule" else default_derive
+        return entry["s"]
 
     units = rule_units(statements)
     for unit in units:
@@ -186,13 +191,15 @@ def split(statements, count, timing, default_rule, default_derive):
 
 # Each statement is followed by a mark with its time and memory, so that a
 # part that is stopped still shows what ended, and the next split can be
-# balanced by measured times.
+# balanced by measured times. The marks go to a file of their own, because
+# KLayout holds back the deck's own output until it has a few kilobytes.
 MARK_SETUP = """
-$stdout.sync = true
+$part_marks = File.open($log.sub(/\\.log$/, "") + "_marks.txt", "w")
+$part_marks.sync = true
 $part_clock = Time.now
 def part_mark(key)
   now = Time.now
-  puts("PART %s %.1f s %d MiB %s" % [now.strftime("%H:%M:%S"), now - $part_clock, RBA::Timer.memory_size / 1048576, key])
+  $part_marks.puts("PART %s %.1f s %d MiB %s" % [now.strftime("%H:%M:%S"), now - $part_clock, RBA::Timer.memory_size / 1048576, key])
   $part_clock = now
 end
 part_mark("start")
@@ -225,6 +232,18 @@ def write_part(path, preamble, statements, epilogue, keep_derive, keep_rules):
     Path(path).write_text("".join(text))
 
 
+def memory_estimate(part, statements, timing):
+    # Memory at the start of the part, what its derived layers add, and the
+    # largest step of one of its rules
+    def grown(statement):
+        return max(timing.get(statement.key, {}).get("mib", 0), 0)
+    kept = [s for s in statements if s.kind == "derive" and s.name in part["needs"]]
+    rules = [block for unit in part["units"] for block in unit["blocks"]]
+    mib = timing.get("start", {}).get("mib", 900)
+    mib += sum(grown(s) for s in kept) + max((grown(b) for b in rules), default=0)
+    return mib / 1024
+
+
 def generate(args):
     deck = kit_drc_dir() / "rule_decks/sg13g2_maximal.drc"
     preamble, statements, epilogue = parse_deck(deck)
@@ -246,7 +265,8 @@ def generate(args):
         path = out / f"maximal_{number:02d}.drc"
         write_part(path, preamble, statements, epilogue, part["needs"], rules)
         manifest["parts"].append({"name": path.stem, "deck": str(path), "rules": sorted(rules),
-                                  "derived": len(part["needs"]), "estimate_s": round(part["cost"])})
+                                  "derived": len(part["needs"]), "estimate_s": round(part["cost"]),
+                                  "estimate_gib": round(memory_estimate(part, statements, timing), 2)})
 
     # Read the parts back: each kit rule in exactly one part, every derived
     # layer that a part uses defined in it, and every line taken from the kit
@@ -274,7 +294,7 @@ def generate(args):
           f"{len(manifest['parts'])} parts, each rule in exactly one")
     for part in manifest["parts"]:
         print(f"  {part['name']}: {len(part['rules'])} rules, {part['derived']} derived layers, "
-              f"estimate {part['estimate_s'] / 60:.0f} min")
+              f"estimate {part['estimate_s'] / 60:.0f} min, {part['estimate_gib']:.1f} GiB")
 
 
 # Measured times from part logs
@@ -294,14 +314,20 @@ def read_marks(log):
 def timing(args):
     measured = {}
     for log in args.logs:
-        for key, seconds, _, _ in read_marks(log):
-            if key != "start":
-                measured[key] = max(seconds, measured.get(key, 0.0))
+        previous = None
+        for key, seconds, mib, _ in read_marks(log):
+            if key == "start":
+                measured["start"] = {"s": 0.0, "mib": max(mib, measured.get("start", {}).get("mib", 0))}
+            elif previous is not None:
+                entry = measured.setdefault(key, {"s": 0.0, "mib": 0})
+                entry["s"] = max(entry["s"], seconds)
+                entry["mib"] = max(entry["mib"], mib - previous)
+            previous = mib
     Path(args.out).write_text(json.dumps(measured, indent=1))
-    slowest = sorted(measured.items(), key=lambda item: -item[1])[:args.top]
-    print(f"{len(measured)} statements timed, {sum(measured.values()) / 3600:.2f} h in all")
-    for key, seconds in slowest:
-        print(f"  {seconds / 60:7.1f} min  {key}")
+    slowest = sorted(measured.items(), key=lambda item: -item[1]["s"])[:args.top]
+    print(f"{len(measured)} statements timed, {sum(v['s'] for v in measured.values()) / 3600:.2f} h in all")
+    for key, entry in slowest:
+        print(f"  {entry['s'] / 60:7.1f} min {entry['mib']:6d} MiB  {key}")
 
 
 # Batch
@@ -386,6 +412,8 @@ def build_jobs(args, gds, run_dir, manifest_path):
         jobs.append({"name": part["name"], "kind": "maximal", "cores": 1, "folder": str(folder),
                      "command": command, "report": switches["report"], "log": switches["log"],
                      "stdout": str(folder / "stdout.log"), "estimate_s": part["estimate_s"],
+                     "expected_rss": min(part.get("estimate_gib", args.default_memory),
+                                         args.part_memory) * 2**30,
                      "rules": part["rules"]})
 
     runner = str(kit_drc_dir() / "run_drc.py")
@@ -411,11 +439,21 @@ def build_jobs(args, gds, run_dir, manifest_path):
                      "estimate_s": args.density_estimate})
     if args.only:
         jobs = [job for job in jobs if re.fullmatch(args.only, job["name"])]
+
+    # Memory and time of the same jobs in an earlier run, where there was one
+    if args.expect:
+        earlier = {job["name"]: job for job in json.loads(Path(args.expect).read_text())["jobs"]}
+        for job in jobs:
+            if job["kind"] != "maximal" and job["name"] in earlier:
+                job["expected_rss"] = earlier[job["name"]].get("peak_rss", 0) * 1.1
+                job["estimate_s"] = earlier[job["name"]].get("wall_s", job["estimate_s"])
+    for job in jobs:
+        job.setdefault("expected_rss", args.default_memory * 2**30)
     return jobs
 
 
 JOB_FIELDS = ("name", "kind", "cores", "folder", "command", "report", "log", "stdout",
-              "estimate_s", "rules")
+              "estimate_s", "expected_rss", "rules")
 
 
 def stop(job, reason):
@@ -439,7 +477,7 @@ def stop(job, reason):
 
 def write_status(path, jobs, started, manifest_path):
     keep = ("name", "kind", "cores", "folder", "command", "report", "log", "stdout", "rules",
-            "status", "returncode", "cpu", "start", "end", "wall_s", "peak_rss")
+            "status", "returncode", "cpu", "start", "end", "wall_s", "peak_rss", "expected_rss")
     record = {"started": started, "manifest": str(manifest_path),
               "jobs": [{k: job[k] for k in keep if k in job} for job in jobs]}
     Path(path).write_text(json.dumps(record, indent=1))
@@ -493,7 +531,7 @@ def run(args):
             if not victim.get("retried"):
                 again = {k: v for k, v in victim.items() if k in JOB_FIELDS}
                 again["retried"] = True
-                again["needs_rss"] = victim.get("peak_rss", 0)
+                again["expected_rss"] = max(victim["expected_rss"], victim.get("peak_rss", 0))
                 waiting.append(again)
                 jobs.append(again)
                 victim["status"] = "stopped for memory, queued again"
@@ -502,13 +540,17 @@ def run(args):
                 stop(job, "stopped at the time limit")
             waiting.clear()
 
+        # A job starts only where the expected peaks of all running jobs and
+        # its own fit under the limit
         while waiting and free_cores:
-            job = waiting[0]
-            if job.get("needs_rss", 0) + total > limit:
+            reserved = sum(max(process_tree_rss(job["process"].pid), job["expected_rss"])
+                           for job in running)
+            job = next((job for job in waiting
+                        if job["cores"] <= len(free_cores)
+                        and (reserved + job["expected_rss"] <= limit or not running)), None)
+            if job is None:
                 break
-            if job["cores"] > len(free_cores):
-                break
-            waiting.pop(0)
+            waiting.remove(job)
             job["cpu"] = [free_cores.pop(0) for _ in range(job["cores"])]
             Path(job["folder"]).mkdir(parents=True, exist_ok=True)
             job["log_file"] = open(job["stdout"], "w")
@@ -558,6 +600,12 @@ run_parser.add_argument("--density-estimate", type=float, default=2400, help="se
 run_parser.add_argument("--no-main", action="store_true")
 run_parser.add_argument("--no-density", action="store_true")
 run_parser.add_argument("--only", help="regular expression of job names")
+run_parser.add_argument("--expect", help="jobs.json of an earlier run, for memory and time by job")
+run_parser.add_argument("--default-memory", type=float, default=3, help="GiB expected of an unknown job")
+# The estimate counts the first reading of a large layer (Cont, about 2 GiB)
+# once for every layer derived from it, so it is capped by the largest part
+# measured on the release 2.0 layout
+run_parser.add_argument("--part-memory", type=float, default=6, help="GiB, cap on a part's estimate")
 run_parser.add_argument("--poll", type=float, default=10, help="seconds between memory samples")
 
 args = parser.parse_args()

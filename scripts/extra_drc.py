@@ -248,14 +248,14 @@ def print_report(path, report, topcell):
 
 # Batch of parts from drc_parts.py
 
-RULE_COUNT = re.compile(r"^Rule (\S+): (\d+) error\(s\)", re.MULTILINE)
+MARK = re.compile(r"^PART \S+ \S+ s \d+ MiB rule (.+)$", re.MULTILINE)
 
 
 def ended_rules(job):
-    # The maximal deck prints a count line for each rule as it ends
-    stdout = Path(job["stdout"])
-    text = stdout.read_text(errors="replace") if stdout.is_file() else ""
-    return {rule for rule, _ in RULE_COUNT.findall(text)}
+    # Each part writes a mark after every rule that ended
+    marks = Path(job["log"][:-len(".log")] + "_marks.txt")
+    text = marks.read_text(errors="replace") if marks.is_file() else ""
+    return {rule for line in MARK.findall(text) for rule in line.split()}
 
 
 def check_job(job):
