@@ -137,9 +137,13 @@ module ofdr_host #(
     .data_out (acknowledge_synced)
   );
 
+  // Not cleared by hresetn: the bus side must still see a compute reset
+  // that outlasts its own, or it takes a request that the compute side
+  // serves after the bus side has ended it with ERROR, and the next
+  // transfer completes with that stale acknowledge.
   ofdr_sync u_clk_reset_sync (
     .clk      (hclk),
-    .reset_n  (hresetn),
+    .reset_n  (1'b1),
     .data_in  (compute_reset_flag),
     .data_out (compute_reset_synced)
   );
