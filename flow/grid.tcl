@@ -1,5 +1,21 @@
 # Power grid, with TopMetal2 left to the chip
 
+# The grid leaves out every strap stack that reaches into a macro halo,
+# and a stack's TopMetal1 pad reaches 0.75 um from its rail. The first row
+# over the records has its rail 0.34 um outside the halo, and without its
+# stacks that rail was fed only from its ends, 850 um apart (run 027). The
+# halos are narrowed by 1 um while the grid is built, and the grid check
+# sets them back.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set grid_halo [expr {round(($::env(MACRO_HALO) - 1.0) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    odb::dbBox_destroy [$inst getHalo]
+    odb::dbBox_create $inst $grid_halo $grid_halo $grid_halo $grid_halo
+  }
+}
+
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

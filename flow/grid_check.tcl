@@ -1,3 +1,14 @@
+# Macro halos back to their full width after the grid
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    odb::dbBox_destroy [$inst getHalo]
+    odb::dbBox_create $inst $halo $halo $halo $halo
+  }
+}
+
 # Every supply net must be one connected grid from its pins to every cell
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
@@ -7,8 +18,6 @@ foreach net {VDD VSS} {
 # Each row's rails must meet a stack down from the straps at least every
 # RAIL_FEED_LIMIT um. A rail fed only from its far ends still passes the
 # connectivity check above.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set limit [expr {$::env(RAIL_FEED_LIMIT) * $dbu}]
 
 set feeds [dict create]
