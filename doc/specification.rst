@@ -264,11 +264,9 @@ Each supply has a 4 um TopMetal1 strap every 50 um, VSS 10 um and VDD
 pins. Every crossing of a strap with a row rail carries a stack of four
 cuts a layer from Metal1 to TopMetal1. Over the macros, Metal5 straps
 2 um wide at a 20 um pitch cross the macros' Metal4 supply pins and join
-the TopMetal1 straps. The rows stop 2 um beyond each macro halo
-(``flow/rows.tcl``). The grid generator leaves out every stack that
-reaches into a macro's halo, and a stack's TopMetal1 pad reaches 0.75 um
-from its rail, so a rail closer to the halo than that gets no stack at
-all.
+the TopMetal1 straps. The rows stop at each macro's 20 um halo. The grid
+generator leaves out every stack that reaches into a macro's halo, and a
+stack's TopMetal1 pad reaches 0.75 um from its rail.
 
 Both supplies are drawn alike, but in release 2.0 (run 027) VSS dropped
 0.98% (11.8 mV) against 0.12% on VDD. All 338 pins above 3 mV sat on one
@@ -276,13 +274,16 @@ rail, the VSS rail of the first row above the records, at y = 1,821.96 um,
 between x = 540 and 1,348 um. The records' top edge is at 1,801.62 um, so
 the halo ends at 1,821.62 um, 0.34 um below that rail. The stacks over
 the records were therefore left out, and the rail was fed only from its
-ends, 850 um apart. The same happened to no VDD rail, which is why the two
-supplies differed by a factor of eight. The rows are meant to stop 2 um
-past the halo, but the row cut follows each macro's own halo and ignored
-the wider setting. The halos are now widened for the cut alone, and the
-grid check (``flow/grid_check.tcl``) fails when any row rail goes more
+ends, 850 um apart. No VDD rail lies that close to a halo, which is why
+the two supplies differed by a factor of eight. The halos are now 1 um
+narrower while the grid is built (``flow/grid.tcl``) and set back before
+placement, so the rows, the keep-outs and the placement stay as they were.
+The grid check (``flow/grid_check.tcl``) fails when any row rail goes more
 than 60 um without a stack. On the 2.0 floorplan it names exactly that
-rail (850 um); on the current floorplan the longest gap is 50 um.
+rail (850 um), and on the current one the longest gap is 50 um. Cutting
+that row away instead, the first fix tried, also fed every rail, but the
+placement then moved and global routing overflowed by 6 tracks at record
+1's south-east corner (run 031).
 
 Metal fill
 ----------
@@ -391,5 +392,15 @@ bound onto every two-port memory, failed because the first enabled edge
 after each reset read and wrote word 0 of all three delay memories. The
 macro leaves such a read undefined. The word read there is older than any
 record and never used, so no value or latency changes, and the transform
-bench and every top-level run give the same results as before. At
-K = 3 the RTL now synthesizes to 163,489 cells (run 031).
+bench and every top-level run give the same results as before. 
+
+Commit 516135b takes the hclk synchronizer of the compute reset flag
+(``u_clk_reset_sync`` in ``ofdr_host``) off ``hresetn``. A proof of the
+bridge found that, when ``hresetn`` ends while ``rst_n`` is still low,
+the bus side had forgotten the compute reset, took a request, ended it
+with ERROR once the flag arrived, and the compute side served the request
+after its own reset. The next transfer then completed with that stale
+acknowledge: an ID read returned 0. The interface document's Resets
+section already asks for ERROR there, so the ports' specified behaviour
+is unchanged. At K = 3 the RTL now synthesizes to 163,485 cells
+(run 031).
