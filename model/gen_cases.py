@@ -14,9 +14,10 @@ import sys
 import numerics
 import waveforms
 from case_files import write_case
-from ofdr_model import (COMMIT_CHECK, Record, ADDRESS_COMMIT, ADDRESS_CONTROL, ADDRESS_FREEZE, ADDRESS_GATE, ADDRESS_REJECT,
-                        ADDRESS_SPECTRUM, ADDRESS_STATUS, GATE_STRIDE, MAX_GATE_START, ROOT, SPECTRUM_STRIDE,
-                        Model, ModelError, Scenario, Transfer, check_table, effect_range, hclk_to_clk, transfer_windows)
+from ofdr_model import (COMMIT_CHECK, READ_ACCESS, Record, ADDRESS_COMMIT, ADDRESS_CONTROL, ADDRESS_FREEZE, ADDRESS_GATE,
+                        ADDRESS_REJECT, ADDRESS_SPECTRUM, ADDRESS_STATUS, GATE_STRIDE, MAX_GATE_START, ROOT,
+                        SPECTRUM_STRIDE, Model, ModelError, Scenario, Transfer, check_table, effect_range, hclk_to_clk,
+                        transfer_windows)
 
 CASES = ROOT / "tests" / "cases"
 ENABLE = 1 << 31
@@ -24,6 +25,13 @@ TAIL = 20
 
 # edges from the result of a gate at start 992 to its trailer, measured on the RTL
 RESULT_LEAD = 13
+
+# edges from a lane's boundary plus a gate's start to the gate's first power
+# write into the spectrum memory, measured on the RTL
+POWER_WRITE_LEAD = 55
+
+# A spectrum read reaches the memory two edges after its access edge.
+SPECTRUM_READ_DELAY = 2
 
 # First host line after the release edge of rst_n that the bridge serves in
 # every hclk phase. Six edges after it, the address phase can still fall
@@ -803,7 +811,7 @@ def host(model):
     gratings = gratings_for(tables[:1], run.random, amplitude=800.0)
     gratings += [waveforms.Grating(s + 16, 1500.0, run.random.uniform(150, 870), 50.0) for t in tables[1:] for s in t]
     scale = waveforms.peak_scale([n + 0.5 for n in range(1024)], gratings, 7000)
-    sweeps = 30
+    sweeps = 33
     for number in range(sweeps):
         run.sweep(drifted(gratings, 2 * number), scale=scale)
     datapath = run.settle()
@@ -875,6 +883,7 @@ def host(model):
     if lanes > 1:
         pending_lanes(run, boundaries, tables)
         status_bits(run, boundaries)
+    colliding_reads(run, boundaries)
 
     # freeze every lane and read each lane's spectra once they are stable
     freeze_edge = run.clear_edge(run.bus_free())
@@ -945,6 +954,39 @@ def status_bits(run, boundaries):
         run.read(run.clear_edge(target + 1, address=ADDRESS_STATUS), ADDRESS_STATUS)
     run.write(run.clear_edge(run.bus_free()), ADDRESS_FREEZE, 0)
     run.notes.append("STATUS read with lane k frozen and lane k + 1 pending, for each lane k in turn")
+
+
+def colliding_reads(run, boundaries, sweeps=3):
+    """Lone reads of lane 2's spectrum words at the edges where its gates
+    write them, two to a gate over several sweeps. Their data are left
+    unchecked."""
+    lane = min(2, run.lanes - 1)
+    entries = check_table(run.shadow[lane])[0]
+    first = next(b for b in boundaries if b > run.bus_free() + 2)
+    reads = 0
+    for number in range(sweeps):
+        boundary_edge = boundaries[boundaries.index(first) + number]
+        for entry, start in entries:
+            burst = boundary_edge + start + POWER_WRITE_LEAD
+
+            # The access edge is one of three, and the hclk phase decides
+            # which. The first read is aimed at the earliest and the second,
+            # as soon as the bus is free, at the next one. The phase moves
+            # little in the 22 edges between them, so one of the two meets
+            # its word.
+            for access in (READ_ACCESS[0], READ_ACCESS[0] + 1):
+                if access == READ_ACCESS[0]:
+                    edge = burst - access - SPECTRUM_READ_DELAY + 3 * number
+                else:
+                    edge = run.bus_free()
+                check(run.bus_free() <= edge, "host: colliding reads must go alone")
+                offset = edge + access + SPECTRUM_READ_DELAY - burst
+                check(0 <= offset < numerics.GATE_POINTS, "host: a colliding read misses its gate's writes")
+                word = 16 * entry + numerics.bitrev(offset, 5) // 2
+                run.read(edge, ADDRESS_SPECTRUM + lane * SPECTRUM_STRIDE + 4 * word)
+                reads += 1
+    run.notes.append(f"{reads} reads of lane {lane}'s spectrum words from the boundary at edge {first} on, each "
+                     "aimed at an edge where its gate writes the word")
 
 
 def boundary(model):
