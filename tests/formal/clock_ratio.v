@@ -1,4 +1,4 @@
-// Clocks at the interface document's ratio: clk toggles in every time step
+// Clocks at their nominal ratio: clk toggles in every time step
 // and hclk in every second one, at a free phase
 module formal_clock_ratio (
   input  wire clk,

@@ -1,4 +1,4 @@
-// Reset length rule of the interface document, on the unit's own clock
+// Minimum reset length, counted on the unit's own clock
 module formal_reset_minimum #(
   parameter int MINIMUM = 16
 ) (
