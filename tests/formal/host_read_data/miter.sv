@@ -208,6 +208,55 @@ module miter (
     end
   end
 
+  // Task lemma proves on one copy that an acknowledged read never has
+  // response_error set, so the proof may assume it of the original. With it
+  // both copies hold the same state at every step, which the induction
+  // asserts register by register.
+`ifdef LEMMA_ASSUMED
+  always_comb begin
+    assume (!(original.u_bus.state == 3'd3 && original.acknowledge_synced
+              && !original.request_write && original.response_error));
+  end
+
+  always_comb begin
+    assert (original.request_address == mutant.request_address);
+    assert (original.request_write == mutant.request_write);
+    assert (original.request_data == mutant.request_data);
+    assert (original.response_data == mutant.response_data);
+    assert (original.response_error == mutant.response_error);
+    assert (original.u_bus.state == mutant.u_bus.state);
+    assert (original.u_bus.request_level == mutant.u_bus.request_level);
+    assert (original.u_bus.ahb_hrdata == mutant.u_bus.ahb_hrdata);
+    assert (original.u_bus.ahb_hreadyout == mutant.u_bus.ahb_hreadyout);
+    assert (original.u_bus.ahb_hresp == mutant.u_bus.ahb_hresp);
+    assert (original.u_bus.bus_reset_flag == mutant.u_bus.bus_reset_flag);
+    assert (original.u_registers.state == mutant.u_registers.state);
+    assert (original.u_registers.command_address == mutant.u_registers.command_address);
+    assert (original.u_registers.command_write == mutant.u_registers.command_write);
+    assert (original.u_registers.command_data == mutant.u_registers.command_data);
+    assert (original.u_registers.wait_count == mutant.u_registers.wait_count);
+    assert (original.u_registers.compute_reset_flag == mutant.u_registers.compute_reset_flag);
+    assert (original.u_registers.acknowledge_level == mutant.u_registers.acknowledge_level);
+    assert (original.u_registers.table_write == mutant.u_registers.table_write);
+    assert (original.u_registers.table_entry == mutant.u_registers.table_entry);
+    assert (original.u_registers.table_enable == mutant.u_registers.table_enable);
+    assert (original.u_registers.table_start == mutant.u_registers.table_start);
+    assert (original.u_registers.commit_request == mutant.u_registers.commit_request);
+    assert (original.u_registers.freeze == mutant.u_registers.freeze);
+    assert (original.u_registers.power_shift == mutant.u_registers.power_shift);
+    assert (original.u_registers.spectrum_read == mutant.u_registers.spectrum_read);
+    assert (original.u_registers.spectrum_address == mutant.u_registers.spectrum_address);
+    assert (original.u_request_sync.first_stage == mutant.u_request_sync.first_stage);
+    assert (original.u_request_sync.data_out == mutant.u_request_sync.data_out);
+    assert (original.u_bus_reset_sync.first_stage == mutant.u_bus_reset_sync.first_stage);
+    assert (original.u_bus_reset_sync.data_out == mutant.u_bus_reset_sync.data_out);
+    assert (original.u_acknowledge_sync.first_stage == mutant.u_acknowledge_sync.first_stage);
+    assert (original.u_acknowledge_sync.data_out == mutant.u_acknowledge_sync.data_out);
+    assert (original.u_clk_reset_sync.first_stage == mutant.u_clk_reset_sync.first_stage);
+    assert (original.u_clk_reset_sync.data_out == mutant.u_clk_reset_sync.data_out);
+  end
+`endif
+
   // every output at every time step
   always_comb begin
     assert (original_out == mutant_out);
