@@ -58,3 +58,21 @@ for {set lane 0} {$lane < $south_lanes} {incr lane} {
   puts [format "Lane fence %d: %d cells in %s um" $lane $count \
     [join [lmap box [dict get $boxes $lane] {format "(%s)" [join [lmap value $box {format %.1f [expr {$value / double($dbu)}]}] " "]}] " "]]
 }
+
+# The east strip holds the results unit alone. Left open, it took a whole
+# transform twiddle multiplier away from its stage in one layout, and that
+# gated tree then set every clock's insertion (run 031).
+set region [odb::dbRegion_create $block results]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [lindex $borders 3] [$core yMin] [$core xMax] $band_top
+set group [odb::dbGroup_create $region results]
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match "u_results.*" [$inst getName]]} {
+    $group addInst $inst
+    incr count
+  }
+}
+puts [format "Results fence: %d cells in (%.1f %.1f %.1f %.1f) um" $count \
+  [expr {[lindex $borders 3] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {$band_top / double($dbu)}]]
