@@ -90,7 +90,9 @@
       "+test=tables",
       "+test=boundary",
       "+test=reset_phases",
-      "+test=reset_phases +verilator+rand+reset+2 +verilator+seed+2"
+      "+test=reset_phases +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=scan_reset",
+      "+test=reset_overlap +verilator+rand+reset+2 +verilator+seed+3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -339,7 +339,7 @@ module ofdr_result_checker
     clear_received();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_dir));
-    if (test_name == "reset_phases" || test_name == "") begin
+    if (test_name == "reset_phases" || test_name == "scan_reset" || test_name == "reset_overlap" || test_name == "") begin
       expect_nothing = 1'b1;
     end else begin
       load_resets({case_dir, "/", test_name, "/resets.txt"});

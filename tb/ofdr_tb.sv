@@ -392,6 +392,7 @@ module ofdr_tb;
   localparam logic [15:0] ADDRESS_STATUS = 16'h0008;
 
   int  host_transfers = 0;
+  int  address_edge = -1;
   int  host_okay = 0;
   int  host_error = 0;
   int  host_abandoned = 0;
@@ -452,6 +453,7 @@ module ofdr_tb;
         return;
       end
       if (bus_ready === 1'b1) begin
+        address_edge = hclk_edge;
         break;
       end
       waited++;
@@ -976,6 +978,223 @@ module ofdr_tb;
     end
   endtask
 
+  // reset_overlap run
+
+  // Edge times in picoseconds, from the clock processes above
+  function automatic longint clk_edge_ps(input int edge_number);
+    return 64'd1000 + longint'(clk_half_ps) * longint'(2 * edge_number + 1);
+  endfunction
+
+  function automatic longint hclk_edge_ps(input int edge_number);
+    return 64'd1000 + longint'(hclk_first_ps) + 2 * longint'(hclk_half_ps) * longint'(edge_number);
+  endfunction
+
+  function automatic int clk_edge_before(input int hclk_edge_number);
+    return int'((hclk_edge_ps(hclk_edge_number) - 1000 - longint'(clk_half_ps)) / (2 * longint'(clk_half_ps)));
+  endfunction
+
+  function automatic int hclk_edge_after(input int clk_edge_number);
+    return int'((clk_edge_ps(clk_edge_number) - 1000 - longint'(hclk_first_ps)) / (2 * longint'(hclk_half_ps))) + 1;
+  endfunction
+
+  // clk edge count seen at each hclk edge, to measure k
+  int clk_edge_seen [$];
+
+  always @(posedge hclk) begin
+    clk_edge_seen.push_back(clk_edge);
+  end
+
+  function automatic int measured_release_edge(input int release_clk);
+    for (int edge_number = 0; edge_number < clk_edge_seen.size(); edge_number++) begin
+      if (clk_edge_seen[edge_number] >= release_clk + COMPUTE_FLAG_EDGES) begin
+        return edge_number;
+      end
+    end
+    return -1;
+  endfunction
+
+  // rst_n released this many clk edges after the last clk edge before the
+  // release of hresetn. Below about -5 the compute reset has reached the bus
+  // side before hresetn ends; up to 15 rst_n still falls before that edge.
+  localparam int OVERLAP_FIRST_DELTA = -10;
+  localparam int OVERLAP_LAST_DELTA = 15;
+  localparam int OVERLAP_PASSES = 8;
+  localparam int OVERLAP_LEAD_EDGES = 40;
+  localparam int OVERLAP_ID_TRIES = 6;
+
+  // Interface document, Resets: with k the first hclk edge after clk edge
+  // r + 2, an address phase at k + 1 or earlier since rst_n fell gets ERROR
+  // and one at k + 2 or later is served.
+  task automatic check_overlap_outcome(input string label, input int outcome, input int k);
+    if (outcome == OUTCOME_HUNG) begin
+      fail($sformatf("%s: no response", label));
+    end else if (outcome == OUTCOME_ABANDONED) begin
+      fail($sformatf("%s: abandoned with hresetn high", label));
+    end else if (address_edge <= k + 1 && outcome != OUTCOME_ERROR) begin
+      fail($sformatf("%s: address phase at hclk edge k + %0d must get ERROR, got %s", label, address_edge - k,
+                     outcome_name(outcome)));
+    end else if (address_edge >= k + 2 && outcome != OUTCOME_OKAY) begin
+      fail($sformatf("%s: address phase at hclk edge k + %0d must be served, got %s", label, address_edge - k,
+                     outcome_name(outcome)));
+    end
+  endtask
+
+  function automatic bit id_value_good(input logic [31:0] data);
+    return data[31:16] === 16'h0FD2 && data[15:4] === '0 && data[3:0] >= 1 && data[3:0] <= 4;
+  endfunction
+
+  // One overlap of the two resets: rst_n low for the 16 clk edges before
+  // release_clk and hresetn low for the 8 hclk edges before release_hclk,
+  // both already scheduled. An ID read may be open as the first reset falls
+  // (lead hclk edges before it). The first transfer has its address phase
+  // at the first hclk edge with hresetn high, a spectrum read or a CONTROL
+  // write, and ID reads follow until one is served, back to back or from k +
+  // 2 or k + 3. STATUS and CONTROL are then read.
+  task automatic overlap_scenario(input int release_clk, input int release_hclk, input int first_kind,
+                                  input int follow_mode, input int lead, input string label,
+                                  output string letters);
+    int          k;
+    int          measured_k;
+    int          fall_hclk;
+    int          outcome;
+    logic [31:0] data;
+    logic [31:0] write_data;
+    logic [31:0] control_expected;
+    logic [15:0] first_address;
+    bit          okay;
+    bit          served;
+
+    k = hclk_edge_after(release_clk + COMPUTE_FLAG_EDGES);
+    letters = "";
+
+    // ID read open as the first reset falls
+    if (lead > 0) begin
+      fall_hclk = hclk_edge_after(release_clk - CLK_RESET_EDGES - 1);
+      if (release_hclk - HCLK_RESET_EDGES < fall_hclk) begin
+        fall_hclk = release_hclk - HCLK_RESET_EDGES;
+      end
+      while (hclk_edge < fall_hclk - lead - 1) begin
+        wait_hclk();
+      end
+      host_transfer(1'b0, ADDRESS_ID, '0, 3'b010, outcome, data);
+      if (outcome == OUTCOME_HUNG) begin
+        fail($sformatf("%s: the ID read open at the reset got no response", label));
+        return;
+      end
+      if (outcome == OUTCOME_OKAY && !id_value_good(data)) begin
+        fail($sformatf("%s: the ID read open at the reset read 0x%08h", label, data));
+      end
+    end
+
+    // first transfer at the first hclk edge with hresetn high
+    if (hclk_edge > release_hclk - 1) begin
+      fail($sformatf("%s: the bench reached hclk edge %0d after the release at %0d", label, hclk_edge,
+                     release_hclk));
+    end
+    while (hclk_edge < release_hclk - 1) begin
+      wait_hclk();
+    end
+    write_count++;
+    write_data = next_value(write_count);
+    if (first_kind == 0) begin
+      first_address = 16'h8000 + 16'(16'h0800 * (release_hclk % lanes)) + 16'(4 * (write_count % 512));
+    end else begin
+      first_address = ADDRESS_CONTROL;
+    end
+    host_transfer(first_kind == 1, first_address, write_data, 3'b010, outcome, data);
+    if (address_edge != release_hclk) begin
+      fail($sformatf("%s: the first transfer started at hclk edge %0d, not %0d", label, address_edge, release_hclk));
+    end
+    check_overlap_outcome($sformatf("%s, %s 0x%04h at the first edge after hresetn", label,
+                                    first_kind == 1 ? "write" : "read", first_address), outcome, k);
+    letters = {letters, outcome_letter(outcome)};
+    control_expected = '0;
+    if (first_kind == 1 && outcome == OUTCOME_OKAY) begin
+      control_expected = write_data & target_mask(0);
+    end
+
+    // ID reads until one is served
+    if (follow_mode > 0) begin
+      while (hclk_edge < k + follow_mode) begin
+        wait_hclk();
+      end
+    end
+    served = 1'b0;
+    for (int tries = 0; tries < OVERLAP_ID_TRIES && !served; tries++) begin
+      host_transfer(1'b0, ADDRESS_ID, '0, 3'b010, outcome, data);
+      check_overlap_outcome($sformatf("%s, ID read %0d", label, tries), outcome, k);
+      letters = {letters, outcome_letter(outcome)};
+      if (outcome == OUTCOME_OKAY) begin
+        served = 1'b1;
+        if (!id_value_good(data)) begin
+          fail($sformatf("%s, ID read %0d at hclk edge k + %0d: read 0x%08h", label, tries, address_edge - k, data));
+        end else if (lanes == 0) begin
+          lanes = int'(data[3:0]);
+        end
+      end else if (outcome == OUTCOME_HUNG) begin
+        return;
+      end
+    end
+    if (!served) begin
+      fail($sformatf("%s: no ID read served in %0d tries", label, OVERLAP_ID_TRIES));
+    end
+
+    // registers cleared by rst_n
+    host_expect_okay(1'b0, ADDRESS_STATUS, '0, label, data, okay);
+    if (okay && data !== '0) begin
+      fail($sformatf("%s: STATUS read 0x%08h after rst_n, expected 0", label, data));
+    end
+    check_target(0, {label, ", CONTROL after the resets"}, control_expected);
+
+    measured_k = measured_release_edge(release_clk);
+    if (measured_k != k) begin
+      fail($sformatf("%s: k measured at hclk edge %0d, the bench assumed %0d", label, measured_k, k));
+    end
+
+    // a value for the next reset to clear
+    set_target(0, {label, ", CONTROL after the check"});
+  endtask
+
+  task automatic run_reset_overlap();
+    int    release_hclk;
+    int    release_clk;
+    int    scenario;
+    string letters;
+    string outcomes;
+
+    // power-on, both resets at their minimum and released within one clk period
+    overlap_scenario(CLK_RESET_EDGES, HCLK_RESET_EDGES, 0, 0, 0, "power-on resets", letters);
+    $display("NOTE power-on resets, rst_n to clk edge %0d and hresetn to hclk edge %0d: %s", CLK_RESET_EDGES,
+             HCLK_RESET_EDGES, letters);
+    if (lanes < 1 || lanes > 4) begin
+      fail($sformatf("ID gives %0d lanes", lanes));
+      return;
+    end
+
+    scenario = 0;
+    for (int pass = 0; pass < OVERLAP_PASSES; pass++) begin
+      for (int delta = OVERLAP_FIRST_DELTA; delta <= OVERLAP_LAST_DELTA; delta++) begin
+        release_hclk = hclk_edge + OVERLAP_LEAD_EDGES;
+        release_clk = clk_edge_before(release_hclk) + delta;
+        clk_reset_first.push_back(release_clk - CLK_RESET_EDGES);
+        clk_reset_end.push_back(release_clk);
+        hclk_reset_first.push_back(release_hclk - HCLK_RESET_EDGES);
+        hclk_reset_end.push_back(release_hclk);
+        overlap_scenario(release_clk, release_hclk, (pass + delta) & 1, (pass / 2 + delta + 30) % 3, 1 + scenario % 8,
+                         $sformatf("overlap %0d (rst_n released at clk edge %0d, hresetn at hclk edge %0d)",
+                                   scenario, release_clk, release_hclk), letters);
+        outcomes = {outcomes, " ", letters};
+        scenario++;
+        if (host_hung) begin
+          return;
+        end
+      end
+      $display("NOTE pass %0d, rst_n released %0d to %0d clk edges after hresetn, outcomes:%s", pass,
+               OVERLAP_FIRST_DELTA, OVERLAP_LAST_DELTA, outcomes);
+      outcomes = "";
+    end
+  endtask
+
   // run control
 
   task automatic finish_run();
@@ -1035,6 +1254,12 @@ module ofdr_tb;
       hclk_reset_first.push_back(0);
       hclk_reset_end.push_back(20);
       last_edge = 200000;
+    end else if (test_name == "reset_overlap") begin
+      clk_reset_first.push_back(0);
+      clk_reset_end.push_back(CLK_RESET_EDGES);
+      hclk_reset_first.push_back(0);
+      hclk_reset_end.push_back(HCLK_RESET_EDGES);
+      last_edge = 200000;
     end else begin
       load_adc({case_dir, "/", test_name, "/adc.hex"});
       load_resets({case_dir, "/", test_name, "/resets.txt"});
@@ -1070,6 +1295,12 @@ module ofdr_tb;
         watchdog(last_edge);
       join_none
       run_scan_reset();
+      finish_run();
+    end else if (test_name == "reset_overlap") begin
+      fork
+        watchdog(last_edge);
+      join_none
+      run_reset_overlap();
       finish_run();
     end else begin
       fork
