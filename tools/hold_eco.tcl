@@ -34,9 +34,20 @@ proc hold_report {label} {
 }
 hold_report before
 
+# Setup first, by cell sizes alone. The routed repair times the block on
+# the layout tool's own extraction, which reads less capacitance than
+# sign-off's, so a path can leave it met and miss at sign-off (a weak
+# four-input gate on a long net, -0.13 ns, run 031). The margin also holds
+# the fill's effect, which sign-off's extraction does not read.
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
 follow_edits
+set setup_margin $::env(SETUP_ECO_MARGIN)
+if {[worst max slow] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+    -skip_remap -skip_cell_moves -verbose
+  puts "Setup ECO: worst setup slow [worst max slow] ns after resizing"
+}
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 set buffers [expr {[llength [$block getInsts]] - $before}]
 follow_edits -detailed -route_args [list -droute_end_iter 64 -verbose 0] \
