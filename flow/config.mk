@@ -113,6 +113,10 @@ export ROUTED_SETUP_SLACK_MARGIN = 0.2
 # reference registers, and aims 0.02 ns above zero for its own rerouting.
 export ROUTED_HOLD_SLACK_MARGIN = 0.0
 export HOLD_ECO_MARGIN = 0.02
+# The same ECO first resizes cells for setup on those parasitics, to
+# 0.15 ns: the fill, which sign-off's extraction does not read, took up to
+# 0.14 ns of setup at the slow corner when taken as grounded metal (run 031)
+export SETUP_ECO_MARGIN = 0.15
 export DATAPATH_MAX_FANOUT = 24
 # Clones split a wide flip-flop's sinks into groups of at most this many,
 # because timing repair may later clone or remap a load gate and add sinks
