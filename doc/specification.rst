@@ -249,7 +249,12 @@ The three spectrum memories stand side by side on the south edge. Lanes
 0 and 1 are west of the 260 um pin gap, which is centred on the clock pin
 230 um east of the south edge's centre, and lane 2 is east of it, next to
 the result pins on the east edge. Each lane's logic is placed above its
-memory.
+memory. During global placement each lane is fenced into its part of a
+band 1,260 um high over the memories, and the 250 um strip at the band's
+east end is fenced for the results unit alone. The fences are removed
+before legalization, and each clock gate is then moved to the centre of
+the registers that it clocks, so that no gated tree starts far from its
+sinks.
 
 The grid uses Metal1 rails, Metal5 straps across the macros' Metal4
 supply pins, and TopMetal1 straps that carry the block's supply pins.
@@ -348,6 +353,30 @@ extraction does read and which gives at least the capacitance that
 floating fill adds, and times both modes at the slow and fast corners
 against the unfilled extraction. The same fill boxes are in the routed
 database, the DEF (``FILLS``) and the GDS (datatype 22).
+
+On the release 2.1 layout (run 031) the fill has 1,437,179 boxes, and the
+GDS holds the following share of each layer, counting drawn metal and
+fill, over the die and over every 800 um window stepped by 400 um:
+
+=========== ======= ======= =================== ============================
+Layer       Drawn   With    Windows             Kit's limits
+            only    fill
+=========== ======= ======= =================== ============================
+Metal1      29.3%   47.3%   44.9 to 51.6%       35 to 60%, windows 25 to 75%
+Metal2      13.2%   38.2%   32.3 to 47.3%       35 to 60%, windows 25 to 75%
+Metal3      15.8%   38.7%   32.4 to 48.0%       35 to 60%, windows 25 to 75%
+Metal4      13.4%   46.1%   38.1 to 51.2%       35 to 60%, windows 25 to 75%
+Metal5       9.7%   52.3%   41.3 to 58.3%       35 to 60%, windows 25 to 75%
+TopMetal1   15.5%   44.1%   43.0 to 46.4%       25 to 70%
+TopMetal2    0.0%    0.0%   0.0%                left to the chip
+=========== ======= ======= =================== ============================
+
+With the fill taken as grounded metal, setup at the slow corner falls by
+0.117 ns to +0.139 ns, hold at the fast corner by 0.005 ns to +0.043 ns,
+and the mean clock insertion rises by 0.072 ns to 2.522 ns (run 031). The
+hold ECO therefore resizes cells for setup to 0.15 ns on the unfilled
+extraction that sign-off reads, more than the largest such loss measured
+(0.14 ns), and the insertion keeps 0.18 ns below its 2.7 ns limit.
 
 Sizing
 ------
