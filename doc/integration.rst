@@ -22,7 +22,7 @@ View                                File
 =================================== =========================================
 Layout                              ``build/views/ofdr.gds``
 Abstract                            ``views/ofdr.lef``
-Netlist                             ``build/views/ofdr.v`` (without fill)
+Netlist                             ``build/views/ofdr.v`` (without fill cells or metal fill)
 Parasitics, slow and fast           ``build/views/ofdr_slow.spef``, ``ofdr_fast.spef``
 Timing, slow and fast (``func``)    ``views/ofdr_slow.lib``, ``views/ofdr_fast.lib``
 Constraints, per mode and corner    ``constraints/handoff/ofdr_{func,shift}_{slow,fast}.sdc``
@@ -111,6 +111,32 @@ The hand-off constraints carry the slow and fast arrivals as figures.
 Sign-off found every port register within 0.065 ns (clk) and 0.003 ns
 (hclk) of its clock's mean at the slow corner.
 
+Metal fill
+----------
+
+The block is filled on Metal1 to TopMetal1 inside its outline, and leaves
+TopMetal2 empty. The chip's fill must keep out of the block's outline on
+Metal1 to TopMetal1, and may fill TopMetal2 over it. The fill boxes are
+floating, 1 to 5 um on Metal1 to Metal5 and 5 to 10 um on TopMetal1, on
+datatype 22, and stay 0.5 um (TopMetal1 3 um) inside the die edge. The
+block alone then meets the kit's density rules on those layers (run 031):
+
+=========== ============ =================
+Layer       Over the die 800 um windows
+=========== ============ =================
+Metal1      47.3%        44.9 to 51.6%
+Metal2      38.2%        32.3 to 47.3%
+Metal3      38.7%        32.4 to 48.0%
+Metal4      46.1%        38.1 to 51.2%
+Metal5      52.3%        41.3 to 58.3%
+TopMetal1   44.1%        43.0 to 46.4%
+TopMetal2   0%           left to the chip
+=========== ============ =================
+
+The kit's global TopMetal2 rule (at least 25%) can only be met at the
+chip. The abstract still obstructs Metal1 to TopMetal1 over the whole
+core, so the chip's fill tool must not fill from the abstract alone.
+
 Supplies
 --------
 
@@ -195,11 +221,9 @@ Not verified
   them as the kit's black boxes. The kit's off-grid check finds eight
   Metal1 pin shapes 1 nm off the 5 nm grid inside the single-port SRAM's
   cell ``RM_IHPSG13_1P_BLDRV`` (run 025).
-- The block holds no metal fill, so every metal layer is under the kit's
-  density rules (Metal1 29.5%, Metal2 to Metal5 9.0 to 15.8%, TopMetal1
-  15.5%, run 025). The chip's fill must cover the block, and because the
-  abstract obstructs Metal1 to TopMetal1 over the whole core, that fill
-  must be made on the merged GDS, not from the abstract.
+- The fill's effect on timing is bounded with the fill taken as grounded
+  metal, because the extraction that sign-off and the views use reads no
+  fill. Floating fill, as drawn, was not extracted.
 - No Liberty view exists for the typical corner or for shift mode, and
   the ``rst_n`` arcs of the views are not compared with flat timing.
 - The abstract's obstructions were checked against the pins by the
