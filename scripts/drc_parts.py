@@ -440,12 +440,14 @@ def build_jobs(args, gds, run_dir, manifest_path):
     if args.only:
         jobs = [job for job in jobs if re.fullmatch(args.only, job["name"])]
 
-    # Memory and time of the same jobs in an earlier run, where there was one
+    # Memory and time of the same jobs in an earlier run, where there was
+    # one. Parts match by name, so the earlier run must have used the same
+    # parts folder.
     if args.expect:
         earlier = {job["name"]: job for job in json.loads(Path(args.expect).read_text())["jobs"]}
         for job in jobs:
-            if job["kind"] != "maximal" and job["name"] in earlier:
-                job["expected_rss"] = earlier[job["name"]].get("peak_rss", 0) * 1.1
+            if job["name"] in earlier:
+                job["expected_rss"] = earlier[job["name"]].get("peak_rss", 0) * 1.05
                 job["estimate_s"] = earlier[job["name"]].get("wall_s", job["estimate_s"])
     for job in jobs:
         job.setdefault("expected_rss", args.default_memory * 2**30)

@@ -260,8 +260,12 @@ def ended_rules(job):
 
 def check_job(job):
     problems = []
-    if job.get("status") != "ended":
-        problems.append(f"{job.get('status', 'never started')}")
+    if "start" not in job:
+        problems.append("never started")
+    elif "status" not in job:
+        problems.append("no end recorded, stopped with its batch")
+    elif job["status"] != "ended":
+        problems.append(job["status"])
     log = Path(job["log"])
     if not log.is_file() or "completed in" not in log.read_text(errors="replace"):
         problems.append(f"no completion line in {log.name}")
@@ -281,6 +285,13 @@ def read_batch(run_dir, boxes_per_rule, topcell):
     except json.JSONDecodeError as error:
         fail(f"cannot parse {status_path}: {error}")
     jobs = [job for job in status["jobs"] if job.get("status") != "stopped for memory, queued again"]
+
+    # Read each job's files in this folder, which may have been moved
+    for job in jobs:
+        folder = Path(run_dir) / job["name"]
+        job["folder"] = str(folder)
+        for key in ("log", "report", "stdout"):
+            job[key] = str(folder / Path(job[key]).name)
     manifest = json.loads(Path(status["manifest"]).read_text())
 
     failures = []
