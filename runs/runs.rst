@@ -278,3 +278,12 @@ area in mm2.
      - 0
      - \-
      - 3.39
+   * - 030 kit DRC with every rule on the filled release 2.1 GDS, outside sign-off (extra rules in ten parts, all ended)
+     - fe6dc47
+     - GDS, kit DRC: extra rules, 37 main tables and density on the whole layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,962 markers: 912 fill to fill (extra rules), 2,048 off-grid pins inside the kit's SRAM, AFil.g (Activ 34.94%), TM2.c (TopMetal2 left to the chip)
+     - \-
