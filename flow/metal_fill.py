@@ -82,16 +82,26 @@ def main():
         free = remaining + too_small
     container.flatten(-1, True)
 
-    # Boxes snapped down onto the grid
-    count = 0
+    # Boxes snapped down onto the grid. Boxes of one size in two free
+    # polygons can come closer than the fill space, since each polygon has
+    # its own raster, so both boxes of such a pair are dropped.
+    boxes = db.Region()
+    for shape in container.shapes(scratch).each():
+        box = shape.box
+        boxes.insert(box.moved(-(box.left % GRID), -(box.bottom % GRID)))
+    boxes.merged_semantics = False
+    fill_space = unit(rule["space_to_fill"])
+    close = boxes.space_check(fill_space, False, db.Metrics.Euclidian, None, None, None, False)
+    kept = boxes.not_interacting(close.polygons(1))
+    kept.merged_semantics = False
+    if not kept.space_check(fill_space, False, db.Metrics.Euclidian, None, None, None, False).is_empty():
+        sys.exit(f"{args.layer}: fill boxes closer than {rule['space_to_fill']} um remain")
+
     with open(args.out, "w") as out:
-        for shape in container.shapes(scratch).each():
-            box = shape.box
-            dx, dy = box.left % GRID, box.bottom % GRID
-            box = box.moved(-dx, -dy)
+        for polygon in kept.each():
+            box = polygon.bbox()
             out.write(f"{args.layer} {box.left} {box.bottom} {box.right} {box.top}\n")
-            count += 1
-    print(f"{args.layer}: {count} fill boxes")
+    print(f"{args.layer}: {kept.count()} fill boxes, {boxes.count() - kept.count()} dropped for their spacing")
 
 
 if __name__ == "__main__":
