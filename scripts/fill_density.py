@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Metal density of the block's GDS, per layer, over the die and in 800 um windows."""
+"""Metal density of the block's GDS, per layer, over the die and in 800 um windows, and the fill's own spacing."""
 import argparse
 import sys
 
@@ -17,6 +17,9 @@ WINDOW = (0.25, 0.75)
 WINDOW_SIZE = 800.0
 WINDOW_STEP = 400.0
 TILE = 100.0
+# The kit's filler space rules (MnFil.b, TM1Fil.b)
+FILL_SPACE = {"TopMetal1": 3.0}
+FILL_SPACE_METAL = 0.42
 
 
 class Tiles(db.TileOutputReceiver):
@@ -88,17 +91,26 @@ def main():
                 window_area = min(span * TILE, width - sx * TILE) * min(span * TILE, height - sy * TILE)
                 ratio = window / window_area
                 worst_low, worst_high = min(worst_low, ratio), max(worst_high, ratio)
-        verdict = "PASS" if low <= density <= high and (name == "TopMetal2" or (WINDOW[0] <= worst_low and worst_high <= WINDOW[1])) else "FAIL"
+        # Pairs of fill boxes closer than the filler space
+        close = 0
+        filler = layout.find_layer(layer, FILLER)
+        if filler is not None:
+            boxes = db.Region(top.begin_shapes_rec(filler))
+            boxes.merged_semantics = False
+            space = int(round(FILL_SPACE.get(name, FILL_SPACE_METAL) / unit))
+            close = boxes.space_check(space, False, db.Metrics.Euclidian, None, None, None, False).count()
+
+        verdict = "PASS" if low <= density <= high and close == 0 and (name == "TopMetal2" or (WINDOW[0] <= worst_low and worst_high <= WINDOW[1])) else "FAIL"
         if name == "TopMetal2":
             verdict = "CHIP" if density == 0 else "FAIL"
         print(f"{name:9s} {100 * density:5.1f}% (fill {100 * fill_density:4.1f}%), global {100 * low:.0f}-{100 * high:.0f}%, "
-              f"800 um windows {100 * worst_low:5.1f}-{100 * worst_high:5.1f}%: {verdict}")
+              f"800 um windows {100 * worst_low:5.1f}-{100 * worst_high:5.1f}%, fill pairs too close {close}: {verdict}")
         if verdict == "FAIL":
             failures.append(name)
     if failures:
-        print("FAIL: density out of the kit's limits on " + ", ".join(failures))
+        print("FAIL: density or fill spacing out of the kit's limits on " + ", ".join(failures))
         return 1
-    print("PASS: density within the kit's limits on Metal1 to TopMetal1; TopMetal2 left to the chip")
+    print("PASS: density and fill spacing within the kit's limits on Metal1 to TopMetal1; TopMetal2 left to the chip")
     return 0
 
 
