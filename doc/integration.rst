@@ -119,14 +119,14 @@ TopMetal2 empty. The chip's fill must keep out of the block's outline on
 Metal1 to TopMetal1, and may fill TopMetal2 over it. The fill boxes are
 floating, 1 to 5 um on Metal1 to Metal5 and 5 to 10 um on TopMetal1, on
 datatype 22, and stay 0.5 um (TopMetal1 3 um) inside the die edge. The
-block alone then meets the kit's density rules on those layers (run 031):
+block alone then meets the kit's density rules on those layers (run 032):
 
 =========== ============ =================
 Layer       Over the die 800 um windows
 =========== ============ =================
 Metal1      47.3%        44.9 to 51.6%
-Metal2      38.2%        32.3 to 47.3%
-Metal3      38.7%        32.4 to 48.0%
+Metal2      38.2%        32.2 to 47.2%
+Metal3      38.7%        32.3 to 47.9%
 Metal4      46.1%        38.1 to 51.2%
 Metal5      52.3%        41.3 to 58.3%
 TopMetal1   44.1%        43.0 to 46.4%

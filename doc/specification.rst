@@ -354,8 +354,8 @@ floating fill adds, and times both modes at the slow and fast corners
 against the unfilled extraction. The same fill boxes are in the routed
 database, the DEF (``FILLS``) and the GDS (datatype 22).
 
-On the release 2.1 layout (run 031) the fill has 1,437,179 boxes, and the
-GDS holds the following share of each layer, counting drawn metal and
+On the release 2.1 layout (runs 031 and 032) the fill has 1,435,566
+boxes, and the GDS holds the following share of each layer, counting drawn metal and
 fill, over the die and over every 800 um window stepped by 400 um:
 
 =========== ======= ======= =================== ============================
@@ -363,8 +363,8 @@ Layer       Drawn   With    Windows             Kit's limits
             only    fill
 =========== ======= ======= =================== ============================
 Metal1      29.3%   47.3%   44.9 to 51.6%       35 to 60%, windows 25 to 75%
-Metal2      13.2%   38.2%   32.3 to 47.3%       35 to 60%, windows 25 to 75%
-Metal3      15.8%   38.7%   32.4 to 48.0%       35 to 60%, windows 25 to 75%
+Metal2      13.2%   38.2%   32.2 to 47.2%       35 to 60%, windows 25 to 75%
+Metal3      15.8%   38.7%   32.3 to 47.9%       35 to 60%, windows 25 to 75%
 Metal4      13.4%   46.1%   38.1 to 51.2%       35 to 60%, windows 25 to 75%
 Metal5       9.7%   52.3%   41.3 to 58.3%       35 to 60%, windows 25 to 75%
 TopMetal1   15.5%   44.1%   43.0 to 46.4%       25 to 70%
