@@ -6,8 +6,8 @@ and ADC macro to the west and the controller and DMA to the east, with the
 fabric's AHB-Lite and the test, clock and reset pins in a gap on the south
 edge. The die is 3,115.36 x 2,228.62 um. Signals use Metal2 to Metal5
 inside, the supplies come up on TopMetal1, and TopMetal2 is left to the
-chip. Figures below come from the layout of release 2.0 (three lanes,
-see the release note) and its sign-off (run 027) unless a run is named.
+chip. Figures below come from the layout of release 2.1 (three lanes,
+see the release note) and its sign-off (run 032) unless a run is named.
 
 Views
 -----
@@ -41,7 +41,9 @@ With an ideal clock the clock-to-output arcs lose the block's insertion
 delay. On the release 2.0 layout the hand-off netlist, SPEF and SDC in a
 fresh timer matched sign-off's port slacks within 0.6 ps in both modes
 at slow and fast, and each Liberty view's port arcs matched flat timing
-of the block within 8.0 ps (run 027).
+of the block within 8.0 ps (run 027). These two comparisons were not
+repeated on the release 2.1 layout; its views were rebuilt by the same
+scripts and sign-off holds each to its rebuild (run 032).
 
 Pins
 ----
@@ -92,23 +94,22 @@ Clock arrival
 -------------
 
 The ADC macro's and the DMA's port registers should be balanced against
-the block's mean clock arrival. Arrivals are in ns from the clock pin,
-with the 5% derates: the mean over all of a clock's registers from
-sign-off (run 027), and the range over the port registers of each
-interface from the project's clock check on the same layout.
+the block's mean clock arrival. Arrivals are in ns from the clock pin:
+the mean over all of a clock's registers from sign-off (run 032), and the
+range over the port registers of each interface from the project's clock
+check on the same layout (run 031), with the 5% derates.
 
 ======== ============ ======================= ========================== ============ =====================
 Corner   clk, mean    clk, ADC input          clk, result output         hclk, mean   hclk, AHB port
-         (28,322      registers (59)          registers (65)             (90          registers (87)
-         registers)                                                      registers)
+                      registers               registers                               registers
 ======== ============ ======================= ========================== ============ =====================
-slow     2.508        2.410 to 2.422          2.454 to 2.471             0.372        0.378 to 0.383
-typical  1.641        1.576 to 1.584          1.583 to 1.594             0.239        0.243 to 0.247
-fast     1.142        1.087 to 1.094          1.081 to 1.089             0.160        0.163 to 0.165
+slow     2.449        2.431 to 2.446              2.531 to 2.546                 0.385        0.398 to 0.400
+typical  1.600        1.580 to 1.587               1.617 to 1.625                  0.247        0.258 to 0.259
+fast     1.110        1.087 to 1.093              1.092 to 1.100                 0.166        0.172 to 0.173
 ======== ============ ======================= ========================== ============ =====================
 
 The hand-off constraints carry the slow and fast arrivals as figures.
-Sign-off found every port register within 0.065 ns (clk) and 0.003 ns
+Sign-off found every port register within 0.170 ns (clk) and 0.002 ns
 (hclk) of its clock's mean at the slow corner.
 
 Metal fill
@@ -158,11 +159,12 @@ whole layer to the chip. The chip's stripes over the block must keep the
 kit's rule TM2.bR: two TopMetal2 lines at least 5.0 um apart where one is
 wider than 5.0 um and they run side by side for more than 50 um.
 
-The block draws 364 mW at 130 MHz on the workload at the typical corner,
-75 mW of it in the clock network and 43 mW in the SRAMs (run 027). Its
-own static IR drop, with ideal supplies on every strap, is 0.12%
-(1.5 mV) on VDD and 0.98% (11.8 mV) on VSS (run 027). The budget is 3% per rail inside the block, so the chip's
-grid and package get the rest of the total drop budget.
+The block draws 352 mW at 130 MHz on the workload at the typical corner,
+65 mW of it in the clock network and 43 mW in the SRAMs (run 032). Its
+own static IR drop, with ideal supplies on every strap, is 0.11%
+(1.30 mV) on VDD and 0.10% (1.18 mV) on VSS (run 032). The budget is 3%
+per rail inside the block, so the chip's grid and package get the rest
+of the total drop budget.
 
 Resets
 ------
@@ -186,8 +188,8 @@ Scan
 
 The layout flow replaces every flip-flop outside the synchronizers' first
 stages with its scan twin and stitches 16 chains by location. Chains 0 to
-14 are clocked by clk and hold 1,759 to 2,006 flip-flops each, with the
-fanout clones of the clock stage threaded in, 28,319 in all (run 027).
+14 are clocked by clk and hold 1,758 to 2,051 flip-flops each, with the
+fanout clones of the clock stage threaded in, 28,327 in all (run 031).
 Chain 15 holds the 88 flip-flops on hclk. Every chain shifts on the rising
 edge of its own clock at 25 MHz (40 ns) with ``scan_en`` and ``scan_mode``
 both high. ``scan_en`` also opens every clock gate, and ``scan_mode``
