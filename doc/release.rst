@@ -1,111 +1,124 @@
 Releases
 ========
 
-Release 2.0 is the specified block: three gate lanes (``LANES`` = 3) and
-eight SRAM macros, 1,024 points a sweep at 130 MHz, and results 2,160 clk
-cycles after each record commits. Release 1.0 was the same RTL built with
-one lane, and it stays buildable from its tag ``v1.0`` (commit 20d15f7).
-Release 2.0 is commit 415f141, tagged ``v2.0``.
+Release 2.1 is the specified block, three gate lanes (``LANES`` = 3) and
+eight SRAM macros, as in release 2.0, now with metal fill on Metal1 to
+TopMetal1 inside the block, and with two RTL corrections found by the
+bound collision checker and by a proof of the host bridge (see the
+specification, RTL freeze). Release 2.1 is commit @REL@, tagged
+``v2.1``. Release 2.0 (commit 415f141, tag ``v2.0``) and release 1.0
+(one lane, commit 20d15f7, tag ``v1.0``) stay buildable from their tags.
 
-Contents of release 2.0
+Contents of release 2.1
 -----------------------
 
 ================================ ============================================
 Item                             Where
 ================================ ============================================
-RTL                              ``rtl/``, the frozen RTL of release 1.0 with
-                                 ``LANES`` = 3 (see the specification, RTL
-                                 freeze)
+RTL                              ``rtl/``, the frozen RTL of release 2.0 with
+                                 the transform memory's read pointer reset
+                                 (be8e3b6) and the host bridge's compute
+                                 reset synchronizer (516135b)
 Abstract                         ``views/ofdr.lef``
 Timing, slow and fast            ``views/ofdr_slow.lib``, ``views/ofdr_fast.lib``
 Constraints, per mode and corner ``constraints/handoff/``
-Layout, netlist, parasitics      built by ``make views`` into ``build/views/``
+Layout with fill, netlist,       built by ``make views`` into ``build/views/``
+parasitics
 Documents                        specification, interface, units, design
                                  review, integration notes
 Reference model and testbench    ``model/``, ``tb/``, ``tests/``
 ================================ ============================================
 
-The layout comes from the flow of commits 6c69d9f and afb854d (run 026).
-Every later build input is the same, so a clean checkout of ``v2.0``
-rebuilds the same layout and views.
+The layout comes from the flow of commit cd42dd1 (run 031). Every later
+build input is the same, so a clean checkout of ``v2.1`` rebuilds the same
+layout and views.
 
 Figures side by side
 --------------------
 
-Release 1.0 figures come from its recorded sign-off (run 016, layout of
-7fac006) and ``make signoff`` with ``--release`` on a clean checkout of
-20d15f7 (run 017). Release 2.0 figures come from the sign-off of its
-layout (run 027), and ``make signoff``, ``make views`` and ``--release``
-on a clean checkout of 415f141 passed and gave the same figures (run
-028). Routed
-cells by unit count the cells that keep their unit's name; the clock,
-repair and hold buffers that the flow adds are under "added by the flow".
+Release 2.0 figures come from the sign-off of its layout (run 027) and
+its release runs on a clean checkout of 415f141 (run 028). Release 2.1
+figures come from ``make signoff`` and ``--release`` on a clean checkout
+of @REL@ (run 032), and the fill and density figures from the flow and
+the project's own checks of run 031 and the kit's DRC of run 030.
 
-=============================== ================== ======================
-Figure                          Release 1.0        Release 2.0
-=============================== ================== ======================
-Lanes, SRAM macros              1, 6               3, 8
-Cells synthesized               99,659             163,575
-- front end                     27,347             27,506
-- record buffer                 999                1,030
-- transform                     36,374             36,326
-- each lane                     31,758             31,696, 31,604, 31,729
-- results, host, top            2,032, 925, 224    2,316, 1,121, 247
-Cells routed                    118,125            193,798
-- front end                     27,196             27,192
-- record buffer                 1,198              1,251
-- transform                     37,194             37,111
-- each lane                     31,357             31,318, 31,238, 31,331
-- results, host                 1,935, 976         2,153, 1,280
-- added by the flow             18,269             30,924
-Hold buffers                    2,629              2,178
-Die (um)                        2,533.6 x 1,812.8  3,115.4 x 2,228.6
-Die area                        4.59 mm2           6.94 mm2
-Power, workload at typical      238 mW             364 mW
-Setup, worst mode and corner    +0.317 ns          +0.285 ns
-Hold, worst mode and corner     +0.109 ns          +0.095 ns
-Clock arrival, slow, mean (clk) 2.352 ns           2.508 ns
-Latest register clock, slow     2.416 ns           2.567 ns
-Static IR drop, VDD and VSS     0.38%, 0.04%       0.12%, 0.98%
-Coverage, lines and branches    99.4%, 99.3%       99.4%, 99.3%
-Mutants, all and control        28 of 30, 19 of 20 27 of 30, 17 of 20
-=============================== ================== ======================
+=============================== ===================== =====================
+Figure                          Release 2.0           Release 2.1
+=============================== ===================== =====================
+Cells synthesized               163,575               163,485
+Cells routed                    193,798               192,277
+Hold buffers                    2,178                 3,261
+Metal density, Metal1           29.5%, no fill        47.3%
+Metal density, Metal2 to Metal5 9.0 to 15.8%          38.2 to 52.3%
+Metal density, TopMetal1        15.5%                 44.1%
+Fill boxes                      none                  1,435,566
+Setup, worst mode and corner    +0.285 ns             +0.257 ns
+Hold, worst mode and corner     +0.095 ns             +0.048 ns
+Setup and hold with the fill    \-                    +0.139 ns, +0.043 ns
+taken as grounded metal
+Clock insertion, slow, mean     2.508 ns              2.449 ns
+Latest register clock, slow     2.567 ns              2.593 ns
+Static IR drop, VDD and VSS     0.12%, 0.98%          0.11%, 0.10%
+Power, workload at typical      364 mW                352 mW
+Kit DRC, extra rules            235 of 272 ended, no  all 272 ended; fill
+                                marker (run 025)      spacing 912 markers,
+                                                      fixed in the flow
+                                                      after the run
+Kit DRC, density rules          147 markers           AFil.g (Activ 34.94%)
+                                                      and TM2.c (chip's)
+Coverage, lines and branches    99.4%, 99.3%          99.4%, 99.5%
+Mutants, all and control        27 of 30, 17 of 20    27 of 30, 17 of 20
+Sign-off ``--release`` alone    28 min 37 s, about    @RELTIME@, @RELMEM@
+                                41 GB
+=============================== ===================== =====================
 
-The synthesized counts are ``make synth`` at 20d15f7 and at a58adfa
-(run 023), and the routed ones ``flow/unit_cells.py`` on the release
-netlists (run 017 and run 027). The latest register clock is the
-project's own clock check. Setup is an SRAM read of ``u_delay512`` in
-both releases.
+The latest register clock is the project's own clock check, on the
+flow's parasitics. Run 030 checked the GDS of commit fe6dc47. Its fill
+spacing markers (MnFil.b, TM1Fil.b) came from boxes of two neighbouring
+free polygons, and commit e902719 drops both boxes of every such pair.
+The kit's extra rules did not run again on the release GDS; the
+project's fill check, which counted exactly the kit's markers on the
+GDS of run 030, counts none on it (run 032).
 
-Known limits of release 2.0
+Known limits of release 2.1
 ---------------------------
 
-- The mutant run catches 27 of 30 and 17 of 20 in control logic, one and
-  two fewer than release 1.0, above sign-off's bars. The six survivors
-  are argued in the testbench's README; one of them (the spectrum port's
-  collision hold in lane 2) is a real hazard that the kit's SRAM model
-  cannot show.
-- Static IR drop on VSS is 0.98%, against 0.04% in release 1.0, since
-  the strap stacks were narrowed to four cuts a layer to free routing
-  tracks. It is a third of the 3% budget.
+- The global Activ density is 34.94% against the kit's 35% (AFil.g, run
+  030). The block has no Activ fill.
+- The kit's TopMetal2 density rule (at least 25%) can only be met by the
+  chip, since the block leaves TopMetal2 empty.
+- The extra rules ran on the GDS before the fill spacing fix. Only the
+  project's own spacing check ran on the release GDS.
+- Sign-off's own density check (a second configuration with ``[decks]
+  density = true``) did not run on the filled layout; the kit's density
+  deck of run 030 stands in.
+- The fill's effect on timing is bounded with the fill taken as grounded
+  metal. Sign-off's extraction reads no fill, and floating fill was not
+  extracted.
+- The latest register's clock is 2.593 ns by the project's check on the
+  flow's parasitics and 2.734 ns with the fill bound on sign-off's scaled
+  parasitics. The limit of 2.7 ns is met by the mean insertion
+  (2.449 ns), as sign-off reports it.
+- Mutants 103 and 104 of the default draw are caught only by the bound
+  checkers of the four-state runs, which sign-off's bench may not hold,
+  and mutants 7, 30, 91, 98 and 103 of the second draw survive, argued in
+  the testbench's README.
 - Sign-off's comparison of the synthesized netlist with the RTL rests on
-  20,000 random cycles for 3,112 of its 88,236 compare points (the
-  transform's twiddle multipliers among them), not on a proof (run 027).
-- The kit's extra DRC rules ran once outside sign-off, on the first
-  three-lane layout (run 025): 235 of 272 rules ended without a marker
-  before the run was stopped after 3 h 30 min, and twelve windows and the
-  SRAM masters alone showed none. The block has no metal fill, so every
-  metal layer is under the kit's density rules; the chip must fill the
-  merged GDS. The kit's single-port SRAM has eight pin shapes 1 nm off
-  grid inside its own cell, and sign-off checks the SRAMs only at their
-  pins and edges.
+  random cycles for part of its compare points, not on a proof.
 - There is no typical or shift-mode Liberty view, and the ``rst_n`` arcs
   of the views are tighter than the block's.
 - Both clocks must keep running while either reset is low (the interface
   document, Resets). No bench run stops a clock.
-- The lanes are held over their memories by fences in global placement
-  only. The floorplan check measures each lane's median cell, not every
-  cell.
+
+Release 2.0
+-----------
+
+Release 2.0 (commit 415f141) had no metal fill, a VSS rail over the
+records that the grid fed only from its ends (0.98% of VSS drop), a read
+of the word being written in each transform delay memory after every
+reset, and a bridge that could take a stale acknowledge when ``hresetn``
+ended before ``rst_n``. Its extra-rule DRC did not end on the whole
+layout.
 
 Release 1.0
 -----------

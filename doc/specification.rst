@@ -324,7 +324,11 @@ space to TRANS      1 um (Metal), 4.9 um          no TRANS shape in the block
 =================== ============================= ============================
 
 The extra 10 nm on each space lets every box be snapped down onto the
-5 nm grid after placement. Metal1 to Metal4 fill keeps 0.43 um from each
+5 nm grid after placement. Two free polygons can lie so close that boxes
+on their two rasters come nearer than the fill space, which the kit's
+extra rules found 912 times on the first filled layout (run 030), so
+both boxes of every such pair are dropped, and the fill stage fails if
+any pair is left. Metal1 to Metal4 fill keeps 0.43 um from each
 macro's outline, since the macros draw their own metal up to Metal4;
 Metal5 and TopMetal1 fill may cross the macros. Fill keeps 0.5 um from
 the die edge (3 um on TopMetal1). The largest boxes come first because
