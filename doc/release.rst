@@ -5,7 +5,7 @@ Release 2.1 is the specified block, three gate lanes (``LANES`` = 3) and
 eight SRAM macros, as in release 2.0, now with metal fill on Metal1 to
 TopMetal1 inside the block, and with two RTL corrections found by the
 bound collision checker and by a proof of the host bridge (see the
-specification, RTL freeze). Release 2.1 is commit @REL@, tagged
+specification, RTL freeze). Release 2.1 is commit 084dd00, tagged
 ``v2.1``. Release 2.0 (commit 415f141, tag ``v2.0``) and release 1.0
 (one lane, commit 20d15f7, tag ``v1.0``) stay buildable from their tags.
 
@@ -39,7 +39,7 @@ Figures side by side
 Release 2.0 figures come from the sign-off of its layout (run 027) and
 its release runs on a clean checkout of 415f141 (run 028). Release 2.1
 figures come from ``make signoff`` and ``--release`` on a clean checkout
-of @REL@ (run 032), and the fill and density figures from the flow and
+of 084dd00 (run 032), and the fill and density figures from the flow and
 the project's own checks of run 031 and the kit's DRC of run 030.
 
 =============================== ===================== =====================

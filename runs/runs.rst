@@ -287,3 +287,21 @@ area in mm2.
      - \-
      - 2,962 markers: 912 fill to fill (extra rules), 2,048 off-grid pins inside the kit's SRAM, AFil.g (Activ 34.94%), TM2.c (TopMetal2 left to the chip)
      - \-
+   * - 031 metal fill, rail feeds, clock-gate and results placement, setup ECO (eleven layouts)
+     - cd42dd1
+     - GDS, own timing with and without the fill bound, density, equivalence
+     - +0.256
+     - 0
+     - +0.048
+     - 0 at every route
+     - \-
+     - 3.35
+   * - 032 release 2.1: make signoff at e902719 (record failed), --record, then the release runs at 084dd00
+     - 084dd00
+     - whole flow, sign-off, own checks, --release
+     - +0.257
+     - 0
+     - +0.048
+     - 0 at every route
+     - 0
+     - 3.35
