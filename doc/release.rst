@@ -29,9 +29,9 @@ Documents                        specification, interface, units, design
 Reference model and testbench    ``model/``, ``tb/``, ``tests/``
 ================================ ============================================
 
-The layout comes from the flow of commit cd42dd1 (run 031). Every later
-build input is the same, so a clean checkout of ``v2.1`` rebuilds the same
-layout and views.
+The layout comes from the flow of commit e902719 (runs 031 and 032).
+Every later build input is the same, so a clean checkout of ``v2.1``
+rebuilds the same layout and views.
 
 Figures side by side
 --------------------
@@ -68,7 +68,7 @@ Kit DRC, density rules          147 markers           AFil.g (Activ 34.94%)
                                                       and TM2.c (chip's)
 Coverage, lines and branches    99.4%, 99.3%          99.4%, 99.5%
 Mutants, all and control        27 of 30, 17 of 20    27 of 30, 17 of 20
-Sign-off ``--release`` alone    28 min 37 s, about    @RELTIME@, @RELMEM@
+Sign-off ``--release`` alone    28 min 37 s, about    33 min 15 s, 43.5 GB (41.5 GiB)
                                 41 GB
 =============================== ===================== =====================
 

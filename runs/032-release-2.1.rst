@@ -62,12 +62,61 @@ started.
 Figures
 -------
 
-@FIGURES@
+From ``make signoff`` on the clean checkout of 084dd00 (the layout is the
+same as at e902719, DEF byte for byte):
+
+============================== ==================== ===================
+Figure                         Release 2.0 (027)    Release 2.1 (032)
+============================== ==================== ===================
+Setup, worst mode and corner   +0.285 ns            +0.257 ns
+Hold, worst mode and corner    +0.095 ns            +0.048 ns
+Clock insertion, slow, mean    2.508 ns             2.449 ns
+Port registers from the mean   0.065 ns             0.170 ns (clk)
+Clock skew                     \-                   0.406 ns
+Static IR drop, worst rail     0.98% (VSS)          0.11% (VDD; VSS 0.10%)
+Power at the workload          364 mW               352 mW
+Cells routed                   193,798              192,277
+Coverage, lines and branches   99.4%, 99.3%         99.4%, 99.5%
+Mutants, all and control       27 of 30, 17 of 20   27 of 30, 17 of 20
+============================== ==================== ===================
+
+Every own check passed on the same build: stage balance 0.849 ns, the
+largest datapath fanout 8, the latest register clock 2.593 ns, port
+registers within 0.060 ns of their interface mean at slow, no TopMetal2
+shape, the four-state reset, scan shift through all 16 chains, the fill
+density and spacing, and the fill's timing bound (setup +0.139 ns at
+slow and hold +0.043 ns at fast with the fill taken as grounded metal,
+mean insertion 2.522 ns, total capacitance +14.4%, median clock net
++19.9%).
 
 Release runs at 084dd00
 -----------------------
 
-@RELEASE@
+``make signoff`` on a fresh clone of 084dd00 gave SIGNOFF PASS with 31
+checks passed and every own check passing, in 51 min 27 s with the
+processes of the make at 43.0 GB at their peak:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2000 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ofdr: 31 passed; not applicable: frozen, levels, faults
+
+Then ``signoff run signoff/ofdr.toml --release --out build/signoff-release``
+in the same checkout, alone on the machine, gave SIGNOFF PASS in 33 min
+15 s, with its processes at 43.5 GB (41.5 GiB) at their peak, when drc
+and lvs ran together, against release 2.0's 28 min 37 s and about 41 GB:
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 1784 s
+   PASS  drc          3 of 3 items passed, 1971 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ofdr: 31 passed; not applicable: frozen, levels, faults
+
+The GDS of that checkout differs from the one that run 030 checked only
+in its fill.
 
 The GDS of the release checkout has 1,435,566 fill boxes, 1,613 fewer
 than run 030's, which are the boxes dropped in pairs for their spacing
