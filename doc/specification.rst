@@ -419,7 +419,7 @@ written for K = 3 and are unchanged, so only the parameter's default
 moved.
 
 Commit be8e3b6 changes the reset value of the transform's memory read
-pointer (``ofdr_fft_memory_address``) from 0 to 3, the lead it keeps over
+pointer (``ofdr_fft_memory_address``) from 0 to 3, the distance by which it runs ahead of
 the write pointer at every later edge. The bench's collision checker,
 bound onto every two-port memory, failed because the first enabled edge
 after each reset read and wrote word 0 of all three delay memories. The

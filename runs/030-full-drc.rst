@@ -33,7 +33,7 @@ The extra deck holds everything in one KLayout process: 272 rules after
 573 layer statements (98 of them read from the GDS), all kept alive to
 the end, which is why it took 8.4 GiB and more than 3 h 30 min in run
 025. We cut it by rule. ``scripts/drc_parts.py generate`` reads the
-kit's deck each time it runs and parses it into its header (helper
+kit's deck each time it runs and parses it into its header (support
 classes and switches), the layer statements and the rule blocks, some of
 them inside ``if $fillerRules``, ``$latchUpRules`` or
 ``$recommendedRules``. It writes each part into ``build/drc-full/parts``
