@@ -64,8 +64,8 @@ Release 2.1. The limits are the specification's (`signoff/ofdr.limits.toml`).
 | Power at the workload, typical | none | 352 mW | sign-off power, run 032 at 084dd00 |
 | Stage balance, transform and each lane | 1.5 ns | 0.849 ns largest gap | own stage check, run 032 at 084dd00 |
 | Datapath fanout, routed | 24 sinks | 8 | own fanout check, run 032 at 084dd00 |
-| Global routing | no overflow | 0 at the first route and after every repair | route check, run 031 at cd42dd1, CI rehearsal at b77e93f |
-| Lanes over their memories | each lane's logic above its memory | median cell of every lane over its memory | floorplan check, run 031 at cd42dd1 |
+| Global routing | no overflow | 0 at the first route and after every repair | route figures of run 031 at cd42dd1 and of the release build, run 032 at 084dd00 |
+| Lanes over their memories | each lane's logic above its memory | median cell of every lane over its memory | floorplan check, run 031 at cd42dd1 (CI rehearsal at b77e93f, same placement) |
 | Metal density | kit's rules, Metal1 to TopMetal1 | 38.2 to 52.3% (Metal1 to Metal5), 44.1% (TopMetal1), every 800 um window 32.2 to 58.3%, no fill pair under the filler space; sign-off's density rules pass on every metal layer | own density check and sign-off density configuration, run 032 at 084dd00 |
 | DRC, LVS | no marker | 0 DRC markers (main rules, with the fill), LVS clean, 0 router markers | sign-off decks, run 032 at 084dd00 |
 | Die | 6,950,000 um2, aspect 1.39 to 1.41 | 3,115.4 x 2,228.6 um, 6,942,954 um2, 1.398 | sign-off goals, run 032 at 084dd00 |
