@@ -57,8 +57,8 @@ Release 2.1. The limits are the specification's (`signoff/ofdr.limits.toml`).
 | Coverage | 90% lines and branches | 99.4% lines, 99.5% branches | sign-off coverage, run 032 at 084dd00 |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20; of the six survivors, 0, 2, 23 and 110 are proved to change no output and 103 and 104 fail the bound checkers of the four-state runs | sign-off mutants, run 032 at 084dd00 |
 | Compute clock, slow corner, 5% OCV | 7.692 ns, 0.25 ns uncertainty | setup +0.257 ns, hold +0.048 ns, worst of both modes at slow, typical and fast | sign-off slack, run 032 at 084dd00 |
-| The same with the fill taken as grounded metal | no negative slack | setup +0.139 ns (slow), hold +0.043 ns (fast) | own fill check, run 031 at cd42dd1 |
-| Clock insertion, slow corner | at most 2.7 ns | 2.449 ns mean (sign-off), 2.522 ns mean with the fill bound; latest register 2.593 ns (own check), 2.734 ns with the fill bound | run 032 at 084dd00, run 031 at cd42dd1 |
+| The same with the fill taken as grounded metal | no negative slack | setup +0.139 ns (slow), hold +0.043 ns (fast) | own fill check, run 032 at 084dd00 |
+| Clock insertion, slow corner | at most 2.7 ns | 2.449 ns mean (sign-off), 2.522 ns mean with the fill bound; latest register 2.593 ns (own check), 2.733 ns with the fill bound | own checks and sign-off, run 032 at 084dd00 |
 | Port registers about their mean | 0.3 ns | 0.170 ns (clk), 0.002 ns (hclk) at slow | sign-off clocks, run 032 at 084dd00 |
 | Static IR drop | 3% per rail | 0.11% VDD, 0.10% VSS | sign-off ir, run 032 at 084dd00 |
 | Power at the workload, typical | none | 352 mW | sign-off power, run 032 at 084dd00 |
@@ -86,7 +86,11 @@ new layout; the two figures were renewed with `--record` (run 032).
 run outside sign-off (run 030): the global Activ density of 34.94%
 against the kit's 35% (the block has no Activ fill), and the off-grid
 pin shapes inside the kit's single-port SRAM. `tb/pending` does not
-exist.
+exist. A rehearsal of CI from a fresh clone with an empty HOME (the test
+command, the unit benches, the flow through the route check and the
+final stage, the equivalence check and the floorplan check) passed at
+b77e93f in 26 min; its sign-off slack and early steps were not rehearsed
+there, and the slack check passed in both release runs.
 
 Open:
 
