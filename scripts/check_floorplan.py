@@ -14,6 +14,14 @@ ASPECT_RANGE = (1.39, 1.41)
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 SOUTH_PORTS = ("ahb_", "scan_", "clk", "rst_n", "hclk", "hresetn")
 CLOCK_PIN_TOLERANCE = 30.0
+# Lanes' band and east strip, from the specification's floorplan
+LANE_BAND = 1260.0
+EAST_STRIP = 250.0
+# A unit fails when more than this share of its cells lies outside its
+# region. The placer spreads a few cells over each border (0.8% at most on
+# the release 2.1 layout), while logic placed in the wrong area takes a
+# large part of its unit (96.5% of a twiddle multiplier, run 034).
+OUTSIDE_LIMIT = 0.05
 DEF_ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 
@@ -126,6 +134,87 @@ def pin_gap(boxes, halo, width, clock_x, left, right):
                 end = min(end, start + width)
             return start, end
     return None
+
+
+def grown(box, margin):
+    return box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin
+
+
+def centre(box):
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def inside(point, boxes):
+    return any(box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3] for box in boxes)
+
+
+def unit_regions(boxes, core, halo, lanes):
+    """Each unit's region as a list of boxes, or None where a macro it needs is missing."""
+    left, bottom, right, top = core
+    records = [boxes.get(f"u_buffer.u_record[{index}].u_macro") for index in (0, 1)]
+    delays = {length: boxes.get(f"u_fft.u_delay{length}.u_macro") for length in (128, 256, 512)}
+    spectra = [boxes.get(f"u_lane[{lane}].u_unit.u_spectrum.u_macro") for lane in range(lanes)]
+    if None in records or None in delays.values() or None in spectra:
+        return None, {}
+
+    # The channel between the lanes' band and record 1 holds the records'
+    # read registers, so its depth is the pin face of every memory
+    band_top = bottom + LANE_BAND
+    island = (min(box[0] for box in records), min(box[1] for box in records),
+              max(box[2] for box in records), max(box[3] for box in records))
+    pin_face = island[1] - halo - band_top
+    island_faces = grown(island, halo + pin_face)
+    row_bottom = min(box[1] for box in delays.values())
+    row_faces = (min(box[0] for box in delays.values()) - halo - pin_face, row_bottom - halo - pin_face,
+                 max(box[2] for box in delays.values()) + halo + pin_face, top)
+    north_east = (island[2] + halo, band_top, right, top)
+    transform = [north_east, row_faces, island_faces]
+    strip_left = right - EAST_STRIP
+
+    regions = {
+        "u_frontend": ([(left, band_top, delays[256][2] + halo, top)],
+                       f"north-west, x to {delays[256][2] + halo:.0f}"),
+        "u_buffer": ([island_faces, (island_faces[0], band_top, right, island[1] - halo)],
+                     "records island, pin faces and channel"),
+        "u_fft": (transform, f"north-east from x {north_east[0]:.0f}, delay row, records' faces"),
+        "u_fft.u_delay": ([row_faces], f"delay row's pin face, y above {row_faces[1]:.0f}"),
+        "u_broadcast": ([north_east], f"north-east from x {north_east[0]:.0f}"),
+        "u_results": ([(strip_left, bottom, right, band_top)], f"east strip, x from {strip_left:.0f}"),
+    }
+    for index in (0, 1):
+        regions[f"u_buffer.u_record[{index}]"] = ([grown(records[index], halo + pin_face)], f"record {index} and its faces")
+
+    # Each south lane spans its memory and the near half of each neighbour's
+    south = [box for box in spectra[:3]]
+    for lane, memory in enumerate(south):
+        west = left if lane == 0 else centre(south[lane - 1])[0]
+        east = strip_left if lane == len(south) - 1 else centre(south[lane + 1])[0]
+        regions[f"u_lane[{lane}]"] = ([(west, bottom, east, band_top)], f"band, x {west:.0f} to {east:.0f}")
+    if lanes > 3:
+        regions["u_lane[3]"] = ([grown(spectra[3], halo + pin_face)], "east-centre memory and its faces")
+
+    # The south pins stand between lane 1's and lane 2's memories
+    if len(south) == 3:
+        gap = (south[1][2] + halo, bottom, south[2][0] - halo, south[1][3] + halo + pin_face)
+        regions["u_host"] = ([gap], f"pin gap, x {gap[0]:.0f} to {gap[2]:.0f}")
+        regions["u_reset_sync"] = regions["u_host"]
+    return transform, regions
+
+
+def placement_units(names, lanes):
+    """Units to judge, each with the name prefixes of its cells."""
+    units = [("u_frontend", ["u_frontend."]), ("u_buffer", ["u_buffer."])]
+    units += [(f"u_buffer.u_record[{index}]", [f"u_buffer.u_record[{index}]."]) for index in (0, 1)]
+    units.append(("u_fft", ["u_fft."]))
+    stages = sorted({int(found.group(1)) for name in names for found in [re.match(r"u_fft\.u_stage\[(\d+)\]\.", name)] if found})
+    twiddles = sorted({int(found.group(1)) for name in names for found in [re.match(r"u_fft\.u_twiddle\[(\d+)\]\.", name)] if found})
+    units += [(f"u_fft.u_stage[{stage}]", [f"u_fft.u_stage[{stage}]."]) for stage in stages]
+    units += [(f"u_fft.u_twiddle[{index}]", [f"u_fft.u_twiddle[{index}]."]) for index in twiddles]
+    units += [(f"u_fft.u_delay{length}", [f"u_fft.u_delay{length}.", f"u_fft.u_address{length}."]) for length in (128, 256, 512)]
+    units.append(("u_broadcast", ["u_broadcast."]))
+    units += [(f"u_lane[{lane}]", [f"u_lane[{lane}]."]) for lane in range(lanes)]
+    units += [("u_results", ["u_results."]), ("u_host", ["u_host."]), ("u_reset_sync", ["u_reset_sync."])]
+    return units, len(stages), len(twiddles)
 
 
 class Report:
@@ -254,6 +343,36 @@ def main():
         median_x, median_y = xs[len(xs) // 2], ys[len(ys) // 2]
         report.check(memory[0] <= median_x <= memory[2] and median_y > memory[3], f"u_lane[{lane}] logic above its memory",
                      f"median cell ({median_x:.0f}, {median_y:.0f}), memory x {memory[0]:.0f} to {memory[2]:.0f}")
+
+    # Every unit in its region. Cells named after no unit (the flow's
+    # repair buffers and inverters, the port buffers and the top's few
+    # gates) are placed wherever their nets need them, so they are counted
+    # but not judged.
+    core_box = (min(row[1] for row in placed["rows"]), core_bottom,
+                max(row[1] + row[3] * row[5] for row in placed["rows"]), core_top)
+    transform, regions = unit_regions(boxes, core_box, halo_size, options.lanes)
+    report.check(transform is not None, "memories for the unit regions", "found" if transform else "missing")
+    names = [cell["name"] for cell in cells]
+    units, stages, twiddles = placement_units(names, options.lanes)
+    report.check(stages == 10 and twiddles == 4, "transform stages and multipliers", f"{stages} stages, {twiddles} multipliers")
+    free = [name for name in names if "." not in name]
+    print(f"{'':4} {'cells of no unit, not judged':<44} {len(free)} of {len(cells)}")
+    prefixes = tuple(prefix for _, unit_prefixes in units for prefix in unit_prefixes)
+    strays = [name for name in names if "." in name and not name.startswith(prefixes)]
+    report.check(not strays, "cells of units without a region", f"{len(strays)}" + (f", such as {strays[0]}" if strays else ""))
+    centres = {cell["name"]: centre(bounding(cell, sizes)) for cell in cells}
+    for unit, unit_prefixes in units:
+        key = "u_fft" if unit.startswith(("u_fft.u_stage", "u_fft.u_twiddle")) else \
+            "u_fft.u_delay" if unit.startswith("u_fft.u_delay") else unit
+        region, where = regions.get(key, (None, "no region"))
+        members = [name for name in names if name.startswith(tuple(unit_prefixes))]
+        if region is None or not members:
+            report.check(False, f"{unit} in its region", f"{len(members)} cells, {where}")
+            continue
+        outside = sum(1 for name in members if not inside(centres[name], region))
+        share = outside / len(members)
+        report.check(share <= OUTSIDE_LIMIT, f"{unit} in its region",
+                     f"{len(members)} cells, {share:.1%} outside ({where})")
 
     # Pins by side
     signal_pins = [pin for pin in placed["pins"] if not pin["special"]]
