@@ -46,7 +46,7 @@ run_corner = $(word 2,$(subst -, ,$(1)))
 
 CHECK_TARGETS = check-stages check-fanout check-clocks check-clock-slew check-topmetal2 check-xprop check-scan \
   check-fill-density check-fill-effect
-DEMO_TARGETS = $(patsubst check-%,demo-%,$(CHECK_TARGETS)) demo-missing demo-route-overflow
+DEMO_TARGETS = $(patsubst check-%,demo-%,$(CHECK_TARGETS)) demo-missing demo-route-overflow demo-floorplan
 
 .PHONY: checks checks-demo report-paths $(CHECK_TARGETS) $(DEMO_TARGETS)
 
@@ -176,6 +176,25 @@ demo-route-overflow: | $(CHECK_WORK)
 	  python3 scripts/check_route_overflow.py $(CHECK_WORK)/demo_route_overflow.txt --pending $(CHECK_WORK)/demo_pending \
 	  > $(CHECK_WORK)/demo_route_overflow.log 2>&1; status=$$?; cat $(CHECK_WORK)/demo_route_overflow.log; (exit $$status); \
 	  $(call expect_failure,$(CHECK_WORK)/demo_route_overflow.log)
+
+# One twiddle multiplier of the transform moved into the lanes' east strip.
+# The check must pass on the placed layout and fail on the copy, naming
+# that unit.
+FLOORPLAN_DEF ?= $(FLOW_WORK)/def/detail_place.def
+FLOORPLAN_GRID ?= $(FLOW_WORK)/def/grid.def
+FLOORPLAN_UNIT = u_fft.u_twiddle[1]
+check_floorplan = python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_GRID) --placed $(1) \
+  --config flow/config.mk --lanes $(LANES) --lef $(STDCELL_LEF) $(SRAM_LEFS) > $(2) 2>&1
+demo-floorplan: | $(CHECK_WORK)
+	@python3 scripts/move_unit.py $(FLOORPLAN_DEF) $(CHECK_WORK)/demo_floorplan.def '$(FLOORPLAN_UNIT)'
+	@$(call check_floorplan,$(FLOORPLAN_DEF),$(CHECK_WORK)/floorplan.log); status=$$?; tail -1 $(CHECK_WORK)/floorplan.log; \
+	  if [ $$status -ne 0 ]; then echo "demonstration: the check failed on the placed layout"; exit 1; fi
+	@$(call check_floorplan,$(CHECK_WORK)/demo_floorplan.def,$(CHECK_WORK)/demo_floorplan.log); status=$$?; \
+	  grep '^FAIL' $(CHECK_WORK)/demo_floorplan.log; \
+	  if [ $$status -eq 0 ]; then echo "demonstration: the check passed on a bad input"; exit 1; fi; \
+	  grep -qF 'FAIL $(FLOORPLAN_UNIT) in its region' $(CHECK_WORK)/demo_floorplan.log || \
+	    { echo "demonstration: the check failed without naming $(FLOORPLAN_UNIT)"; exit 1; }; \
+	  echo "demonstration: failed as it should, $(CHECK_WORK)/demo_floorplan.log"
 
 # Metal density of the GDS per layer, against the kit's global and window limits
 check-fill-density: | $(CHECK_WORK)
