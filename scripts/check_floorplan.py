@@ -148,8 +148,8 @@ def inside(point, boxes):
     return any(box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3] for box in boxes)
 
 
-def unit_regions(boxes, core, halo, lanes):
-    """Each unit's region as a list of boxes, or None where a macro it needs is missing."""
+def unit_regions(boxes, core, halo, lanes, gap):
+    """Each unit's region (boxes and a description), with None for the transform where a macro is missing."""
     left, bottom, right, top = core
     records = [boxes.get(f"u_buffer.u_record[{index}].u_macro") for index in (0, 1)]
     delays = {length: boxes.get(f"u_fft.u_delay{length}.u_macro") for length in (128, 256, 512)}
@@ -185,18 +185,19 @@ def unit_regions(boxes, core, halo, lanes):
         regions[f"u_buffer.u_record[{index}]"] = ([grown(records[index], halo + pin_face)], f"record {index} and its faces")
 
     # Each south lane spans its memory and the near half of each neighbour's
-    south = [box for box in spectra[:3]]
-    for lane, memory in enumerate(south):
+    south = spectra[:3]
+    for lane in range(len(south)):
         west = left if lane == 0 else centre(south[lane - 1])[0]
         east = strip_left if lane == len(south) - 1 else centre(south[lane + 1])[0]
         regions[f"u_lane[{lane}]"] = ([(west, bottom, east, band_top)], f"band, x {west:.0f} to {east:.0f}")
     if lanes > 3:
         regions["u_lane[3]"] = ([grown(spectra[3], halo + pin_face)], "east-centre memory and its faces")
 
-    # The south pins stand between lane 1's and lane 2's memories
-    if len(south) == 3:
-        gap = (south[1][2] + halo, bottom, south[2][0] - halo, south[1][3] + halo + pin_face)
-        regions["u_host"] = ([gap], f"pin gap, x {gap[0]:.0f} to {gap[2]:.0f}")
+    # The bridge and the reset synchronizer stand in the pin gap, up to one
+    # pin face above the spectrum memories
+    if gap is not None:
+        corner = (gap[0], bottom, gap[1], south[0][3] + halo + pin_face)
+        regions["u_host"] = ([corner], f"pin gap, x {gap[0]:.0f} to {gap[1]:.0f}")
         regions["u_reset_sync"] = regions["u_host"]
     return transform, regions
 
@@ -350,7 +351,9 @@ def main():
     # but not judged.
     core_box = (min(row[1] for row in placed["rows"]), core_bottom,
                 max(row[1] + row[3] * row[5] for row in placed["rows"]), core_top)
-    transform, regions = unit_regions(boxes, core_box, halo_size, options.lanes)
+    clock = [pin for pin in placed["pins"] if pin["name"] == "clk" and not pin["special"]]
+    gap = pin_gap(boxes, halo_size, float(settings["PIN_GAP"]), clock[0]["x"] if clock else None, left, right)
+    transform, regions = unit_regions(boxes, core_box, halo_size, options.lanes, gap)
     report.check(transform is not None, "memories for the unit regions", "found" if transform else "missing")
     names = [cell["name"] for cell in cells]
     units, stages, twiddles = placement_units(names, options.lanes)
