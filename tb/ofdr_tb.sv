@@ -423,6 +423,77 @@ module ofdr_tb;
     idle_pattern++;
   endtask
 
+  // Completion bound of a transfer, from the interface document, Bridge
+  // timing. The access edge D is at most 6 clk edges after the clk edge
+  // before the address phase for a read and 8 for a write. The acknowledge
+  // follows at D, D + 2 for a GATE read, D + 6 for a spectrum read that
+  // meets the lane's writes and D + 34 for a COMMIT write, and a transfer
+  // queued right behind another may wait 5 more edges for the previous
+  // acknowledge to fall. The bus side samples the acknowledge at the next
+  // hclk edge and completes three hclk edges later.
+  localparam int QUEUE_WAIT_EDGES = 5;
+  localparam int RESET_CLEARANCE_CLK = 64;
+  localparam int RESET_CLEARANCE_HCLK = 32;
+
+  int completion_slack_least = 1 << 30;
+  int completion_checked = 0;
+  int previous_completion = -10;
+
+  function automatic int acknowledge_lead(input bit write, input logic [15:0] address);
+    if (write) begin
+      return address == 16'h000C ? 8 + 34 : 8;
+    end
+    if (address >= 16'h8000) begin
+      return 6 + 6;
+    end
+    if (address >= 16'h1000 && address < 16'h1200) begin
+      return 6 + 2;
+    end
+    return 6;
+  endfunction
+
+  // Transfers near a reset may wait for the bridge to settle, so they are
+  // judged by the reset checks instead.
+  function automatic bit reset_near(input int first_hclk, input int last_hclk);
+    int first_clk;
+    int last_clk;
+    first_clk = clk_edge_before(first_hclk) - RESET_CLEARANCE_CLK;
+    last_clk = clk_edge_before(last_hclk) + 1;
+    for (int edge_number = first_clk; edge_number <= last_clk; edge_number++) begin
+      if (clk_reset_at(edge_number)) begin
+        return 1'b1;
+      end
+    end
+    for (int edge_number = first_hclk - RESET_CLEARANCE_HCLK; edge_number <= last_hclk; edge_number++) begin
+      if (hclk_reset_at(edge_number)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic check_completion(input bit write, input logic [15:0] address, input int queued_after,
+                                  input int first_edge, input int done_edge);
+    int lead;
+    int limit;
+    if (scan_mode !== 1'b0 || reset_near(first_edge, done_edge)) begin
+      return;
+    end
+    lead = acknowledge_lead(write, address);
+    if (first_edge <= queued_after + 1) begin
+      lead += QUEUE_WAIT_EDGES;
+    end
+    limit = hclk_edge_after(clk_edge_before(first_edge) + lead) + 3;
+    completion_checked++;
+    if (limit - done_edge < completion_slack_least) begin
+      completion_slack_least = limit - done_edge;
+    end
+    if (done_edge > limit) begin
+      fail($sformatf("%s 0x%04h with its address phase at hclk edge %0d completed at hclk edge %0d, limit %0d",
+                     write ? string'("write") : string'("read"), address, first_edge, done_edge, limit));
+    end
+  endtask
+
   // One NONSEQ transfer, then IDLE. It starts at the next hclk edge at
   // which hresetn is high and is abandoned when hresetn falls.
   task automatic host_transfer(input bit write, input logic [15:0] address,
@@ -486,6 +557,8 @@ module ofdr_tb;
         end
         read_data = bus_read_data;
         bus_idle();
+        check_completion(write, address, previous_completion, address_edge, hclk_edge);
+        previous_completion = hclk_edge;
         return;
       end
       waited++;
@@ -1207,6 +1280,10 @@ module ofdr_tb;
     if (host_transfers > 0) begin
       $display("NOTE host: %0d transfers, %0d OKAY, %0d ERROR, %0d abandoned", host_transfers,
                host_okay, host_error, host_abandoned);
+    end
+    if (completion_checked > 0) begin
+      $display("NOTE %0d transfers held to their completion bound, least slack %0d hclk edges", completion_checked,
+               completion_slack_least);
     end
     total = errors + checker_errors + monitor_errors;
     if (total == 0) begin
