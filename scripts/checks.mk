@@ -48,9 +48,10 @@ CHECK_TARGETS = check-stages check-fanout check-clocks check-clock-slew check-to
   check-fill-density check-fill-effect
 DEMO_TARGETS = $(patsubst check-%,demo-%,$(CHECK_TARGETS)) demo-missing demo-route-overflow demo-floorplan
 
-.PHONY: checks checks-demo report-paths $(CHECK_TARGETS) $(DEMO_TARGETS)
+.PHONY: checks checks-demo report-paths fill-parasitics $(CHECK_TARGETS) $(DEMO_TARGETS)
 
-CHECK_LOGS = stages fanout $(addprefix clocks_,$(CHECK_RUNS)) $(addprefix clock_slew_,$(CHECK_RUNS)) topmetal2 xprop scan \
+CHECK_LOGS = stages fanout $(addprefix clocks_,$(CHECK_RUNS)) $(addprefix clocks_fill_,$(CHECK_RUNS)) \
+  $(addprefix clock_slew_,$(CHECK_RUNS)) topmetal2 xprop scan \
   fill_density fill_effect
 
 checks:
@@ -73,12 +74,24 @@ check-stages: | $(CHECK_WORK)
 check-fanout: | $(CHECK_WORK)
 	@$(call run_timing,func,slow,scripts/datapath_fanout.tcl,$(CHECK_WORK)/fanout.log)
 
-# Clock insertion and port registers, every mode and corner
-check-clocks: | $(CHECK_WORK)
+# Clock insertion and port registers, every mode and corner, on the final
+# DEF with parasitics extracted as sign-off extracts them, once without the
+# fill and once with the fill taken as grounded metal
+check-clocks: fill-parasitics | $(CHECK_WORK)
 	@$(MAKE) --no-print-directory -k $(addprefix check-clocks-,$(CHECK_RUNS))
 
-check-clocks-%: | $(CHECK_WORK)
-	@$(call run_timing,$(call run_mode,$*),$(call run_corner,$*),scripts/clock_arrival.tcl,$(CHECK_WORK)/clocks_$*.log)
+check-clocks-%: fill-parasitics | $(CHECK_WORK)
+	@mode=$(call run_mode,$*); corner=$(call run_corner,$*); status=0; \
+	for variant in plain ground; do \
+	  log=$(CHECK_WORK)/clocks_$$([ $$variant = ground ] && echo fill_)$*.log; \
+	  spef=$(FILL_EFFECT)/$$variant/ofdr_$$corner.spef; \
+	  if [ ! -f $$spef ]; then echo "FAIL: no parasitics $$spef" > $$log; status=1; continue; fi; \
+	  CHECK_DB=$(FILL_EFFECT_DEF) CHECK_SPEF=$$spef CHECK_LIBS="$(CHECK_LIBS_$(call run_corner,$*))" \
+	    CHECK_LEFS="$(CHECK_LEFS)" CHECK_SDC=$(or $(CLOCK_CHECK_SDC),constraints/$$mode.sdc) CHECK_MODE=$$mode \
+	    CHECK_CORNER=$$corner CHECK_WORK=$(CHECK_WORK) CHECK_PARASITICS_LABEL=$$variant \
+	    $(CHECK_TIMER) scripts/clock_arrival.tcl > $$log 2>&1 & \
+	done; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat $(CHECK_WORK)/clocks_$*.log $(CHECK_WORK)/clocks_fill_$*.log; exit $$status
 
 # Clock-path slew, every mode and corner
 check-clock-slew: | $(CHECK_WORK)
@@ -117,6 +130,15 @@ report-paths: | $(CHECK_WORK)
 report-paths-%: | $(CHECK_WORK)
 	@$(call run_timing,$(call run_mode,$*),$(call run_corner,$*),scripts/path_groups.tcl,$(CHECK_WORK)/paths_$*.log)
 
+# Hold buffers of the final layout, traced to the registers and clock trees
+# at both ends, with the clock skew behind a sample at the fast corner.
+# Fails where the layout has no hold buffer or one cannot be traced.
+.PHONY: report-hold-buffers
+report-hold-buffers: CHECK_DB = $(FILL_EFFECT_DEF)
+report-hold-buffers: CHECK_SPEF = $(wildcard $(FILL_EFFECT)/plain/ofdr_fast.spef)
+report-hold-buffers: | $(CHECK_WORK)
+	@$(call run_timing,func,fast,scripts/hold_buffers.tcl,$(CHECK_WORK)/hold_buffers.log)
+
 # Each check once on a bad input, which it must fail
 checks-demo:
 	@$(MAKE) --no-print-directory -k $(DEMO_TARGETS)
@@ -134,9 +156,11 @@ demo-fanout: | $(CHECK_WORK)
 	  $(call expect_failure,$(CHECK_WORK)/demo_fanout.log)
 
 # 3 ns of source latency on clk
-demo-clocks: | $(CHECK_WORK)
-	@(cat constraints/func.sdc; echo 'set_clock_latency -source 3.0 [get_clocks clk]') > $(CHECK_WORK)/demo_clocks.sdc
-	@($(call run_timing,func,slow,scripts/clock_arrival.tcl,$(CHECK_WORK)/demo_clocks.log,$(CHECK_WORK)/demo_clocks.sdc)); \
+demo-clocks: fill-parasitics | $(CHECK_WORK)
+	@mkdir -p $(CHECK_WORK)/demo_clocks
+	@(cat constraints/func.sdc; echo 'set_clock_latency -source 3.0 [get_clocks clk]') > $(CHECK_WORK)/demo_clocks/func.sdc
+	@($(MAKE) --no-print-directory check-clocks-func-slow CHECK_WORK=$(CHECK_WORK)/demo_clocks FILL_EFFECT=$(FILL_EFFECT) \
+	  CLOCK_CHECK_SDC=$(CHECK_WORK)/demo_clocks/func.sdc > $(CHECK_WORK)/demo_clocks.log 2>&1); \
 	  $(call expect_failure,$(CHECK_WORK)/demo_clocks.log)
 
 # A clock-path limit of 50 ps, which no tree meets
@@ -207,13 +231,24 @@ check-fill-density: | $(CHECK_WORK)
 # clock within the insertion limit with the fill in.
 FILL_EFFECT = $(CHECK_WORK)/fill_effect
 FILL_EFFECT_DEF = $(FINAL_DIR)/ofdr.def
-check-fill-effect: | $(CHECK_WORK)
+
+# Both extractions of the final DEF, kept while the DEF and the extraction
+# script are unchanged
+fill-parasitics: | $(CHECK_WORK)
 	@mkdir -p $(FILL_EFFECT)/plain $(FILL_EFFECT)/ground
-	@for variant in plain ground; do \
+	@wanted=$$(cat $(FILL_EFFECT_DEF) flow/views_extract.tcl | sha256sum | cut -d' ' -f1); \
+	if [ -f $(FILL_EFFECT)/stamp ] && [ "$$(cat $(FILL_EFFECT)/stamp)" = "$$wanted" ]; then \
+	  echo "fill parasitics: $(FILL_EFFECT_DEF) unchanged, kept"; exit 0; fi; \
+	rm -f $(FILL_EFFECT)/stamp $(FILL_EFFECT)/*/ofdr_*.spef; \
+	for variant in plain ground; do \
 	  VIEWS_DIR=$(FILL_EFFECT)/$$variant DEF_IN=$(FILL_EFFECT_DEF) VIEW_LEFS="$(VIEW_LEFS)" RCX_RULES=$(VIEW_RULES) \
 	    FILL_AS_GROUND=$$([ $$variant = ground ] && echo 1 || echo 0) \
 	    $(OPENROAD) -no_splash -no_init -threads 1 -exit flow/views_extract.tcl > $(FILL_EFFECT)/$$variant/extract.log 2>&1 & \
-	done; wait
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	if [ $$status != 0 ]; then tail -5 $(FILL_EFFECT)/*/extract.log; echo "FAIL: extraction of $(FILL_EFFECT_DEF)"; exit 1; fi; \
+	echo $$wanted > $(FILL_EFFECT)/stamp
+
+check-fill-effect: fill-parasitics | $(CHECK_WORK)
 	@libs_slow="$(CHECK_LIBS_slow)"; libs_fast="$(CHECK_LIBS_fast)"; \
 	for variant in plain ground; do for mode in func shift; do for corner in slow fast; do \
 	  libs=libs_$$corner; \

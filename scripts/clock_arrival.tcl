@@ -6,6 +6,9 @@ set mean_limit 0.3
 set spread_limit 0.6
 
 set failures {}
+if {[info exists ::env(CHECK_PARASITICS_LABEL)] && ![string match "SPEF *" $parasitics]} {
+  lappend failures "no SPEF read for the $::env(CHECK_PARASITICS_LABEL) parasitics"
+}
 if {!$clock_tree_built} {
   lappend failures "no clock tree in $check_db, so clock arrivals cannot be measured"
 }
@@ -112,7 +115,10 @@ proc port_names {pattern direction} {
   return $names
 }
 
-# Clock arrival (late, derated) at every register and macro clock pin
+# Clock arrival at every register and macro clock pin, late, without the
+# on-chip variation derate, as sign-off reports insertion
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -late 1.0 -net_delay
 set arrivals [dict create]
 foreach inst [$block getInsts] {
   set kind [odb_kind $inst]
@@ -197,7 +203,8 @@ foreach clock [dict keys $port_arrivals] {
 }
 
 puts ""
-puts "clock arrival: mode $check_mode, corner $check_corner, $check_db"
+set label [expr {[info exists ::env(CHECK_PARASITICS_LABEL)] ? " ($::env(CHECK_PARASITICS_LABEL))" : ""}]
+puts "clock arrival: mode $check_mode, corner $check_corner, $check_db, $parasitics$label"
 if {[llength $failures]} {
   foreach failure $failures {
     puts "FAIL: $failure"
