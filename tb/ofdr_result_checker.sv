@@ -339,7 +339,10 @@ module ofdr_result_checker
     clear_received();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_dir));
-    if (test_name == "reset_phases" || test_name == "scan_reset" || test_name == "reset_overlap" || test_name == "") begin
+    if (test_name == "reset_overlap") begin
+      judge_overlap = 1'b1;
+      load_overlap_results({case_dir, "/reset_overlap/results.txt"});
+    end else if (test_name == "reset_phases" || test_name == "scan_reset" || test_name == "") begin
       expect_nothing = 1'b1;
     end else begin
       load_resets({case_dir, "/", test_name, "/resets.txt"});
@@ -488,6 +491,10 @@ module ofdr_result_checker
     if (adc_valid === 1'b1 && adc_sweep === 1'b1) begin
       mark_edges.push_back(edge_number);
     end
+    if (judge_overlap) begin
+      judge_edge(edge_number);
+      return;
+    end
 
     trailer_due = next_trailer < trailer_edges.size() && trailer_edges[next_trailer] == edge_number;
     if (res_valid === 1'b1) begin
@@ -503,6 +510,236 @@ module ofdr_result_checker
     if (trailer_due) begin
       fail($sformatf("edge %0d: no trailer, expected %s", edge_number, describe(trailer_words[next_trailer])));
       next_trailer++;
+    end
+  endtask
+
+  // reset_overlap: the bench repeats one full sweep, 1,024 samples from
+  // mark to mark at one point a sample, so every record is full and the
+  // checker places its commit, trailer and results from the ports alone.
+  // Gate results are compared with the model's words for that sweep.
+  bit          judge_overlap = 1'b0;
+  int          overlap_shift = -1;
+  int          overlap_bin0 = -1;
+  int          overlap_ready = -1;
+  logic [63:0] reference_word [4][32];
+  int          reference_count [4];
+
+  task automatic load_overlap_results(input string path);
+    int         file;
+    string      line;
+    word_list_t words;
+    int         lane;
+    for (int k = 0; k < 4; k++) begin
+      reference_count[k] = 0;
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(line, file) != 0) begin
+      words = split_words(line);
+      if (words.size() == 2 && is_decimal(words[1])) begin
+        case (words[0])
+          "shift":              overlap_shift = words[1].atoi();
+          "latency":            meta_latency = words[1].atoi();
+          "frontend_latency":   frontend_latency = words[1].atoi();
+          "bin0_delay":         overlap_bin0 = words[1].atoi();
+          "ready_after_commit": overlap_ready = words[1].atoi();
+          "handover_limit":     handover_limit = words[1].atoi();
+          default:              fail($sformatf("%s: cannot read '%s'", path, line));
+        endcase
+      end else if (words.size() == 4 && words[0] == "result" && is_decimal(words[1]) && is_hex(words[3])) begin
+        lane = words[1].atoi();
+        if (lane < 0 || lane > 3 || reference_count[lane] == 32) begin
+          fail($sformatf("%s: cannot place '%s'", path, line));
+        end else begin
+          reference_word[lane][reference_count[lane]] = hex_value(words[3]);
+          reference_count[lane]++;
+        end
+      end else if (words.size() > 0) begin
+        fail($sformatf("%s: cannot read '%s'", path, line));
+      end
+    end
+    $fclose(file);
+    if (overlap_shift < 0 || meta_latency < 0 || frontend_latency < 0 || overlap_bin0 < 0 || overlap_ready < 0
+        || handover_limit < 0 || reference_count[0] == 0) begin
+      fail($sformatf("%s lacks a setting or the results", path));
+    end
+  endtask
+
+  // records of the current rst_n interval
+  int  record_mark [$];
+  int  record_commit [$];
+  int  record_sweep [$];
+  bit  record_committed [$];
+  bit  record_gates [$];
+  bit  record_short_history [$];
+  int  record_cursor [$][4];
+  int  release_edge = -1;
+  int  accepted_count = 0;
+  int  gates_from_boundary = -1;
+  bit  judge_in_reset = 1'b1;
+  int  judged_trailers = 0;
+  int  judged_results = 0;
+  int  judged_cut = 0;
+
+  // The bench calls this once its commit of every lane's table has
+  // completed: records whose lane boundary is at or after the edge given
+  // carry gates until the next rst_n.
+  function automatic void expect_gates_from(input int boundary_edge);
+    gates_from_boundary = boundary_edge;
+  endfunction
+
+  function automatic logic [63:0] overlap_trailer(input int sweep);
+    return {2'b10, 8'(sweep), 11'd1024, 43'd0};
+  endfunction
+
+  function automatic int committed_record(input int sweep);
+    for (int i = 0; i < record_mark.size(); i++) begin
+      if (record_committed[i] && record_sweep[i] == sweep) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic judge_result(input int edge_number, input logic [63:0] word);
+    int          index;
+    int          lane;
+    int          cursor;
+    int          ready;
+    logic [63:0] expected;
+    logic [63:0] mask;
+    lane = int'(word[53:52]);
+    index = committed_record(int'(word[61:54]));
+    if (index < 0 || !record_gates[index] || lane > 3) begin
+      fail($sformatf("edge %0d: result of no record with gates in this rst_n interval: %s", edge_number,
+                     describe(word)));
+      return;
+    end
+    cursor = record_cursor[index][lane];
+    if (cursor >= reference_count[lane]) begin
+      fail($sformatf("edge %0d: extra result of lane %0d: %s", edge_number, lane, describe(word)));
+      return;
+    end
+    record_cursor[index][lane]++;
+    judged_results++;
+    expected = reference_word[lane][cursor];
+    expected[61:54] = word[61:54];
+
+    // With fewer than four samples ahead of the mark the interpolator
+    // still holds zeros from the reset, so only the gate fields compare.
+    mask = record_short_history[index] ? 64'hffff_8000_0000_03ff : '1;
+    if (((word ^ expected) & mask) !== '0) begin
+      fail($sformatf("edge %0d: got %s", edge_number, describe(word)));
+      fail($sformatf("edge %0d: expected %s, result %0d of lane %0d", edge_number, describe(expected), cursor, lane));
+      return;
+    end
+    ready = record_commit[index] + overlap_ready + int'(word[9:0]);
+    if (edge_number < ready) begin
+      fail($sformatf("edge %0d: %s sent before its ready edge %0d", edge_number, describe(word), ready));
+    end else begin
+      measure_handover(ready, edge_number, word);
+    end
+  endtask
+
+  task automatic judge_trailer(input int edge_number, input logic [63:0] word);
+    int index;
+    index = -1;
+    for (int i = 0; i < record_mark.size(); i++) begin
+      if (record_committed[i] && record_commit[i] + meta_latency == edge_number) begin
+        index = i;
+      end
+    end
+    arrival_edges.push_back(edge_number);
+    arrival_words.push_back(word);
+    if (index < 0) begin
+      fail($sformatf("edge %0d: unexpected trailer %s", edge_number, describe(word)));
+      return;
+    end
+    commit_sweeps.push_back(record_sweep[index]);
+    commit_edges.push_back(record_commit[index]);
+    judged_trailers++;
+    if (word !== overlap_trailer(record_sweep[index])) begin
+      fail($sformatf("edge %0d: got trailer %s", edge_number, describe(word)));
+      fail($sformatf("edge %0d: expected %s", edge_number, describe(overlap_trailer(record_sweep[index]))));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (record_cursor[index][lane] != (record_gates[index] ? reference_count[lane] : 0)) begin
+        fail($sformatf("edge %0d: trailer of sweep %0d after %0d results of lane %0d, expected %0d", edge_number,
+                       record_sweep[index], record_cursor[index][lane], lane,
+                       record_gates[index] ? reference_count[lane] : 0));
+      end
+    end
+  endtask
+
+  task automatic judge_edge(input int edge_number);
+    bit trailer_due;
+    int cursor_clear [4];
+    if (rst_n !== 1'b1) begin
+      if (!judge_in_reset) begin
+        foreach (record_committed[i]) begin
+          if (record_committed[i] && record_commit[i] + meta_latency >= edge_number) begin
+            judged_cut++;
+          end
+        end
+      end
+      judge_in_reset = 1'b1;
+      record_mark.delete();
+      record_commit.delete();
+      record_sweep.delete();
+      record_committed.delete();
+      record_gates.delete();
+      record_short_history.delete();
+      record_cursor.delete();
+      accepted_count = 0;
+      gates_from_boundary = -1;
+      return;
+    end
+    if (judge_in_reset) begin
+      release_edge = edge_number;
+      judge_in_reset = 1'b0;
+    end
+
+    // a mark accepted from the third edge of the release on opens a record
+    if (adc_valid === 1'b1 && adc_sweep === 1'b1 && edge_number >= release_edge + 2) begin
+      cursor_clear = '{default: 0};
+      record_mark.push_back(edge_number);
+      record_commit.push_back(edge_number + frontend_latency + 1023);
+      record_sweep.push_back(-1);
+      record_committed.push_back(1'b0);
+      record_gates.push_back(1'b0);
+      record_short_history.push_back(edge_number < release_edge + 4);
+      record_cursor.push_back(cursor_clear);
+    end
+    foreach (record_commit[i]) begin
+      if (!record_committed[i] && record_commit[i] == edge_number) begin
+        record_committed[i] = 1'b1;
+        record_sweep[i] = accepted_count % 256;
+        accepted_count++;
+        record_gates[i] = gates_from_boundary >= 0 && edge_number + overlap_bin0 >= gates_from_boundary;
+      end
+    end
+
+    trailer_due = 1'b0;
+    foreach (record_commit[i]) begin
+      if (record_committed[i] && record_commit[i] + meta_latency == edge_number) begin
+        trailer_due = 1'b1;
+      end
+    end
+    if (res_valid === 1'b1) begin
+      if (res_data[63:62] == 2'b10) begin
+        judge_trailer(edge_number, res_data);
+        trailer_due = 1'b0;
+      end else if (res_data[63:62] == 2'b01) begin
+        judge_result(edge_number, res_data);
+      end else begin
+        fail($sformatf("edge %0d: word of unknown kind %s", edge_number, describe(res_data)));
+      end
+    end
+    if (trailer_due) begin
+      fail($sformatf("edge %0d: no trailer, expected one %0d edges after a commit", edge_number, meta_latency));
     end
   endtask
 
@@ -568,6 +805,10 @@ module ofdr_result_checker
     int  trailers;
     bit  missing;
     trailers = arrival_edges.size();
+    if (judge_overlap) begin
+      $display("NOTE reset_overlap: %0d trailers and %0d gate results judged, %0d records cut by rst_n after their commit",
+               judged_trailers, judged_results, judged_cut);
+    end
     if (expect_nothing || trailers == 0) begin
       return;
     end

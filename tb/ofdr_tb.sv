@@ -459,13 +459,13 @@ module ofdr_tb;
     int last_clk;
     first_clk = clk_edge_before(first_hclk) - RESET_CLEARANCE_CLK;
     last_clk = clk_edge_before(last_hclk) + 1;
-    for (int edge_number = first_clk; edge_number <= last_clk; edge_number++) begin
-      if (clk_reset_at(edge_number)) begin
+    for (int i = 0; i < clk_reset_first.size(); i++) begin
+      if (clk_reset_first[i] <= last_clk && clk_reset_end[i] > first_clk) begin
         return 1'b1;
       end
     end
-    for (int edge_number = first_hclk - RESET_CLEARANCE_HCLK; edge_number <= last_hclk; edge_number++) begin
-      if (hclk_reset_at(edge_number)) begin
+    for (int i = 0; i < hclk_reset_first.size(); i++) begin
+      if (hclk_reset_first[i] <= last_hclk && hclk_reset_end[i] > first_hclk - RESET_CLEARANCE_HCLK) begin
         return 1'b1;
       end
     end
@@ -1116,16 +1116,17 @@ module ofdr_tb;
     return data[31:16] === 16'h0FD2 && data[15:4] === '0 && data[3:0] >= 1 && data[3:0] <= 4;
   endfunction
 
-  // One overlap of the two resets: rst_n low for the 16 clk edges before
-  // release_clk and hresetn low for the 8 hclk edges before release_hclk,
-  // both already scheduled. An ID read may be open as the first reset falls
+  // One overlap of the two resets: rst_n low for the clk_length edges
+  // before release_clk and hresetn low until release_hclk, both already
+  // scheduled. An ID read may be open as the first reset falls
   // (lead hclk edges before it). The first transfer has its address phase
   // at the first hclk edge with hresetn high, a spectrum read or a CONTROL
   // write, and ID reads follow until one is served, back to back or from k +
   // 2 or k + 3. STATUS and CONTROL are then read.
   task automatic overlap_scenario(input int release_clk, input int release_hclk, input int first_kind,
                                   input int follow_mode, input int lead, input string label,
-                                  output string letters);
+                                  output string letters, input int clk_length = CLK_RESET_EDGES,
+                                  input int hclk_length = HCLK_RESET_EDGES);
     int          k;
     int          measured_k;
     int          fall_hclk;
@@ -1142,9 +1143,9 @@ module ofdr_tb;
 
     // ID read open as the first reset falls
     if (lead > 0) begin
-      fall_hclk = hclk_edge_after(release_clk - CLK_RESET_EDGES - 1);
-      if (release_hclk - HCLK_RESET_EDGES < fall_hclk) begin
-        fall_hclk = release_hclk - HCLK_RESET_EDGES;
+      fall_hclk = hclk_edge_after(release_clk - clk_length - 1);
+      if (release_hclk - hclk_length < fall_hclk) begin
+        fall_hclk = release_hclk - hclk_length;
       end
       while (hclk_edge < fall_hclk - lead - 1) begin
         wait_hclk();
@@ -1256,6 +1257,7 @@ module ofdr_tb;
         overlap_scenario(release_clk, release_hclk, (pass + delta) & 1, (pass / 2 + delta + 30) % 3, 1 + scenario % 8,
                          $sformatf("overlap %0d (rst_n released at clk edge %0d, hresetn at hclk edge %0d)",
                                    scenario, release_clk, release_hclk), letters);
+        overlap_release = release_clk;
         outcomes = {outcomes, " ", letters};
         scenario++;
         if (host_hung) begin
@@ -1266,6 +1268,141 @@ module ofdr_tb;
                OVERLAP_FIRST_DELTA, OVERLAP_LAST_DELTA, outcomes);
       outcomes = "";
     end
+    run_overlap_traffic();
+  endtask
+
+  // reset_overlap with ADC traffic
+
+  // The ADC bus repeats one full sweep from edge OVERLAP_ADC_FIRST on, a
+  // mark every 1,024 edges. After each overlap the bench loads every lane's
+  // table from the case's results, commits it and lets the next rst_n fall
+  // at an edge counted from the commit of the first record with gates.
+  // Spectrum reads run meanwhile, so that many meet a lane's writes.
+  localparam int OVERLAP_ADC_FIRST = 24;
+  localparam int SWEEP_EDGES = 1024;
+  localparam int TRAFFIC_PASSES = 2;
+  localparam int BOUNDARY_CLEARANCE = 60;
+
+  // rst_n falls this many edges after the commit of the first record with
+  // gates: its transform, its first gates in the window and inverse, its
+  // first power writes, writes with results leaving, its last results, the
+  // edges around its trailer, and the next record's lanes
+  int traffic_fall [] = '{100, 1075, 1110, 1500, 2150, 2160, 2161, 2700};
+
+  // longer resets in the second pass
+  int traffic_clk_length [] = '{16, 16, 23, 40, 16, 97, 16, 31};
+  int traffic_hclk_length [] = '{8, 8, 11, 8, 21, 8, 13, 9};
+
+  int overlap_release = CLK_RESET_EDGES;
+
+  // the lane boundary of the first accepted record after clk edge
+  // after_edge whose boundary comes later still
+  function automatic int boundary_after(input int after_edge);
+    int mark;
+    mark = OVERLAP_ADC_FIRST;
+    while (mark < overlap_release + 2 || mark + u_checker.frontend_latency + 1023 + u_checker.overlap_bin0 <= after_edge) begin
+      mark += SWEEP_EDGES;
+    end
+    return mark + u_checker.frontend_latency + 1023 + u_checker.overlap_bin0;
+  endfunction
+
+  task automatic load_overlap_tables(input string label);
+    logic [31:0] data;
+    logic [63:0] word;
+    bit          okay;
+    int          boundary_edge;
+    host_expect_okay(1'b1, ADDRESS_CONTROL, 32'(u_checker.overlap_shift), {label, ", CONTROL"}, data, okay);
+    for (int lane = 0; lane < lanes; lane++) begin
+      for (int index = 0; index < u_checker.reference_count[lane]; index++) begin
+        word = u_checker.reference_word[lane][index];
+        host_expect_okay(1'b1, 16'h1000 + 16'(128 * lane) + 16'(4 * int'(word[51:47])), {1'b1, 21'd0, word[9:0]},
+                         {label, ", GATE"}, data, okay);
+      end
+    end
+
+    // keep the commit check clear of a boundary, so that the boundary that
+    // takes the tables is known
+    boundary_edge = boundary_after(clk_edge);
+    if (boundary_edge - clk_edge < BOUNDARY_CLEARANCE) begin
+      wait (clk_edge >= boundary_edge + 2);
+    end
+    host_expect_okay(1'b1, 16'h000C, 32'((1 << lanes) - 1), {label, ", COMMIT"}, data, okay);
+    u_checker.expect_gates_from(boundary_after(clk_edge + 33));
+  endtask
+
+  // lone spectrum reads, lanes in turn, until hclk edge last_hclk
+  int spectrum_reads = 0;
+
+  task automatic spectrum_reads_until(input int last_hclk);
+    int          outcome;
+    logic [31:0] data;
+    logic [15:0] address;
+    while (hclk_edge < last_hclk) begin
+      spectrum_reads++;
+      address = 16'h8000 + 16'(16'h0800 * (spectrum_reads % lanes)) + 16'(4 * ((spectrum_reads * 37) % 512));
+      host_transfer(1'b0, address, '0, 3'b010, outcome, data);
+      if (outcome != OUTCOME_OKAY) begin
+        fail($sformatf("spectrum read 0x%04h away from resets got %s", address, outcome_name(outcome)));
+        return;
+      end
+      repeat (spectrum_reads % 3) begin
+        wait_hclk();
+      end
+    end
+  endtask
+
+  task automatic run_overlap_traffic();
+    int    scenario;
+    int    first_gates;
+    int    fall;
+    int    clk_length;
+    int    hclk_length;
+    int    release_clk;
+    int    release_hclk;
+    int    delta;
+    int    lead;
+    string label;
+    string letters;
+    string outcomes;
+
+    scenario = 0;
+    for (int pass = 0; pass < TRAFFIC_PASSES; pass++) begin
+      outcomes = "";
+      foreach (traffic_fall[step]) begin
+        label = $sformatf("traffic overlap %0d", scenario);
+        load_overlap_tables(label);
+        first_gates = u_checker.gates_from_boundary - u_checker.overlap_bin0;
+        fall = first_gates + traffic_fall[step] + pass;
+        clk_length = pass == 0 ? CLK_RESET_EDGES : traffic_clk_length[step];
+        hclk_length = pass == 0 ? HCLK_RESET_EDGES : traffic_hclk_length[step];
+        delta = OVERLAP_FIRST_DELTA + (3 * scenario + 5 * pass) % (OVERLAP_LAST_DELTA - OVERLAP_FIRST_DELTA + 1);
+        release_clk = fall + clk_length;
+        release_hclk = hclk_edge_after(release_clk - delta);
+        if (release_hclk - hclk_length <= hclk_edge + 2) begin
+          fail($sformatf("%s: hresetn would start at hclk edge %0d, already passed", label, release_hclk - hclk_length));
+          return;
+        end
+        clk_reset_first.push_back(fall);
+        clk_reset_end.push_back(release_clk);
+        hclk_reset_first.push_back(release_hclk - hclk_length);
+        hclk_reset_end.push_back(release_hclk);
+        lead = 1 + scenario % 8;
+        label = $sformatf("%s (rst_n for %0d edges from clk edge %0d, %0d after the commit of the first record with gates, hresetn for %0d to hclk edge %0d)",
+                          label, clk_length, fall, fall - first_gates, hclk_length, release_hclk);
+        spectrum_reads_until((hclk_edge_after(fall - 1) < release_hclk - hclk_length ? hclk_edge_after(fall - 1)
+                              : release_hclk - hclk_length) - lead - 16);
+        overlap_scenario(release_clk, release_hclk, (pass + step) & 1, (pass + step) % 3, lead, label, letters,
+                         clk_length, hclk_length);
+        overlap_release = release_clk;
+        outcomes = {outcomes, " ", letters};
+        scenario++;
+        if (host_hung) begin
+          return;
+        end
+      end
+      $display("NOTE traffic pass %0d, outcomes:%s", pass, outcomes);
+    end
+    $display("NOTE traffic passes: %0d spectrum reads", spectrum_reads);
   endtask
 
   // run control
@@ -1336,7 +1473,18 @@ module ofdr_tb;
       clk_reset_end.push_back(CLK_RESET_EDGES);
       hclk_reset_first.push_back(0);
       hclk_reset_end.push_back(HCLK_RESET_EDGES);
-      last_edge = 200000;
+      last_edge = 300000;
+      load_adc({case_dir, "/reset_overlap/sweep.hex"});
+      if (adc_lines.size() != SWEEP_EDGES) begin
+        fail($sformatf("reset_overlap/sweep.hex holds %0d lines, not %0d", adc_lines.size(), SWEEP_EDGES));
+      end else begin
+        repeat (OVERLAP_ADC_FIRST) begin
+          adc_lines.push_front('0);
+        end
+        while (adc_lines.size() < last_edge) begin
+          adc_lines.push_back(adc_lines[adc_lines.size() - SWEEP_EDGES]);
+        end
+      end
     end else begin
       load_adc({case_dir, "/", test_name, "/adc.hex"});
       load_resets({case_dir, "/", test_name, "/resets.txt"});
