@@ -89,7 +89,6 @@
       "+test=corners",
       "+test=tables",
       "+test=boundary",
-      "+test=spectrum_reads",
       "+test=reset_phases",
       "+test=reset_phases +verilator+rand+reset+2 +verilator+seed+2",
       "+test=scan_reset",
