@@ -4,6 +4,9 @@
 # A run passes on BENCH PASS with the simulator's exit status 0, since a failed
 # bound assertion sets the status and lets the bench run on to its verdict.
 BENCH_DIR = build/bench-four-state
+
+# Sign-off takes at most 12 runs, so directed runs beyond them are listed here
+EXTRA_RUNS = +test=spectrum_reads
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 .PHONY: bench-four-state
@@ -11,7 +14,7 @@ SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 bench-four-state:
 	mkdir -p $(BENCH_DIR)
 	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(["+define+FUNCTIONAL", "--timescale 1ns/1ps"] + ["$(SRAM_MODELS)/" + name for name in ("RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "RM_IHPSG13_1P_512x64_c2_bm_bist.v", "RM_IHPSG13_2P_512x32_c2_bm_bist.v", "RM_IHPSG13_2P_256x32_c2_bm_bist.v")] + ["tb/cells/sg13g2_slgcp_1.v"] + d["files"] + ["tb/assert/ofdr_fft_spacing_check.sv", "tb/assert/ofdr_lane_commit_check.sv", "tb/assert/ofdr_handover_check.sv", "tb/assert/ofdr_handshake_check.sv", "tb/assert/ofdr_sram_collision_check.sv", "tb/assert/ofdr_assertions_bind.sv", "tb/assert/ofdr_sram_binds.sv"] + d["bench"]["files"]))' > $(BENCH_DIR)/bench.f
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"] + "$(EXTRA_RUNS)".split(",")))' > $(BENCH_DIR)/runs.txt
 	failed=0; \
 	while read -r run; do \
 	  log=$(BENCH_DIR)/$$(echo $$run | tr -c 'a-zA-Z0-9_=\n' '_').log; \
