@@ -4,8 +4,8 @@
 # centre buffer, a west and an east buffer at
 # mid-height, and one tap buffer in the middle of each quadrant. The tree
 # builder then works only below the taps. Each SRAM hangs on a short branch
-# from the west or east trunk buffer, so that its clock pin is ahead of the
-# capture flip-flops, which sit two or three tree levels further down.
+# from a west or east memory arm beside the centre, so that its clock pin is
+# ahead of the capture flip-flops, which sit several levels further down.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -75,12 +75,20 @@ set pin_x [expr {[[$pin_box getBBox] xCenter] / double($dbu)}]
 set root [trunk_buffer clock_trunk_root $pin_x [expr {$core_bottom + 10}] $port_net]
 set centre [trunk_buffer clock_trunk_centre $middle_x $middle_y $root]
 
-# Arms and quadrant taps
+# Arms and quadrant taps. The SRAM branches hang on memory arms of their
+# own, fed by the root and placed beside the centre: on the register arms
+# they took the arms' load to 0.47 pF, and the taps' input slew to 0.37 ns,
+# which every register's clock paid. Placed at the pin instead, their
+# double-width wires crowded the gap's mouth between the spectrum memories
+# (11 tracks of overflow). The repair below the tree then delays each
+# branch until its macro leads its capture flip-flops by SRAM_CLOCK_LEAD.
 set arms [dict create]
+set memory_arms [dict create]
 set taps [dict create]
 foreach side {west east} sign {-1 1} {
   set arm_x [expr {$middle_x + $sign * $quarter_x}]
   dict set arms $side [list $arm_x [trunk_buffer clock_trunk_$side $arm_x $middle_y $centre]]
+  dict set memory_arms $side [trunk_buffer clock_memory_$side [expr {$middle_x + $sign * 20}] [expr {$middle_y - 20}] $root]
   foreach half {south north} vertical {-1 1} {
     set tap_y [expr {$middle_y + $vertical * $quarter_y}]
     dict set taps ${half}_$side [trunk_buffer clock_tap_${half}_$side $arm_x $tap_y [lindex [dict get $arms $side] 1]]
@@ -106,7 +114,7 @@ foreach iterm $sinks {
       set pin_y [expr {[$box yMin] / double($dbu) + ([$inst getOrient] eq "MX" ? [$box dy] / double($dbu) : 0)}]
       set pin_y [expr {$pin_y + ([$inst getOrient] eq "MX" ? $::env(MACRO_HALO) + 5 : -$::env(MACRO_HALO) - 5)}]
       set branch_name clock_sram_[dict size $branches]
-      dict set branches $name [trunk_buffer $branch_name $x $pin_y [lindex [dict get $arms $side] 1]]
+      dict set branches $name [trunk_buffer $branch_name $x $pin_y [dict get $memory_arms $side]]
     }
     $iterm connect [dict get $branches $name]
   } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
@@ -156,12 +164,13 @@ foreach {quadrant net} $taps {
 
 # Non-default rule on the trunk, and the tree builder's own work
 create_ndr -name clock_trunk -spacing *2 -width *2
-set trunk_nets [list $root $centre [lindex [dict get $arms west] 1] [lindex [dict get $arms east] 1]]
+set trunk_nets [list $root $centre [lindex [dict get $arms west] 1] [lindex [dict get $arms east] 1] \
+  {*}[dict values $memory_arms]]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_(trunk|tap|sram|registers)_} [$inst getName]]} {
+  if {[regexp {^clock_(trunk|tap|memory|sram|registers)_} [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }

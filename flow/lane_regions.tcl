@@ -25,7 +25,9 @@ if {$south_lanes < 3} {
 
 # Borders between neighbouring lanes: half way between lanes 0 and 1, and
 # east of the pin gap for lanes 1 and 2, since the host bridge's corner and
-# the gap take part of lane 1's width. A strip along the east edge is left
+# the gap take part of lane 1's width. Above the host bridge's corner lane 1
+# reaches LANE_BORDER_SHIFT past the gap, and lane 2 starts there. Beside
+# the memories, lane 2 starts at the gap. A strip along the east edge is left
 # to the results unit, so that lane 2 stays over its memory.
 set gap_left [expr {[[dict get $memories 1] xMax] + $halo}]
 set gap_right [expr {[[dict get $memories 2] xMin] - $halo}]
@@ -38,8 +40,8 @@ set boxes [dict create \
   0 [list [list [lindex $borders 0] [$core yMin] [lindex $borders 1] $band_top]] \
   1 [list [list [lindex $borders 1] [$core yMin] $gap_left $band_top] \
           [list $gap_left $host_top [lindex $borders 2] $band_top]] \
-  2 [list [list [lindex $borders 2] $host_top $gap_right $band_top] \
-          [list $gap_right [$core yMin] [lindex $borders 3] $band_top]]]
+  2 [list [list $gap_right [$core yMin] [lindex $borders 3] $host_top] \
+          [list [lindex $borders 2] $host_top [lindex $borders 3] $band_top]]]
 
 for {set lane 0} {$lane < $south_lanes} {incr lane} {
   set region [odb::dbRegion_create $block lane$lane]
