@@ -1295,8 +1295,8 @@ module ofdr_tb;
 
   int overlap_release = CLK_RESET_EDGES;
 
-  // the lane boundary of the first accepted record after clk edge
-  // after_edge whose boundary comes later still
+  // lane boundary after clk edge after_edge, of a record accepted since
+  // the last release of rst_n
   function automatic int boundary_after(input int after_edge);
     int mark;
     mark = OVERLAP_ADC_FIRST;
