@@ -31,10 +31,9 @@ def main():
     run.idle(24)
     gratings = gratings_for(TABLES, run.random, amplitude=900.0)
     scale = peak_scale([n + 0.5 for n in range(1024)], gratings) * 0.95
-    first = None
-    for _ in range(SWEEPS):
-        edge = run.sweep(gratings, scale=scale)
-        first = edge if first is None else first
+    first = run.sweep(gratings, scale=scale)
+    for _ in range(SWEEPS - 1):
+        run.sweep(gratings, scale=scale)
     datapath = run.settle()
     check(len(datapath.records) == SWEEPS, "reset_overlap: every sweep must be accepted")
     shift = power_shift(model, datapath.records[0], sorted({s for t in TABLES for s in t}))

@@ -10,9 +10,11 @@ ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 
 import numerics
+from case_files import write_case
 from gen_cases import (POWER_WRITE_LEAD, SPECTRUM_READ_DELAY, Run, check, drifted, gratings_for, lane_starts,
                        last_in_entry_31, power_shift)
 from ofdr_model import ADDRESS_CONTROL, ADDRESS_SPECTRUM, READ_ACCESS, SPECTRUM_STRIDE, Model, check_table
+from waveforms import peak_scale
 
 FOLDER = pathlib.Path(__file__).resolve().parent
 SWEEPS = 5
@@ -31,7 +33,6 @@ def spectrum_reads(model):
     tables = lane_starts(lanes)
     base = gratings_for(tables, run.random)
     positions = [n + 0.5 for n in range(1024)]
-    from waveforms import peak_scale
     scale = min(peak_scale(positions, drifted(base, 5 * s)) for s in range(SWEEPS)) * 0.95
     for number in range(SWEEPS):
         run.sweep(drifted(base, 5 * number), scale=scale)
@@ -77,9 +78,7 @@ def spectrum_reads(model):
 def main():
     model = Model()
     run = spectrum_reads(model)
-    run.write_folder = None
     outcome = run.finish()
-    from case_files import write_case
     write_case(FOLDER, run.scenario, outcome, model.constants, run.notes)
     meta = (FOLDER / "meta.txt").read_text().splitlines()
     meta[0] = "note made by tests/cases/spectrum_reads/gen_case.py from the model"
