@@ -1281,7 +1281,7 @@ module ofdr_tb;
   localparam int OVERLAP_ADC_FIRST = 24;
   localparam int SWEEP_EDGES = 1024;
   localparam int TRAFFIC_PASSES = 2;
-  localparam int BOUNDARY_CLEARANCE = 60;
+  localparam int BOUNDARY_CLEARANCE = 120;
 
   // rst_n falls this many edges after the commit of the first record with
   // gates: its transform, its first gates in the window and inverse, its
@@ -1320,14 +1320,20 @@ module ofdr_tb;
       end
     end
 
-    // keep the commit check clear of a boundary, so that the boundary that
-    // takes the tables is known
+    // Keep the commit check clear of a boundary, so that the boundary that
+    // takes the tables is known. A commit completes about 50 edges after
+    // it is issued, and its check ends 33 edges after its access edge.
     boundary_edge = boundary_after(clk_edge);
     if (boundary_edge - clk_edge < BOUNDARY_CLEARANCE) begin
       wait (clk_edge >= boundary_edge + 2);
+      boundary_edge = boundary_after(clk_edge);
     end
     host_expect_okay(1'b1, 16'h000C, 32'((1 << lanes) - 1), {label, ", COMMIT"}, data, okay);
-    u_checker.expect_gates_from(boundary_after(clk_edge + 33));
+    if (boundary_edge <= clk_edge + 33) begin
+      fail($sformatf("%s: the commit completed at clk edge %0d, too close to the boundary at %0d", label, clk_edge,
+                     boundary_edge));
+    end
+    u_checker.expect_gates_from(boundary_edge);
   endtask
 
   // lone spectrum reads, lanes in turn, until hclk edge last_hclk
