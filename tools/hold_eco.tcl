@@ -48,6 +48,75 @@ if {[worst max slow] < $setup_margin} {
     -skip_remap -skip_cell_moves -verbose
   puts "Setup ECO: worst setup slow [worst max slow] ns after resizing"
 }
+# Recovery and clock-gating checks, which the setup repair leaves alone.
+# The reset's synchronizer feeds the far address counters through some 45
+# buffers and lane 0's gate enable through a two-input gate of the largest
+# size on 0.14 pF, and fill taken as grounded metal took 0.41 ns of the
+# latter (run 035). On paths to a reset pin or a gate enable below
+# RECOVERY_ECO_MARGIN each cell is made one size stronger, and a cell
+# already at its largest size gets a strong buffer after it.
+proc gated_paths {margin} {
+  set found {}
+  foreach path [find_timing_paths -path_delay max -corner slow -sort_by_slack -slack_max $margin \
+      -group_path_count 5000 -endpoint_path_count 1] {
+    if {[regexp {/(RESET_B|GATE)$} [get_full_name [get_property $path endpoint]]]} {
+      lappend found $path
+    }
+  }
+  return $found
+}
+proc stronger_cell {cell} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} [get_property $cell ref_name] -> base size]} {
+    return ""
+  }
+  set best 0
+  foreach lib_cell [get_lib_cells -quiet */${base}_*] {
+    if {[regexp "^${base}_(\\d+)\$" [get_name $lib_cell] -> other] && $other > $size && ($best == 0 || $other < $best)} {
+      set best $other
+    }
+  }
+  expr {$best ? "${base}_$best" : ""}
+}
+set stronger_count 0
+set buffered_count 0
+set settled [dict create]
+for {set round 0} {$round < 6} {incr round} {
+  set resized {}
+  set buffered {}
+  foreach path [gated_paths $::env(RECOVERY_ECO_MARGIN)] {
+    foreach point [lrange [get_property $path points] 1 end-1] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {sdf|dfr|dll|lgcp|dly|tie} [get_property $cell ref_name]] || [dict exists $settled [get_full_name $cell]]} continue
+      set master [stronger_cell $cell]
+      if {$master ne ""} {
+        dict set resized [get_full_name $cell] $master
+      } elseif {![string match sg13g2_buf_* [get_property $cell ref_name]]} {
+        dict set buffered [get_full_name $cell] [get_full_name [get_nets -of_objects $pin]]
+      }
+    }
+  }
+  if {![dict size $resized] && ![dict size $buffered]} break
+  # A cell under dont_touch (the reset removal delay) is left as it is
+  dict for {name master} $resized {
+    if {[catch {replace_cell [get_cells $name] $master}]} {
+      dict set settled $name 1
+    } else {
+      incr stronger_count
+    }
+  }
+  dict for {name net} $buffered {
+    dict set settled $name 1
+    if {![catch {insert_buffer -net [get_nets $net] -buffer_cell sg13g2_buf_8 -buffer_name gate_drive -net_name gate_drive}]} {
+      incr buffered_count
+    }
+  }
+}
+set gated [lindex [gated_paths 100] 0]
+puts [format "Recovery ECO: %d cells made stronger, %d buffers after cells at their largest size, worst recovery or gating check slow %s ns" \
+  $stronger_count $buffered_count [expr {$gated eq "" ? "none" : [format %.4f [get_property $gated slack]]}]]
+
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 set buffers [expr {[llength [$block getInsts]] - $before}]
 follow_edits -detailed -route_args [list -droute_end_iter 64 -verbose 0] \

@@ -80,11 +80,12 @@ hold-eco:
 	OFDR_SCAN_ENABLE_FREE=1 OFDR_SDC=$(abspath constraints/func.sdc) FLOW_DIR=$(abspath flow) ECO_DIR=$(HOLD_ECO_DIR) \
 	  HOLD_ECO_MARGIN=$$(sed -n 's/^export HOLD_ECO_MARGIN = //p' flow/config.mk) \
 	  SETUP_ECO_MARGIN=$$(sed -n 's/^export SETUP_ECO_MARGIN = //p' flow/config.mk) \
+	  RECOVERY_ECO_MARGIN=$$(sed -n 's/^export RECOVERY_ECO_MARGIN = //p' flow/config.mk) \
 	  ODB_IN=$(RESULTS)/5_2_route.odb ODB_OUT=$(RESULTS)/5_2_route.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	  SLOW_LIBS="$(HOLD_ECO_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)" \
 	  FAST_LIBS="$(HOLD_ECO_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS)" \
 	  $(LAYPNR) -exit -threads $(THREADS) tools/hold_eco.tcl > $(HOLD_ECO_DIR)/eco.log 2>&1 && \
-	grep '^Hold ECO\|^Setup ECO' $(HOLD_ECO_DIR)/eco.log && echo $$wanted > $(STAMPS)/hold_eco
+	grep '^Hold ECO\|^Setup ECO\|^Recovery ECO' $(HOLD_ECO_DIR)/eco.log && echo $$wanted > $(STAMPS)/hold_eco
 
 # Metal fill of the routed database, after the filler cells. It streams the
 # unfilled layout, fills each layer from the real shapes (macros and cells
