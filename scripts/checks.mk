@@ -177,7 +177,8 @@ demo-route-overflow: | $(CHECK_WORK)
 	  > $(CHECK_WORK)/demo_route_overflow.log 2>&1; status=$$?; cat $(CHECK_WORK)/demo_route_overflow.log; (exit $$status); \
 	  $(call expect_failure,$(CHECK_WORK)/demo_route_overflow.log)
 
-# Metal density of the GDS per layer, against the kit's global and window limits
+# Activ, GatPoly and metal density of the GDS per layer, against the kit's
+# global and window limits
 check-fill-density: | $(CHECK_WORK)
 	@python3 scripts/fill_density.py $(CHECK_LAYOUT) > $(CHECK_WORK)/fill_density.log 2>&1; status=$$?; \
 	  cat $(CHECK_WORK)/fill_density.log; exit $$status
@@ -188,10 +189,11 @@ check-fill-density: | $(CHECK_WORK)
 # clock within the insertion limit with the fill in.
 FILL_EFFECT = $(CHECK_WORK)/fill_effect
 FILL_EFFECT_DEF = $(FINAL_DIR)/ofdr.def
+FILL_EFFECT_LEFS = $(wildcard $(FINAL_DIR)/ofdr_activ_fill.lef)
 check-fill-effect: | $(CHECK_WORK)
 	@mkdir -p $(FILL_EFFECT)/plain $(FILL_EFFECT)/ground
 	@for variant in plain ground; do \
-	  VIEWS_DIR=$(FILL_EFFECT)/$$variant DEF_IN=$(FILL_EFFECT_DEF) VIEW_LEFS="$(VIEW_LEFS)" RCX_RULES=$(VIEW_RULES) \
+	  VIEWS_DIR=$(FILL_EFFECT)/$$variant DEF_IN=$(FILL_EFFECT_DEF) VIEW_LEFS="$(VIEW_LEFS) $(FILL_EFFECT_LEFS)" RCX_RULES=$(VIEW_RULES) \
 	    FILL_AS_GROUND=$$([ $$variant = ground ] && echo 1 || echo 0) \
 	    $(OPENROAD) -no_splash -no_init -threads 1 -exit flow/views_extract.tcl > $(FILL_EFFECT)/$$variant/extract.log 2>&1 & \
 	done; wait
@@ -199,14 +201,14 @@ check-fill-effect: | $(CHECK_WORK)
 	for variant in plain ground; do for mode in func shift; do for corner in slow fast; do \
 	  libs=libs_$$corner; \
 	  CHECK_DB=$(FILL_EFFECT_DEF) CHECK_SPEF=$(FILL_EFFECT)/$$variant/ofdr_$$corner.spef CHECK_LIBS="$${!libs}" \
-	    CHECK_LEFS="$(CHECK_LEFS)" CHECK_SDC=constraints/$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	    CHECK_LEFS="$(CHECK_LEFS) $(FILL_EFFECT_LEFS)" CHECK_SDC=constraints/$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 	    CHECK_WORK=$(FILL_EFFECT) FLOW_HOME=$(FLOW_HOME) $(CHECK_TIMER) scripts/fill_timing.tcl \
 	    > $(FILL_EFFECT)/$$variant/$$mode-$$corner.log 2>&1 & \
 	done; done; wait; done
 	@python3 scripts/fill_effect.py $(FILL_EFFECT) > $(CHECK_WORK)/fill_effect.log 2>&1; status=$$?; \
 	  cat $(CHECK_WORK)/fill_effect.log; exit $$status
 
-# The layout before its metal fill, streamed by the fill stage
+# The layout before its metal and Activ fill, streamed by the fill stage
 demo-fill-density: | $(CHECK_WORK)
 	@python3 scripts/fill_density.py $(FLOW_WORK)/results/ihp-sg13g2/ofdr/fill/route.gds > $(CHECK_WORK)/demo_fill_density.log 2>&1; \
 	  status=$$?; cat $(CHECK_WORK)/demo_fill_density.log; (exit $$status); $(call expect_failure,$(CHECK_WORK)/demo_fill_density.log)

@@ -1,24 +1,26 @@
 #!/usr/bin/env python3
-"""Metal density of the block's GDS, per layer, over the die and in 800 um windows, and the fill's own spacing."""
+"""Activ, GatPoly and metal density of the block's GDS, over the die and in 800 um windows, and the fill's own spacing."""
 import argparse
 import sys
 
 import klayout.db as db
 
-LAYERS = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67),
+LAYERS = [("Activ", 1), ("GatPoly", 5), ("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67),
           ("TopMetal1", 126), ("TopMetal2", 134)]
 DRAWING, FILLER = 0, 22
 
 # The kit's density rules: global minimum and maximum, then the 800 um
-# window's, stepped by half a window
-GLOBAL = {"TopMetal1": (0.25, 0.70), "TopMetal2": (0.25, 0.70)}
+# window's, stepped by half a window. Activ must keep 0.5% above the kit's
+# 35% (AFil.g), so that a small change of the layout cannot fail it.
+GLOBAL = {"Activ": (0.355, 0.55), "GatPoly": (0.15, 1.0), "TopMetal1": (0.25, 0.70), "TopMetal2": (0.25, 0.70)}
 GLOBAL_METAL = (0.35, 0.60)
+WINDOWS = {"Activ": (0.25, 0.65), "GatPoly": (0.0, 1.0), "TopMetal2": (0.0, 1.0)}
 WINDOW = (0.25, 0.75)
 WINDOW_SIZE = 800.0
 WINDOW_STEP = 400.0
 TILE = 100.0
-# The kit's filler space rules (MnFil.b, TM1Fil.b)
-FILL_SPACE = {"TopMetal1": 3.0}
+# The kit's filler space rules (AFil.b, GFil.c, MnFil.b, TM1Fil.b)
+FILL_SPACE = {"Activ": 0.42, "GatPoly": 0.8, "TopMetal1": 3.0}
 FILL_SPACE_METAL = 0.42
 
 
@@ -100,17 +102,20 @@ def main():
             space = int(round(FILL_SPACE.get(name, FILL_SPACE_METAL) / unit))
             close = boxes.space_check(space, False, db.Metrics.Euclidian, None, None, None, False).count()
 
-        verdict = "PASS" if low <= density <= high and close == 0 and (name == "TopMetal2" or (WINDOW[0] <= worst_low and worst_high <= WINDOW[1])) else "FAIL"
+        window_low, window_high = WINDOWS.get(name, WINDOW)
+        verdict = "PASS" if low <= density <= high and close == 0 and window_low <= worst_low and worst_high <= window_high else "FAIL"
         if name == "TopMetal2":
             verdict = "CHIP" if density == 0 else "FAIL"
-        print(f"{name:9s} {100 * density:5.1f}% (fill {100 * fill_density:4.1f}%), global {100 * low:.0f}-{100 * high:.0f}%, "
-              f"800 um windows {100 * worst_low:5.1f}-{100 * worst_high:5.1f}%, fill pairs too close {close}: {verdict}")
+        print(f"{name:9s} {100 * density:6.2f}% (fill {100 * fill_density:5.2f}%), global {100 * low:.1f}-{100 * high:.0f}%, "
+              f"800 um windows {100 * worst_low:5.1f}-{100 * worst_high:5.1f}% (limits {100 * window_low:.0f}-{100 * window_high:.0f}%), "
+              f"fill pairs too close {close}: {verdict}")
         if verdict == "FAIL":
             failures.append(name)
     if failures:
         print("FAIL: density or fill spacing out of the kit's limits on " + ", ".join(failures))
         return 1
-    print("PASS: density and fill spacing within the kit's limits on Metal1 to TopMetal1; TopMetal2 left to the chip")
+    print("PASS: density and fill spacing within the kit's limits on Activ (at least 35.5%), GatPoly and Metal1 to TopMetal1; "
+          "TopMetal2 left to the chip")
     return 0
 
 
