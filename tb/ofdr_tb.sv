@@ -423,6 +423,77 @@ module ofdr_tb;
     idle_pattern++;
   endtask
 
+  // Completion bound of a transfer, from the interface document, Bridge
+  // timing. The access edge D is at most 6 clk edges after the clk edge
+  // before the address phase for a read and 8 for a write. The acknowledge
+  // follows at D, D + 2 for a GATE read, D + 6 for a spectrum read that
+  // meets the lane's writes and D + 34 for a COMMIT write, and a transfer
+  // queued right behind another may wait 5 more edges for the previous
+  // acknowledge to fall. The bus side samples the acknowledge at the next
+  // hclk edge and completes three hclk edges later.
+  localparam int QUEUE_WAIT_EDGES = 5;
+  localparam int RESET_CLEARANCE_CLK = 64;
+  localparam int RESET_CLEARANCE_HCLK = 32;
+
+  int completion_slack_least = 1 << 30;
+  int completion_checked = 0;
+  int previous_completion = -10;
+
+  function automatic int acknowledge_lead(input bit write, input logic [15:0] address);
+    if (write) begin
+      return address == 16'h000C ? 8 + 34 : 8;
+    end
+    if (address >= 16'h8000) begin
+      return 6 + 6;
+    end
+    if (address >= 16'h1000 && address < 16'h1200) begin
+      return 6 + 2;
+    end
+    return 6;
+  endfunction
+
+  // Transfers near a reset may wait for the bridge to settle, so they are
+  // judged by the reset checks instead.
+  function automatic bit reset_near(input int first_hclk, input int last_hclk);
+    int first_clk;
+    int last_clk;
+    first_clk = clk_edge_before(first_hclk) - RESET_CLEARANCE_CLK;
+    last_clk = clk_edge_before(last_hclk) + 1;
+    for (int i = 0; i < clk_reset_first.size(); i++) begin
+      if (clk_reset_first[i] <= last_clk && clk_reset_end[i] > first_clk) begin
+        return 1'b1;
+      end
+    end
+    for (int i = 0; i < hclk_reset_first.size(); i++) begin
+      if (hclk_reset_first[i] <= last_hclk && hclk_reset_end[i] > first_hclk - RESET_CLEARANCE_HCLK) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic check_completion(input bit write, input logic [15:0] address, input int queued_after,
+                                  input int first_edge, input int done_edge);
+    int lead;
+    int limit;
+    if (scan_mode !== 1'b0 || reset_near(first_edge, done_edge)) begin
+      return;
+    end
+    lead = acknowledge_lead(write, address);
+    if (first_edge <= queued_after + 1) begin
+      lead += QUEUE_WAIT_EDGES;
+    end
+    limit = hclk_edge_after(clk_edge_before(first_edge) + lead) + 3;
+    completion_checked++;
+    if (limit - done_edge < completion_slack_least) begin
+      completion_slack_least = limit - done_edge;
+    end
+    if (done_edge > limit) begin
+      fail($sformatf("%s 0x%04h with its address phase at hclk edge %0d completed at hclk edge %0d, limit %0d",
+                     write ? string'("write") : string'("read"), address, first_edge, done_edge, limit));
+    end
+  endtask
+
   // One NONSEQ transfer, then IDLE. It starts at the next hclk edge at
   // which hresetn is high and is abandoned when hresetn falls.
   task automatic host_transfer(input bit write, input logic [15:0] address,
@@ -486,6 +557,8 @@ module ofdr_tb;
         end
         read_data = bus_read_data;
         bus_idle();
+        check_completion(write, address, previous_completion, address_edge, hclk_edge);
+        previous_completion = hclk_edge;
         return;
       end
       waited++;
@@ -1043,16 +1116,17 @@ module ofdr_tb;
     return data[31:16] === 16'h0FD2 && data[15:4] === '0 && data[3:0] >= 1 && data[3:0] <= 4;
   endfunction
 
-  // One overlap of the two resets: rst_n low for the 16 clk edges before
-  // release_clk and hresetn low for the 8 hclk edges before release_hclk,
-  // both already scheduled. An ID read may be open as the first reset falls
+  // One overlap of the two resets: rst_n low for the clk_length edges
+  // before release_clk and hresetn low until release_hclk, both already
+  // scheduled. An ID read may be open as the first reset falls
   // (lead hclk edges before it). The first transfer has its address phase
   // at the first hclk edge with hresetn high, a spectrum read or a CONTROL
   // write, and ID reads follow until one is served, back to back or from k +
   // 2 or k + 3. STATUS and CONTROL are then read.
   task automatic overlap_scenario(input int release_clk, input int release_hclk, input int first_kind,
                                   input int follow_mode, input int lead, input string label,
-                                  output string letters);
+                                  output string letters, input int clk_length = CLK_RESET_EDGES,
+                                  input int hclk_length = HCLK_RESET_EDGES);
     int          k;
     int          measured_k;
     int          fall_hclk;
@@ -1069,9 +1143,9 @@ module ofdr_tb;
 
     // ID read open as the first reset falls
     if (lead > 0) begin
-      fall_hclk = hclk_edge_after(release_clk - CLK_RESET_EDGES - 1);
-      if (release_hclk - HCLK_RESET_EDGES < fall_hclk) begin
-        fall_hclk = release_hclk - HCLK_RESET_EDGES;
+      fall_hclk = hclk_edge_after(release_clk - clk_length - 1);
+      if (release_hclk - hclk_length < fall_hclk) begin
+        fall_hclk = release_hclk - hclk_length;
       end
       while (hclk_edge < fall_hclk - lead - 1) begin
         wait_hclk();
@@ -1183,6 +1257,7 @@ module ofdr_tb;
         overlap_scenario(release_clk, release_hclk, (pass + delta) & 1, (pass / 2 + delta + 30) % 3, 1 + scenario % 8,
                          $sformatf("overlap %0d (rst_n released at clk edge %0d, hresetn at hclk edge %0d)",
                                    scenario, release_clk, release_hclk), letters);
+        overlap_release = release_clk;
         outcomes = {outcomes, " ", letters};
         scenario++;
         if (host_hung) begin
@@ -1193,6 +1268,141 @@ module ofdr_tb;
                OVERLAP_FIRST_DELTA, OVERLAP_LAST_DELTA, outcomes);
       outcomes = "";
     end
+    run_overlap_traffic();
+  endtask
+
+  // reset_overlap with ADC traffic
+
+  // The ADC bus repeats one full sweep from edge OVERLAP_ADC_FIRST on, a
+  // mark every 1,024 edges. After each overlap the bench loads every lane's
+  // table from the case's results, commits it and lets the next rst_n fall
+  // at an edge counted from the commit of the first record with gates.
+  // Spectrum reads run meanwhile, so that many meet a lane's writes.
+  localparam int OVERLAP_ADC_FIRST = 24;
+  localparam int SWEEP_EDGES = 1024;
+  localparam int TRAFFIC_PASSES = 2;
+  localparam int BOUNDARY_CLEARANCE = 60;
+
+  // rst_n falls this many edges after the commit of the first record with
+  // gates: its transform, its first gates in the window and inverse, its
+  // first power writes, writes with results leaving, its last results, the
+  // edges around its trailer, and the next record's lanes
+  int traffic_fall [] = '{100, 1075, 1110, 1500, 2150, 2160, 2161, 2700};
+
+  // longer resets in the second pass
+  int traffic_clk_length [] = '{16, 16, 23, 40, 16, 97, 16, 31};
+  int traffic_hclk_length [] = '{8, 8, 11, 8, 21, 8, 13, 9};
+
+  int overlap_release = CLK_RESET_EDGES;
+
+  // lane boundary after clk edge after_edge, of a record accepted since
+  // the last release of rst_n
+  function automatic int boundary_after(input int after_edge);
+    int mark;
+    mark = OVERLAP_ADC_FIRST;
+    while (mark < overlap_release + 2 || mark + u_checker.frontend_latency + 1023 + u_checker.overlap_bin0 <= after_edge) begin
+      mark += SWEEP_EDGES;
+    end
+    return mark + u_checker.frontend_latency + 1023 + u_checker.overlap_bin0;
+  endfunction
+
+  task automatic load_overlap_tables(input string label);
+    logic [31:0] data;
+    logic [63:0] word;
+    bit          okay;
+    int          boundary_edge;
+    host_expect_okay(1'b1, ADDRESS_CONTROL, 32'(u_checker.overlap_shift), {label, ", CONTROL"}, data, okay);
+    for (int lane = 0; lane < lanes; lane++) begin
+      for (int index = 0; index < u_checker.reference_count[lane]; index++) begin
+        word = u_checker.reference_word[lane][index];
+        host_expect_okay(1'b1, 16'h1000 + 16'(128 * lane) + 16'(4 * int'(word[51:47])), {1'b1, 21'd0, word[9:0]},
+                         {label, ", GATE"}, data, okay);
+      end
+    end
+
+    // keep the commit check clear of a boundary, so that the boundary that
+    // takes the tables is known
+    boundary_edge = boundary_after(clk_edge);
+    if (boundary_edge - clk_edge < BOUNDARY_CLEARANCE) begin
+      wait (clk_edge >= boundary_edge + 2);
+    end
+    host_expect_okay(1'b1, 16'h000C, 32'((1 << lanes) - 1), {label, ", COMMIT"}, data, okay);
+    u_checker.expect_gates_from(boundary_after(clk_edge + 33));
+  endtask
+
+  // lone spectrum reads, lanes in turn, until hclk edge last_hclk
+  int spectrum_reads = 0;
+
+  task automatic spectrum_reads_until(input int last_hclk);
+    int          outcome;
+    logic [31:0] data;
+    logic [15:0] address;
+    while (hclk_edge < last_hclk) begin
+      spectrum_reads++;
+      address = 16'h8000 + 16'(16'h0800 * (spectrum_reads % lanes)) + 16'(4 * ((spectrum_reads * 37) % 512));
+      host_transfer(1'b0, address, '0, 3'b010, outcome, data);
+      if (outcome != OUTCOME_OKAY) begin
+        fail($sformatf("spectrum read 0x%04h away from resets got %s", address, outcome_name(outcome)));
+        return;
+      end
+      repeat (spectrum_reads % 3) begin
+        wait_hclk();
+      end
+    end
+  endtask
+
+  task automatic run_overlap_traffic();
+    int    scenario;
+    int    first_gates;
+    int    fall;
+    int    clk_length;
+    int    hclk_length;
+    int    release_clk;
+    int    release_hclk;
+    int    delta;
+    int    lead;
+    string label;
+    string letters;
+    string outcomes;
+
+    scenario = 0;
+    for (int pass = 0; pass < TRAFFIC_PASSES; pass++) begin
+      outcomes = "";
+      foreach (traffic_fall[step]) begin
+        label = $sformatf("traffic overlap %0d", scenario);
+        load_overlap_tables(label);
+        first_gates = u_checker.gates_from_boundary - u_checker.overlap_bin0;
+        fall = first_gates + traffic_fall[step] + pass;
+        clk_length = pass == 0 ? CLK_RESET_EDGES : traffic_clk_length[step];
+        hclk_length = pass == 0 ? HCLK_RESET_EDGES : traffic_hclk_length[step];
+        delta = OVERLAP_FIRST_DELTA + (3 * scenario + 5 * pass) % (OVERLAP_LAST_DELTA - OVERLAP_FIRST_DELTA + 1);
+        release_clk = fall + clk_length;
+        release_hclk = hclk_edge_after(release_clk - delta);
+        if (release_hclk - hclk_length <= hclk_edge + 2) begin
+          fail($sformatf("%s: hresetn would start at hclk edge %0d, already passed", label, release_hclk - hclk_length));
+          return;
+        end
+        clk_reset_first.push_back(fall);
+        clk_reset_end.push_back(release_clk);
+        hclk_reset_first.push_back(release_hclk - hclk_length);
+        hclk_reset_end.push_back(release_hclk);
+        lead = 1 + scenario % 8;
+        label = $sformatf("%s (rst_n for %0d edges from clk edge %0d, %0d after the commit of the first record with gates, hresetn for %0d to hclk edge %0d)",
+                          label, clk_length, fall, fall - first_gates, hclk_length, release_hclk);
+        spectrum_reads_until((hclk_edge_after(fall - 1) < release_hclk - hclk_length ? hclk_edge_after(fall - 1)
+                              : release_hclk - hclk_length) - lead - 16);
+        overlap_scenario(release_clk, release_hclk, (pass + step) & 1, (pass + step) % 3, lead, label, letters,
+                         clk_length, hclk_length);
+        overlap_release = release_clk;
+        outcomes = {outcomes, " ", letters};
+        scenario++;
+        if (host_hung) begin
+          return;
+        end
+      end
+      $display("NOTE traffic pass %0d, outcomes:%s", pass, outcomes);
+    end
+    $display("NOTE traffic passes: %0d spectrum reads", spectrum_reads);
   endtask
 
   // run control
@@ -1207,6 +1417,10 @@ module ofdr_tb;
     if (host_transfers > 0) begin
       $display("NOTE host: %0d transfers, %0d OKAY, %0d ERROR, %0d abandoned", host_transfers,
                host_okay, host_error, host_abandoned);
+    end
+    if (completion_checked > 0) begin
+      $display("NOTE %0d transfers held to their completion bound, least slack %0d hclk edges", completion_checked,
+               completion_slack_least);
     end
     total = errors + checker_errors + monitor_errors;
     if (total == 0) begin
@@ -1259,7 +1473,18 @@ module ofdr_tb;
       clk_reset_end.push_back(CLK_RESET_EDGES);
       hclk_reset_first.push_back(0);
       hclk_reset_end.push_back(HCLK_RESET_EDGES);
-      last_edge = 200000;
+      last_edge = 300000;
+      load_adc({case_dir, "/reset_overlap/sweep.hex"});
+      if (adc_lines.size() != SWEEP_EDGES) begin
+        fail($sformatf("reset_overlap/sweep.hex holds %0d lines, not %0d", adc_lines.size(), SWEEP_EDGES));
+      end else begin
+        repeat (OVERLAP_ADC_FIRST) begin
+          adc_lines.push_front('0);
+        end
+        while (adc_lines.size() < last_edge) begin
+          adc_lines.push_back(adc_lines[adc_lines.size() - SWEEP_EDGES]);
+        end
+      end
     end else begin
       load_adc({case_dir, "/", test_name, "/adc.hex"});
       load_resets({case_dir, "/", test_name, "/resets.txt"});
