@@ -118,7 +118,10 @@ grey band, so a plot of the fill sites was drawn as well. It shows a band
 along every die edge and one around every macro, widest between the two
 records and between the north memories, and nothing in the pin gap,
 where rows stand.
-The final netlist is the same file as that of release 2.1.
+The final netlist is the same file as that of release 2.1. The clock
+check, which reads the same DEF, gives the release layout's latest
+register at the slow corner with the fill bound, 2.733 ns, and so still
+fails its 2.7 ns limit there, as it does on release 2.1.
 
 Stage stamps
 ------------
