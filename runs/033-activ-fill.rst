@@ -143,7 +143,10 @@ Not run
   integrated layout.
 - The kit's whole main deck and its extra rules other than the filler
   rules.
-- The equivalence check: ``tools/write_netlist.tcl`` keeps the fill
+- The equivalence check. ``tools/write_netlist.tcl`` keeps the fill
   instances in its netlist (10,967 of them), so it needs to drop masters
   of type ``COVER`` as it drops the filler cells, and ``flow/views.tcl``
-  likewise.
+  likewise. A copy of the script with that test wrote none.
+- ``make views`` and ``make picture``, which read the final DEF without
+  the fill cell's LEF and would stop at the first fill instance. The
+  picture above was drawn with the LEF added by hand.
