@@ -220,7 +220,8 @@ demo-floorplan: | $(CHECK_WORK)
 	    { echo "demonstration: the check failed without naming $(FLOORPLAN_UNIT)"; exit 1; }; \
 	  echo "demonstration: failed as it should, $(CHECK_WORK)/demo_floorplan.log"
 
-# Metal density of the GDS per layer, against the kit's global and window limits
+# Activ, GatPoly and metal density of the GDS per layer, against the kit's
+# global and window limits
 check-fill-density: | $(CHECK_WORK)
 	@python3 scripts/fill_density.py $(CHECK_LAYOUT) > $(CHECK_WORK)/fill_density.log 2>&1; status=$$?; \
 	  cat $(CHECK_WORK)/fill_density.log; exit $$status
@@ -232,6 +233,11 @@ check-fill-density: | $(CHECK_WORK)
 FILL_EFFECT = $(CHECK_WORK)/fill_effect
 FILL_EFFECT_DEF = $(FINAL_DIR)/ofdr.def
 
+# The final DEF places the Activ fill cell, whose LEF the fill stage copies
+# beside it, so every check that reads that DEF needs it
+ACTIV_FILL_CELL_LEF = $(wildcard $(FINAL_DIR)/ofdr_activ_fill.lef)
+CHECK_LEFS += $(ACTIV_FILL_CELL_LEF)
+
 # Both extractions of the final DEF, kept while the DEF and the extraction
 # script are unchanged
 fill-parasitics: | $(CHECK_WORK)
@@ -241,7 +247,7 @@ fill-parasitics: | $(CHECK_WORK)
 	  echo "fill parasitics: $(FILL_EFFECT_DEF) unchanged, kept"; exit 0; fi; \
 	rm -f $(FILL_EFFECT)/stamp $(FILL_EFFECT)/*/ofdr_*.spef; \
 	for variant in plain ground; do \
-	  VIEWS_DIR=$(FILL_EFFECT)/$$variant DEF_IN=$(FILL_EFFECT_DEF) VIEW_LEFS="$(VIEW_LEFS)" RCX_RULES=$(VIEW_RULES) \
+	  VIEWS_DIR=$(FILL_EFFECT)/$$variant DEF_IN=$(FILL_EFFECT_DEF) VIEW_LEFS="$(VIEW_LEFS) $(ACTIV_FILL_CELL_LEF)" RCX_RULES=$(VIEW_RULES) \
 	    FILL_AS_GROUND=$$([ $$variant = ground ] && echo 1 || echo 0) \
 	    $(OPENROAD) -no_splash -no_init -threads 1 -exit flow/views_extract.tcl > $(FILL_EFFECT)/$$variant/extract.log 2>&1 & \
 	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
@@ -260,7 +266,7 @@ check-fill-effect: fill-parasitics | $(CHECK_WORK)
 	@python3 scripts/fill_effect.py $(FILL_EFFECT) > $(CHECK_WORK)/fill_effect.log 2>&1; status=$$?; \
 	  cat $(CHECK_WORK)/fill_effect.log; exit $$status
 
-# The layout before its metal fill, streamed by the fill stage
+# The layout before its metal and Activ fill, streamed by the fill stage
 demo-fill-density: | $(CHECK_WORK)
 	@python3 scripts/fill_density.py $(FLOW_WORK)/results/ihp-sg13g2/ofdr/fill/route.gds > $(CHECK_WORK)/demo_fill_density.log 2>&1; \
 	  status=$$?; cat $(CHECK_WORK)/demo_fill_density.log; (exit $$status); $(call expect_failure,$(CHECK_WORK)/demo_fill_density.log)
