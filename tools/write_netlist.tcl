@@ -1,9 +1,9 @@
-# Netlist of a layout for the equivalence checker, without fill, taps and diodes
+# Netlist of a layout for the equivalence checker, without fill, taps, diodes and Activ fill
 read_db $::env(ODB_IN)
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {[regexp {^sg13g2_(fill|decap|antenna)} [$master getName]]} {
+    if {[regexp {^sg13g2_(fill|decap|antenna)} [$master getName]] || [$master getType] eq "COVER"} {
       lappend physical [$master getName]
     }
   }
