@@ -8,7 +8,10 @@ PROOFS := \
   results_pending_compare \
   host_read_data \
   fft_stage_first_next \
-  spectrum_collision
+  spectrum_collision \
+  fft_stage6_clock_gate \
+  lane_pipeline_enable \
+  broadcast_valid
 
 # RTL files that each folder's patches change
 PATCHED_lane_twiddle_first_delay := ofdr_lane_twiddle.sv
@@ -17,6 +20,9 @@ PATCHED_results_pending_compare := ofdr_results.sv
 PATCHED_host_read_data := ofdr_host.sv ofdr_host_bus.sv
 PATCHED_fft_stage_first_next := ofdr_fft_stage.sv
 PATCHED_spectrum_collision := ofdr_lane_spectrum.sv
+PATCHED_fft_stage6_clock_gate := ofdr_clock_gate.sv
+PATCHED_lane_pipeline_enable := ofdr_lane.sv ofdr_lane_spectrum.sv
+PATCHED_broadcast_valid := ofdr_broadcast.sv ofdr_lane.sv
 
 # Tasks that must pass, tasks that must end in FAIL because the claim is
 # refuted, and fail tasks that show each miter catching a bad input
@@ -27,11 +33,19 @@ PASS_host_read_data := stale_ack lemma proof
 PASS_fft_stage_first_next := proof
 REFUTE_fft_stage_first_next := every_edge
 REFUTE_spectrum_collision := refute long_wait
+PASS_fft_stage6_clock_gate := proof
+REFUTE_fft_stage6_clock_gate := every_edge
+PASS_lane_pipeline_enable := proof
+REFUTE_lane_pipeline_enable := every_edge
+PASS_broadcast_valid := lemma proof
 FAIL_lane_twiddle_first_delay := fail short_reset
 FAIL_lane_centroid_dividing := fail
 FAIL_results_pending_compare := fail
 FAIL_host_read_data := fail
 FAIL_fft_stage_first_next := fail
+FAIL_fft_stage6_clock_gate := fail
+FAIL_lane_pipeline_enable := fail
+FAIL_broadcast_valid := lemma_fail fail
 
 # a false claim whose induction must stay undecided
 UNDECIDED_results_pending_compare := vacuity
@@ -72,10 +86,11 @@ define expect_fail
 endef
 
 # Every task of a folder runs, and the target fails at the end if any
-# task missed.
+# task missed. The proof files of the newer folders name the scratch copies
+# through PROOF_SOURCE.
 $(PROOFS):
 	$(call patched_sources,$@)
-	cd $@ && missed=""; \
+	cd $@ && export PROOF_SOURCE=$(BUILD)/$@; missed=""; \
 	for task in $(PASS_$@); do \
 	  sby -f -d $(BUILD)/$@/$$task proof.sby $$task || missed="$$missed $$task"; \
 	done; \
@@ -87,10 +102,10 @@ $(PROOFS):
 
 $(addsuffix -fail,$(PROOFS)):
 	$(call patched_sources,$(@:-fail=))
-	cd $(@:-fail=) && for task in $(FAIL_$(@:-fail=)); do \
+	cd $(@:-fail=) && export PROOF_SOURCE=$(BUILD)/$(@:-fail=); for task in $(FAIL_$(@:-fail=)); do \
 	  $(call expect_fail,$(@:-fail=),$$task); \
 	done
-	cd $(@:-fail=) && for task in $(UNDECIDED_$(@:-fail=)); do \
+	cd $(@:-fail=) && export PROOF_SOURCE=$(BUILD)/$(@:-fail=); for task in $(UNDECIDED_$(@:-fail=)); do \
 	  sby -f -d $(BUILD)/$(@:-fail=)/$$task proof.sby $$task; \
 	  status=$$?; \
 	  if [ $$status -ne 4 ]; then \

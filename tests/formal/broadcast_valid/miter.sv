@@ -1,0 +1,272 @@
+// Broadcast register and lane 0 against copies whose broadcast valid is
+// stuck at 1
+module miter (
+  input logic               clk,
+  input logic               reset_n,
+
+  input logic               in_valid,
+  input logic               in_first,
+  input logic [9:0]         in_index,
+  input logic signed [15:0] in_re,
+  input logic signed [15:0] in_im,
+  input logic [7:0]         in_sweep,
+  input logic               result_ready,
+
+  input logic               table_write,
+  input logic [4:0]         table_entry,
+  input logic               table_enable,
+  input logic [9:0]         table_start,
+  input logic               commit_request,
+  input logic               freeze,
+  input logic [4:0]         power_shift,
+  input logic               spectrum_read,
+  input logic [8:0]         spectrum_address
+);
+
+  // Both copies run in functional mode. With scan_en high every gate is
+  // open in both, so scan shift cannot tell them apart.
+  logic scan_en;
+
+  assign scan_en = 1'b0;
+
+  // copies
+  logic               original_valid;
+  logic               original_first;
+  logic [9:0]         original_index;
+  logic signed [15:0] original_re;
+  logic signed [15:0] original_im;
+  logic [7:0]         original_sweep;
+  logic               mutant_valid;
+  logic               mutant_first;
+  logic [9:0]         mutant_index;
+  logic signed [15:0] mutant_re;
+  logic signed [15:0] mutant_im;
+  logic [7:0]         mutant_sweep;
+  logic        original_result_valid;
+  logic [63:0] original_result_word;
+  logic        original_frozen_valid;
+  logic        original_frozen;
+  logic [7:0]  original_frozen_sweep;
+  logic [10:0] original_table_read_data;
+  logic        original_commit_busy;
+  logic        original_commit_pending;
+  logic [31:0] original_reject_mask;
+  logic        original_boundary_frozen;
+  logic [31:0] original_spectrum_data;
+  logic        original_spectrum_done;
+  logic        mutant_result_valid;
+  logic [63:0] mutant_result_word;
+  logic        mutant_frozen_valid;
+  logic        mutant_frozen;
+  logic [7:0]  mutant_frozen_sweep;
+  logic [10:0] mutant_table_read_data;
+  logic        mutant_commit_busy;
+  logic        mutant_commit_pending;
+  logic [31:0] mutant_reject_mask;
+  logic        mutant_boundary_frozen;
+  logic [31:0] mutant_spectrum_data;
+  logic        mutant_spectrum_done;
+
+  ofdr_broadcast original_broadcast (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .in_valid  (in_valid),
+    .in_first  (in_first),
+    .in_index  (in_index),
+    .in_re     (in_re),
+    .in_im     (in_im),
+    .in_sweep  (in_sweep),
+    .out_valid (original_valid),
+    .out_first (original_first),
+    .out_index (original_index),
+    .out_re    (original_re),
+    .out_im    (original_im),
+    .out_sweep (original_sweep)
+  );
+
+  ofdr_lane #(.LANE(0)) original (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .scan_en          (scan_en),
+    .bin_valid        (original_valid),
+    .bin_first        (original_first),
+    .bin_index        (original_index),
+    .bin_re           (original_re),
+    .bin_im           (original_im),
+    .bin_sweep        (original_sweep),
+    .result_valid     (original_result_valid),
+    .result_word      (original_result_word),
+    .result_ready     (result_ready),
+    .frozen_valid     (original_frozen_valid),
+    .frozen           (original_frozen),
+    .frozen_sweep     (original_frozen_sweep),
+    .table_write      (table_write),
+    .table_entry      (table_entry),
+    .table_enable     (table_enable),
+    .table_start      (table_start),
+    .table_read_data  (original_table_read_data),
+    .commit_request   (commit_request),
+    .commit_busy      (original_commit_busy),
+    .commit_pending   (original_commit_pending),
+    .reject_mask      (original_reject_mask),
+    .freeze           (freeze),
+    .power_shift      (power_shift),
+    .boundary_frozen  (original_boundary_frozen),
+    .spectrum_read    (spectrum_read),
+    .spectrum_address (spectrum_address),
+    .spectrum_data    (original_spectrum_data),
+    .spectrum_done    (original_spectrum_done)
+  );
+
+  ofdr_broadcast_mutant mutant_broadcast (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .in_valid  (in_valid),
+    .in_first  (in_first),
+    .in_index  (in_index),
+    .in_re     (in_re),
+    .in_im     (in_im),
+    .in_sweep  (in_sweep),
+    .out_valid (mutant_valid),
+    .out_first (mutant_first),
+    .out_index (mutant_index),
+    .out_re    (mutant_re),
+    .out_im    (mutant_im),
+    .out_sweep (mutant_sweep)
+  );
+
+  ofdr_lane #(.LANE(0)) mutant (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .scan_en          (scan_en),
+    .bin_valid        (mutant_valid),
+    .bin_first        (mutant_first),
+    .bin_index        (mutant_index),
+    .bin_re           (mutant_re),
+    .bin_im           (mutant_im),
+    .bin_sweep        (mutant_sweep),
+    .result_valid     (mutant_result_valid),
+    .result_word      (mutant_result_word),
+    .result_ready     (result_ready),
+    .frozen_valid     (mutant_frozen_valid),
+    .frozen           (mutant_frozen),
+    .frozen_sweep     (mutant_frozen_sweep),
+    .table_write      (table_write),
+    .table_entry      (table_entry),
+    .table_enable     (table_enable),
+    .table_start      (table_start),
+    .table_read_data  (mutant_table_read_data),
+    .commit_request   (commit_request),
+    .commit_busy      (mutant_commit_busy),
+    .commit_pending   (mutant_commit_pending),
+    .reject_mask      (mutant_reject_mask),
+    .freeze           (freeze),
+    .power_shift      (power_shift),
+    .boundary_frozen  (mutant_boundary_frozen),
+    .spectrum_read    (spectrum_read),
+    .spectrum_address (spectrum_address),
+    .spectrum_data    (mutant_spectrum_data),
+    .spectrum_done    (mutant_spectrum_done)
+  );
+
+  // input rules
+  logic reset_seen;
+
+  formal_reset_minimum #(.MINIMUM(16)) u_reset_rule (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .reset_seen (reset_seen)
+  );
+
+  always_comb begin
+    if (!reset_seen) begin
+      assume (!reset_n);
+    end
+  end
+
+  // The transform sends each record as bins 0 to 1,023 on consecutive
+  // edges and nothing in between, and its output register is reset.
+  logic [10:0] bins_left;
+
+  initial bins_left = '0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      bins_left <= '0;
+    end else if (in_valid) begin
+      bins_left <= in_first ? 11'd1023 : bins_left - 11'd1;
+    end
+  end
+
+  always_comb begin
+    if (!reset_n) begin
+      assume (!in_valid);
+      assume (!in_first);
+    end
+    if (in_first) begin
+      assume (in_valid);
+      assume (bins_left == '0);
+      assume (in_index == '0);
+    end
+    if (bins_left != '0) begin
+      assume (in_valid);
+      assume (in_index == 10'(11'd1024 - bins_left));
+    end
+    if (bins_left == '0 && !in_first) begin
+      assume (!in_valid);
+    end
+  end
+
+  // host rules: the bridge refuses GATE and COMMIT writes to a lane with a
+  // commit pending and serves nothing else while a check runs
+  always_comb begin
+    if (original_commit_busy || original_commit_pending) begin
+      assume (!table_write);
+    end
+    if (original_commit_pending) begin
+      assume (!commit_request);
+    end
+  end
+
+  // the claim of task lemma, which holds for a sequencer on any clock that
+  // runs at boundaries and for any bins, so in both copies
+  always_comb begin
+    if (original.u_sequencer.next_found) begin
+      assume (original.u_sequencer.next_start <= 10'd992);
+    end
+    if (mutant.u_sequencer.next_found) begin
+      assume (mutant.u_sequencer.next_start <= 10'd992);
+    end
+  end
+
+  // output compare
+  always_comb begin
+    assert (original_result_valid == mutant_result_valid);
+    assert (original_result_word == mutant_result_word);
+    assert (original_frozen_valid == mutant_frozen_valid);
+    assert (original_frozen == mutant_frozen);
+    assert (original_frozen_sweep == mutant_frozen_sweep);
+    assert (original_table_read_data == mutant_table_read_data);
+    assert (original_commit_busy == mutant_commit_busy);
+    assert (original_commit_pending == mutant_commit_pending);
+    assert (original_reject_mask == mutant_reject_mask);
+    assert (original_boundary_frozen == mutant_boundary_frozen);
+    assert (original_spectrum_done == mutant_spectrum_done);
+  end
+
+  // The memory is left out, and its pins are compared wherever the macro
+  // takes them.
+  always_comb begin
+    assert (original.write_enable == mutant.write_enable);
+    assert (original.read_enable == mutant.read_enable);
+    if (original.write_enable) begin
+      assert (original.write_address == mutant.write_address);
+      assert (original.write_data == mutant.write_data);
+      assert (original.write_mask == mutant.write_mask);
+    end
+    if (original.read_enable) begin
+      assert (original.read_address == mutant.read_address);
+    end
+  end
+
+endmodule

@@ -1,0 +1,28 @@
+// Stand-ins for the kit's clock gate and the spectrum memory wrapper
+
+// Kept as a black box, so that clock_enable.py finds every gate after the
+// design is flattened and turns it into a clock enable
+(* blackbox *)
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input  GATE,
+  input  CLK,
+  input  SCE
+);
+endmodule
+
+// The miters compare the memory's pins instead of its contents
+module ofdr_sram_2p512x32 (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [8:0]  write_address,
+  input  logic [31:0] write_data,
+  input  logic [31:0] write_mask,
+  input  logic        read_enable,
+  input  logic [8:0]  read_address,
+  output logic [31:0] read_data
+);
+
+  assign read_data = '0;
+
+endmodule
