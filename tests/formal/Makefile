@@ -35,9 +35,9 @@ REFUTE_fft_stage_first_next := every_edge
 REFUTE_spectrum_collision := refute long_wait
 PASS_fft_stage6_clock_gate := proof
 REFUTE_fft_stage6_clock_gate := every_edge
-PASS_lane_pipeline_enable := proof
+PASS_lane_pipeline_enable := control proof
 REFUTE_lane_pipeline_enable := every_edge
-PASS_broadcast_valid := lemma proof
+PASS_broadcast_valid := lemma control proof
 FAIL_lane_twiddle_first_delay := fail short_reset
 FAIL_lane_centroid_dividing := fail
 FAIL_results_pending_compare := fail

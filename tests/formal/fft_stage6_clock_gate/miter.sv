@@ -123,7 +123,7 @@ module miter (
       assume (!enable);
       assume (!in_first_next);
     end
-    if (in_first_next || hold != '0) begin
+    if (reset_n && (in_first_next || hold != '0)) begin
       assume (enable);
     end
   end

@@ -137,10 +137,25 @@ module miter (
     end
   end
 
+  // The lane's own rules, taken from its assertions, which the testbench
+  // checks in every run: at most four gates in flight, and a free queue
+  // word whenever a result arrives. The first follows from the commit
+  // check and the bin order, the second from the results unit's arbiter.
+  always_comb begin
+    if (original.hit && original.gates_in_flight == 3'd4) begin
+      assume (original.centroid_valid);
+    end
+    if (original.centroid_valid && original.queue_count == 2'd2) begin
+      assume (result_ready);
+    end
+  end
+
   // output compare
   always_comb begin
     assert (original_result_valid == mutant_result_valid);
+`ifndef CONTROL_ONLY
     assert (original_result_word == mutant_result_word);
+`endif
     assert (original_frozen_valid == mutant_frozen_valid);
     assert (original_frozen == mutant_frozen);
     assert (original_frozen_sweep == mutant_frozen_sweep);
@@ -160,6 +175,7 @@ module miter (
 `ifdef EVERY_EDGE
     assert (original.write_address == mutant.write_address);
 `endif
+`ifndef CONTROL_ONLY
     if (original.write_enable) begin
       assert (original.write_address == mutant.write_address);
       assert (original.write_data == mutant.write_data);
@@ -168,6 +184,7 @@ module miter (
     if (original.read_enable) begin
       assert (original.read_address == mutant.read_address);
     end
+`endif
   end
 
 endmodule
