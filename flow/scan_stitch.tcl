@@ -1,8 +1,12 @@
-# Scan chains stitched by location after the first global placement
+# Scan chains stitched by clock tree and location after the first global
+# placement
 #
 # Chain 15 takes the hclk flip-flops and chains 0 to 14 share the clk ones
-# evenly, so no chain mixes clocks and none needs a lockup latch. Each clk
-# chain is a run of a serpentine through the die, band by band.
+# evenly, so no chain mixes clocks and none needs a lockup latch. The clk
+# flip-flops are taken tree by tree, each tree in a serpentine through its
+# own area, band by band. Stitched by location alone, a chain stepped
+# between neighbouring gated trees and quadrant trees at every few flops,
+# and two thirds of the layout's hold buffers sat on those hops (run 035).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
@@ -39,9 +43,25 @@ proc clock_source {iterm} {
   return ""
 }
 
+# The tree that will clock a clk flip-flop: its clock gate, or for a
+# free-running one the quadrant whose buffer the trunk gives it
+set core [$block getCoreArea]
+set ::scan_middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set ::scan_middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+proc clock_tree {inst x y} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [expr {$y < $::scan_middle_y ? "south" : "north"}]_[expr {$x < $::scan_middle_x ? "west" : "east"}]
+}
+
 # Scan flip-flops by clock
 set clk_flops {}
 set hclk_flops {}
+set trees [dict create]
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
   set source [clock_source [$inst findITerm CLK]]
@@ -49,6 +69,7 @@ foreach inst [$block getInsts] {
   switch -- $source {
     clk {
       lappend clk_flops [list $inst $x $y]
+      dict lappend trees [clock_tree $inst $x $y] [list $inst $x $y]
     }
     hclk {
       lappend hclk_flops [list $inst $x $y]
@@ -140,7 +161,22 @@ proc stitch {chain flops} {
   $buffer setDoNotTouch 1
 }
 
-set ordered [serpentine $clk_flops]
+# Trees in the serpentine order of their centres, each tree's flip-flops
+# in a serpentine of their own
+set centres {}
+dict for {tree flops} $trees {
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    incr sum_x [lindex $flop 1]
+    incr sum_y [lindex $flop 2]
+  }
+  lappend centres [list $tree [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+}
+set ordered {}
+foreach tree [serpentine $centres] {
+  lappend ordered {*}[serpentine [dict get $trees $tree]]
+}
 set clk_chains [expr {$chains - 1}]
 set total [llength $ordered]
 set lengths {}
@@ -165,4 +201,4 @@ foreach inst [$block getInsts] {
 }
 
 global_connect
-puts "Scan chains: [llength $lengths], lengths [join $lengths { }], $removed tie cells removed"
+puts "Scan chains: [llength $lengths], lengths [join $lengths { }], [dict size $trees] clk trees, $removed tie cells removed"
