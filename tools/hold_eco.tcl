@@ -55,11 +55,12 @@ if {[worst max slow] < $setup_margin} {
 # latter (run 035). On paths to a reset pin or a gate enable below
 # RECOVERY_ECO_MARGIN each cell is made one size stronger, and a cell
 # already at its largest size gets a strong buffer after it.
-proc gated_paths {margin} {
+proc gated_paths {margin {kind gated}} {
   set found {}
   foreach path [find_timing_paths -path_delay max -corner slow -sort_by_slack -slack_max $margin \
       -group_path_count 5000 -endpoint_path_count 1] {
-    if {[regexp {/(RESET_B|GATE)$} [get_full_name [get_property $path endpoint]]]} {
+    set gated [regexp {/(RESET_B|GATE)$} [get_full_name [get_property $path endpoint]]]
+    if {$gated == ($kind eq "gated")} {
       lappend found $path
     }
   }
@@ -113,9 +114,37 @@ for {set round 0} {$round < 6} {incr round} {
     }
   }
 }
+# On register paths below the same margin only a cell at its largest size
+# that takes over 0.3 ns gets a strong buffer after it. Such a cell
+# lost most to the grounded fill (a one-size XNOR on four copies of a
+# CORDIC register, 0.25 ns of its 0.30 ns, run 035).
+set weak {}
+foreach path [gated_paths $::env(RECOVERY_ECO_MARGIN) register] {
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_property $pin direction] eq "output" && $previous ne ""} {
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {$arrival - $previous > 0.3 && [stronger_cell $cell] eq "" && ![dict exists $settled $name] &&
+          ![regexp {sdf|dfr|dll|lgcp|dly|tie|buf} [get_property $cell ref_name]]} {
+        dict set weak $name [get_full_name [get_nets -of_objects $pin]]
+      }
+    }
+    set previous $arrival
+  }
+}
+dict for {name net} $weak {
+  dict set settled $name 1
+  if {![catch {insert_buffer -net [get_nets $net] -buffer_cell sg13g2_buf_8 -buffer_name weak_drive -net_name weak_drive}]} {
+    incr buffered_count
+  }
+}
+
 set gated [lindex [gated_paths 100] 0]
-puts [format "Recovery ECO: %d cells made stronger, %d buffers after cells at their largest size, worst recovery or gating check slow %s ns" \
-  $stronger_count $buffered_count [expr {$gated eq "" ? "none" : [format %.4f [get_property $gated slack]]}]]
+puts [format "Recovery ECO: %d cells made stronger, %d buffers after cells at their largest size, worst recovery or gating check slow %s ns, worst setup slow %s ns" \
+  $stronger_count $buffered_count [expr {$gated eq "" ? "none" : [format %.4f [get_property $gated slack]]}] [worst max slow]]
 
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 set buffers [expr {[llength [$block getInsts]] - $before}]
