@@ -92,17 +92,14 @@ hold-eco:
 # included) and puts the boxes into the database, reading 5_3_fillcell.odb
 # and writing 5_route.odb. It runs again when its inputs change or when the
 # filler stage has copied an unfilled 5_route.odb over it.
-# Activ fill goes outside the rows and macros in the same stage, as fixed
-# instances of one generated fill cell, since the technology LEF has no
-# Activ layer for DEF fill. The cell's LEF and GDS join the final merge.
+# Activ fill goes outside the rows and macros in the same stage. The
+# technology LEF has no Activ layer, so the squares stay a list beside the
+# database and are drawn into the merged GDS by the gds step.
 METAL_FILL_DIR = $(FLOW_WORK)/results/ihp-sg13g2/ofdr/fill
 METAL_FILL_INPUTS = flow/metal_fill_context.tcl flow/metal_fill.py flow/metal_fill.tcl flow/metal_fill.json \
   flow/activ_fill.py flow/activ_fill.json flow/config.mk
 METAL_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
-ACTIV_FILL_LEF = $(METAL_FILL_DIR)/ofdr_activ_fill.lef
-ACTIV_FILL_GDS = $(METAL_FILL_DIR)/ofdr_activ_fill.gds
-FINAL_GDS_LEFS = $(SRAM_LEFS) $(ACTIV_FILL_LEF)
-FINAL_GDS_FILES = $(foreach macro,$(SRAM_MACROS),$(PDK_LIBS)/sg13g2_sram/gds/$(macro).gds) $(ACTIV_FILL_GDS)
+ACTIV_FILL_BOXES = $(METAL_FILL_DIR)/Activ.txt
 metal-fill:
 	@wanted=$$( (sha256sum $(RESULTS)/5_3_fillcell.odb $(METAL_FILL_INPUTS) | cut -d' ' -f1) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(STAMPS)/metal_fill ] && [ "$$(head -1 $(STAMPS)/metal_fill)" = "$$wanted" ] && \
@@ -123,15 +120,13 @@ metal-fill:
 	    --rules flow/metal_fill.json --layer $$layer --out $(METAL_FILL_DIR)/$$layer.txt > $(METAL_FILL_DIR)/$$layer.log 2>&1 & \
 	done; \
 	python3 flow/activ_fill.py --gds $(METAL_FILL_DIR)/route.gds --context $(METAL_FILL_DIR)/context.txt \
-	  --rules flow/activ_fill.json --out $(METAL_FILL_DIR)/Activ.txt --lef $(ACTIV_FILL_LEF) --cell-gds $(ACTIV_FILL_GDS) \
-	  > $(METAL_FILL_DIR)/Activ.log 2>&1 & \
+	  --rules flow/activ_fill.json --out $(ACTIV_FILL_BOXES) > $(METAL_FILL_DIR)/Activ.log 2>&1 & \
 	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
 	cat $(foreach layer,$(METAL_FILL_LAYERS) Activ,$(METAL_FILL_DIR)/$(layer).log); [ $$failed = 0 ] || exit 1; \
 	ODB_IN=$(RESULTS)/5_3_fillcell.odb ODB_OUT=$(RESULTS)/5_route.odb \
 	  FILL_BOXES="$(foreach layer,$(METAL_FILL_LAYERS),$(METAL_FILL_DIR)/$(layer).txt)" \
-	  ACTIV_FILL_LEF=$(ACTIV_FILL_LEF) ACTIV_FILL_SITES=$(METAL_FILL_DIR)/Activ.txt \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/metal_fill.tcl > $(FLOW_WORK)/metal_fill.log 2>&1 && \
-	grep '^Metal fill\|^Activ fill' $(FLOW_WORK)/metal_fill.log && \
+	grep '^Metal fill' $(FLOW_WORK)/metal_fill.log && \
 	(echo $$wanted; sha256sum $(RESULTS)/5_route.odb | cut -d' ' -f1) > $(STAMPS)/metal_fill
 
 final: route
@@ -140,12 +135,11 @@ final: route
 	mkdir -p $(FINAL_DIR)
 	cp $(RESULTS)/6_final.def $(FINAL_DIR)/ofdr.def
 	cp $(RESULTS)/6_final.v $(FINAL_DIR)/ofdr.v
-	cp $(ACTIV_FILL_LEF) $(ACTIV_FILL_GDS) $(FINAL_DIR)/
 
 gds: final
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-	  WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
-	  ADDITIONAL_LEFS="$(FINAL_GDS_LEFS)" ADDITIONAL_GDS="$(FINAL_GDS_FILES)" do-gds
+	  WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) do-gds
+	python3 flow/activ_fill_gds.py --gds $(RESULTS)/6_final.gds --boxes $(ACTIV_FILL_BOXES) --rules flow/activ_fill.json
 	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/ofdr.gds
 
 # Routed layout against the CI rules

@@ -1,8 +1,6 @@
 # Hand-off views of the routed block
 
 VIEW_LEFS = $(TECH_LEF_FLOW) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
-# The final DEF holds the Activ fill cells, which the routed stages do not
-VIEW_FINAL_LEFS = $(VIEW_LEFS) $(FINAL_DIR)/ofdr_activ_fill.lef
 VIEW_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 VIEW_LIBS_slow = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
 VIEW_LIBS_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS)
@@ -28,7 +26,7 @@ views: gds
 views-write:
 	mkdir -p $(VIEWS_DIR)/model
 	cp $(FINAL_DIR)/ofdr.gds $(VIEWS_DIR)/ofdr.gds
-	VIEWS_DIR=$(VIEWS_DIR) DEF_IN=$(FINAL_DIR)/ofdr.def VIEW_LEFS="$(VIEW_FINAL_LEFS)" RCX_RULES=$(VIEW_RULES) \
+	VIEWS_DIR=$(VIEWS_DIR) DEF_IN=$(FINAL_DIR)/ofdr.def VIEW_LEFS="$(VIEW_LEFS)" RCX_RULES=$(VIEW_RULES) \
 	  $(OPENROAD) -no_splash -no_init -threads $(VIEW_THREADS) -exit flow/views_extract.tcl 2>&1 | tee $(VIEWS_DIR)/extract.log
 	VIEW_CORNER=slow VIEW_LIBS="$(VIEW_LIBS_slow)" $(VIEW_ENV) $(VIEW_LAYOUT_TOOL) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/slow.log
 	python3 flow/views_obstruct.py $(VIEWS_DIR)/ofdr.lef
