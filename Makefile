@@ -40,7 +40,7 @@ test:
 
 # Layout picture for the README, without the supply grid
 picture: gds
-	DEF_IN=$(FINAL_DIR)/ofdr.def IMAGE=doc/layout.png IMAGE_WIDTH=480 LEF_FILES="$(TECH_LEF_FLOW) $(STDCELL_LEF) $(SRAM_LEFS) $(FINAL_DIR)/ofdr_activ_fill.lef" \
+	DEF_IN=$(FINAL_DIR)/ofdr.def IMAGE=doc/layout.png IMAGE_WIDTH=480 LEF_FILES="$(TECH_LEF_FLOW) $(STDCELL_LEF) $(SRAM_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl
 
 # Sign-off of the whole block from a clean checkout, then the project's own checks

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Activ fill of the routed block outside its rows and macros, as sites of one fill cell."""
+"""Activ fill of the routed block outside its rows and macros, as a list of squares."""
 import argparse
 import json
 import sys
@@ -27,12 +27,6 @@ def shapes_near(layout, top, layer, near, depth=0):
     return db.Region(shapes)
 
 
-def write_lef(path, cell, size):
-    with open(path, "w") as lef:
-        lef.write('VERSION 5.8 ;\nBUSBITCHARS "[]" ;\nDIVIDERCHAR "/" ;\n\n')
-        lef.write(f"MACRO {cell}\n  CLASS COVER ;\n  FOREIGN {cell} 0 0 ;\n  ORIGIN 0 0 ;\n")
-        lef.write(f"  SIZE {size:.3f} BY {size:.3f} ;\n  SYMMETRY X Y ;\nEND {cell}\n\nEND LIBRARY\n")
-
 
 def main():
     parser = argparse.ArgumentParser()
@@ -41,8 +35,6 @@ def main():
     parser.add_argument("--context", required=True)
     parser.add_argument("--rules", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--lef", required=True)
-    parser.add_argument("--cell-gds", required=True)
     args = parser.parse_args()
 
     rules = json.load(open(args.rules))
@@ -129,13 +121,6 @@ def main():
         for polygon in kept.each():
             fill = polygon.bbox()
             out.write(f"{fill.left} {fill.bottom}\n")
-
-    write_lef(args.lef, rules["cell"], rules["size"])
-    library = db.Layout()
-    library.dbu = layout.dbu
-    master = library.create_cell(rules["cell"])
-    master.shapes(library.layer(*rules["fill_layer"])).insert(box)
-    library.write(args.cell_gds)
 
     area = kept.count() * rules["size"] ** 2
     die_area = die.area() * layout.dbu ** 2

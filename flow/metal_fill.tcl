@@ -33,31 +33,4 @@ foreach name [lsort [dict keys $counts]] {
   puts [format "Metal fill %-9s %8d boxes %10.0f um2 (%.1f%% of the die)" $name [dict get $counts $name] \
     [dict get $areas $name] [expr {100.0 * [dict get $areas $name] / $die_area}]]
 }
-# Activ fill cells, fixed where the fill script found room
-read_lef $::env(ACTIV_FILL_LEF)
-set lef [open $::env(ACTIV_FILL_LEF)]
-regexp -line {^MACRO (\S+)} [read $lef] -> cell
-close $lef
-set master [[ord::get_db] findMaster $cell]
-if {$master eq "NULL"} {
-  error "no master $cell in $::env(ACTIV_FILL_LEF)"
-}
-set sites [open $::env(ACTIV_FILL_SITES)]
-set count 0
-while {[gets $sites line] >= 0} {
-  lassign $line x y
-  set inst [odb::dbInst_create $block $master activ_fill_$count]
-  $inst setOrient R0
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
-  set box [$inst getBBox]
-  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
-    error "Activ fill cell at $x $y outside the die"
-  }
-  incr count
-}
-close $sites
-set area [expr {$count * double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-puts [format "Activ fill %8d cells %10.0f um2 (%.2f%% of the die)" $count $area [expr {100.0 * $area / $die_area}]]
-
 write_db $::env(ODB_OUT)

@@ -34,7 +34,7 @@ if {$corner eq "slow"} {
   set physical {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
-      if {[regexp {^sg13g2_(fill|decap)} [$master getName]] || [$master getType] eq "COVER"} {
+      if {[regexp {^sg13g2_(fill|decap)} [$master getName]]} {
         lappend physical [$master getName]
       }
     }

@@ -233,11 +233,6 @@ check-fill-density: | $(CHECK_WORK)
 FILL_EFFECT = $(CHECK_WORK)/fill_effect
 FILL_EFFECT_DEF = $(FINAL_DIR)/ofdr.def
 
-# The final DEF places the Activ fill cell, whose LEF the fill stage copies
-# beside it, so every check that reads that DEF needs it
-ACTIV_FILL_CELL_LEF = $(wildcard $(FINAL_DIR)/ofdr_activ_fill.lef)
-CHECK_LEFS += $(ACTIV_FILL_CELL_LEF)
-
 # Both extractions of the final DEF, kept while the DEF and the extraction
 # script are unchanged
 fill-parasitics: | $(CHECK_WORK)
@@ -247,7 +242,7 @@ fill-parasitics: | $(CHECK_WORK)
 	  echo "fill parasitics: $(FILL_EFFECT_DEF) unchanged, kept"; exit 0; fi; \
 	rm -f $(FILL_EFFECT)/stamp $(FILL_EFFECT)/*/ofdr_*.spef; \
 	for variant in plain ground; do \
-	  VIEWS_DIR=$(FILL_EFFECT)/$$variant DEF_IN=$(FILL_EFFECT_DEF) VIEW_LEFS="$(VIEW_LEFS) $(ACTIV_FILL_CELL_LEF)" RCX_RULES=$(VIEW_RULES) \
+	  VIEWS_DIR=$(FILL_EFFECT)/$$variant DEF_IN=$(FILL_EFFECT_DEF) VIEW_LEFS="$(VIEW_LEFS)" RCX_RULES=$(VIEW_RULES) \
 	    FILL_AS_GROUND=$$([ $$variant = ground ] && echo 1 || echo 0) \
 	    $(OPENROAD) -no_splash -no_init -threads 1 -exit flow/views_extract.tcl > $(FILL_EFFECT)/$$variant/extract.log 2>&1 & \
 	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \

@@ -24,13 +24,6 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# The Activ fill: one 5 um square on Activ's filler datatype, no pins,
-# placed by the fill stage in the die ring and the macro halos
-[[macro]]
-name = "ofdr_activ_fill"
-lef = "build/flow/final/ofdr_activ_fill.lef"
-gds = "build/flow/final/ofdr_activ_fill.gds"
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
