@@ -112,12 +112,17 @@ The hand-off constraints carry the slow and fast arrivals as figures.
 Sign-off found every port register within 0.170 ns (clk) and 0.002 ns
 (hclk) of its clock's mean at the slow corner.
 
-Metal fill
-----------
+Fill
+----
 
-The block is filled on Metal1 to TopMetal1 inside its outline, and leaves
-TopMetal2 empty. The chip's fill must keep out of the block's outline on
-Metal1 to TopMetal1, and may fill TopMetal2 over it. The fill boxes are
+The block is filled on Activ and on Metal1 to TopMetal1 inside its
+outline, and leaves TopMetal2 empty. It needs no GatPoly fill. The chip's
+fill, Activ and GatPoly included, must keep out of the block's outline on
+every layer that the block fills, and may fill TopMetal2 over it. The
+Activ fill is 5 um squares on 1/22 in the block's edge ring and macro
+halos, drawn in the top cell of the block's GDS. The DEF does not hold
+them, so a chip flow that streams the block from its DEF must take the
+block's own GDS instead. The fill boxes are
 floating, 1 to 5 um on Metal1 to Metal5 and 5 to 10 um on TopMetal1, on
 datatype 22, and stay 0.5 um (TopMetal1 3 um) inside the die edge. The
 block alone then meets the kit's density rules on those layers (run 032):
@@ -187,7 +192,10 @@ Scan
 ----
 
 The layout flow replaces every flip-flop outside the synchronizers' first
-stages with its scan twin and stitches 16 chains by location. Chains 0 to
+stages with its scan twin and stitches 16 chains. The clk flip-flops are
+grouped by the clock gate or the quadrant buffer that will clock them and
+taken group by group, each group in a serpentine through its own area, so
+a chain changes clock tree only where one group ends. Chains 0 to
 14 are clocked by clk and hold 1,758 to 2,051 flip-flops each, with the
 fanout clones of the clock stage threaded in, 28,327 in all (run 031).
 Chain 15 holds the 88 flip-flops on hclk. Every chain shifts on the rising

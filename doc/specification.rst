@@ -224,9 +224,15 @@ MX) with its pin edge facing the logic.
 The broadcast runs from the north-east to the lanes, and the results back
 east. These runs are about 3 mm long, so each has a register stage half
 way. The clock enters in the south gap, and a trunk on Metal4 and Metal5
-reaches the four quadrants before the tree builder takes over. Insertion
-must stay at or below 2.7 ns at the slow corner, and the port registers
-within 0.3 ns of their mean arrival at every corner.
+reaches the four quadrants before the tree builder takes over. The eight
+SRAMs hang on two memory arms of their own beside the trunk's centre, so
+that the register arms drive only the quadrant taps. Every ``clk``
+register's clock must arrive within 2.7 ns at the slow corner, the latest
+register and not only the mean, both on the parasitics that sign-off
+extracts and with the fill taken as grounded metal. The cap balances the
+block's clock with the port registers of the ADC macro and the DMA, and a
+chip team reads an insertion cap as the latest sink's arrival. The port
+registers must be within 0.3 ns of their mean arrival at every corner.
 
 At K = 3 synthesis gives 163,575 cells (run 023). With every flip-flop
 counted as its scan twin and every tie cell split, the cells take
@@ -251,10 +257,26 @@ The three spectrum memories stand side by side on the south edge. Lanes
 the result pins on the east edge. Each lane's logic is placed above its
 memory. During global placement each lane is fenced into its part of a
 band 1,260 um high over the memories, and the 250 um strip at the band's
-east end is fenced for the results unit alone. The fences are removed
-before legalization, and each clock gate is then moved to the centre of
-the registers that it clocks, so that no gated tree starts far from its
-sinks.
+east end is fenced for the results unit alone. Lane 1 reaches 100 um past
+the pin gap above the host bridge's corner, and lane 2's fence starts
+there, while beside the memories it starts at the gap. The fences are
+removed before legalization, and each clock gate is then moved to the
+centre of the registers that it clocks, so that no gated tree starts far
+from its sinks.
+
+The floorplan check holds every unit to a region taken from the placed
+macros. The front end stays above the lanes' band in the north-west, as
+far east as ``u_delay256``. The buffer stays on the records island, its
+pin faces and the channel under record 1. The transform, each of its
+stages and twiddle multipliers stay above the band east of the island,
+along the delay row and along the records' pin faces, and each delay
+memory's own cells stay along the delay row. Each lane stays in the band
+over its memory, reaching halfway over each neighbour's, the results unit
+stays in the 250 um east strip, and the host bridge stays in the pin gap.
+The depth of a pin face is the channel between the band and record 1
+(about 80 um). A unit fails when more than 5% of its cells lie outside
+its region. The flow's repair and port buffers belong to no unit and are
+not judged (run 034).
 
 The grid uses Metal1 rails, Metal5 straps across the macros' Metal4
 supply pins, and TopMetal1 straps that carry the block's supply pins.
@@ -290,8 +312,8 @@ that row away instead, the first fix tried, also fed every rail, but the
 placement then moved and global routing overflowed by 6 tracks at record
 1's south-east corner (run 031).
 
-Metal fill
-----------
+Fill
+----
 
 The kit's density rules ask for 35 to 60% of each of Metal1 to Metal5
 over the whole layout, 25 to 75% in every 800 x 800 um window, and 25 to
@@ -381,6 +403,57 @@ and the mean clock insertion rises by 0.072 ns to 2.522 ns (run 031). The
 hold ECO therefore resizes cells for setup to 0.15 ns on the unfilled
 extraction that sign-off reads, more than the largest such loss measured
 (0.14 ns), and the insertion keeps 0.18 ns below its 2.7 ns limit.
+
+Without Activ fill the block had 34.93% of Activ (the kit's density deck
+read 34.94%, run 030), just under the kit's 35% (AFil.g). The block
+therefore fills Activ as well, and the fill check asks for at least
+35.5%, so that a small change of the layout cannot fail the rule. Activ
+fill can only go where no cell row and no macro stands: the 20 um ring
+between the core and the die edge, and the 20 um halo around each SRAM.
+Each fill shape is a 5 x 5 um square on the kit's Activ filler layer
+(1/22), the largest that the kit allows, so the fill needs few shapes.
+
+=================== ============================= ============================
+Rule                Kit's value                   Activ fill
+=================== ============================= ============================
+width (AFil.a,      1 to 5 um                     5 x 5 um squares
+AFil.a1)
+space (AFil.b)      0.42 um                       0.43 um, 5.43 um pitch
+space to Activ      0.42 um                       0.43 um
+(AFil.c1)
+space to GatPoly    1.1 um                        1.11 um
+and Cont (AFil.c)
+space to NWell      1.0 um, never inside          1.01 um, never inside
+(AFil.d)
+space to TRANS      1.0 um                        no TRANS in the block
+(AFil.e)
+PWell:block         1.5 um, never inside          1.51 um, never inside
+(AFil.i, AFil.j)
+=================== ============================= ============================
+
+The kit has no Activ filler rule for the implants. Fill under pSD would
+be doped, so the fill keeps 1.11 um (the GatPoly fill's GFil.d value)
+from pSD, nSD, nSD:block, SalBlock and ThickGateOx. It keeps 1.51 um, the
+largest Activ filler space, from every cell outline, every macro outline
+and the die edge, which covers any front-end shape inside a cell or
+macro. As with the metal, the 10 nm on each space allows the snap to the
+5 nm grid, and both squares of a pair closer than 0.42 um are dropped.
+The block needs no GatPoly fill (20.73% against GFil.g's 15%, and the
+kit has no GatPoly window rule), so GatPoly fill never meets Activ fill.
+
+The flow's technology LEF has no Activ layer, so neither the database
+nor the DEF can hold Activ fill, and the router's DEF reader stops on
+fill of an unknown layer. The fill stage keeps the squares as a list
+beside the database (``flow/activ_fill.py``), and the GDS step draws
+them on 1/22 into the block's top cell after the merge
+(``flow/activ_fill_gds.py``). The fill was first placed as fixed
+instances of a generated cell holding one square, which kept database,
+DEF and GDS in agreement, but sign-off's layout-versus-schematic run
+stopped on that cell, because its extraction keeps no filler shape and
+writes nothing for the emptied cell (run 035). The fill stage fails if a
+square breaks a rule. On the release 2.1 layout (run 033) the fill had
+10,967 squares, 274,175 um2 (3.95% of the die), and took Activ from
+34.93% to 38.88%, with every 800 um window between 36.1% and 41.2%.
 
 Sizing
 ------

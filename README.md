@@ -11,9 +11,10 @@ grating and a trailer per sweep leave on the result stream, exactly 2,160
 cycles after the sweep's record commits. Firmware loads gate tables and
 reads spectra over AHB-Lite. The block has the specified three lanes
 (`LANES` = 3) and eight SRAM macros; the specification's Sizing section
-gives the measured size. The block carries its own metal fill on Metal1
-to TopMetal1, so the chip's fill must keep out of its outline on those
-layers; TopMetal2 is left to the chip (integration notes, Metal fill).
+gives the measured size. The block carries its own fill on Activ and on
+Metal1 to TopMetal1, so the chip's fill, Activ and GatPoly included, must
+keep out of its outline on those layers; TopMetal2 is left to the chip
+(integration notes, Fill).
 
 ![routed layout](doc/layout.png)
 
