@@ -172,15 +172,30 @@ Setup with the fill bound
 -------------------------
 
 With the chains by tree the worst path with the fill bound was a
-register path in the front end's CORDIC, +0.048 ns against +0.207 ns
-without the fill: a one-drive XNOR at its end drives 0.04 pF at 0.54 ns
-of slew. The ECO's setup step resized only paths under 0.15 ns, so it
-was left. ``SETUP_ECO_MARGIN`` is now 0.3 ns, above the largest loss to
-the fill bound seen on a register path (0.16 ns).
+register path in the front end's CORDIC, +0.048 ns against +0.301 ns
+without the fill: a one-size XNOR at its end drives four copies of its
+register, 0.04 pF at 0.54 ns of slew, and lost 0.25 ns. Raising the
+ECO's setup margin from 0.15 to 0.3 ns resized other cells and left this
+one, since the kit has no larger XNOR. The ECO now also puts an
+eight-drive buffer after a cell of the largest size that takes over
+0.3 ns on a register path below ``RECOVERY_ECO_MARGIN``; it found 12.
 
-Not checked here: sign-off beyond slack, the layout's DRC and LVS, and
-other placements. Fill keep-out from clock wires on the layers next to
-them was not needed and was not tried.
+.. code-block:: text
+
+   Setup ECO: worst setup slow 0.2918 ns after resizing
+   Recovery ECO: 0 cells made stronger, 12 buffers after cells at their largest size, worst recovery or gating check slow 0.9918 ns, worst setup slow 0.2918 ns
+   Hold ECO: 203 hold buffers added
+
+=============================== ============ ============ ============
+Slow corner, func               Chains by    ECO setup    Weak cells
+                                tree         margin 0.3   buffered
+=============================== ============ ============ ============
+setup, no fill                  +0.207       +0.292       +0.292
+setup, fill bound               +0.048       +0.048       +0.210
+hold (fast), no fill            +0.085       +0.085       +0.085
+latest register, no fill        2.424 ns     2.424 ns     2.424 ns
+latest register, fill bound     2.474 ns     2.474 ns     2.474 ns
+=============================== ============ ============ ============
 
 Activ fill in the GDS only
 --------------------------
