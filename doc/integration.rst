@@ -6,8 +6,8 @@ and ADC macro to the west and the controller and DMA to the east, with the
 fabric's AHB-Lite and the test, clock and reset pins in a gap on the south
 edge. The die is 3,115.36 x 2,228.62 um. Signals use Metal2 to Metal5
 inside, the supplies come up on TopMetal1, and TopMetal2 is left to the
-chip. Figures below come from the layout of release 2.1 (three lanes,
-see the release note) and its sign-off (run 032) unless a run is named.
+chip. Figures below come from the layout of release 2.2 (three lanes,
+see the release note) and its sign-off (run 037) unless a run is named.
 
 Views
 -----
@@ -38,12 +38,10 @@ session that loads only its corner.
 At the top level, propagate the clocks and put no derate of your own on
 the ofdr instance: the views already carry the 5% early and late derates.
 With an ideal clock the clock-to-output arcs lose the block's insertion
-delay. On the release 2.0 layout the hand-off netlist, SPEF and SDC in a
-fresh timer matched sign-off's port slacks within 0.6 ps in both modes
+delay. On the release 2.2 layout the hand-off netlist, SPEF and SDC in a
+fresh timer matched sign-off's port slacks within 0.9 ps in both modes
 at slow and fast, and each Liberty view's port arcs matched flat timing
-of the block within 8.0 ps (run 027). These two comparisons were not
-repeated on the release 2.1 layout; its views were rebuilt by the same
-scripts and sign-off holds each to its rebuild (run 032).
+of the block within 6.9 ps (run 037).
 
 Pins
 ----
@@ -95,22 +93,25 @@ Clock arrival
 
 The ADC macro's and the DMA's port registers should be balanced against
 the block's mean clock arrival. Arrivals are in ns from the clock pin:
-the mean over all of a clock's registers from sign-off (run 032), and the
+the mean over all of a clock's registers from sign-off (run 037), and the
 range over the port registers of each interface from the project's clock
-check on the same layout (run 031), with the 5% derates.
+check on the same layout, on parasitics extracted as sign-off extracts
+them and without the variation derate, as sign-off reports insertion.
 
 ======== ============ ======================= ========================== ============ =====================
 Corner   clk, mean    clk, ADC input          clk, result output         hclk, mean   hclk, AHB port
                       registers               registers                               registers
 ======== ============ ======================= ========================== ============ =====================
-slow     2.449        2.431 to 2.446              2.531 to 2.546                 0.385        0.398 to 0.400
-typical  1.600        1.580 to 1.587               1.617 to 1.625                  0.247        0.258 to 0.259
-fast     1.110        1.087 to 1.093              1.092 to 1.100                 0.166        0.172 to 0.173
+slow     2.266        2.248 to 2.258          2.309 to 2.383             0.342        0.339 to 0.345
+typical  1.487        1.472 to 1.481          1.499 to 1.557             0.217        0.215 to 0.219
+fast     1.038        1.025 to 1.032          1.046 to 1.087             0.146        0.145 to 0.148
 ======== ============ ======================= ========================== ============ =====================
 
 The hand-off constraints carry the slow and fast arrivals as figures.
-Sign-off found every port register within 0.170 ns (clk) and 0.002 ns
-(hclk) of its clock's mean at the slow corner.
+Sign-off found every port register within 0.153 ns (clk) and 0.003 ns
+(hclk) of its clock's mean at the slow corner. The latest ``clk``
+register's clock arrives at 2.424 ns at slow, and at 2.474 ns with the
+fill taken as grounded metal.
 
 Fill
 ----
@@ -125,17 +126,20 @@ them, so a chip flow that streams the block from its DEF must take the
 block's own GDS instead. The fill boxes are
 floating, 1 to 5 um on Metal1 to Metal5 and 5 to 10 um on TopMetal1, on
 datatype 22, and stay 0.5 um (TopMetal1 3 um) inside the die edge. The
-block alone then meets the kit's density rules on those layers (run 032):
+block alone then meets the kit's density rules on those layers (runs 036
+and 037):
 
 =========== ============ =================
 Layer       Over the die 800 um windows
 =========== ============ =================
-Metal1      47.3%        44.9 to 51.6%
-Metal2      38.2%        32.2 to 47.2%
-Metal3      38.7%        32.3 to 47.9%
-Metal4      46.1%        38.1 to 51.2%
-Metal5      52.3%        41.3 to 58.3%
-TopMetal1   44.1%        43.0 to 46.4%
+Activ       39.0%        36.3 to 41.3%
+GatPoly     20.8%        17.0 to 24.0%
+Metal1      47.3%        44.9 to 50.9%
+Metal2      38.3%        32.1 to 46.3%
+Metal3      38.6%        31.6 to 47.0%
+Metal4      45.9%        38.5 to 51.2%
+Metal5      52.1%        39.6 to 58.1%
+TopMetal1   44.0%        42.9 to 46.1%
 TopMetal2   0%           left to the chip
 =========== ============ =================
 
@@ -164,10 +168,10 @@ whole layer to the chip. The chip's stripes over the block must keep the
 kit's rule TM2.bR: two TopMetal2 lines at least 5.0 um apart where one is
 wider than 5.0 um and they run side by side for more than 50 um.
 
-The block draws 352 mW at 130 MHz on the workload at the typical corner,
-65 mW of it in the clock network and 43 mW in the SRAMs (run 032). Its
-own static IR drop, with ideal supplies on every strap, is 0.11%
-(1.30 mV) on VDD and 0.10% (1.18 mV) on VSS (run 032). The budget is 3%
+The block draws 365 mW at 130 MHz on the workload at the typical corner,
+78 mW of it in the clock network and 43 mW in the SRAMs (run 037). Its
+own static IR drop, with ideal supplies on every strap, is 0.10%
+(1.23 mV) on VDD and 0.09% (1.06 mV) on VSS (run 037). The budget is 3%
 per rail inside the block, so the chip's grid and package get the rest
 of the total drop budget.
 
@@ -196,8 +200,8 @@ stages with its scan twin and stitches 16 chains. The clk flip-flops are
 grouped by the clock gate or the quadrant buffer that will clock them and
 taken group by group, each group in a serpentine through its own area, so
 a chain changes clock tree only where one group ends. Chains 0 to
-14 are clocked by clk and hold 1,758 to 2,051 flip-flops each, with the
-fanout clones of the clock stage threaded in, 28,327 in all (run 031).
+14 are clocked by clk and hold 1,749 to 1,974 flip-flops each, with the
+fanout clones of the clock stage threaded in, 28,327 in all (run 037).
 Chain 15 holds the 88 flip-flops on hclk. Every chain shifts on the rising
 edge of its own clock at 25 MHz (40 ns) with ``scan_en`` and ``scan_mode``
 both high. ``scan_en`` also opens every clock gate, and ``scan_mode``

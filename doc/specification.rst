@@ -380,29 +380,36 @@ floating fill adds, and times both modes at the slow and fast corners
 against the unfilled extraction. The same fill boxes are in the routed
 database, the DEF (``FILLS``) and the GDS (datatype 22).
 
-On the release 2.1 layout (runs 031 and 032) the fill has 1,435,566
-boxes, and the GDS holds the following share of each layer, counting drawn metal and
-fill, over the die and over every 800 um window stepped by 400 um:
+On the release 2.2 layout (run 037) the metal fill has 1,441,028 boxes
+and the Activ fill 10,967 squares, and the GDS holds the following share
+of each layer, counting drawn shapes and fill, over the die and over every
+800 um window stepped by 400 um:
 
 =========== ======= ======= =================== ============================
 Layer       Drawn   With    Windows             Kit's limits
             only    fill
 =========== ======= ======= =================== ============================
-Metal1      29.3%   47.3%   44.9 to 51.6%       35 to 60%, windows 25 to 75%
-Metal2      13.2%   38.2%   32.2 to 47.2%       35 to 60%, windows 25 to 75%
-Metal3      15.8%   38.7%   32.3 to 47.9%       35 to 60%, windows 25 to 75%
-Metal4      13.4%   46.1%   38.1 to 51.2%       35 to 60%, windows 25 to 75%
-Metal5       9.7%   52.3%   41.3 to 58.3%       35 to 60%, windows 25 to 75%
-TopMetal1   15.5%   44.1%   43.0 to 46.4%       25 to 70%
+Activ       35.0%   39.0%   36.3 to 41.3%       35 to 55%, windows 25 to 65%
+GatPoly     20.8%   20.8%   17.0 to 24.0%       at least 15%
+Metal1      29.4%   47.3%   44.9 to 50.9%       35 to 60%, windows 25 to 75%
+Metal2      13.2%   38.3%   32.1 to 46.3%       35 to 60%, windows 25 to 75%
+Metal3      15.7%   38.6%   31.6 to 47.0%       35 to 60%, windows 25 to 75%
+Metal4      13.4%   45.9%   38.5 to 51.2%       35 to 60%, windows 25 to 75%
+Metal5       9.8%   52.1%   39.6 to 58.1%       35 to 60%, windows 25 to 75%
+TopMetal1   15.5%   44.0%   42.9 to 46.1%       25 to 70%
 TopMetal2    0.0%    0.0%   0.0%                left to the chip
 =========== ======= ======= =================== ============================
 
 With the fill taken as grounded metal, setup at the slow corner falls by
-0.117 ns to +0.139 ns, hold at the fast corner by 0.005 ns to +0.043 ns,
-and the mean clock insertion rises by 0.072 ns to 2.522 ns (run 031). The
-hold ECO therefore resizes cells for setup to 0.15 ns on the unfilled
-extraction that sign-off reads, more than the largest such loss measured
-(0.14 ns), and the insertion keeps 0.18 ns below its 2.7 ns limit.
+0.082 ns to +0.210 ns, hold at the fast corner rises by 0.004 ns to
++0.089 ns, the mean clock insertion rises by 0.060 ns to 2.327 ns and
+the latest register's clock by 0.050 ns to 2.474 ns (run 037). The fill
+takes most from a path where a weak cell drives a long net (0.25 ns at a
+one-size XNOR on 0.04 pF, run 035), so the hold ECO resizes cells for
+setup to 0.3 ns on the unfilled extraction that sign-off reads, buffers
+a cell of the largest size that takes over 0.3 ns on a path under
+0.6 ns, and strengthens the cells of recovery and clock-gating paths,
+which setup repair leaves alone, to 0.6 ns.
 
 Without Activ fill the block had 34.93% of Activ (the kit's density deck
 read 34.94%, run 030), just under the kit's 35% (AFil.g). The block

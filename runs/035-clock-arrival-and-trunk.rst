@@ -132,14 +132,14 @@ Release 2.1 had 3,261 hold buffers (cells named ``hold<N>``), against
 the pin it feeds and back to its launch register, and names the clock
 tree at both ends. On the release 2.1 layout:
 
-=================================== =======
-Capture pin                         Buffers
-=================================== =======
-scan input (SCD)                    2,136
-SRAM data, mask and address inputs 911
-D and RESET_B                       155
-D from the ADC ports                59
-=================================== =======
+==================================== =======
+Capture pin                          Buffers
+==================================== =======
+scan input (SCD)                     2,136
+SRAM data, mask and address inputs   911
+D and RESET_B                        155
+D from the ADC ports                 59
+==================================== =======
 
 3,242 of the 3,261 sit on paths whose launch and capture registers are
 on different clock trees. Every SCD buffer is on such a scan hop, while

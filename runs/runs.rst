@@ -305,3 +305,48 @@ area in mm2.
      - 0 at every route
      - 0
      - 3.35
+   * - 033 Activ fill in the fill stage, on the release 2.1 layout
+     - 090154d
+     - fill stage, GDS, kit filler and density decks
+     - \-
+     - \-
+     - \-
+     - \-
+     - AFil.*, GFil.* clean; TM2.c
+     - \-
+   * - 034 floorplan check of every unit (release 2.1 and the run 031 layout)
+     - a1b3ce1
+     - placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 035 clock within 2.7 ns with the fill: memory arms, lane 2 fence, recovery and gating ECO, scan chains by tree, Activ fill in the GDS
+     - e91abad
+     - whole flow, own checks, sign-off slack, LVS, power and routing record
+     - +0.292
+     - 0
+     - +0.085
+     - 0 at every route
+     - \-
+     - 3.35
+   * - 036 kit DRC with the extra rules on the release 2.2 GDS
+     - e91abad
+     - DRC
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,049 markers: 2,048 off-grid pins inside the kit's SRAM, TM2.c (TopMetal2 left to the chip)
+     - \-
+   * - 037 release 2.2: make signoff, views, density configuration, --release
+     - e91abad
+     - whole flow, sign-off, own checks, --release
+     - +0.294
+     - 0
+     - +0.085
+     - 0 at every route
+     - 0
+     - 3.35
