@@ -74,7 +74,7 @@ Hand-off SDC, Liberty arcs      not compared          0.9 ps, 6.9 ps
 Coverage, lines and branches    99.4%, 99.5%          99.4%, 99.5%
 Mutants, default draw           27 of 30, 17 of 20    27 of 30, 17 of 20
 Mutants, second draw            28 of 30, 17 of 20    28 of 30, 18 of 20
-Sign-off ``--release`` alone    33 min 15 s, 43.5 GB  @RELEASE_TIME@, @RELEASE_MEM@
+Sign-off ``--release`` alone    33 min 15 s, 43.5 GB  34 min 39 s, 42.2 GB (40.2 GiB)
 =============================== ===================== =====================
 
 The latest register figures come from the project's clock check on

@@ -95,5 +95,24 @@ of 20 in control logic. Mutant 98 is caught by ``reset_overlap``; 7, 30,
 91 and 103 survive (``tests/formal/README.rst`` gives what is proved of
 each).
 
-@RELEASE@
+``--release``
+-------------
+
+``signoff run signoff/ofdr.toml --release`` on the same checkout, alone
+on the machine once the kit's DRC of run 036 had ended, gave SIGNOFF
+PASS in 34 min 39 s. Its process tree reached 42.2 GB (40.2 GiB) at its
+peak, sampled every 5 s. The lock check compared the project with the
+specification's lock and passed, in this run and in ``make signoff``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lvs          12 of 12 items passed, 1886 s
+   PASS  drc          3 of 3 items passed, 2052 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ofdr: 31 passed; not applicable: frozen, levels, faults
+
+Not run: ``make views`` a second time after ``make signoff`` (its views
+targets ran inside ``make signoff``, and the comparisons above read those
+views); a rehearsal of CI from a fresh clone; floating-fill extraction.
 

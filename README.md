@@ -30,8 +30,8 @@ Release 2.2 is commit e91abad (tag `v2.2`), described with release 2.1
 Its layout comes from the flow of run 035, unchanged at e91abad. Its
 sign-off figures come from `make signoff` on a clean checkout of e91abad
 (run 037), and `signoff run signoff/ofdr.toml --release` on the same
-checkout gave @RELEASE_VERDICT@ alone on the machine in @RELEASE_TIME@ with
-@RELEASE_MEM@ at its peak (run 037). The kit's DRC with its extra rules
+checkout gave SIGNOFF PASS (31 checks) alone on the machine in 34 min 39 s with
+42.2 GB (40.2 GiB) at its peak (run 037). The kit's DRC with its extra rules
 ran on the GDS that `make signoff` built (run 036). Commits after e91abad
 change only run records, this README and the documents, none of which a
 build reads.
@@ -51,7 +51,7 @@ build reads.
 | Sign-off density configuration | every metal rule passes; AFil.g and TM2.c fail; run 032 | sign-off's density configuration passes every rule but TM2.c (AFil.g included); run 037 |
 | Hand-off SDC against sign-off, Liberty against flat timing | not repeated (release 2.0: 0.6 ps, 8.0 ps) | 0.9 ps, 6.9 ps; run 037 |
 | Mutants, all and control (default draw; second draw) | 27 of 30, 17 of 20; 28, 17; run 032 | 27 of 30, 17 of 20; 28 of 30, 18 of 20; run 037 |
-| Sign-off `--release` alone, time and peak memory | 33 min 15 s, 43.5 GB (41.5 GiB); run 032 | @RELEASE_TIME@, @RELEASE_MEM@; run 037 |
+| Sign-off `--release` alone, time and peak memory | 33 min 15 s, 43.5 GB (41.5 GiB); run 032 | 34 min 39 s, 42.2 GB (40.2 GiB); run 037 |
 
 ## Targets and results
 
@@ -87,7 +87,7 @@ Release 2.2. The limits are the specification's (`signoff/ofdr.limits.toml`).
 
 Signed off: release 2.2. On a clean checkout of e91abad, `make signoff`
 gave SIGNOFF PASS (31 checks) with every own check passing, and `--release` gave
-@RELEASE_VERDICT@ (run 037). `signoff/pending` holds rows of the
+SIGNOFF PASS (31 checks) (run 037). `signoff/pending` holds rows of the
 project's own: the off-grid pin shapes inside the kit's single-port SRAM
 (the kit's DRC, runs 030 and 036), and a tool limit: Activ fill placed as
 cells stopped sign-off's LVS, so the Activ fill lives in the GDS only
