@@ -112,7 +112,10 @@ specification's lock and passed, in this run and in ``make signoff``.
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS ofdr: 31 passed; not applicable: frozen, levels, faults
 
-Not run: ``make views`` a second time after ``make signoff`` (its views
-targets ran inside ``make signoff``, and the comparisons above read those
-views); a rehearsal of CI from a fresh clone; floating-fill extraction.
+``make views`` on the same checkout after ``--release`` took 2 min 23 s:
+it streamed the GDS again and found every view up to date, the LEF check
+passed, and the rebuilt LEF, Liberty views and hand-off SDC are the same
+byte for byte as the committed ones.
+
+Not run: a rehearsal of CI from a fresh clone; floating-fill extraction.
 
