@@ -38,7 +38,7 @@ build reads.
 
 | Figure | Release 2.1 (084dd00) | Release 2.2 (e91abad) |
 | --- | --- | --- |
-| Density, Activ and GatPoly | 34.94% (no Activ fill), 20.7%; runs 030, 033 | 38.96% (10,967 fill squares), 20.76%; own density check, run 037 |
+| Density, Activ and GatPoly | 34.94% (no Activ fill), 20.7%; run 030 at fe6dc47, run 033 on the layout of 084dd00 | 38.96% (10,967 fill squares), 20.76%; own density check, run 037 |
 | Density, Metal1, Metal2 to Metal5, TopMetal1 | 47.3%, 38.2 to 52.3%, 44.1%; run 032 | 47.3%, 38.3 to 52.1%, 44.0%; own density check, run 037 |
 | Setup, hold, no fill (sign-off, worst of both modes and three corners) | +0.257 ns, +0.048 ns; run 032 | +0.294 ns, +0.085 ns; run 037 |
 | Setup (slow), hold (fast), fill as grounded metal | +0.139 ns, +0.043 ns; run 032 | +0.210 ns, +0.089 ns; own fill check, run 037 |
@@ -46,8 +46,8 @@ build reads.
 | Insertion at slow, mean and latest register, fill bound | 2.522 ns, 2.733 ns; runs 032, 035 | 2.327 ns, 2.474 ns; own checks, run 037 |
 | Static IR drop, VDD and VSS | 0.11%, 0.10%; run 032 | 0.103% VDD, 0.089% VSS; run 037 |
 | Power at the workload, typical | 352 mW; run 032 | 365 mW; run 037 |
-| Hold buffers | 3,261; run 035 | 1,322 and 12 drive buffers; run 035 |
-| Kit DRC with the extra rules | all 272 extra rules ended on the GDS of cd42dd1's flow: 912 fill-pair markers (fixed after), AFil.g, TM2.c, SRAM off-grid pins; run 030 | all 272 extra rules, the main tables and the density deck ended; markers only TM2.c (chip) and the 2,048 off-grid pins inside the kit's SRAM; run 036 on the GDS of e91abad |
+| Hold buffers | 3,261; run 035 on the layout of 084dd00 | 1,322 and 12 drive buffers; release DEF of run 037 at e91abad |
+| Kit DRC with the extra rules | all 272 extra rules ended on the GDS of cd42dd1's flow: 912 fill-pair markers (fixed after), AFil.g, TM2.c, SRAM off-grid pins; run 030 at fe6dc47 | all 272 extra rules, the main tables and the density deck ended; markers only TM2.c (chip) and the 2,048 off-grid pins inside the kit's SRAM; run 036 on the GDS of e91abad |
 | Sign-off density configuration | every metal rule passes; AFil.g and TM2.c fail; run 032 | sign-off's density configuration passes every rule but TM2.c (AFil.g included); run 037 |
 | Hand-off SDC against sign-off, Liberty against flat timing | not repeated (release 2.0: 0.6 ps, 8.0 ps) | 0.9 ps, 6.9 ps; run 037 |
 | Mutants, all and control (default draw; second draw) | 27 of 30, 17 of 20; 28, 17; run 032 | 27 of 30, 17 of 20; 28 of 30, 18 of 20; run 037 |
@@ -73,11 +73,12 @@ Release 2.2. The limits are the specification's (`signoff/ofdr.limits.toml`).
 | Power at the workload, typical | none | 365 mW | sign-off power, run 037 at e91abad |
 | Stage balance, transform and each lane | 1.5 ns | 1.099 ns largest gap | own stage check, run 037 at e91abad |
 | Datapath fanout, routed | 24 sinks | 20 sinks (direct fanout of a flip-flop 8) | own fanout check, run 037 at e91abad |
-| Global routing | no overflow | 0 after every repair | route figures of runs 035 and 037 |
+| Global routing | no overflow | 0 after every repair | route figures of run 037 at e91abad |
 | Every unit in its floorplan region | at most 5% of a unit's cells outside | at most 0.4% of a unit's cells outside | floorplan check, run 037 at e91abad |
 | Density | kit's rules, Activ, GatPoly, Metal1 to TopMetal1; Activ at least 35.5% | Activ 38.96%, GatPoly 20.76%, Metal1 to Metal5 38.3 to 52.1%, TopMetal1 44.0%, every 800 um window within its limits, no fill pair under the filler space; sign-off's density configuration passes every rule but TM2.c (AFil.g included) | own density check and sign-off density configuration, run 037 at e91abad |
 | DRC, LVS | no marker | 0 DRC markers (main rules, with the fill), LVS clean (404,848 instances), 0 router markers | sign-off decks, run 037 at e91abad |
 | Kit DRC with the extra rules | only TM2.c and the SRAM's off-grid pins | all 272 extra rules, the main tables and the density deck ended; markers only TM2.c (chip) and the 2,048 off-grid pins inside the kit's SRAM | run 036 on the GDS of e91abad |
+| Activ fill in the database, DEF and GDS | the same squares in all three | GDS only: 10,967 squares in the GDS, none in the database or DEF (tool limit, see Open and `signoff/pending`) | run 035 at e91abad |
 | Die | 6,950,000 um2, aspect 1.39 to 1.41 | 3,115.4 x 2,228.6 um, 6,942,954 um2, 1.398 | sign-off goals, run 037 at e91abad |
 | TopMetal2 | empty, TM2.bR | no shape | own TopMetal2 check, run 037 at e91abad |
 | Hand-off SDC against sign-off | 10 ps | 0.9 ps largest difference, both modes at slow and fast | views-ports, run 037 at e91abad |
@@ -91,7 +92,9 @@ SIGNOFF PASS (31 checks) (run 037). `signoff/pending` holds rows of the
 project's own: the off-grid pin shapes inside the kit's single-port SRAM
 (the kit's DRC, runs 030 and 036), and a tool limit: Activ fill placed as
 cells stopped sign-off's LVS, so the Activ fill lives in the GDS only
-(run 035). The row for the global Activ density (AFil.g) was removed after e91abad, once sign-off's density configuration passed it on the release layout (run 037). `tb/pending` does not exist. No CI rehearsal
+(run 035). The row for the global Activ density (AFil.g) was removed
+after e91abad, once sign-off's density configuration passed it on the
+release layout (run 037). `tb/pending` does not exist. No CI rehearsal
 ran this release; the CI run at the stop is the first of e91abad.
 
 Open:
