@@ -117,5 +117,15 @@ it streamed the GDS again and found every view up to date, the LEF check
 passed, and the rebuilt LEF, Liberty views and hand-off SDC are the same
 byte for byte as the committed ones.
 
-Not run: a rehearsal of CI from a fresh clone; floating-fill extraction.
+CI rehearsal
+------------
+
+``.ci/run`` from a fresh clone of 793bc82 with an empty HOME passed in
+28 min 41 s: the test command, the unit benches with their bad-input
+runs, the flow through the route check and the final stage (no
+global-route overflow), sign-off's slack check (42 of 42), the
+equivalence check (EQUIVALENT), the early checks and the floorplan check.
+The commits after it change only the README and ``signoff/pending``.
+
+Not run: floating-fill extraction.
 

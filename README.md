@@ -94,8 +94,9 @@ project's own: the off-grid pin shapes inside the kit's single-port SRAM
 cells stopped sign-off's LVS, so the Activ fill lives in the GDS only
 (run 035). The row for the global Activ density (AFil.g) was removed
 after e91abad, once sign-off's density configuration passed it on the
-release layout (run 037). `tb/pending` does not exist. No CI rehearsal
-ran this release; the CI run at the stop is the first of e91abad.
+release layout (run 037). `tb/pending` does not exist. A rehearsal of
+CI from a fresh clone with an empty HOME passed at 793bc82 in 28 min 41 s
+(run 037).
 
 Open:
 
