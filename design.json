@@ -36,6 +36,7 @@
     "rtl/ofdr_lane_twiddle.sv",
     "rtl/ofdr_lane_window.sv",
     "rtl/ofdr_reset_sync.sv",
+    "rtl/ofdr_revision_bit.sv",
     "rtl/ofdr_results.sv",
     "rtl/ofdr_sram_1p512x64.sv",
     "rtl/ofdr_sram_2p256x32.sv",

@@ -130,9 +130,20 @@ module ofdr_host_registers #(
 
   assign reject_lane = control_index[1:0] - 2'd1;
 
+  // Metal revision, one tie pair a bit
+  logic [7:0] metal_revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    ofdr_revision_bit #(
+      .VALUE (ofdr_pkg::METAL_REVISION[bit_index])
+    ) u_bit (
+      .value (metal_revision[bit_index])
+    );
+  end
+
   always_comb begin
     case (control_index)
-      10'd0: control_read_data = {16'h0FD2, 12'd0, 4'(LANES)};
+      10'd0: control_read_data = {16'h0FD2, metal_revision, 4'd0, 4'(LANES)};
       10'd1: control_read_data = {27'd0, power_shift};
       10'd2: control_read_data = {8'd0, last_sweep, 8'd0, frozen_lanes, pending_lanes};
       10'd3: control_read_data = {28'd0, pending_lanes};

@@ -12,4 +12,7 @@ package ofdr_pkg;
   // commit to the lanes' sweep boundary: bin 0 taken by the lane input register at c + 1050, tables latched at the next edge
   localparam int BIN0_DELAY = 1051;
 
+  // metal revision in ID[15:8], raised by each change made on the metal layers alone
+  localparam logic [7:0] METAL_REVISION = 8'd0;
+
 endpackage
