@@ -36,6 +36,10 @@ read_sdc -read_dir /opt/signoff [file join [file dirname [info script]] .. const
 # The gates' wrapper cells are kept even where the enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
+# Both tie cells of each metal revision bit are kept, and the bit's net is
+# not taken as a constant, so a metal change can move it to the other cell
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
+
 set_thread_count $::env(SYNTH_THREADS)
 synthesize -stages [file join $out_dir stages]
 report_results
