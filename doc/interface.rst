@@ -225,7 +225,8 @@ states. IDLE and BUSY transfers get a zero-wait OKAY.
 ================ ================= ==== ===================================
 Address          Name              Kind Contents
 ================ ================= ==== ===================================
-0x0000           ID                RO   [31:16] 0x0FD2, [3:0] LANES
+0x0000           ID                RO   [31:16] 0x0FD2, [15:8] metal
+                                        revision, [3:0] LANES
 0x0004           CONTROL           RW   [4:0] power shift, reset 0
 0x0008           STATUS            RO   [3:0] commit pending per lane,
                                         [7:4] frozen at the last boundary,
@@ -244,6 +245,10 @@ Address          Name              Kind Contents
 
 Unused bits read 0 and are ignored on writes. FREEZE bits at or above
 LANES read 0.
+
+Metal revision. ID[15:8] is 0 in this release. It is raised by one for
+every change that is made on the metal layers alone, so that firmware can
+tell such a revision of the chip from the one before. ID[7:4] read 0.
 
 ERROR responses. These get the two-cycle ERROR response and change
 nothing:
