@@ -1,15 +1,19 @@
 # Host bridge unit benches, built in build/units/host
 
 ROOT := $(abspath ../../..)
-BUILD := $(ROOT)/build/units/host
+BUILD ?= $(ROOT)/build/units/host
 THREADS ?= 3
 SEEDS ?= 1 2 3
 LANE_COUNTS ?= 1 3
 LANES ?= 3
 
 SOURCES := \
+	$(ROOT)/tb/cells/sg13g2_tiehi.v \
+	$(ROOT)/tb/cells/sg13g2_tielo.v \
+	$(ROOT)/rtl/ofdr_pkg.sv \
 	$(ROOT)/rtl/ofdr_sync.sv \
 	$(ROOT)/rtl/ofdr_reset_sync.sv \
+	$(ROOT)/rtl/ofdr_revision_bit.sv \
 	$(ROOT)/rtl/ofdr_host_bus.sv \
 	$(ROOT)/rtl/ofdr_host_registers.sv \
 	$(ROOT)/rtl/ofdr_host.sv \

@@ -1,0 +1,4 @@
+// Simulation view of the kit's tie-low cell
+module sg13g2_tielo (output L_LO);
+  assign L_LO = 1'b0;
+endmodule
