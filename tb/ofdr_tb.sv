@@ -694,6 +694,16 @@ module ofdr_tb;
     end
   endtask
 
+  // 0x0FD2, the metal revision, zeros and 1 to 4 lanes
+  function automatic bit id_value_good(input logic [31:0] data);
+    return data[31:16] === 16'h0FD2 && data[15:8] === EXPECTED_REVISION && data[7:4] === '0
+           && data[3:0] >= 1 && data[3:0] <= 4;
+  endfunction
+
+  function automatic string id_expected();
+    return $sformatf("expected 0x0FD2%02h0L with L lanes (1 to 4)", EXPECTED_REVISION);
+  endfunction
+
   task automatic check_id(input string label);
     logic [31:0] data;
     bit          okay;
@@ -701,8 +711,8 @@ module ofdr_tb;
     if (!okay) begin
       return;
     end
-    if (data[31:16] !== 16'h0FD2 || data[15:4] !== '0 || data[3:0] < 1 || data[3:0] > 4) begin
-      fail($sformatf("%s: ID read 0x%08h", label, data));
+    if (!id_value_good(data)) begin
+      fail($sformatf("%s: ID read 0x%08h, %s", label, data, id_expected()));
     end else if (lanes == 0) begin
       lanes = int'(data[3:0]);
     end else if (lanes != int'(data[3:0])) begin
@@ -880,8 +890,8 @@ module ofdr_tb;
         fail($sformatf("%s: must be served, got %s", label, outcome_name(outcome)));
       end else if (!served && outcome != OUTCOME_ERROR) begin
         fail($sformatf("%s: must get ERROR, got %s", label, outcome_name(outcome)));
-      end else if (!write && served && data[31:16] !== 16'h0FD2) begin
-        fail($sformatf("%s: ID read 0x%08h", label, data));
+      end else if (!write && served && !id_value_good(data)) begin
+        fail($sformatf("%s: ID read 0x%08h, %s", label, data, id_expected()));
       end
       clear_targets();
       if (write && served && outcome == OUTCOME_OKAY) begin
@@ -1112,10 +1122,6 @@ module ofdr_tb;
     end
   endtask
 
-  function automatic bit id_value_good(input logic [31:0] data);
-    return data[31:16] === 16'h0FD2 && data[15:4] === '0 && data[3:0] >= 1 && data[3:0] <= 4;
-  endfunction
-
   // One overlap of the two resets: rst_n low for the clk_length edges
   // before release_clk and hresetn low until release_hclk, both already
   // scheduled. An ID read may be open as the first reset falls
@@ -1156,7 +1162,7 @@ module ofdr_tb;
         return;
       end
       if (outcome == OUTCOME_OKAY && !id_value_good(data)) begin
-        fail($sformatf("%s: the ID read open at the reset read 0x%08h", label, data));
+        fail($sformatf("%s: the ID read open at the reset read 0x%08h, %s", label, data, id_expected()));
       end
     end
 
@@ -1201,7 +1207,8 @@ module ofdr_tb;
       if (outcome == OUTCOME_OKAY) begin
         served = 1'b1;
         if (!id_value_good(data)) begin
-          fail($sformatf("%s, ID read %0d at hclk edge k + %0d: read 0x%08h", label, tries, address_edge - k, data));
+          fail($sformatf("%s, ID read %0d at hclk edge k + %0d: read 0x%08h, %s", label, tries, address_edge - k, data,
+                         id_expected()));
         end else if (lanes == 0) begin
           lanes = int'(data[3:0]);
         end

@@ -1,7 +1,11 @@
 `timescale 1ns / 1ps
 
-// Case file reading for the ofdr testbench
+// Case file reading and expected constants for the ofdr testbenches
 package ofdr_tb_pkg;
+
+  // Expected ID[15:8]. It is typed here and not taken from the RTL package,
+  // so that a wrong revision in the RTL fails every ID check.
+  localparam logic [7:0] EXPECTED_REVISION = 8'd0;
 
   typedef string word_list_t [$];
 

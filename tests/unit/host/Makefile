@@ -17,6 +17,7 @@ SOURCES := \
 	$(ROOT)/rtl/ofdr_host_bus.sv \
 	$(ROOT)/rtl/ofdr_host_registers.sv \
 	$(ROOT)/rtl/ofdr_host.sv \
+	$(ROOT)/tb/ofdr_tb_pkg.sv \
 	tb_host_lane.sv \
 	tb_host.sv
 

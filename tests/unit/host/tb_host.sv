@@ -3,6 +3,8 @@
 
 module tb_host;
 
+  import ofdr_tb_pkg::EXPECTED_REVISION;
+
   parameter int LANES = 3;
 
   // Clocks. hclk is a little slower than half of clk, so the phase between
@@ -18,6 +20,8 @@ module tb_host;
   localparam logic [1:0] BUSY = 2'b01;
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam logic [1:0] SEQ = 2'b11;
+
+  localparam logic [31:0] ID_VALUE = {16'h0FD2, EXPECTED_REVISION, 4'd0, 4'(LANES)};
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -367,7 +371,7 @@ module tb_host;
     int tag;
     int tries = 0;
     do begin
-      tag = read_word(16'h0000, {16'h0FD2, 12'd0, 4'(LANES)}, EXPECT_ANY);
+      tag = read_word(16'h0000, ID_VALUE, EXPECT_ANY);
       drain();
       tries++;
     end while (outcomes[tag].error && tries < 20);
@@ -434,7 +438,6 @@ module tb_host;
     shadow_mirror[lane][entry] = {enable, 10'(start)};
   endtask
 
-  localparam logic [31:0] ID_VALUE = {16'h0FD2, 12'd0, 4'(LANES)};
   localparam logic [31:0] LANE_MASK = 32'(2 ** LANES - 1);
 
   // Watchdog
