@@ -1,4 +1,4 @@
-// Stand-ins for the kit's clock gate and the spectrum memory wrapper
+// Stand-ins for the kit's clock gate and tie cells and the spectrum memory wrapper
 
 // Kept as a black box, so that clock_enable.py finds every gate after the
 // design is flattened and turns it into a clock enable
@@ -9,6 +9,20 @@ module sg13g2_slgcp_1 (
   input  CLK,
   input  SCE
 );
+endmodule
+
+// The tie cells drive their constants. As black boxes their outputs would be
+// free, and the two copies of a miter could then read different ID values.
+module sg13g2_tiehi (
+  output L_HI
+);
+  assign L_HI = 1'b1;
+endmodule
+
+module sg13g2_tielo (
+  output L_LO
+);
+  assign L_LO = 1'b0;
 endmodule
 
 // The miters compare the memory's pins instead of its contents
