@@ -89,6 +89,17 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
 export SCAN_CHAINS = 16
 export SCAN_BAND = 40
 
+# Spare cells, a cluster every SPARE_PITCH um each way (specification,
+# Spare cells and metal revision)
+export SPARE_PITCH = 275
+export SPARE_REACH = 200
+export SPARE_REACH_MARGIN = 10
+export SPARE_SEARCH = 150
+export SPARE_MACRO_CLEARANCE = 30
+export SPARE_ROW_WIDTH = 46
+export SPARE_TIE_FANOUT = 8
+export SPARE_MIX = sg13g2_sdfrbpq_1 2 sg13g2_inv_1 4 sg13g2_nand2_1 6 sg13g2_nor2_1 3 sg13g2_mux2_1 2 sg13g2_xor2_1 1 sg13g2_a21o_1 3 sg13g2_buf_4 1
+
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl

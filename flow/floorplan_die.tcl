@@ -56,3 +56,15 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um (aspect %.3f)" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
+
+# Metal revision ties
+# Each revision bit keeps both its tie cells, one of them without a load,
+# so dead-logic removal and the split of tie cells must leave them alone.
+set revision_ties 0
+foreach inst [$block getInsts] {
+  if {[regexp {g_revision.*\.u_bit\.u_(high|low)$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr revision_ties
+  }
+}
+puts "Metal revision: $revision_ties tie cells kept"

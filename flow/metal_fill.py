@@ -26,6 +26,7 @@ def main():
     parser.add_argument("--rules", required=True)
     parser.add_argument("--layer", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--windows", help="fill only inside these boxes, in database units, one a line")
     args = parser.parse_args()
 
     rules = json.load(open(args.rules))
@@ -66,6 +67,16 @@ def main():
     die = boxes_of(args.context, "DIE").bbox()
     space = unit(rule["space_to_fill"]) + margin
     free = db.Region(die.enlarged(-unit(rule["space_to_edge"]), -unit(rule["space_to_edge"]))) - blocked
+
+    # An ECO refills only the windows whose fill it took out, and keeps the
+    # fill space to the fill that stays outside them
+    if args.windows:
+        windows = db.Region()
+        for line in open(args.windows):
+            if line.strip():
+                windows.insert(db.Box(*map(int, line.split())))
+        windows.merge()
+        free &= windows.sized(-space)
 
     # Largest boxes first; each size fills what the larger ones left, with
     # its raster aligned to each free polygon on its own

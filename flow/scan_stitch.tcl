@@ -192,7 +192,7 @@ lappend lengths [llength $hclk_flops]
 # Tie cells left without a load
 set removed 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} continue
+  if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi} || [$inst isDoNotTouch]} continue
   set net [[$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]] getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
     odb::dbInst_destroy $inst
