@@ -45,14 +45,14 @@ run_mode = $(word 1,$(subst -, ,$(1)))
 run_corner = $(word 2,$(subst -, ,$(1)))
 
 CHECK_TARGETS = check-stages check-fanout check-clocks check-clock-slew check-topmetal2 check-xprop check-scan \
-  check-fill-density check-fill-effect
+  check-fill-density check-fill-effect check-spares
 DEMO_TARGETS = $(patsubst check-%,demo-%,$(CHECK_TARGETS)) demo-missing demo-route-overflow demo-floorplan
 
 .PHONY: checks checks-demo report-paths fill-parasitics $(CHECK_TARGETS) $(DEMO_TARGETS)
 
 CHECK_LOGS = stages fanout $(addprefix clocks_,$(CHECK_RUNS)) $(addprefix clocks_fill_,$(CHECK_RUNS)) \
   $(addprefix clock_slew_,$(CHECK_RUNS)) topmetal2 xprop scan \
-  fill_density fill_effect
+  fill_density fill_effect spares
 
 checks:
 	@mkdir -p $(CHECK_WORK)
@@ -105,6 +105,12 @@ check-topmetal2: | $(CHECK_WORK)
 	@$(PYTHON_EXE) scripts/check_topmetal2.py $(CHECK_LAYOUT) --lef $(CHECK_LEFS) \
 	  --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map > $(CHECK_WORK)/topmetal2.log 2>&1; \
 	  status=$$?; cat $(CHECK_WORK)/topmetal2.log; exit $$status
+
+# Spare clusters within reach of every cell, free spares tied, revision pairs
+SPARES_DEF ?= $(firstword $(wildcard build/flow/final/ofdr.def $(FLOW_WORK)/def/detail_place.def))
+check-spares: | $(CHECK_WORK)
+	@python3 scripts/check_spares.py $(SPARES_DEF) --config flow/config.mk --lef $(STDCELL_LEF) $(SRAM_LEFS) \
+	  > $(CHECK_WORK)/spares.log 2>&1; status=$$?; cat $(CHECK_WORK)/spares.log; exit $$status
 
 # Netlist of the latest stage, where the flow has written none
 $(CHECK_WORK)/layout.v: $(CHECK_DB) | $(CHECK_WORK)
@@ -170,6 +176,12 @@ demo-clock-slew: | $(CHECK_WORK)
 	  $(call expect_failure,$(CHECK_WORK)/demo_clock_slew.log)
 
 # Three pairs of TopMetal2 lines, one of them too close
+# A reach of 50 um, which the cluster grid cannot meet
+demo-spares: | $(CHECK_WORK)
+	@python3 scripts/check_spares.py $(SPARES_DEF) --config flow/config.mk --lef $(STDCELL_LEF) $(SRAM_LEFS) --reach 50 \
+	  > $(CHECK_WORK)/demo_spares.log 2>&1; status=$$?; cat $(CHECK_WORK)/demo_spares.log; (exit $$status); \
+	  $(call expect_failure,$(CHECK_WORK)/demo_spares.log)
+
 demo-topmetal2: | $(CHECK_WORK)
 	@$(PYTHON_EXE) scripts/topmetal2_sample.py $(CHECK_WORK)/demo_topmetal2.gds
 	@$(PYTHON_EXE) scripts/check_topmetal2.py $(CHECK_WORK)/demo_topmetal2.gds > $(CHECK_WORK)/demo_topmetal2.log 2>&1; \
