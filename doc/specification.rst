@@ -462,6 +462,80 @@ square breaks a rule. On the release 2.1 layout (run 033) the fill had
 10,967 squares, 274,175 um2 (3.95% of the die), and took Activ from
 34.93% to 38.88%, with every 800 um window between 36.1% and 41.2%.
 
+Spare cells and metal revision
+------------------------------
+
+A late change of function must be possible in the metal layers alone,
+without new base masks. The base layers therefore carry clusters of
+spare cells over the whole standard-cell area, and a metal revision that
+such a change raises.
+
+Every cluster holds the same mix of the kit's cells:
+
+======================= ===== ============================================
+Cell                    Count Use in a change
+======================= ===== ============================================
+``sg13g2_sdfrbpq_1``    2     a new register bit with the block's reset
+``sg13g2_inv_1``        4     polarity and small decodes
+``sg13g2_nand2_1``      6     decodes, enables and read muxes
+``sg13g2_nor2_1``       3     decodes and enables
+``sg13g2_mux2_1``       2     a held register or a new read-data input
+``sg13g2_xor2_1``       1     compares, counters and parity
+``sg13g2_a21o_1``       3     AND-OR, an added term of a read mux
+``sg13g2_buf_4``        1     a longer wire or a larger load
+``sg13g2_tielo``        6     ties of the inputs above
+``sg13g2_tiehi``        1     ties of the flip-flops' resets
+======================= ===== ============================================
+
+The mix follows the changes that this block is likely to need: a field
+added to a status or control register (a register bit with reset, a read
+mux input and its decode), a changed condition on a handshake (NAND, NOR,
+AND-OR) and a changed count or compare (XOR). Every register of the block
+has an asynchronous reset, so the spare flip-flops have one too. A read
+mux maps mostly onto NAND2 and AND-OR gates: a trial mapping of a new
+four-bit STATUS field took 39 NAND2, 16 AND-OR, 6 NOR2, 4 inverters and
+2 multiplexers (run 038), so NAND2 is the most common gate of the mix. A
+cluster is 29 cells and 368 um2 on two rows of about 46 um.
+
+The clusters are placed after the first global placement, as fixed
+instances, by ``flow/spare_cells.tcl``. A grid of 12 x 8 points covers
+the core, 256 x 274 um apart (``SPARE_PITCH`` = 275 um), so no point of a
+grid cell is more than 187 um from its centre. Each centre that lies off
+the macros and their halos gets a cluster at the nearest free row space.
+No cluster comes within 30 um of a memory's pin face, the rows in front
+of the edge that holds its pins, since those rows carry the cells and the
+routing that serve the pins. Any placed cell that is then more than
+190 um from a cluster gets a cluster of its own, which leaves 10 um for
+legalization and repair to move cells before the 200 um limit. In release
+2.3 this gives 74 clusters on the grid and 19 more beside the macros: 93
+clusters, 2,697 cells and 34,254 um2, 1.07% of the standard-cell area at
+global placement (run 038).
+
+Every gate input and each flip-flop's data input is tied low, and the
+flip-flops' resets are tied high, with no tie cell driving more than the
+kit's fanout limit of 8. Outputs are left open. The spare gates and their
+ties are marked dont_touch, so that repair never sizes or removes them.
+The spare flip-flops are not: they are clocked from the ``clk`` tree like
+every free-running register and are stitched into the scan chains, so a
+change that uses one keeps the tree and the chains as they are. In
+functional mode their outputs reach nothing.
+
+``ID[15:8]`` reads the metal revision, 0 in release 2.3. Each bit comes
+from ``ofdr_revision_bit``, a wrapper with one ``sg13g2_tiehi`` and one
+``sg13g2_tielo`` cell, of which the RTL connects one. Synthesis and the
+floorplan keep both cells, and ``flow/spare_cells.tcl`` places the pair
+abutting in one row beside the bit's load. The bit is raised by moving the
+net's Metal1 stub from one cell's output to the other's, a change on
+Metal1 and Metal2 alone.
+
+The project's spare check (``make check-spares``, ``scripts/check_spares.py``)
+reads the final DEF. It fails unless every cluster holds the mix, every
+spare is fixed, every other placed cell lies within 200 um of a cluster's
+centre, every free spare is still tied within the fanout limit with its
+outputs open, and each revision bit has both cells abutting with exactly
+one driving its net. It was seen to fail with a reach of 50 um
+(``make demo-spares``).
+
 Sizing
 ------
 
@@ -517,3 +591,8 @@ acknowledge: an ID read returned 0. The interface document's Resets
 section already asks for ERROR there, so the ports' specified behaviour
 is unchanged. At K = 3 the RTL now synthesizes to 163,485 cells
 (run 031).
+
+Commit 27e95ca adds the metal revision for release 2.3 (Spare cells and
+metal revision). ``ID[15:8]``, which read 0, now come from eight tie
+pairs behind ``ofdr_revision_bit`` and still read 0, so no value or
+latency at the ports changes.
