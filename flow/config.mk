@@ -37,6 +37,8 @@ export SKIP_REPORT_METRICS = 1
 export FLOOR_UTILIZATION = 0.63
 export FLOOR_ASPECT = 1.4
 export FLOOR_MARGIN = 20
+# Release 2.2's outline, held since (specification, Floorplan)
+export FLOOR_DIE = 3115.36 2228.62
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_die.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_TWINS = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2

@@ -52,6 +52,15 @@ set core_width [expr {ceil(($aspect * $die_height - 2 * $margin) / $site_width) 
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
+# The outline is part of the hand-off, so once released it is held:
+# FLOOR_DIE gives it, and the derivation above is only reported
+if {[info exists ::env(FLOOR_DIE)] && $::env(FLOOR_DIE) ne ""} {
+  puts [format "Floorplan: derived die %.2f x %.2f um, held at FLOOR_DIE" $die_width $die_height]
+  lassign $::env(FLOOR_DIE) die_width die_height
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+}
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um (aspect %.3f)" \
