@@ -245,6 +245,11 @@ counted as its scan twin and every tie cell split, the cells take
    die       = core + 20 um on every side = 3,115.4 x 2,228.6 um
              = 6,942,954 um2, aspect 1.398
 
+From release 2.3 the outline is held at this die (``FLOOR_DIE``), since
+a released macro's outline must not move under the chip. The 2.3 netlist,
+with the metal revision's 16 tie cells, would derive a die one site wider
+(3,115.8 um), and the floorplan reports that figure beside the held one.
+
 The die area limit of the specification is this three-lane outline,
 frozen with the RTL at 6,950,000 um2 at most, inside the 7 mm2 budget.
 The die above lies 7,046 um2 inside it. A larger cell area would have to
@@ -507,8 +512,8 @@ of the edge that holds its pins, since those rows carry the cells and the
 routing that serve the pins. Any placed cell that is then more than
 190 um from a cluster gets a cluster of its own, which leaves 10 um for
 legalization and repair to move cells before the 200 um limit. In release
-2.3 this gives 74 clusters on the grid and 19 more beside the macros: 93
-clusters, 2,697 cells and 34,254 um2, 1.07% of the standard-cell area at
+2.3 this gives 74 clusters on the grid and 20 more beside the macros: 94
+clusters, 2,726 cells and 34,622 um2, 1.09% of the standard-cell area at
 global placement (run 038).
 
 Every gate input and each flip-flop's data input is tied low, and the

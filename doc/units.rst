@@ -36,10 +36,10 @@ Shared wrappers, one module a file:
 - ``ofdr_revision_bit`` one bit of the metal revision, a tie-high and a
   tie-low cell of which one is connected (``u_host.u_registers.g_revision[i].u_bit``).
 
-Spare cells belong to no unit. The layout adds 93 clusters of 29
-cells (2,697 cells, 34,254 um2, 1.07% of the standard-cell area, run 038), named ``spare_<cluster>_<cell>_<index>``, after the first
+Spare cells belong to no unit. The layout adds 94 clusters of 29
+cells (2,726 cells, 34,622 um2, 1.09% of the standard-cell area, run 038), named ``spare_<cluster>_<cell>_<index>``, after the first
 global placement (specification, Spare cells and metal revision). Their
-186 flip-flops are on the ``clk`` tree and in the scan chains.
+188 flip-flops are on the ``clk`` tree and in the scan chains.
 
 Front end to buffer
 -------------------
