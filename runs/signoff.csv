@@ -16,4 +16,4 @@ ofdr,power_mw,364.954
 ofdr,setup_slack_ns,0.28483
 ofdr,synth_cells,163575
 ofdr,timed_endpoints,121084
-ofdr,wire_length_um,8.97118e+06
+ofdr,wire_length_um,9.15721e+06
