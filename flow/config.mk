@@ -132,13 +132,15 @@ export HOLD_ECO_MARGIN = 0.02
 # 031), and more where a weak cell drives a long net (below)
 export SETUP_ECO_MARGIN = 0.3
 # Setup repair leaves recovery and clock-gating checks alone, so the ECO
-# strengthens the cells on those paths to 0.6 ns: lane 0's gate enable
+# strengthens the cells on those paths to 1.0 ns: lane 0's gate enable
 # path had 0.42 ns on these parasitics and 0.014 ns with the fill taken as
 # grounded metal, because its two-input gate of the largest size drives
-# 0.14 pF at 0.7 ns of slew (run 035). On register paths under the same
-# margin a cell of the largest size that takes over 0.3 ns gets a buffer:
-# a one-size XNOR on 0.04 pF lost 0.25 ns to the fill (run 035).
-export RECOVERY_ECO_MARGIN = 0.6
+# 0.14 pF at 0.7 ns of slew (run 035), and the reset's chain of some 40
+# small buffers to the buffer unit had 0.85 ns and -0.06 ns (run 039). On
+# register paths under the same margin a cell of the largest size that
+# takes over 0.3 ns gets a buffer: a one-size XNOR on 0.04 pF lost 0.25 ns
+# to the fill (run 035).
+export RECOVERY_ECO_MARGIN = 1.0
 export DATAPATH_MAX_FANOUT = 24
 # Clones split a wide flip-flop's sinks into groups of at most this many,
 # because timing repair may later clone or remap a load gate and add sinks
