@@ -350,3 +350,30 @@ area in mm2.
      - 0 at every route
      - 0
      - 3.35
+   * - 038 spare cell clusters and metal revision pairs, outline held, buffer unit pulled into its region
+     - 6210230
+     - whole flow (six layouts), own checks, sign-off slack, electrical, structure, crossings
+     - +0.184
+     - 0
+     - +0.098
+     - 0 to 3 tracks with small changes, 0 on the kept layout
+     - \-
+     - 3.35
+   * - 039 release 2.3 attempt: make signoff (record failed, then passed), fill bound failed on the reset's recovery
+     - 6fc2fcd
+     - whole flow, sign-off, own checks
+     - +0.171
+     - 0
+     - +0.106
+     - 0 at every route
+     - 0
+     - 3.35
+   * - 040 recovery margin 1.0 ns (fill bound still fails, interpolator setup -0.064 ns); release 2.4's ECO on the branch
+     - 8f7b951, 7c2180d
+     - whole flow, sign-off, own checks; ECO with frozen, equiv, gatesim, electrical, slack
+     - +0.171
+     - 0
+     - +0.106
+     - 0 at every route
+     - 0
+     - 3.35
