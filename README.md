@@ -11,51 +11,66 @@ grating and a trailer per sweep leave on the result stream, exactly 2,160
 cycles after the sweep's record commits. Firmware loads gate tables and
 reads spectra over AHB-Lite. The block has the specified three lanes
 (`LANES` = 3) and eight SRAM macros; the specification's Sizing section
-gives the measured size. The block carries its own fill on Activ and on
+gives the measured size. Its base layers carry 94 clusters of spare cells
+and a metal revision in `ID[15:8]`, so that a late change of function
+can be made in the metal layers alone (specification, Spare cells and
+metal revision). The block carries its own fill on Activ and on
 Metal1 to TopMetal1, so the chip's fill, Activ and GatPoly included, must
 keep out of its outline on those layers; TopMetal2 is left to the chip
 (integration notes, Fill).
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of release 2.2 (run 037), drawn without
+The picture is the routed layout of release 2.3 (run 039), drawn without
 the supply grid and the metal fill, with each lane's logic over its
 spectrum memory on the south edge. `doc/placed.png` shows the same layout
 after placement.
 
 ## Releases
 
-Release 2.2 is commit e91abad (tag `v2.2`), described with release 2.1
-(commit 084dd00, tag `v2.1`) in the release note (`doc/release.rst`).
-Its layout comes from the flow of run 035, unchanged at e91abad. Its
-sign-off figures come from `make signoff` on a clean checkout of e91abad
-(run 037), and `signoff run signoff/ofdr.toml --release` on the same
-checkout gave SIGNOFF PASS (31 checks) alone on the machine in 34 min 39 s with
-42.2 GB (40.2 GiB) at its peak (run 037). The kit's DRC with its extra rules
-ran on the GDS that `make signoff` built (run 036). Commits after e91abad
-change only run records, this README and the documents, none of which a
-build reads.
+Release 2.2 is commit e91abad (tag `v2.2`) and is the signed-off release,
+described with release 2.1 in the release note (`doc/release.rst`). Its
+figures come from `make signoff` and `--release` on a clean checkout of
+e91abad (run 037) and the kit's DRC with its extra rules (run 036).
 
-| Figure | Release 2.1 (084dd00) | Release 2.2 (e91abad) |
+Release 2.3 gives the base layers spare cells and a metal revision (run
+038). Its layout is not yet signed off as a release. On a clean checkout
+of 6fc2fcd, `make signoff` gave SIGNOFF PASS (31 checks), but one own
+check failed: with the fill taken as grounded metal, the compute reset's
+recovery check to the buffer unit read -0.064 ns (run 039). Commit
+8f7b951 raises the hold ECO's recovery margin to 1.0 ns for that chain;
+its clean `make signoff` is run 040 (see State). `--release`, `make
+views` on the release checkout and the kit's DRC with the extra rules
+were not run on a release 2.3 layout.
+
+Release 2.4, the STATUS[27:24] change made in metal only on release 2.3's
+layout, is on the branch `release-2.4` and not on `main` (see State).
+
+| Figure | Release 2.2 (e91abad) | Release 2.3 candidate (6fc2fcd) |
 | --- | --- | --- |
-| Density, Activ and GatPoly | 34.94% (no Activ fill), 20.7%; run 030 at fe6dc47, run 033 on the layout of 084dd00 | 38.96% (10,967 fill squares), 20.76%; own density check, run 037 |
-| Density, Metal1, Metal2 to Metal5, TopMetal1 | 47.3%, 38.2 to 52.3%, 44.1%; run 032 | 47.3%, 38.3 to 52.1%, 44.0%; own density check, run 037 |
-| Setup, hold, no fill (sign-off, worst of both modes and three corners) | +0.257 ns, +0.048 ns; run 032 | +0.294 ns, +0.085 ns; run 037 |
-| Setup (slow), hold (fast), fill as grounded metal | +0.139 ns, +0.043 ns; run 032 | +0.210 ns, +0.089 ns; own fill check, run 037 |
-| Insertion at slow, mean and latest register, no fill | 2.449 ns (sign-off), 2.662 ns (own check on sign-off's parasitics); runs 032, 035 | 2.266 ns (sign-off), 2.424 ns; run 037 |
-| Insertion at slow, mean and latest register, fill bound | 2.522 ns, 2.733 ns; runs 032, 035 | 2.327 ns, 2.474 ns; own checks, run 037 |
-| Static IR drop, VDD and VSS | 0.11%, 0.10%; run 032 | 0.103% VDD, 0.089% VSS; run 037 |
-| Power at the workload, typical | 352 mW; run 032 | 365 mW; run 037 |
-| Hold buffers | 3,261; run 035 on the layout of 084dd00 | 1,322 and 12 drive buffers; release DEF of run 037 at e91abad |
-| Kit DRC with the extra rules | all 272 extra rules ended on the GDS of cd42dd1's flow: 912 fill-pair markers (fixed after), AFil.g, TM2.c, SRAM off-grid pins; run 030 at fe6dc47 | all 272 extra rules, the main tables and the density deck ended; markers only TM2.c (chip) and the 2,048 off-grid pins inside the kit's SRAM; run 036 on the GDS of e91abad |
-| Sign-off density configuration | every metal rule passes; AFil.g and TM2.c fail; run 032 | sign-off's density configuration passes every rule but TM2.c (AFil.g included); run 037 |
-| Hand-off SDC against sign-off, Liberty against flat timing | not repeated (release 2.0: 0.6 ps, 8.0 ps) | 0.9 ps, 6.9 ps; run 037 |
-| Mutants, all and control (default draw; second draw) | 27 of 30, 17 of 20; 28, 17; run 032 | 27 of 30, 17 of 20; 28 of 30, 18 of 20; run 037 |
-| Sign-off `--release` alone, time and peak memory | 33 min 15 s, 43.5 GB (41.5 GiB); run 032 | 34 min 39 s, 42.2 GB (40.2 GiB); run 037 |
+| Cells, synthesis | 163,575; run 023 | 163,584 with the 16 revision tie cells; run 039 |
+| Spare cells | none | 94 clusters, 2,726 cells, 34,622 um2, 1.09% of the cell area; run 038 |
+| Placed cells, cell area, utilization | 190,032; 3.387 mm2; run 037 | 192,788; 3.384 mm2; 66.7%; run 039 |
+| Setup, hold (sign-off) | +0.294 ns, +0.085 ns; run 037 | +0.171 ns, +0.106 ns; run 039 |
+| Setup (slow), hold (fast), fill as grounded metal | +0.210 ns, +0.089 ns; run 037 | -0.064 ns (recovery), +0.107 ns; run 039 |
+| Insertion at slow, mean and latest register, no fill | 2.266 ns, 2.424 ns; run 037 | 2.311 ns (sign-off), 2.479 ns; run 039 |
+| Insertion at slow, latest register, fill bound | 2.474 ns; run 037 | 2.550 ns; run 039 |
+| Static IR drop, VDD and VSS | 0.103%, 0.089%; run 037 | 0.136%, 0.094%; run 039 |
+| Power at the workload, typical | 365 mW; run 037 | 363 mW; run 039 |
+| Routed wire | 8.97 m; run 037 | 9.16 m; run 039 |
+| DRC, LVS (sign-off decks) | 0 markers, clean; run 037 | 0 markers, clean (405,929 instances); run 039 |
+| Kit DRC with the extra rules | TM2.c and the SRAM's off-grid pins; run 036 | not run (3 of 10 extra-rule parts ended with no marker before it was stopped); run 039 |
+| Mutants | 27 of 30, 17 of 20; run 037 | 27 of 30, 17 of 20; run 039 |
+| `make signoff`, time and peak of the sign-off tree | 51 min 34 s, 44.65 GB; run 037 | 1 h 2 min 47 s, 45.67 GB; run 039 |
+
+The peak of run 039 passed 45 GB: at that moment the sign-off command's
+own process held 18.3 GB, the tiled DRC deck's KLayout jobs 16.4 GB
+together, a routing tile check 6.9 GB and the LVS extraction 4.1 GB.
 
 ## Targets and results
 
-Release 2.2. The limits are the specification's (`signoff/ofdr.limits.toml`).
+Release 2.2, the signed-off release; release 2.3's figures are in the
+table above. The limits are the specification's (`signoff/ofdr.limits.toml`).
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
@@ -86,20 +101,48 @@ Release 2.2. The limits are the specification's (`signoff/ofdr.limits.toml`).
 
 ## State
 
-Signed off: release 2.2. On a clean checkout of e91abad, `make signoff`
-gave SIGNOFF PASS (31 checks) with every own check passing, and `--release` gave
-SIGNOFF PASS (31 checks) (run 037). `signoff/pending` holds rows of the
-project's own: the off-grid pin shapes inside the kit's single-port SRAM
-(the kit's DRC, runs 030 and 036), and a tool limit: Activ fill placed as
-cells stopped sign-off's LVS, so the Activ fill lives in the GDS only
-(run 035). The row for the global Activ density (AFil.g) was removed
-after e91abad, once sign-off's density configuration passed it on the
-release layout (run 037). `tb/pending` does not exist. A rehearsal of
-CI from a fresh clone with an empty HOME passed at 793bc82 in 28 min 41 s
-(run 037).
+Signed off: release 2.2 (e91abad, runs 036 and 037). On `main` since
+then: the metal revision in `ID[15:8]` (RTL, interface, model, benches),
+the spare cell clusters and revision pairs of the layout, the outline
+held at release 2.2's die, the spare check (`make check-spares`), the
+renewed wire-length record and the recovery margin of 1.0 ns (8f7b951).
+A clean `make signoff` at 8f7b951 gave SIGNOFF PASS (31 checks, 45.02 GB
+at its peak), and every own check passed but the fill bound, which now
+fails on a setup path of the front end's interpolator: -0.064 ns with
+the fill taken as grounded metal, 0.17 ns without (run 040). Release 2.3
+is therefore not released.
+
+Release 2.4 is on the branch `release-2.4` (7c2180d), built in a
+separate checkout and not merged: the STATUS[27:24] field (interface,
+specification, model, the `records` run, RTL), the ECO stage that makes
+it on the spare cells of release 2.3's layout, rebuilt in the same build
+from release 2.3's committed netlist, the frozen section of the sign-off
+configuration and the base layer check. On the layout before the
+recovery margin changed, the ECO took 4 spare flip-flops, 20 spare gates
+and 11 spare buffers, flipped one revision pair, added, moved and
+resized no cell, and routed 73 nets again with no marker. Sign-off's
+frozen, equivalence, gate-level, electrical and slack checks passed on
+that layout (1,895 nets rerouted by sign-off's count), as did the base
+layer check and the spare check (run 040). `signoff/pending`
+holds rows of the project's own: the off-grid pin shapes inside the
+kit's single-port SRAM, and the Activ fill that lives in the GDS only
+(tool limit, run 035; not retried this time). `tb/pending` does not
+exist.
 
 Open:
 
+- Release 2.3 is not released: the fill bound fails by 0.064 ns on the
+  interpolator's setup path (run 040), so the layout needs more setup
+  margin; then `make signoff` with every own check, the views,
+  `--release` and the kit's DRC with the extra rules must run on one
+  clean checkout, and the tag `v2.3` is not set.
+- Release 2.4 is on a branch; its make signoff with the frozen section,
+  views, `--release`, kit DRC and tag are not done.
+- Global routing ends at 0 overflow after repair on the release 2.3
+  layout, but the figure moved between 0 and 3 tracks with small changes
+  near the pin gap's mouth in run 038, always with free tracks left and
+  a clean detailed route; three changes aimed at the mouth did not make
+  it robust (run 038).
 - The database and the DEF hold no Activ fill: the flow's technology LEF
   has no Activ layer, and the fill as fixed cells (database, DEF and GDS
   in agreement) stopped sign-off's LVS, since its extraction empties a
@@ -167,7 +210,7 @@ run, in `tools/README.rst`.
 | `make gds` | synthesis, floorplan, placement, clock tree, routing and GDS |
 | `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF, Liberty (slow, fast), SDC per mode and corner, and the LEF check |
 | `make views-update` | copy the rebuilt LEF, Liberty and SDC over the committed ones |
-| `make checks` | the project's own checks of the layout (stage balance, fanout, clock arrival with and without the fill bound, clock slew, TopMetal2, four-state reset, scan shift, fill density with Activ and GatPoly, fill timing bound) |
+| `make checks` | the project's own checks of the layout (stage balance, fanout, clock arrival with and without the fill bound, clock slew, TopMetal2, four-state reset, scan shift, fill density with Activ and GatPoly, fill timing bound, spare clusters and revision pairs) |
 | `make checks-demo` | each own check run once on a bad input, to see it fail |
 | `make report-hold-buffers` | every hold buffer traced to its capture pin, launch register and both clock trees |
 | `make signoff` | everything from a clean build, then sign-off and the own checks |
