@@ -24,7 +24,8 @@ there. The fill takes 0.23 ns of it. This needs more setup margin on the
 layout, by buffering or by the routed repair, and was not tried in this
 run. Release 2.3 is therefore not released: ``--release``, ``make
 views`` on the release checkout and the kit's DRC with the extra rules
-were not run.
+were not run. On the same build, the project's equivalence check gave
+EQUIVALENT, and sign-off's early checks passed on the placement.
 
 Release 2.4's ECO
 -----------------
