@@ -39,29 +39,31 @@ of 6fc2fcd, `make signoff` gave SIGNOFF PASS (31 checks), but one own
 check failed: with the fill taken as grounded metal, the compute reset's
 recovery check to the buffer unit read -0.064 ns (run 039). Commit
 8f7b951 raises the hold ECO's recovery margin to 1.0 ns for that chain;
-its clean `make signoff` is run 040 (see State). `--release`, `make
+its clean `make signoff` (run 040) passed sign-off again, and its fill
+check now fails on a setup path instead (see State). `--release`, `make
 views` on the release checkout and the kit's DRC with the extra rules
 were not run on a release 2.3 layout.
 
 Release 2.4, the STATUS[27:24] change made in metal only on release 2.3's
 layout, is on the branch `release-2.4` and not on `main` (see State).
 
-| Figure | Release 2.2 (e91abad) | Release 2.3 candidate (6fc2fcd) |
-| --- | --- | --- |
-| Cells, synthesis | 163,575; run 023 | 163,584 with the 16 revision tie cells; run 039 |
-| Spare cells | none | 94 clusters, 2,726 cells, 34,622 um2, 1.09% of the cell area; run 038 |
-| Placed cells, cell area, utilization | 190,032; 3.387 mm2; run 037 | 192,788; 3.384 mm2; 66.7%; run 039 |
-| Setup, hold (sign-off) | +0.294 ns, +0.085 ns; run 037 | +0.171 ns, +0.106 ns; run 039 |
-| Setup (slow), hold (fast), fill as grounded metal | +0.210 ns, +0.089 ns; run 037 | -0.064 ns (recovery), +0.107 ns; run 039 |
-| Insertion at slow, mean and latest register, no fill | 2.266 ns, 2.424 ns; run 037 | 2.311 ns (sign-off), 2.479 ns; run 039 |
-| Insertion at slow, latest register, fill bound | 2.474 ns; run 037 | 2.550 ns; run 039 |
-| Static IR drop, VDD and VSS | 0.103%, 0.089%; run 037 | 0.136%, 0.094%; run 039 |
-| Power at the workload, typical | 365 mW; run 037 | 363 mW; run 039 |
-| Routed wire | 8.97 m; run 037 | 9.16 m; run 039 |
-| DRC, LVS (sign-off decks) | 0 markers, clean; run 037 | 0 markers, clean (405,929 instances); run 039 |
-| Kit DRC with the extra rules | TM2.c and the SRAM's off-grid pins; run 036 | not run (3 of 10 extra-rule parts ended with no marker before it was stopped); run 039 |
-| Mutants | 27 of 30, 17 of 20; run 037 | 27 of 30, 17 of 20; run 039 |
-| `make signoff`, time and peak of the sign-off tree | 51 min 34 s, 44.65 GB; run 037 | 1 h 2 min 47 s, 45.67 GB; run 039 |
+| Figure | Release 2.2 (e91abad) | Release 2.3 candidate (6fc2fcd) | `main` layout (8f7b951) |
+| --- | --- | --- | --- |
+| Cells, synthesis | 163,575; run 023 | 163,584 with the 16 revision tie cells; run 039 | 163,584; run 040 |
+| Spare cells | none | 94 clusters, 2,726 cells, 34,622 um2, 1.09% of the cell area; run 038 | the same; run 040 |
+| Placed cells, cell area, utilization | 190,032; 3.387 mm2; run 037 | 192,788; 3.384 mm2; 66.7%; run 039 | 192,855; 3.387 mm2; 66.7%; run 040 |
+| Setup, hold (sign-off) | +0.294 ns, +0.085 ns; run 037 | +0.171 ns, +0.106 ns; run 039 | +0.171 ns, +0.106 ns; run 040 |
+| Setup (slow), hold (fast), fill as grounded metal | +0.210 ns, +0.089 ns; run 037 | -0.064 ns (recovery), +0.107 ns; run 039 | -0.064 ns (interpolator setup; recovery +0.946 ns), +0.107 ns; run 040 |
+| Insertion at slow, mean and latest register, no fill | 2.266 ns, 2.424 ns; run 037 | 2.311 ns (sign-off), 2.479 ns; run 039 | 2.311 ns, 2.479 ns; run 040 |
+| Insertion at slow, latest register, fill bound | 2.474 ns; run 037 | 2.550 ns; run 039 | 2.550 ns; run 040 |
+| Static IR drop, VDD and VSS | 0.103%, 0.089%; run 037 | 0.136%, 0.094%; run 039 | 0.136%, 0.094%; run 040 |
+| Power at the workload, typical | 365 mW; run 037 | 363 mW; run 039 | 363 mW; run 040 |
+| Routed wire | 8.97 m; run 037 | 9.16 m; run 039 | 9.16 m; run 040 |
+| DRC, LVS (sign-off decks) | 0 markers, clean; run 037 | 0 markers, clean (405,929 instances); run 039 | 0 markers, clean; run 040 |
+| Global-route overflow after repair | 0; run 037 | 0; run 039 | 0; run 040 |
+| Kit DRC with the extra rules | TM2.c and the SRAM's off-grid pins; run 036 | not run (3 of 10 extra-rule parts ended with no marker before it was stopped); run 039 | not run |
+| Mutants | 27 of 30, 17 of 20; run 037 | 27 of 30, 17 of 20; run 039 | 27 of 30, 17 of 20; run 040 |
+| `make signoff`, time and peak of the sign-off tree | 51 min 34 s, 44.65 GB; run 037 | 1 h 2 min 47 s, 45.67 GB; run 039 | 45.02 GB; run 040 |
 
 The peak of run 039 passed 45 GB: at that moment the sign-off command's
 own process held 18.3 GB, the tiled DRC deck's KLayout jobs 16.4 GB
@@ -125,8 +127,9 @@ frozen, equivalence, gate-level, electrical and slack checks passed on
 that layout (1,895 nets rerouted by sign-off's count), as did the base
 layer check and the spare check (run 040). `signoff/pending`
 holds rows of the project's own: the off-grid pin shapes inside the
-kit's single-port SRAM, and the Activ fill that lives in the GDS only
-(tool limit, run 035; not retried this time). `tb/pending` does not
+kit's single-port SRAM, the Activ fill that lives in the GDS only
+(tool limit, run 035; not retried this time), and the fill-bound setup
+miss of the current layout (-0.064 ns, run 040). `tb/pending` does not
 exist.
 
 Open:
