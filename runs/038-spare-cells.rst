@@ -71,8 +71,11 @@ release 2.3: clusters off pin faces, new mix   0
 A Metal2 adjustment of 0.25 to 0.45 and a rip-up of the nets over the
 full edges, tried on the same placement, left 1 to 2 tracks each. The
 band and the half-density region were taken out again. The release
-layout ends at 0, but the figure moves by up to three tracks with any
-small change near the gap, so this target has no margin.
+layout ends at 0 after its last repair, but the figure moves by up to
+three tracks with any small change near the gap, so this target has no
+margin. The table reads the figure after repair alone; the route check
+also reads the first route and each repair, and on the release layout
+those are 4 tracks and 1 track (run 040).
 
 Outline
 -------

@@ -27,6 +27,25 @@ views`` on the release checkout and the kit's DRC with the extra rules
 were not run. On the same build, the project's equivalence check gave
 EQUIVALENT, and sign-off's early checks passed on the placement.
 
+CI rehearsal
+------------
+
+``.ci/run`` from a fresh clone of d20a46d with an empty HOME ran ``make
+test`` and ``make units`` to the end and stopped at the route check of
+``make ci-flow`` after 17 min 19 s:
+
+.. code-block:: text
+
+   first_route              4 tracks over
+   post_repair_design       1 tracks over
+   after_repair             0 tracks over
+   FAIL: global routing overflow (first_route 4, post_repair_design 1) is not listed in signoff/pending
+
+The layouts of runs 039 and 040 have the same global routes. The miss is
+now a row of ``signoff/pending``, and ``make ci-flow`` was run again in
+the same clone from the route check on (result in the closing notes of
+this work).
+
 Release 2.4's ECO
 -----------------
 

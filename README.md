@@ -60,7 +60,7 @@ layout, is on the branch `release-2.4` and not on `main` (see State).
 | Power at the workload, typical | 365 mW; run 037 | 363 mW; run 039 | 363 mW; run 040 |
 | Routed wire | 8.97 m; run 037 | 9.16 m; run 039 | 9.16 m; run 040 |
 | DRC, LVS (sign-off decks) | 0 markers, clean; run 037 | 0 markers, clean (405,929 instances); run 039 | 0 markers, clean; run 040 |
-| Global-route overflow after repair | 0; run 037 | 0; run 039 | 0; run 040 |
+| Global-route overflow, first route and after each repair | 0 at every route; run 037 | 4 tracks at the first route, 1 after repair_design, 0 after the later repairs (pending); run 039 | the same; run 040 |
 | Kit DRC with the extra rules | TM2.c and the SRAM's off-grid pins; run 036 | not run (3 of 10 extra-rule parts ended with no marker before it was stopped); run 039 | not run |
 | Mutants | 27 of 30, 17 of 20; run 037 | 27 of 30, 17 of 20; run 039 | 27 of 30, 17 of 20; run 040 |
 | `make signoff`, time and peak of the sign-off tree | 51 min 34 s, 44.65 GB; run 037 | 1 h 2 min 47 s, 45.67 GB; run 039 | 45.02 GB; run 040 |
@@ -128,8 +128,9 @@ that layout (1,895 nets rerouted by sign-off's count), as did the base
 layer check and the spare check (run 040). `signoff/pending`
 holds rows of the project's own: the off-grid pin shapes inside the
 kit's single-port SRAM, the Activ fill that lives in the GDS only
-(tool limit, run 035; not retried this time), and the fill-bound setup
-miss of the current layout (-0.064 ns, run 040). `tb/pending` does not
+(tool limit, run 035; not retried this time), the fill-bound setup
+miss of the current layout (-0.064 ns, run 040) and its global-route
+overflow (4 tracks at the first route, run 040). `tb/pending` does not
 exist.
 
 Open:
@@ -141,11 +142,13 @@ Open:
   clean checkout, and the tag `v2.3` is not set.
 - Release 2.4 is on a branch; its make signoff with the frozen section,
   views, `--release`, kit DRC and tag are not done.
-- Global routing ends at 0 overflow after repair on the release 2.3
-  layout, but the figure moved between 0 and 3 tracks with small changes
-  near the pin gap's mouth in run 038, always with free tracks left and
-  a clean detailed route; three changes aimed at the mouth did not make
-  it robust (run 038).
+- Global routing of the release 2.3 layout overflows by 4 tracks at the
+  first route and 1 after repair_design, 0 after the later repairs, at
+  the pin gap's mouth and always with free tracks left and a clean
+  detailed route; the route check of a CI rehearsal failed on it, and
+  `signoff/pending` lists it (`global_route_overflow`). The figure after
+  repair moved between 0 and 3 tracks with small changes near the mouth,
+  and three changes aimed at the mouth did not make it robust (run 038).
 - The database and the DEF hold no Activ fill: the flow's technology LEF
   has no Activ layer, and the fill as fixed cells (database, DEF and GDS
   in agreement) stopped sign-off's LVS, since its extraction empties a
