@@ -365,7 +365,7 @@ area in mm2.
      - +0.171
      - 0
      - +0.106
-     - 0 at every route
+     - 4 tracks at the first route, 1 after repair_design, 0 after the later repairs
      - 0
      - 3.35
    * - 040 recovery margin 1.0 ns (fill bound still fails, interpolator setup -0.064 ns); release 2.4's ECO on the branch
@@ -374,6 +374,6 @@ area in mm2.
      - +0.171
      - 0
      - +0.106
-     - 0 at every route
+     - 4 tracks at the first route, 1 after repair_design, 0 after the later repairs
      - 0
      - 3.35
