@@ -42,9 +42,15 @@ test`` and ``make units`` to the end and stopped at the route check of
    FAIL: global routing overflow (first_route 4, post_repair_design 1) is not listed in signoff/pending
 
 The layouts of runs 039 and 040 have the same global routes. The miss is
-now a row of ``signoff/pending``, and ``make ci-flow`` was run again in
-the same clone from the route check on (result in the closing notes of
-this work).
+now a row of ``signoff/pending``. After pulling 219743d (which changes
+only ``signoff/pending``, the README and the run records) into the same
+clone, ``make ci-flow`` was run again with an empty HOME; it kept the
+stages whose inputs were unchanged and passed in 14 min 47 s (exit 0,
+3.4 GB at its peak): the route check (listed in ``signoff/pending``),
+the final stage, sign-off's slack check (42 of 42), the equivalence
+check (EQUIVALENT), the early checks and the floorplan check (0 failed).
+The two parts together took 32 min 6 s; ``.ci/run`` was not run again
+from a fresh clone in one piece.
 
 Release 2.4's ECO
 -----------------
