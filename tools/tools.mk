@@ -3,6 +3,11 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 
+# The machine's installation, where the environment does not name it
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+PYTHON_EXE ?= python3
+
 GATESYN = gatesyn
 LAYPNR = /usr/local/bin/laypnr
 OPENROAD = openroad
