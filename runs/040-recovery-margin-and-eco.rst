@@ -49,8 +49,19 @@ stages whose inputs were unchanged and passed in 14 min 47 s (exit 0,
 3.4 GB at its peak): the route check (listed in ``signoff/pending``),
 the final stage, sign-off's slack check (42 of 42), the equivalence
 check (EQUIVALENT), the early checks and the floorplan check (0 failed).
-The two parts together took 32 min 6 s; ``.ci/run`` was not run again
-from a fresh clone in one piece.
+The two parts together took 32 min 6 s.
+
+A whole ``.ci/run`` from a fresh clone with only PATH, LANG and an empty
+HOME in its environment then stopped at synthesis, because the flow's
+Makefile was named through FLOW_HOME, which that environment lacked;
+the makefiles now take the machine's installation for FLOW_HOME,
+PDK_ROOT and PYTHON_EXE when they are unset (0df0ac1). From a fresh
+clone of 0df0ac1 in the same bare environment, ``.ci/run`` passed in
+36 min 5 s (exit 0, 6.6 GB at its peak): ``make test``, ``make units``
+with their bad-input runs, the whole flow, the route check, sign-off's
+slack check (42 of 42), the equivalence check (EQUIVALENT), the early
+checks and the floorplan check. Its package steps installed nothing, as
+python3, numpy and KLayout's module were already present.
 
 Release 2.4's ECO
 -----------------
