@@ -132,6 +132,8 @@ kit's single-port SRAM, the Activ fill that lives in the GDS only
 miss of the current layout (-0.064 ns, run 040) and its global-route
 overflow (4 tracks at the first route, run 040). `tb/pending` does not
 exist.
+`.ci/run` passed from a fresh clone of 0df0ac1 with an empty HOME and a
+bare environment in 36 min 5 s (run 040).
 
 Open:
 
