@@ -48,7 +48,7 @@ CHECK_TARGETS = check-stages check-fanout check-clocks check-clock-slew check-to
   check-fill-density check-fill-effect check-spares
 DEMO_TARGETS = $(patsubst check-%,demo-%,$(CHECK_TARGETS)) demo-missing demo-route-overflow demo-floorplan
 
-.PHONY: checks checks-demo report-paths fill-parasitics $(CHECK_TARGETS) $(DEMO_TARGETS)
+.PHONY: checks checks-demo report-paths report-path-detail fill-parasitics $(CHECK_TARGETS) $(DEMO_TARGETS)
 
 CHECK_LOGS = stages fanout $(addprefix clocks_,$(CHECK_RUNS)) $(addprefix clocks_fill_,$(CHECK_RUNS)) \
   $(addprefix clock_slew_,$(CHECK_RUNS)) topmetal2 xprop scan \
@@ -135,6 +135,11 @@ report-paths: | $(CHECK_WORK)
 
 report-paths-%: | $(CHECK_WORK)
 	@$(call run_timing,$(call run_mode,$*),$(call run_corner,$*),scripts/path_groups.tcl,$(CHECK_WORK)/paths_$*.log)
+
+# Worst setup paths stage by stage, with places and routed lengths
+# (PATH_ENDPOINTS, PATH_COUNT or PATH_MARGIN choose them)
+report-path-detail: | $(CHECK_WORK)
+	@$(call run_timing,func,slow,scripts/path_detail.tcl,$(CHECK_WORK)/path_detail.log)
 
 # Hold buffers of the final layout, traced to the registers and clock trees
 # at both ends, with the clock skew behind a sample at the fast corner.
