@@ -34,19 +34,21 @@ proc hold_report {label} {
 }
 hold_report before
 
-# Setup first, by cell sizes alone. The routed repair times the block on
+# Setup first, by sizes and buffers. The routed repair times the block on
 # the layout tool's own extraction, which reads less capacitance than
 # sign-off's, so a path can leave it met and miss at sign-off (a weak
 # four-input gate on a long net, -0.13 ns, run 031). The margin also holds
-# the fill's effect, which sign-off's extraction does not read.
+# the fill's effect, which sign-off's extraction does not read. Sizes alone
+# stopped at 0.169 ns on a memory's read data, whose long net has no cell
+# to resize (run 041).
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
 follow_edits
 set setup_margin $::env(SETUP_ECO_MARGIN)
 if {[worst max slow] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning \
     -skip_remap -skip_cell_moves -verbose
-  puts "Setup ECO: worst setup slow [worst max slow] ns after resizing"
+  puts "Setup ECO: worst setup slow [worst max slow] ns after repair"
 }
 # Recovery and clock-gating checks, which the setup repair leaves alone.
 # The reset's synchronizer feeds the far address counters through some 45

@@ -43,7 +43,7 @@ floorplan: $(SYNTH_NETLIST)
 	  do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 place: floorplan
-	$(STAGE) global_place $(STAMPS)/grid $(RESULTS)/3_4_place_resized.odb flow/config.mk flow/global_place_setup.tcl flow/table_padding.tcl flow/lane_regions.tcl flow/global_place_done.tcl flow/spare_cells.tcl flow/scan_stitch.tcl -- \
+	$(STAGE) global_place $(STAMPS)/grid $(RESULTS)/3_4_place_resized.odb flow/config.mk flow/global_place_setup.tcl flow/table_padding.tcl flow/lane_regions.tcl flow/global_place_done.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/long_wires.tcl -- \
 	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
 	$(STAGE) detail_place $(STAMPS)/global_place $(RESULTS)/3_place.odb flow/config.mk -- \
 	  do-3_5_place_dp do-3_place do-3_place.sdc
