@@ -43,11 +43,18 @@ picture: gds
 	DEF_IN=$(FINAL_DIR)/ofdr.def IMAGE=doc/layout.png IMAGE_WIDTH=480 LEF_FILES="$(TECH_LEF_FLOW) $(STDCELL_LEF) $(SRAM_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl
 
-# Sign-off of the whole block from a clean checkout, then the project's own checks
+# Sign-off of the whole block from a clean checkout, then the project's own
+# checks. SIGNOFF_JOBS is the number of cores that sign-off hands to its
+# tools, and with it the tiled DRC jobs that run at once; the whole run
+# must stay under about 40 GiB on a 47 GB machine.
+# SIGNOFF_FLAGS=--release applies the release bars in the same run.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+
 signoff:
 	rm -rf build/flow build/synth $(VIEWS_DIR)
 	$(MAKE) gds views
-	signoff run signoff/ofdr.toml
+	signoff run signoff/ofdr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
 # Slack and electrical checks of the routed layout alone

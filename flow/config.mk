@@ -88,6 +88,9 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_setup.tcl
 export TABLE_PAD_SITES = 2
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
+# No net longer than this after the placement repair (flow/long_wires.tcl)
+export POST_RESIZE_TCL = $(FLOW_DIR)/long_wires.tcl
+export LONG_WIRE_LIMIT = 300
 export SCAN_CHAINS = 16
 export SCAN_BAND = 40
 
@@ -126,10 +129,12 @@ export ROUTED_SETUP_SLACK_MARGIN = 0.2
 # reference registers, and aims 0.02 ns above zero for its own rerouting.
 export ROUTED_HOLD_SLACK_MARGIN = 0.0
 export HOLD_ECO_MARGIN = 0.02
-# The same ECO first resizes cells for setup on those parasitics, to
-# 0.3 ns: the fill, which sign-off's extraction does not read, took up to
-# 0.14 ns of setup at the slow corner when taken as grounded metal (run
-# 031), and more where a weak cell drives a long net (below)
+# The same ECO first repairs setup on those parasitics, to 0.3 ns: the
+# fill, which sign-off's extraction does not read, took up to 0.14 ns of
+# setup at the slow corner when taken as grounded metal (run 031), and more
+# where a weak cell drives a long net (below). It may buffer as well as
+# resize, because the worst paths left after routing start at a memory's
+# output pin on a 200 to 300 um net, where no cell can be resized (run 041).
 export SETUP_ECO_MARGIN = 0.3
 # Setup repair leaves recovery and clock-gating checks alone, so the ECO
 # strengthens the cells on those paths to 1.0 ns: lane 0's gate enable
