@@ -377,3 +377,12 @@ area in mm2.
      - 4 tracks at the first route, 1 after repair_design, 0 after the later repairs
      - 0
      - 3.35
+   * - 041 fill bound: no net over 300 um after placement repair, ECO setup step buffers (fill-bound setup +0.011 ns); two further attempts kept out
+     - 76956a5
+     - whole flow, fill check
+     - +0.190
+     - 0
+     - +0.106
+     - 2 tracks at the first route and after repair_design, 1 after the later repairs
+     - \-
+     - \-
