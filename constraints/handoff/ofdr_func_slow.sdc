@@ -26,30 +26,30 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Port budgets
 # Budgets count from the mean clock arrival at each clock's registers
-# at this corner: clk 2.311 ns (early 2.196, late 2.427), hclk 0.344 ns
-# (early 0.327, late 0.361). An input's delay is its budget after the late
+# at this corner: clk 2.300 ns (early 2.185, late 2.415), hclk 0.382 ns
+# (early 0.363, late 0.401). An input's delay is its budget after the late
 # arrival, and an output's its budget less the late arrival. The -min
 # delays count from the early arrival in the same way.
 
 # ADC bus, results and chains 0 to 14 (clk)
-set_input_delay -clock clk -max 5.527 [get_ports {adc_*}]
-set_input_delay -clock clk -min 2.196 [get_ports {adc_*}]
-set_output_delay -clock clk -max 1.373 [get_ports {res_*}]
-set_output_delay -clock clk -min -2.196 [get_ports {res_*}]
-set_input_delay -clock clk -max 4.350 [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock clk -min 2.196 [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -clock clk -max -0.504 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock clk -min -2.196 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay -clock clk -max 5.515 [get_ports {adc_*}]
+set_input_delay -clock clk -min 2.185 [get_ports {adc_*}]
+set_output_delay -clock clk -max 1.385 [get_ports {res_*}]
+set_output_delay -clock clk -min -2.185 [get_ports {res_*}]
+set_input_delay -clock clk -max 4.338 [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock clk -min 2.185 [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -clock clk -max -0.492 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock clk -min -2.185 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 # AHB-Lite, bus reset and chain 15 (hclk)
-set_input_delay -clock hclk -max 7.361 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]
-set_input_delay -clock hclk -min 0.327 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]
-set_output_delay -clock hclk -max 6.639 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
-set_output_delay -clock hclk -min -0.327 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
-set_input_delay -clock hclk -max 4.207 [get_ports {scan_in[15]}]
-set_input_delay -clock hclk -min 0.327 [get_ports {scan_in[15]}]
-set_output_delay -clock hclk -max 3.485 [get_ports {scan_out[15]}]
-set_output_delay -clock hclk -min -0.327 [get_ports {scan_out[15]}]
+set_input_delay -clock hclk -max 7.401 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]
+set_input_delay -clock hclk -min 0.363 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]
+set_output_delay -clock hclk -max 6.599 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+set_output_delay -clock hclk -min -0.363 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+set_input_delay -clock hclk -max 4.247 [get_ports {scan_in[15]}]
+set_input_delay -clock hclk -min 0.363 [get_ports {scan_in[15]}]
+set_output_delay -clock hclk -max 3.445 [get_ports {scan_out[15]}]
+set_output_delay -clock hclk -min -0.363 [get_ports {scan_out[15]}]
 
 # Compute reset
 # rst_n is asynchronous to every clock and is only seen through the release
