@@ -231,7 +231,10 @@ Address          Name              Kind Contents
 0x0008           STATUS            RO   [3:0] commit pending per lane,
                                         [7:4] frozen at the last boundary,
                                         [23:16] number of the last accepted
-                                        sweep, from its commit edge on
+                                        sweep, [27:24] records dropped
+                                        before it (its trailer's rdrop),
+                                        both from its commit edge on,
+                                        reset 0
 0x000C           COMMIT            RW   write 1 to bit k: commit lane k;
                                         reads the pending bits
 0x0010           FREEZE            RW   [3:0] freeze request per lane
@@ -246,9 +249,21 @@ Address          Name              Kind Contents
 Unused bits read 0 and are ignored on writes. FREEZE bits at or above
 LANES read 0.
 
-Metal revision. ID[15:8] is 0 in this release. It is raised by one for
+Dropped records in STATUS. STATUS[27:24] holds the rdrop field of the
+trailer of the last accepted record: the records dropped by the spacing
+rule since the accepted commit before it, saturating at 15. The field is
+loaded at each accepted commit edge c, together with [23:16], so a read
+with access edge D > c sees the new value and one with D <= c the old
+one. A dropped record leaves the field as it is, and its count shows only
+from the next accepted commit on. ``rst_n`` clears the field to 0. For
+example, when a full record commits at c, the next two records are
+dropped and a third is accepted at c + 1,100, STATUS[27:24] reads 2 from
+edge c + 1,100 on and whatever the record before c carried until then.
+
+Metal revision. ID[15:8] is 1 in this release. It is raised by one for
 every change that is made on the metal layers alone, so that firmware can
-tell such a revision of the chip from the one before. ID[7:4] read 0.
+tell such a revision of the chip from the one before. Release 2.3 reads 0,
+and release 2.4, which adds STATUS[27:24], reads 1. ID[7:4] read 0.
 
 ERROR responses. These get the two-cycle ERROR response and change
 nothing:

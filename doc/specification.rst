@@ -525,9 +525,10 @@ every free-running register and are stitched into the scan chains, so a
 change that uses one keeps the tree and the chains as they are. In
 functional mode their outputs reach nothing.
 
-``ID[15:8]`` reads the metal revision, 0 in release 2.3. Each bit comes
-from ``ofdr_revision_bit``, a wrapper with one ``sg13g2_tiehi`` and one
-``sg13g2_tielo`` cell, of which the RTL connects one. Synthesis and the
+``ID[15:8]`` reads the metal revision, 0 in release 2.3 and 1 in release
+2.4. Each bit comes from ``ofdr_revision_bit``, a wrapper with one
+``sg13g2_tiehi`` and one ``sg13g2_tielo`` cell, of which the RTL connects
+one. Synthesis and the
 floorplan keep both cells, and ``flow/spare_cells.tcl`` places the pair
 abutting in one row beside the bit's load. The bit is raised by moving the
 net's Metal1 stub from one cell's output to the other's, a change on

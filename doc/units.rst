@@ -79,7 +79,9 @@ Buffer to results
 One edge after an accepted commit edge c, ``commit_valid`` is 1 for one
 edge (it is registered) with the trailer fields ``commit_sweep`` (8), ``commit_count`` (11),
 ``commit_rdrop`` (4), ``commit_pdrop`` (12) and ``commit_pskip`` (12). ``last_sweep`` (8) gives the host the number of the
-last accepted sweep.
+last accepted sweep and ``status_rdrop`` (4) the rdrop field of its
+trailer (STATUS[27:24]). Both are loaded at the accepted commit edge and
+cleared by the reset.
 
 Transform to lanes
 ------------------
