@@ -408,6 +408,7 @@ class HostState:
         self.reject = [0] * lanes
         self.frozen = [False] * lanes
         self.last_sweep = 0
+        self.last_rdrop = 0
 
     def signature(self):
         return (self.control, self.freeze, tuple(tuple(t) for t in self.shadow),
@@ -504,6 +505,7 @@ def access(state, transfer, in_reset, lanes):
         value = sum(1 << k for k in range(lanes) if state.pending[k])
         value |= sum(1 << (4 + k) for k in range(lanes) if state.frozen[k])
         value |= state.last_sweep << 16
+        value |= state.last_rdrop << 24
         return "OKAY", value, set()
     if region == "commit":
         return "OKAY", sum(1 << k for k in range(lanes) if state.pending[k]), set()
@@ -619,6 +621,7 @@ class World:
                 state.__init__(self.lanes)
             elif kind == "commit":
                 state.last_sweep = record.sweep
+                state.last_rdrop = record.rdrop
             else:
                 for k in range(self.lanes):
                     if state.pending[k]:

@@ -11,7 +11,7 @@ import numpy
 import numerics
 import waveforms
 from case_files import compare_case, read_scenario
-from ofdr_model import (ADDRESS_COMMIT, ADDRESS_GATE, ROOT, Model, Scenario, Transfer, check_table,
+from ofdr_model import (ADDRESS_COMMIT, ADDRESS_GATE, ADDRESS_STATUS, ROOT, Model, Scenario, Transfer, check_table,
                         read_constants, trailer_word, decode_trailer)
 
 CASES = ROOT / "tests" / "cases"
@@ -87,6 +87,22 @@ def test_short_records_after_a_full_one():
     # the 500-point record closes 500 edges later and is dropped, the 600-point one
     # closes 1,100 edges later and is accepted with the drop counted
     assert commits == [(first, 1024, 0), (first + 1100, 600, 1), (first + 2124, 1024, 0)]
+
+
+def test_status_shows_the_rdrop_of_the_last_accepted_commit():
+    scenario, marks = scenario_with([1024, 500, 600, 1024])
+    first = MODEL.datapath(scenario).records[0].commit
+    # the 500-point record is dropped at first + 500, the 600-point one is
+    # accepted at first + 1,100 with that drop, the last at first + 2,124
+    edges = [first + 10, first + 550, first + 1075, first + 1095, first + 1130, first + 2134]
+    scenario.host = [Transfer(edge, False, ADDRESS_STATUS) for edge in edges]
+    lines = MODEL.run(scenario).host_lines
+    fields = [None if data is None else ((data >> 24) & 0xF, (data >> 16) & 0xFF) for _, _, data in lines]
+    # a lone read 5 edges before a commit has its access edge on either side of it
+    assert fields == [(0, 0), (0, 0), (0, 0), None, (1, 1), (0, 2)], fields
+    scenario.clk_resets.append((first + 1500, first + 1516))
+    scenario.host[-1] = Transfer(first + 1600, False, ADDRESS_STATUS)
+    assert MODEL.run(scenario).host_lines[-1][2] == 0
 
 
 def test_records_closer_than_1024_edges_are_dropped():
