@@ -331,7 +331,47 @@ def records(model):
     shift = power_shift(model, datapath.records[0], [s for t in tables for s in t] + [ODD_LAST_START])
     run.write(edge, ADDRESS_CONTROL, shift)
     run.commit(run.bus_free(), range(run.lanes))
+    status_around_commits(run)
     return run
+
+
+# A STATUS read this many edges before an accepted commit still has its
+# access edge before it, and one this many edges after has it after it.
+STATUS_BEFORE_COMMIT = 20
+STATUS_AFTER_COMMIT = 2
+STATUS_AFTER_DROP = 4
+STATUS_SPACING = 18
+
+
+def status_around_commits(run):
+    """STATUS reads just before and just after every accepted commit and
+    after every dropped record, so that [27:24] is seen at each change and
+    held across each drop."""
+    datapath = run.datapath
+    accepted = [r.commit for r in datapath.records]
+    targets = sorted([(c - STATUS_BEFORE_COMMIT, "before") for c in accepted]
+                     + [(c + STATUS_AFTER_COMMIT, "after") for c in accepted]
+                     + [(edge + STATUS_AFTER_DROP, "drop") for edge, _ in datapath.dropped_records])
+    edge = run.bus_free()
+    kinds = []
+    for target, kind in targets:
+        if target < edge:
+            continue
+        run.read(target, ADDRESS_STATUS)
+        kinds.append((target, kind))
+        edge = target + STATUS_SPACING
+    outcome = run.model.run(run.scenario, datapath)
+    reads = [(t, data) for t, _, data in outcome.host_lines if t.address == ADDRESS_STATUS]
+    check(all(data is not None for _, data in reads), "records: a STATUS read has no checked value")
+    rdrops = [(data >> 24) & 0xF for _, data in reads]
+    for (target, kind), rdrop in zip(kinds, rdrops):
+        last = [r for r in datapath.records if r.commit < target]
+        check(rdrop == (last[-1].rdrop if last else 0), f"records: STATUS read at {target} ({kind})")
+    check({1, 15} <= set(rdrops) and 0 in rdrops[rdrops.index(1):],
+          "records: STATUS[27:24] must read 1 and 15 and return to 0")
+    drops = sum(1 for _, kind in kinds if kind == "drop")
+    run.notes.append(f"{len(reads)} STATUS reads, before and after every accepted commit from edge {kinds[0][0]} "
+                     f"on and {drops} after dropped records; [27:24] reads {sorted(set(rdrops))}")
 
 
 def frontend(model):
