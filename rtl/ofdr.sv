@@ -90,6 +90,7 @@ module ofdr #(
   logic [11:0] commit_pdrop;
   logic [11:0] commit_pskip;
   logic [7:0]  last_sweep;
+  logic [3:0]  status_rdrop;
 
   ofdr_buffer u_buffer (
     .clk          (clk),
@@ -113,7 +114,8 @@ module ofdr #(
     .commit_rdrop (commit_rdrop),
     .commit_pdrop (commit_pdrop),
     .commit_pskip (commit_pskip),
-    .last_sweep   (last_sweep)
+    .last_sweep   (last_sweep),
+    .status_rdrop (status_rdrop)
   );
 
   // transform
@@ -294,7 +296,8 @@ module ofdr #(
     .spectrum_address (spectrum_address),
     .spectrum_data    (spectrum_data),
     .spectrum_done    (spectrum_done),
-    .last_sweep       (last_sweep)
+    .last_sweep       (last_sweep),
+    .status_rdrop     (status_rdrop)
   );
 
 endmodule

@@ -31,7 +31,8 @@ module ofdr_buffer (
   output logic [11:0] commit_pdrop,
   output logic [11:0] commit_pskip,
 
-  output logic [7:0]  last_sweep
+  output logic [7:0]  last_sweep,
+  output logic [3:0]  status_rdrop
 );
 
   localparam int RECORD_POINTS = 1024;
@@ -163,6 +164,14 @@ module ofdr_buffer (
       if (accepted) begin
         commit_sweep <= sweep_next;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      status_rdrop <= 4'd0;
+    end else if (accepted) begin
+      status_rdrop <= rdrop_total;
     end
   end
 

@@ -37,7 +37,8 @@ module ofdr_host #(
   output logic [8:0]             spectrum_address,
   input  logic [LANES-1:0][31:0] spectrum_data,
   input  logic [LANES-1:0]       spectrum_done,
-  input  logic [7:0]             last_sweep
+  input  logic [7:0]             last_sweep,
+  input  logic [3:0]             status_rdrop
 );
 
   // Crossing signals
@@ -111,7 +112,8 @@ module ofdr_host #(
     .spectrum_address   (spectrum_address),
     .spectrum_data      (spectrum_data),
     .spectrum_done      (spectrum_done),
-    .last_sweep         (last_sweep)
+    .last_sweep         (last_sweep),
+    .status_rdrop       (status_rdrop)
   );
 
   // Into clk

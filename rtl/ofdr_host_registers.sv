@@ -36,7 +36,8 @@ module ofdr_host_registers #(
   output logic [8:0]             spectrum_address,
   input  logic [LANES-1:0][31:0] spectrum_data,
   input  logic [LANES-1:0]       spectrum_done,
-  input  logic [7:0]             last_sweep
+  input  logic [7:0]             last_sweep,
+  input  logic [3:0]             status_rdrop
 );
 
   typedef enum logic [2:0] {
@@ -145,7 +146,7 @@ module ofdr_host_registers #(
     case (control_index)
       10'd0: control_read_data = {16'h0FD2, metal_revision, 4'd0, 4'(LANES)};
       10'd1: control_read_data = {27'd0, power_shift};
-      10'd2: control_read_data = {8'd0, last_sweep, 8'd0, frozen_lanes, pending_lanes};
+      10'd2: control_read_data = {4'd0, status_rdrop, last_sweep, 8'd0, frozen_lanes, pending_lanes};
       10'd3: control_read_data = {28'd0, pending_lanes};
       10'd4: control_read_data = {28'd0, freeze_lanes};
       default: control_read_data = reject_lanes[reject_lane];

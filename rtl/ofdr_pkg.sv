@@ -13,6 +13,6 @@ package ofdr_pkg;
   localparam int BIN0_DELAY = 1051;
 
   // metal revision in ID[15:8], raised by each change made on the metal layers alone
-  localparam logic [7:0] METAL_REVISION = 8'd0;
+  localparam logic [7:0] METAL_REVISION = 8'd1;
 
 endpackage

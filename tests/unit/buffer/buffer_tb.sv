@@ -26,6 +26,7 @@ module buffer_tb;
   logic [11:0] commit_pdrop;
   logic [11:0] commit_pskip;
   logic [7:0]  last_sweep;
+  logic [3:0]  status_rdrop;
 
   ofdr_buffer u_buffer (.*);
 
@@ -57,6 +58,7 @@ module buffer_tb;
   int      checked_pairs = 0;
   int      checked_commits = 0;
   int      expected_last_sweep = 0;
+  int      expected_status_rdrop = 0;
 
   task automatic fail(input int edge_number, input string message);
     errors++;
@@ -91,7 +93,7 @@ module buffer_tb;
 
   // outputs as seen by the next register at edge t
   task automatic check_edge(input int edge_number);
-    if ($isunknown({pair_valid, pair_first, commit_valid, last_sweep})) begin
+    if ($isunknown({pair_valid, pair_first, commit_valid, last_sweep, status_rdrop})) begin
       fail(edge_number, "unknown control output");
     end
     if (pairs.size() > 0 && pairs[0].edge_number < edge_number) begin
@@ -132,6 +134,7 @@ module buffer_tb;
                commits[0].pskip));
         end
         expected_last_sweep = commits[0].sweep;
+        expected_status_rdrop = commits[0].rdrop;
         checked_commits++;
         void'(commits.pop_front());
       end
@@ -140,6 +143,10 @@ module buffer_tb;
     if (last_sweep != expected_last_sweep[7:0]) begin
       fail(edge_number, $sformatf("last_sweep %0d, expected %0d", last_sweep,
            expected_last_sweep));
+    end
+    if (status_rdrop != expected_status_rdrop[3:0]) begin
+      fail(edge_number, $sformatf("status_rdrop %0d, expected %0d", status_rdrop,
+           expected_status_rdrop));
     end
   endtask
 

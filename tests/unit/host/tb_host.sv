@@ -75,6 +75,7 @@ module tb_host;
   logic [LANES-1:0][31:0] spectrum_data;
   logic [LANES-1:0]       spectrum_done;
   logic [7:0]             last_sweep = 8'd0;
+  logic [3:0]             status_rdrop = 4'd0;
   logic [LANES-1:0]       boundary = '0;
   int                     table_writes [LANES];
   int                     commits [LANES];
@@ -113,7 +114,8 @@ module tb_host;
     .spectrum_address (spectrum_address),
     .spectrum_data    (spectrum_data),
     .spectrum_done    (spectrum_done),
-    .last_sweep       (last_sweep)
+    .last_sweep       (last_sweep),
+    .status_rdrop     (status_rdrop)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -517,7 +519,8 @@ module tb_host;
     end
     repeat (4) @(posedge clk);
     last_sweep = 8'hA7;
-    tag = read_word(16'h0008, {8'd0, 8'hA7, 8'd0, 4'(2 ** LANES - 1), 4'd0});
+    status_rdrop = 4'h9;
+    tag = read_word(16'h0008, {4'd0, 4'h9, 8'hA7, 8'd0, 4'(2 ** LANES - 1), 4'd0});
     tag = write_word(16'h0010, 32'h0000_0002);
     tag = read_word(16'h0010, 32'h0000_0002 & LANE_MASK);
     drain();
@@ -525,7 +528,7 @@ module tb_host;
       pulse_boundary(lane);
     end
     repeat (4) @(posedge clk);
-    tag = read_word(16'h0008, {8'd0, 8'hA7, 8'd0, 4'd2 & 4'(LANE_MASK), 4'd0});
+    tag = read_word(16'h0008, {4'd0, 4'h9, 8'hA7, 8'd0, 4'd2 & 4'(LANE_MASK), 4'd0});
     tag = write_word(16'h0010, 32'h0000_0000);
     drain();
 
@@ -599,7 +602,7 @@ module tb_host;
     check(commit_pending[0] && !commit_busy[0], "lane 0 pending once its COMMIT write completes");
     tag = read_word(16'h0014, expected_reject(0));
     tag = read_word(16'h000C, 32'h0000_0001);
-    tag = read_word(16'h0008, {8'd0, 8'hA7, 8'd0, 4'd2 & 4'(LANE_MASK), 4'd1});
+    tag = read_word(16'h0008, {4'd0, 4'h9, 8'hA7, 8'd0, 4'd2 & 4'(LANE_MASK), 4'd1});
     drain();
     check(expected_reject(0) == 32'h0000_0006, "bench reference of {992, 0, 32}");
 
