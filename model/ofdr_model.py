@@ -56,7 +56,7 @@ HANDOVER_LIMIT = 5
 
 # ID[15:8], kept here rather than read from the RTL package, so that cases
 # written by the model catch a wrong revision in the RTL
-METAL_REVISION = 0
+METAL_REVISION = 1
 ID_VALUE = (0x0FD2 << 16) | (METAL_REVISION << 8)
 ADDRESS_CONTROL = 0x0004
 ADDRESS_STATUS = 0x0008

@@ -5,7 +5,7 @@ package ofdr_tb_pkg;
 
   // Expected ID[15:8]. It is typed here and not taken from the RTL package,
   // so that a wrong revision in the RTL fails every ID check.
-  localparam logic [7:0] EXPECTED_REVISION = 8'd0;
+  localparam logic [7:0] EXPECTED_REVISION = 8'd1;
 
   typedef string word_list_t [$];
 
