@@ -704,6 +704,20 @@ module ofdr_tb;
     return $sformatf("expected 0x0FD2%02h0L with L lanes (1 to 4)", EXPECTED_REVISION);
   endfunction
 
+  // The lane count is taken from a read whose other fields are wrong as
+  // well, so that a run goes on past a wrong revision and reports every
+  // ID read that shows it.
+  task automatic take_lanes(input logic [31:0] data, input string label);
+    if ($isunknown(data[3:0]) || data[3:0] < 1 || data[3:0] > 4) begin
+      return;
+    end
+    if (lanes == 0) begin
+      lanes = int'(data[3:0]);
+    end else if (lanes != int'(data[3:0])) begin
+      fail($sformatf("%s: ID gives %0d lanes, earlier %0d", label, data[3:0], lanes));
+    end
+  endtask
+
   task automatic check_id(input string label);
     logic [31:0] data;
     bit          okay;
@@ -713,11 +727,8 @@ module ofdr_tb;
     end
     if (!id_value_good(data)) begin
       fail($sformatf("%s: ID read 0x%08h, %s", label, data, id_expected()));
-    end else if (lanes == 0) begin
-      lanes = int'(data[3:0]);
-    end else if (lanes != int'(data[3:0])) begin
-      fail($sformatf("%s: ID gives %0d lanes, earlier %0d", label, data[3:0], lanes));
     end
+    take_lanes(data, label);
   endtask
 
   task automatic check_target(input int target, input string label, input logic [31:0] expected);
@@ -1209,9 +1220,8 @@ module ofdr_tb;
         if (!id_value_good(data)) begin
           fail($sformatf("%s, ID read %0d at hclk edge k + %0d: read 0x%08h, %s", label, tries, address_edge - k, data,
                          id_expected()));
-        end else if (lanes == 0) begin
-          lanes = int'(data[3:0]);
         end
+        take_lanes(data, label);
       end else if (outcome == OUTCOME_HUNG) begin
         return;
       end
