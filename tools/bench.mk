@@ -9,6 +9,10 @@ BENCH_DIR = build/bench-four-state
 EXTRA_RUNS = +test=spectrum_reads
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
+# Without --threads the simulator starts a thread for every core
+BENCH_THREADS = 4
+BENCH_SIM = poppy sim --top ofdr_tb --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --seed 1
+
 .PHONY: bench-four-state
 
 bench-four-state:
@@ -18,7 +22,7 @@ bench-four-state:
 	failed=0; \
 	while read -r run; do \
 	  log=$(BENCH_DIR)/$$(echo $$run | tr -c 'a-zA-Z0-9_=\n' '_').log; \
-	  poppy sim -f $(BENCH_DIR)/bench.f --top ofdr_tb --seed 1 $$run +period_ns=7.692 > $$log 2>&1; status=$$?; \
+	  $(BENCH_SIM) -f $(BENCH_DIR)/bench.f $$run +period_ns=7.692 > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "PASS $$run"; \
 	  else \
