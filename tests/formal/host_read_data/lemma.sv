@@ -20,7 +20,8 @@ module lemma (
   input logic [2:0]          boundary_frozen,
   input logic [2:0][31:0]    spectrum_data,
   input logic [2:0]          spectrum_done,
-  input logic [7:0]          last_sweep
+  input logic [7:0]          last_sweep,
+  input logic [3:0]          status_rdrop
 );
 
   localparam int LANES = 3;
@@ -73,7 +74,8 @@ module lemma (
     .spectrum_address (host_out.spectrum_address),
     .spectrum_data    (spectrum_data),
     .spectrum_done    (spectrum_done),
-    .last_sweep       (last_sweep)
+    .last_sweep       (last_sweep),
+    .status_rdrop     (status_rdrop)
   );
 
   // Reset lengths. Each reset lasts at least 16 clk and 8 hclk edges: its
