@@ -256,9 +256,11 @@ loaded at each accepted commit edge c, together with [23:16], so a read
 with access edge D > c sees the new value and one with D <= c the old
 one. A dropped record leaves the field as it is, and its count shows only
 from the next accepted commit on. ``rst_n`` clears the field to 0. For
-example, when a full record commits at c, the next two records are
-dropped and a third is accepted at c + 1,100, STATUS[27:24] reads 2 from
-edge c + 1,100 on and whatever the record before c carried until then.
+example, a full record is accepted at c with no drop before it, the next
+two records are dropped, and a third is accepted at c + 1,100. A STATUS
+read with its access edge from c + 1 to c + 1,100 returns 0 in [27:24],
+and one at c + 1,101 or later returns 2. The two drops do not show in
+between.
 
 Metal revision. ID[15:8] is 1 in this release. It is raised by one for
 every change that is made on the metal layers alone, so that firmware can
