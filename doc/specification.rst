@@ -603,7 +603,7 @@ metal revision). ``ID[15:8]``, which read 0, now come from eight tie
 pairs behind ``ofdr_revision_bit`` and still read 0, so no value or
 latency at the ports changes.
 
-Commit b4010dc is the function change of release 2.4, meant to be made
+Commit e94c77b is the function change of release 2.4, meant to be made
 in the metal layers of release 2.3 (Spare cells and metal revision).
 STATUS[27:24] now reads the rdrop count of the last accepted record from
 a four-bit register of the buffer unit (``status_rdrop``), loaded at each
