@@ -557,7 +557,7 @@ sums (about 5,400) and the shadow, pending and committed gate tables
 stays at the specified 3 (parameter ``LANES`` of ``rtl/ofdr.sv``).
 
 Release 1.0 was built with K = 1 (99,659 cells, six macros) and stays
-buildable from its tag. The count does not choose K, because the cell
+buildable from its commit. The count does not choose K, because the cell
 count is an estimate and the die budget is the limit: at K = 3 the cells
 and macros need 4.23 mm2 at the floorplan, and the die of 6.94 mm2 fits
 the 7 mm2 budget at 63% starting utilization.

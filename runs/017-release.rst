@@ -8,7 +8,7 @@ LEF check, the sign-off command and the project's own checks) in
 layout it built. The layout came out identical to run 016's, so the
 record check held it to ``runs/signoff.csv`` and the rebuilt check held
 the committed LEF, Liberty views and hand-off SDC to the rebuilt ones.
-Later commits up to the release tag change only documents, run records
+Later commits up to the release commit change only documents, run records
 and ``tools/README.rst``.
 
 ``make signoff``:
@@ -92,7 +92,7 @@ command could not start one bench run ("Text file busy"). The same
 check passed in runs 016 and 017 and in every ``make test`` since.
 Nothing else in that run failed.
 
-Repeated at the release commit 20d15f7 (tag ``v1.0``), which differs from
+Repeated at the release commit 20d15f7, which differs from
 2f26516 only in documents, run records and ``tools/README.rst``, from a
 fresh checkout beside the specification's lock: ``make signoff`` in
 20 min 20 s gave ``SIGNOFF PASS ofdr: 31 passed; not applicable: frozen,

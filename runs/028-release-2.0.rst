@@ -57,4 +57,4 @@ single process 17.1 GB, the rest its DRC, LVS and extraction processes,
 together at the DRC and LVS checks). The machine has 47 GB, so nothing
 else of size should run beside sign-off at this block's size.
 
-Commit 415f141 is release 2.0 and carries the local tag ``v2.0``.
+Commit 415f141 is release 2.0.

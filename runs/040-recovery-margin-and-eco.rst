@@ -66,7 +66,8 @@ python3, numpy and KLayout's module were already present.
 Release 2.4's ECO
 -----------------
 
-On the branch ``release-2.4``, in a separate checkout with its own build,
+In a separate checkout with its own build, whose commits were not kept
+(the work was made again on ``main``, run 042),
 a clean ``make gds`` rebuilt release 2.3's layout from the committed
 netlist, with a DEF equal to that of run 039's release build, and made
 the STATUS[27:24] change on it (specification, Metal-only changes).

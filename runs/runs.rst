@@ -368,8 +368,8 @@ area in mm2.
      - 4 tracks at the first route, 1 after repair_design, 0 after the later repairs
      - 0
      - 3.35
-   * - 040 recovery margin 1.0 ns (fill bound still fails, interpolator setup -0.064 ns); release 2.4's ECO on the branch
-     - 8f7b951, 7c2180d
+   * - 040 recovery margin 1.0 ns (fill bound still fails, interpolator setup -0.064 ns); release 2.4's ECO in a separate checkout
+     - 8f7b951, a separate checkout
      - whole flow, sign-off, own checks; ECO with frozen, equiv, gatesim, electrical, slack
      - +0.171
      - 0
