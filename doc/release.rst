@@ -7,10 +7,9 @@ Activ fill in the die ring and the macro halos, feeds the SRAMs from
 memory arms of their own so that every register's clock arrives within
 2.7 ns at the slow corner with the fill, stitches the scan chains tree by
 tree, and strengthens the cells of recovery and clock-gating paths.
-Release 2.2 is commit e91abad, tagged ``v2.2``. Release 2.1 (commit
-084dd00, tag ``v2.1``), release 2.0 (commit 415f141, tag ``v2.0``) and
-release 1.0 (one lane, commit 20d15f7, tag ``v1.0``) stay buildable from
-their tags.
+Release 2.2 is commit e91abad. Release 2.1 (commit 084dd00), release 2.0
+(commit 415f141) and release 1.0 (one lane, commit 20d15f7) stay
+buildable from their commits.
 
 Contents of release 2.2
 -----------------------
@@ -29,7 +28,7 @@ Documents                        specification, interface, units, design
 Reference model and testbench    ``model/``, ``tb/``, ``tests/``
 ================================ ============================================
 
-The layout comes from the flow of run 035. A clean checkout of ``v2.2``
+The layout comes from the flow of run 035. A clean checkout of e91abad
 rebuilds the same layout and views (run 037).
 
 Figures side by side
