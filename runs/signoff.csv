@@ -12,7 +12,7 @@ ofdr,hold_slack_ns,0.095061
 ofdr,latency_spread_cycles,0
 ofdr,max_delays_ns,7.692
 ofdr,period_ns,7.692
-ofdr,power_mw,364.954
+ofdr,power_mw,355.97
 ofdr,setup_slack_ns,0.28483
 ofdr,synth_cells,163575
 ofdr,timed_endpoints,121084
