@@ -20,11 +20,19 @@ RTL_FILES = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(
 
 # Hand-off files
 FINAL_DIR = build/flow/final
+
+# Release 2.3's synthesized netlist, from which the layout is rebuilt for
+# the metal-only change of release 2.4, and the copy of that layout which
+# the change starts from
+BASE_NETLIST_FILE = flow/base/ofdr_release_2_3.v.xz
+BASE_DIR = build/flow/base
+BASE_NETLIST = $(BASE_DIR)/ofdr_release_2_3.v
+
 VIEWS_DIR = build/views
 
 UNIT_BENCHES = buffer results frontend fft lane
 
-.PHONY: units synth floorplan place cts route hold-eco metal-fill route-check final gds picture views signoff signoff-timing ci-flow equivalence early cases tables test
+.PHONY: units synth base-netlist floorplan place cts route hold-eco metal-fill route-check final gds picture views signoff signoff-timing ci-flow equivalence early cases tables test
 
 include tools/tools.mk
 include tools/views.mk
@@ -33,6 +41,22 @@ include tools/bench.mk
 include scripts/checks.mk
 
 synth: $(SYNTH_NETLIST)
+
+# The committed base netlist, written from the synthesized netlist of a
+# build of the release commit: make base-netlist BASE_BUILD=DIR BASE_COMMIT=REV.
+# Its first line names this target and the commit, and is dropped again
+# when the flow reads it.
+base-netlist:
+	@test -n "$(BASE_BUILD)" -a -n "$(BASE_COMMIT)" || { echo "base-netlist: BASE_BUILD and BASE_COMMIT must be given"; exit 1; }
+	@test -s $(BASE_BUILD)/synth/ofdr.v || { echo "base-netlist: no $(BASE_BUILD)/synth/ofdr.v"; exit 1; }
+	commit=$$(git rev-parse --short=7 --verify $(BASE_COMMIT)^{commit}) && mkdir -p $(dir $(BASE_NETLIST_FILE)) && \
+	  (echo "// written by make base-netlist from synth/ofdr.v of a build of commit $$commit"; cat $(BASE_BUILD)/synth/ofdr.v) | \
+	  xz -9 -T1 > $(BASE_NETLIST_FILE).new && mv $(BASE_NETLIST_FILE).new $(BASE_NETLIST_FILE)
+	xz -dc $(BASE_NETLIST_FILE) | sed -n 1p
+
+$(BASE_NETLIST): $(BASE_NETLIST_FILE)
+	mkdir -p $(BASE_DIR)
+	xz -dc $< | tail -n +2 > $@.new && mv $@.new $@
 
 # the README's test command: lock, design, testbench, coverage and mutant checks of sign-off
 test:
