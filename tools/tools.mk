@@ -24,6 +24,12 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
 	  $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(LANES) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	python3 flow/unit_cells.py $(SYNTH_NETLIST) $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) | tee $(SYNTH_DIR)/units.txt
 
+# Release 2.4 is a metal-only change of release 2.3's layout, so the layout
+# stages start from release 2.3's committed netlist and end in the base
+# copy; the ECO stage (tools/eco.mk) then writes the final layout
+LAYOUT_NETLIST = $(BASE_NETLIST)
+LAYOUT_FINAL_DIR = $(BASE_DIR)
+
 # Layout, one stage a call, each redone only when its inputs change
 FLOW_WORK = $(abspath build/flow)
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ofdr/base
@@ -32,11 +38,11 @@ STAGE = WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYPNR) \
   ORFS="$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)" flow/stage.sh
 
-floorplan: $(SYNTH_NETLIST)
+floorplan: $(LAYOUT_NETLIST)
 	mkdir -p $(RESULTS)
-	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(LAYOUT_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
-	$(STAGE) netlist - $(RESULTS)/1_synth.odb $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk tools/tools.mk -- do-1_synth
+	$(STAGE) netlist - $(RESULTS)/1_synth.odb $(LAYOUT_NETLIST) constraints/func.sdc flow/config.mk tools/tools.mk -- do-1_synth
 	$(STAGE) floorplan $(STAMPS)/netlist $(RESULTS)/2_1_floorplan.odb flow/floorplan_die.tcl flow/scan_swap.tcl flow/tracks.tcl -- do-2_1_floorplan
 	$(STAGE) macros $(STAMPS)/floorplan $(RESULTS)/2_2_floorplan_macro.odb flow/config.mk flow/macro_place.tcl flow/pin_place.tcl -- do-2_2_floorplan_macro
 	$(STAGE) grid $(STAMPS)/macros $(RESULTS)/2_floorplan.odb flow/rows.tcl flow/grid.tcl flow/grid_check.tcl -- \
@@ -134,18 +140,21 @@ metal-fill:
 	grep '^Metal fill' $(FLOW_WORK)/metal_fill.log && \
 	(echo $$wanted; sha256sum $(RESULTS)/5_route.odb | cut -d' ' -f1) > $(STAMPS)/metal_fill
 
-final: route
+layout-final: route
 	$(STAGE) final $(STAMPS)/metal_fill $(RESULTS)/6_final.odb flow/config.mk -- \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	mkdir -p $(FINAL_DIR)
-	cp $(RESULTS)/6_final.def $(FINAL_DIR)/ofdr.def
-	cp $(RESULTS)/6_final.v $(FINAL_DIR)/ofdr.v
+	mkdir -p $(LAYOUT_FINAL_DIR)
+	cp $(RESULTS)/6_final.odb $(LAYOUT_FINAL_DIR)/ofdr.odb
+	cp $(RESULTS)/6_final.sdc $(LAYOUT_FINAL_DIR)/ofdr.sdc
+	cp $(RESULTS)/6_final.def $(LAYOUT_FINAL_DIR)/ofdr.def
+	cp $(RESULTS)/6_final.v $(LAYOUT_FINAL_DIR)/ofdr.v
 
-gds: final
+layout-gds: layout-final
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	  WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) do-gds
 	python3 flow/activ_fill_gds.py --gds $(RESULTS)/6_final.gds --boxes $(ACTIV_FILL_BOXES) --rules flow/activ_fill.json
-	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/ofdr.gds
+	cp $(RESULTS)/6_final.gds $(LAYOUT_FINAL_DIR)/ofdr.gds
+	cp $(ACTIV_FILL_BOXES) $(LAYOUT_FINAL_DIR)/Activ.txt
 
 # Routed layout against the CI rules
 route-check: route
@@ -156,7 +165,8 @@ route-check: route
 	python3 tools/route_overflow.py $(FLOW_WORK)/logs/ihp-sg13g2/ofdr/base/5_1_grt.log > $(FLOW_WORK)/route_overflow.txt || true
 	python3 scripts/check_route_overflow.py $(FLOW_WORK)/route_overflow.txt --pending signoff/pending 2>&1 | tee -a $(FLOW_WORK)/route_check.log
 
-# Equivalence of the routed netlist with the RTL. The checker refuses a path
+# Equivalence of the final netlist, after the metal-only change, with the
+# RTL. The checker refuses a path
 # through a link and inputs in its own folder, so it runs in the real folder
 # with its inputs one level down. Scan outputs come off both sides and
 # scan_en is held at 0. The fanout clones are folded onto their originals
@@ -164,13 +174,13 @@ route-check: route
 # without reset can power up unlike its original, which no state of the RTL
 # matches, and the check then ends with no answer.
 EQ_DIR = $(realpath build)/equivalence
-equivalence: route
+equivalence: final
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	$(GATESYN) ref --top ofdr $(foreach lib,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
 	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) 2>&1 | tee $(EQ_DIR)/ref.log
-	ODB_IN=$(RESULTS)/5_route.odb NETLIST_OUT=$(EQ_DIR)/in/layout.v $(LAYPNR) -exit tools/write_netlist.tcl
+	ODB_IN=$(ECO_RESULTS)/6_final.odb NETLIST_OUT=$(EQ_DIR)/in/layout.v $(LAYPNR) -exit tools/write_netlist.tcl
 	python3 tools/remove_port.py $(EQ_DIR)/in/layout.v scan_out > $(EQ_DIR)/in/unfolded.v
 	python3 tools/fold_clones.py $(EQ_DIR)/in/unfolded.v > $(EQ_DIR)/in/netlist.v
 	sed -e "s|@LIBS@|$$(echo $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) | sed 's/ /, /g')|" tools/equivalence.yaml > $(EQ_DIR)/job.yaml

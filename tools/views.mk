@@ -8,7 +8,7 @@ VIEW_CORNERS = slow fast
 VIEW_MODES = func shift
 VIEW_THREADS = 4
 VIEW_LAYOUT_TOOL = $(LAYPNR) -exit -threads $(VIEW_THREADS)
-VIEW_ENV = ODB_IN=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR)
+VIEW_ENV = ODB_IN=$(ECO_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR)
 VIEW_TIMER = sta -no_splash -exit
 
 # Committed copies. Sign-off holds the LEF and Liberty views to each rebuild.
