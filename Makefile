@@ -32,9 +32,10 @@ VIEWS_DIR = build/views
 
 UNIT_BENCHES = buffer results frontend fft lane
 
-.PHONY: units synth base-netlist floorplan place cts route hold-eco metal-fill route-check final gds picture views signoff signoff-timing ci-flow equivalence early cases tables test
+.PHONY: units synth base-netlist floorplan place cts route hold-eco metal-fill route-check layout-final layout-gds final eco gds eco-gds eco-fill picture views signoff signoff-timing ci-flow equivalence early cases tables test
 
 include tools/tools.mk
+include tools/eco.mk
 include tools/views.mk
 include tools/units.mk
 include tools/bench.mk
