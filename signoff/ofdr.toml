@@ -7,6 +7,13 @@ synth = "build/synth/ofdr.v"
 def = "build/flow/final/ofdr.def"
 gds = "build/flow/final/ofdr.gds"
 
+# Release 2.4 is a metal-only change of release 2.3's layout, which the
+# same build rebuilds from the committed base netlist
+[frozen]
+start = "build/flow/base/ofdr.def"
+keep = ["base_layers", "placement", "pins", "outline", "ports"]
+reason = "release 2.4 changes release 2.3's layout on Metal1 to TopMetal1 alone, on its spare cells and revision ties"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
