@@ -6,10 +6,12 @@ CHECK_CORNERS = slow typical fast
 
 include tools/checks.mk
 
-# Latest layout of the flow, with its parasitics, netlist and GDS where written
-CHECK_DB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb $(RESULTS)/3_place.odb))
-CHECK_SPEF ?= $(firstword $(wildcard $(RESULTS)/6_final.spef))
-CHECK_NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(CHECK_WORK)/layout.v)
+# Latest layout of the flow, with its parasitics, netlist and GDS where
+# written: the metal-only change where it has been made, else the base
+CHECK_DB ?= $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb \
+  $(RESULTS)/4_cts.odb $(RESULTS)/3_place.odb))
+CHECK_SPEF ?= $(firstword $(wildcard $(ECO_RESULTS)/6_final.spef $(RESULTS)/6_final.spef))
+CHECK_NETLIST ?= $(firstword $(wildcard $(ECO_RESULTS)/6_final.v $(RESULTS)/6_final.v) $(CHECK_WORK)/layout.v)
 CHECK_LAYOUT ?= $(firstword $(wildcard build/flow/final/ofdr.gds $(RESULTS)/6_final.gds $(FLOW_WORK)/def/route.def $(FLOW_WORK)/def/detail_place.def))
 
 # Liberty by corner, the copies that sign-off reads: the flow platform's
@@ -45,14 +47,14 @@ run_mode = $(word 1,$(subst -, ,$(1)))
 run_corner = $(word 2,$(subst -, ,$(1)))
 
 CHECK_TARGETS = check-stages check-fanout check-clocks check-clock-slew check-topmetal2 check-xprop check-scan \
-  check-fill-density check-fill-effect check-spares
+  check-fill-density check-fill-effect check-spares check-base-layers
 DEMO_TARGETS = $(patsubst check-%,demo-%,$(CHECK_TARGETS)) demo-missing demo-route-overflow demo-floorplan
 
-.PHONY: checks checks-demo report-paths report-path-detail fill-parasitics $(CHECK_TARGETS) $(DEMO_TARGETS)
+.PHONY: checks checks-demo report-paths report-path-detail fill-parasitics $(CHECK_TARGETS) $(DEMO_TARGETS) demo-base-layers-shape demo-base-layers-move
 
 CHECK_LOGS = stages fanout $(addprefix clocks_,$(CHECK_RUNS)) $(addprefix clocks_fill_,$(CHECK_RUNS)) \
   $(addprefix clock_slew_,$(CHECK_RUNS)) topmetal2 xprop scan \
-  fill_density fill_effect spares
+  fill_density fill_effect spares base_layers
 
 checks:
 	@mkdir -p $(CHECK_WORK)
@@ -111,6 +113,16 @@ SPARES_DEF ?= $(firstword $(wildcard build/flow/final/ofdr.def $(FLOW_WORK)/def/
 check-spares: | $(CHECK_WORK)
 	@python3 scripts/check_spares.py $(SPARES_DEF) --config flow/config.mk --lef $(STDCELL_LEF) $(SRAM_LEFS) \
 	  > $(CHECK_WORK)/spares.log 2>&1; status=$$?; cat $(CHECK_WORK)/spares.log; exit $$status
+
+# Layers below the metal stack and cell placements of the metal-only
+# change, against the base layout's GDS
+BASE_LAYERS_GDS ?= $(BASE_DIR)/ofdr.gds
+CHANGED_GDS ?= $(FINAL_DIR)/ofdr.gds
+LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+check_base_layers = $(PYTHON_EXE) scripts/check_base_layers.py $(BASE_LAYERS_GDS) $(1) --layer-map $(LAYER_MAP) > $(2) 2>&1; \
+  status=$$?; cat $(2)
+check-base-layers: | $(CHECK_WORK)
+	@$(call check_base_layers,$(CHANGED_GDS),$(CHECK_WORK)/base_layers.log); exit $$status
 
 # Netlist of the latest stage, where the flow has written none
 $(CHECK_WORK)/layout.v: $(CHECK_DB) | $(CHECK_WORK)
@@ -191,6 +203,15 @@ demo-topmetal2: | $(CHECK_WORK)
 	@$(PYTHON_EXE) scripts/topmetal2_sample.py $(CHECK_WORK)/demo_topmetal2.gds
 	@$(PYTHON_EXE) scripts/check_topmetal2.py $(CHECK_WORK)/demo_topmetal2.gds > $(CHECK_WORK)/demo_topmetal2.log 2>&1; \
 	  status=$$?; cat $(CHECK_WORK)/demo_topmetal2.log; (exit $$status); $(call expect_failure,$(CHECK_WORK)/demo_topmetal2.log)
+
+# The change's GDS with an Activ box added, and with one cell moved by a site
+demo-base-layers: demo-base-layers-shape demo-base-layers-move
+
+demo-base-layers-shape demo-base-layers-move: demo-base-layers-%: | $(CHECK_WORK)
+	@$(PYTHON_EXE) scripts/damage_gds.py $(CHANGED_GDS) $(CHECK_WORK)/demo_base_layers_$*.gds \
+	  $(if $(filter shape,$*),--add-shape,--move-cell)
+	@$(call check_base_layers,$(CHECK_WORK)/demo_base_layers_$*.gds,$(CHECK_WORK)/demo_base_layers_$*.log); \
+	  (exit $$status); $(call expect_failure,$(CHECK_WORK)/demo_base_layers_$*.log); rm -f $(CHECK_WORK)/demo_base_layers_$*.gds
 
 # Both resets left off
 demo-xprop: $(CHECK_NETLIST) | $(CHECK_WORK)
