@@ -542,6 +542,101 @@ outputs open, and each revision bit has both cells abutting with exactly
 one driving its net. It was seen to fail with a reach of 50 um
 (``make demo-spares``).
 
+Metal-only changes
+------------------
+
+Release 2.4 is a change of release 2.3's routed layout (commit 32d6fed)
+in the metal layers alone. It adds STATUS[27:24] and raises the metal
+revision to 1 (RTL freeze, commit e94c77b). Every layer below Metal1,
+the cell placements and the Activ fill stay exactly as release 2.3 has
+them, and no cell is added, removed, resized or moved.
+
+The flow does not synthesize release 2.3 again. Its synthesized netlist
+is committed (``flow/base/ofdr_release_2_3.v.xz``), written by ``make
+base-netlist`` from a build of 32d6fed, and its first line names that
+target and the commit. The layout stages run on this netlist as they did
+for release 2.3 and leave the routed base in ``build/flow/base``.
+``make final`` then makes the change on a copy of that database, and
+``make gds`` streams it.
+
+The change is found from the RTL, never from a list kept by hand. The
+RTL files that differ from the commit on the base netlist's first line
+(``git diff``) give the changed modules, and a changed package counts
+through every module that uses one of its changed names. For release
+2.4 these are ``ofdr``, ``ofdr_buffer``, ``ofdr_host`` and
+``ofdr_host_registers``. The new RTL is synthesized, and its netlist is
+compared with the netlist of the base layout itself, because the
+layout's repairs restructure logic under the synthesized names. Every
+data, enable and reset pin of a register, clock gate or macro and every
+output port is a compare point. Points inside the changed modules are
+proved equal or different by a SAT solver. Every other point must agree
+on 4,096 random states. The stage stops with a FAIL line when git cannot
+name the changed files (a clone without the base commit, say), when no
+RTL file differs, or when a point outside the changed modules differs,
+appears or disappears. ``scan_en`` and ``scan_mode`` are held at 0 in
+the comparison, as sign-off's equivalence check holds them, because the
+chains are stitched in the layout and not in the RTL.
+
+A changed register input keeps its old logic, and the new term is ORed
+onto it where a proof shows that this gives the new function. For
+STATUS[27:24] the term is ``status_rdrop[i]`` and three literals of the
+read-address decode that the layout already carries. The rest of the
+new logic is taken from the new netlist, cut at nets that the layout
+proves to carry the same signal, and synthesis maps it onto the spare
+gates' kinds alone (``flow/eco_patch.py``). Each gate then takes the
+nearest free spare of its kind, a new register takes a spare flip-flop
+near the nets that feed it, and loads more than 250 um from their
+driver are reached through spare ``sg13g2_buf_4`` cells, one for every
+800 um. An input net is taken from
+whichever proved copy (a repair buffer's output, for example) has room
+under the kit's fanout limit of 8.
+
+The layout tool makes the edits in the routed database between two
+incremental global routes, with the wires of every touched net removed,
+and the router then routes them. The stage fails unless the router
+leaves no marker, the wiring check finds no open and the antenna check
+no violation, and unless every cell keeps its master, place and
+orientation. Fill within 5 um of a touched net's routing guides is taken
+out, and the metal fill step fills those windows again with the same
+rules. The base's Activ fill list is drawn into the new GDS unchanged.
+
+The metal revision rises from 0 to 1 by bit 0. Its loads move from the
+net of the bit's ``sg13g2_tielo`` cell to that of its ``sg13g2_tiehi``
+cell, which in release 2.3 drove a net with no load. The tie-low cell
+stays where it is, dont_touch, and keeps its own output net with the
+driver alone and no wire. That is how every unused tie of the revision
+already stands in release 2.3, and how a metal change leaves a cell whose
+Metal1 stub it removes, so sign-off's frozen check counts no cell
+removed. The spare check counts a tie as driving only where its net has
+a load, and reads revision 1.
+
+The change of release 2.4 takes these spares:
+
+======================= ===== =========================================
+Cell                    Used  Function
+======================= ===== =========================================
+``sg13g2_sdfrbpq_1``    4     ``status_rdrop[3:0]``, reset from the
+                              compute reset's buffer tree
+``sg13g2_nand2_1``      13    load mux of ``status_rdrop`` at an
+                              accepted commit, read decode
+``sg13g2_a21o_1``       4     STATUS[27:24] ORed into the read data
+``sg13g2_nor2_1``       1     read decode
+``sg13g2_buf_4``        19    the runs between the buffer unit and the
+                              host bridge
+======================= ===== =========================================
+
+Sign-off holds the result to its start with a ``[frozen]`` section
+whose start is the base DEF of the same build, on the base layers, the
+placement, the pins, the outline and the ports, and its equivalence
+check compares the final netlist with the new RTL as synthesized. The
+project's base layer check (``make check-base-layers``,
+``scripts/check_base_layers.py``) compares the two GDS files on every
+layer that the platform's layer map does not name as metal or via, in
+every cell and in the top cell's own shapes, and the placements of
+every cell that holds such shapes. It was seen to fail on a copy with
+one Activ box added and on a copy with one cell moved by a site (``make
+demo-base-layers``).
+
 Sizing
 ------
 
