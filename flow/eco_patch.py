@@ -245,7 +245,7 @@ class Netlist:
         name, pin = self.driver[net]
         master, connections = self.instances[name]
         tree = self.cells[master]["outputs"][pin]
-        return name, tree, {variable: connections[variable] for variable in variables(tree)}
+        return name, tree, {variable: connections[variable] for variable in sorted(variables(tree))}
 
     def compare_points(self, skip_spares=True):
         """Every input pin of a register, clock gate or macro but clocks and scan pins, and every output port."""
@@ -614,7 +614,7 @@ def find(layout, new, options):
     for net, value in layout_words.items():
         by_word[value].append(net)
     boundary_nets = defaultdict(list)
-    for net in set(layout.driver) | layout.inputs:
+    for net in sorted(set(layout.driver) | layout.inputs):
         source = layout.source(net)
         if source is not None and not source.startswith("const"):
             boundary_nets[source].append(net)
