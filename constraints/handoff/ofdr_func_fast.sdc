@@ -26,20 +26,20 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Port budgets
 # Budgets count from the mean clock arrival at each clock's registers
-# at this corner: clk 1.042 ns (early 0.990, late 1.095), hclk 0.165 ns
+# at this corner: clk 1.043 ns (early 0.991, late 1.095), hclk 0.165 ns
 # (early 0.157, late 0.174). An input's delay is its budget after the late
 # arrival, and an output's its budget less the late arrival. The -min
 # delays count from the early arrival in the same way.
 
 # ADC bus, results and chains 0 to 14 (clk)
 set_input_delay -clock clk -max 4.195 [get_ports {adc_*}]
-set_input_delay -clock clk -min 0.990 [get_ports {adc_*}]
+set_input_delay -clock clk -min 0.991 [get_ports {adc_*}]
 set_output_delay -clock clk -max 2.705 [get_ports {res_*}]
-set_output_delay -clock clk -min -0.990 [get_ports {res_*}]
+set_output_delay -clock clk -min -0.991 [get_ports {res_*}]
 set_input_delay -clock clk -max 3.018 [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock clk -min 0.990 [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock clk -min 0.991 [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set_output_delay -clock clk -max 0.828 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock clk -min -0.990 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock clk -min -0.991 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 # AHB-Lite, bus reset and chain 15 (hclk)
 set_input_delay -clock hclk -max 7.174 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]

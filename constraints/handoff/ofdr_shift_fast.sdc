@@ -27,16 +27,16 @@ set_case_analysis 1 [get_ports scan_mode]
 
 # Port budgets
 # Budgets count from the mean clock arrival at each clock's registers
-# at this corner: clk 1.042 ns (early 0.990, late 1.095), hclk 0.165 ns
+# at this corner: clk 1.043 ns (early 0.991, late 1.095), hclk 0.165 ns
 # (early 0.157, late 0.174). An input's delay is its budget after the late
 # arrival, and an output's its budget less the late arrival. The -min
 # delays count from the early arrival in the same way.
 
 # ADC bus, results and chains 0 to 14 (clk)
 set_input_delay -clock clk -max 11.095 [get_ports {rst_n adc_* scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock clk -min 0.990 [get_ports {rst_n adc_* scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock clk -min 0.991 [get_ports {rst_n adc_* scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set_output_delay -clock clk -max 8.905 [get_ports {res_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock clk -min -0.990 [get_ports {res_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock clk -min -0.991 [get_ports {res_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 # AHB-Lite, bus reset and chain 15 (hclk)
 set_input_delay -clock hclk -max 10.174 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn scan_in[15]}]
