@@ -27,6 +27,7 @@ def main():
     parser.add_argument("--layer", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--windows", help="fill only inside these boxes, in database units, one a line")
+    parser.add_argument("--stale-out", help="with --windows, the fill boxes outside them that break a spacing, to be taken out")
     args = parser.parse_args()
 
     rules = json.load(open(args.rules))
@@ -69,14 +70,28 @@ def main():
     free = db.Region(die.enlarged(-unit(rule["space_to_edge"]), -unit(rule["space_to_edge"]))) - blocked
 
     # An ECO refills only the windows whose fill it took out, and keeps the
-    # fill space to the fill that stays outside them
+    # fill space to the fill that stays outside them. The router can run a
+    # wire beyond its guide and its window, so a box outside the windows
+    # that now breaks a spacing goes too, and its place is filled again.
+    stale = db.Region()
     if args.windows:
         windows = db.Region()
         for line in open(args.windows):
             if line.strip():
                 windows.insert(db.Box(*map(int, line.split())))
+        index = layout.find_layer(rule["gds_layer"], 22)
+        if index is not None:
+            stale = db.Region(top.begin_shapes_rec(index))
+            stale.merged_semantics = False
+            stale = stale.overlapping(blocked)
+            windows += stale.sized(space)
         windows.merge()
         free &= windows.sized(-space)
+    if args.stale_out:
+        with open(args.stale_out, "w") as out:
+            for polygon in stale.each():
+                box = polygon.bbox()
+                out.write(f"{args.layer} {box.left} {box.bottom} {box.right} {box.top}\n")
 
     # Largest boxes first; each size fills what the larger ones left, with
     # its raster aligned to each free polygon on its own
@@ -112,7 +127,8 @@ def main():
         for polygon in kept.each():
             box = polygon.bbox()
             out.write(f"{args.layer} {box.left} {box.bottom} {box.right} {box.top}\n")
-    print(f"{args.layer}: {kept.count()} fill boxes, {boxes.count() - kept.count()} dropped for their spacing")
+    print(f"{args.layer}: {kept.count()} fill boxes, {boxes.count() - kept.count()} dropped for their spacing"
+          + (f", {stale.count()} boxes outside the windows taken out" if args.stale_out else ""))
 
 
 if __name__ == "__main__":

@@ -5,6 +5,34 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
+# Boxes that an ECO takes out, each of which must be found
+set stale [dict create]
+if {[info exists ::env(STALE_BOXES)]} {
+  foreach file $::env(STALE_BOXES) {
+    set boxes [open $file]
+    while {[gets $boxes line] >= 0} {
+      dict set stale $line 1
+    }
+    close $boxes
+  }
+}
+set taken 0
+foreach fill [$block getFills] {
+  set rect [$fill getRect]
+  set key "[[$fill getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
+  if {[dict exists $stale $key]} {
+    odb::dbFill_destroy $fill
+    dict unset stale $key
+    incr taken
+  }
+}
+if {[dict size $stale]} {
+  error "[dict size $stale] fill boxes to take out are not in the database, such as [lindex [dict keys $stale] 0]"
+}
+if {$taken} {
+  puts "Metal fill: $taken boxes taken out"
+}
+
 set counts [dict create]
 set areas [dict create]
 foreach file $::env(FILL_BOXES) {
