@@ -42,7 +42,7 @@ eco: $(SYNTH_NETLIST)
 
 # Metal fill again in the windows whose fill the routing step took out,
 # from the routed change streamed with the fill it kept, each layer in its
-# own process
+# own process. Kept boxes that the new routing came too near go as well.
 ECO_FILL_LAYERS = $(METAL_FILL_LAYERS)
 eco-fill:
 	ODB_IN=$(ECO_DIR)/routed.odb DEF_OUT=$(ECO_FILL_DIR)/6_final.def \
@@ -54,12 +54,14 @@ eco-fill:
 	grep -q 'No orphan cells' $(ECO_FILL_DIR)/stream.log && ! grep -q '^\[ERROR\]' $(ECO_FILL_DIR)/stream.log
 	for layer in $(ECO_FILL_LAYERS); do \
 	  python3 flow/metal_fill.py --gds $(ECO_FILL_DIR)/route.gds --context $(ECO_FILL_DIR)/context.txt --rules flow/metal_fill.json \
-	    --layer $$layer --windows $(ECO_DIR)/windows.txt --out $(ECO_FILL_DIR)/$$layer.txt > $(ECO_FILL_DIR)/$$layer.log 2>&1 & \
+	    --layer $$layer --windows $(ECO_DIR)/windows.txt --stale-out $(ECO_FILL_DIR)/$$layer.stale \
+	    --out $(ECO_FILL_DIR)/$$layer.txt > $(ECO_FILL_DIR)/$$layer.log 2>&1 & \
 	done; \
 	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
 	cat $(foreach layer,$(ECO_FILL_LAYERS),$(ECO_FILL_DIR)/$(layer).log); [ $$failed = 0 ]
 	ODB_IN=$(ECO_DIR)/routed.odb ODB_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 	  FILL_BOXES="$(foreach layer,$(ECO_FILL_LAYERS),$(ECO_FILL_DIR)/$(layer).txt)" \
+	  STALE_BOXES="$(foreach layer,$(ECO_FILL_LAYERS),$(ECO_FILL_DIR)/$(layer).stale)" \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/metal_fill.tcl > $(ECO_FILL_DIR)/metal_fill.log 2>&1
 	grep '^Metal fill' $(ECO_FILL_DIR)/metal_fill.log
 
