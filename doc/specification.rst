@@ -598,7 +598,10 @@ leaves no marker, the wiring check finds no open and the antenna check
 no violation, and unless every cell keeps its master, place and
 orientation. Fill within 5 um of a touched net's routing guides is taken
 out, and the metal fill step fills those windows again with the same
-rules. The base's Activ fill list is drawn into the new GDS unchanged.
+rules. The router can run a wire a few microns beyond its guide, so any
+fill box left outside the windows that then breaks a spacing to the new
+routing is taken out as well, and its place is filled again. The base's
+Activ fill list is drawn into the new GDS unchanged.
 
 The metal revision rises from 0 to 1 by bit 0. Its loads move from the
 net of the bit's ``sg13g2_tielo`` cell to that of its ``sg13g2_tiehi``
