@@ -156,6 +156,13 @@ byte-identical databases from it twice, which the committed views rely
 on. ``make checks`` did not run, because ``make signoff`` stops when
 sign-off fails.
 
+With both fixes (4cc14bc) the development layout was made again, and
+``--only frozen,equiv`` into ``/var/cache/ofdr/eco-frozen`` passed once
+more in 5 min 21 s at 8,332,732 kB (frozen 0, 0, 0, 0, 91 nets
+rerouted). The base layer check and the spare check (41 spares used,
+revision 1) passed on it, and the views written from it equal the
+committed ones.
+
 What was not run
 ----------------
 
