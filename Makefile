@@ -71,9 +71,11 @@ picture: gds
 # Sign-off of the whole block from a clean checkout, then the project's own
 # checks. SIGNOFF_JOBS is the number of cores that sign-off hands to its
 # tools, and with it the tiled DRC jobs that run at once; the whole run
-# must stay under about 40 GiB on a 47 GB machine.
+# must stay under about 40 GiB on a 47 GB machine. With the frozen check's
+# second layout, 4 cores kept release 2.4's whole run at 35.9 GiB (run 042),
+# where 6 took release 2.3's, without that check, to 37.7 GiB (run 043).
 # SIGNOFF_FLAGS=--release applies the release bars in the same run.
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
 signoff:

@@ -545,7 +545,7 @@ one driving its net. It was seen to fail with a reach of 50 um
 Metal-only changes
 ------------------
 
-Release 2.4 is a change of release 2.3's routed layout (commit 32d6fed)
+Release 2.4 is a change of release 2.3's routed layout (commit 5da40e9)
 in the metal layers alone. It adds STATUS[27:24] and raises the metal
 revision to 1 (RTL freeze, commit e94c77b). Every layer below Metal1,
 the cell placements and the Activ fill stay exactly as release 2.3 has
@@ -553,7 +553,7 @@ them, and no cell is added, removed, resized or moved.
 
 The flow does not synthesize release 2.3 again. Its synthesized netlist
 is committed (``flow/base/ofdr_release_2_3.v.xz``), written by ``make
-base-netlist`` from a build of 32d6fed, and its first line names that
+base-netlist`` from a build of 5da40e9, and its first line names that
 target and the commit. The layout stages run on this netlist as they did
 for release 2.3 and leave the routed base in ``build/flow/base``.
 ``make final`` then makes the change on a copy of that database, and

@@ -4,8 +4,11 @@ Run 042: release 2.4 as a metal-only change of release 2.3
 This run makes the ECO stage of release 2.4 part of ``main``'s flow
 (specification, Metal-only changes). The committed base netlist was
 written again by ``make base-netlist`` from the synthesized netlist of
-release 2.3's own clean build (32d6fed), and its first line now names
-that commit. For development we copied that build's routed layout (its
+release 2.3's own clean build (32d6fed), and its first line named
+that commit. Release 2.3's commit became 5da40e9 afterwards, which
+renews only the recorded power (run 043), and the netlist was written
+again from the clean build of 5da40e9, with the same body and a first
+line that names 5da40e9. For development we copied that build's routed layout (its
 final DEF, netlist, GDS, database, constraints and Activ fill list) into
 our build's ``build/flow/base`` and ran ``make eco`` and ``make eco-gds``
 on it with 4 threads, so that release 2.3 was not laid out twice. The
