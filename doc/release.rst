@@ -1,23 +1,33 @@
 Releases
 ========
 
-Release 2.2 is the specified block, three gate lanes (``LANES`` = 3) and
-eight SRAM macros, with the RTL of release 2.1 unchanged. Its layout adds
-Activ fill in the die ring and the macro halos, feeds the SRAMs from
-memory arms of their own so that every register's clock arrives within
-2.7 ns at the slow corner with the fill, stitches the scan chains tree by
-tree, and strengthens the cells of recovery and clock-gating paths.
-Release 2.2 is commit e91abad. Release 2.1 (commit 084dd00), release 2.0
-(commit 415f141) and release 1.0 (one lane, commit 20d15f7) stay
-buildable from their commits.
+Release 2.4 is the current release. It is release 2.3's layout with one
+change made in the metal layers alone: STATUS[27:24] reads the
+record-drop count of the last accepted record, and the metal revision
+in ``ID[15:8]`` reads 1 (specification, Metal-only changes). The change
+takes 41 of the layout's spare cells and adds, removes, resizes and
+moves no cell. Release 2.4 is commit 7761104.
 
-Contents of release 2.2
+Release 2.3 (commit 5da40e9) is release 2.2's RTL with 94 clusters of
+spare cells and a metal revision in the base layers, and with every net
+of its layout kept under 300 um by the placement repair, so that setup
+stays positive with the fill taken as grounded metal. Release 2.2
+(commit e91abad), release 2.1 (commit 084dd00), release 2.0 (commit
+415f141) and release 1.0 (one lane, commit 20d15f7) stay buildable from
+their commits.
+
+Contents of release 2.4
 -----------------------
 
 ================================ ============================================
 Item                             Where
 ================================ ============================================
-RTL                              ``rtl/``, the frozen RTL of release 2.1
+RTL                              ``rtl/``, release 2.3's RTL with
+                                 STATUS[27:24] and metal revision 1
+Base netlist                     ``flow/base/ofdr_release_2_3.v.xz``,
+                                 release 2.3's synthesized netlist, from
+                                 which the flow rebuilds release 2.3's
+                                 layout before the change
 Abstract                         ``views/ofdr.lef``
 Timing, slow and fast            ``views/ofdr_slow.lib``, ``views/ofdr_fast.lib``
 Constraints, per mode and corner ``constraints/handoff/``
@@ -28,60 +38,72 @@ Documents                        specification, interface, units, design
 Reference model and testbench    ``model/``, ``tb/``, ``tests/``
 ================================ ============================================
 
-The layout comes from the flow of run 035. A clean checkout of e91abad
-rebuilds the same layout and views (run 037).
+The abstract LEF of release 2.4 is release 2.3's. Its Liberty views and
+fast-corner SDC differ from release 2.3's in the port capacitance of a
+few host bridge inputs and by 1 ps of clock arrival at the fast corner.
 
 Figures side by side
 --------------------
 
-Release 2.1 figures come from ``make signoff`` and ``--release`` on a
-clean checkout of 084dd00 (run 032), the kit's DRC of run 030 and the
-clock check of run 035 on that layout. Release 2.2 figures come from
-``make signoff``, ``make views`` and ``--release`` on a clean checkout of
-e91abad (run 037) and the kit's DRC on its GDS (run 036).
+Each release's figures come from ``make signoff`` with ``--release`` on
+a clean checkout of its commit, and from the kit's whole DRC with its
+extra rules on the GDS that run built: runs 036 and 037 for release 2.2,
+run 043 for release 2.3 and run 044 for release 2.4.
 
-=============================== ===================== =====================
-Figure                          Release 2.1           Release 2.2
-=============================== ===================== =====================
-Cells synthesized               163,485               163,485
-Cells placed                    192,296               190,032
-Hold buffers                    3,261                 1,322
-Density, Activ                  34.94%, no fill       38.96%
-Density, GatPoly                20.7%                 20.76%
-Density, Metal1                 47.3%                 47.3%
-Density, Metal2 to Metal5       38.2 to 52.3%         38.3 to 52.1%
-Density, TopMetal1              44.1%                 44.0%
-Setup, hold, worst mode and     +0.257 ns, +0.048 ns  +0.294 ns, +0.085 ns
+=============================== ===================== ===================== =====================
+Figure                          Release 2.2           Release 2.3           Release 2.4
+=============================== ===================== ===================== =====================
+Commit                          e91abad               5da40e9               7761104
+Cells synthesized               163,575               163,584               163,952 (new RTL)
+Cells placed, spares apart      190,032               191,986               release 2.3's
+Spare cells                     none                  2,726 in 94 clusters  41 used, revision 1
+Cell area, utilization          3.387 mm2             3.385 mm2, 66.7%      3.385 mm2, 66.7%
+Setup, hold, worst mode and     +0.294 ns, +0.085 ns  +0.195 ns, +0.106 ns  +0.196 ns, +0.106 ns
 corner
-Setup and hold with the fill    +0.139 ns, +0.043 ns  +0.210 ns, +0.089 ns
+Setup and hold with the fill    +0.210 ns, +0.089 ns  +0.011 ns, +0.107 ns  +0.012 ns, +0.107 ns
 taken as grounded metal
-Insertion, slow, mean           2.449 ns              2.266 ns
-Insertion, slow, mean with the  2.522 ns              2.327 ns
+Insertion, slow, mean           2.266 ns              2.300 ns              2.300 ns
+Insertion, slow, mean with the  2.327 ns              2.368 ns              2.367 ns
 fill bound
-Latest register, slow           2.662 ns              2.424 ns
-Latest register, slow, with     2.733 ns              2.474 ns
+Latest register, slow           2.424 ns              2.481 ns              2.481 ns
+Latest register, slow, with     2.474 ns              2.532 ns              2.531 ns
 the fill bound
-Static IR drop, VDD and VSS     0.11%, 0.10%          0.10%, 0.09%
-Power, workload at typical      352 mW                365 mW
-Kit DRC, extra rules            all 272 ended on the  all 272 ended: only TM2.c and the SRAM off-grid pins
-                                GDS before the fill
-                                pair fix: 912 fill
-                                pair markers
-Kit DRC, density rules          AFil.g (34.94%),      TM2.c (chip's) only
-                                TM2.c
-Hand-off SDC, Liberty arcs      not compared          0.9 ps, 6.9 ps
-Coverage, lines and branches    99.4%, 99.5%          99.4%, 99.5%
-Mutants, default draw           27 of 30, 17 of 20    27 of 30, 17 of 20
-Mutants, second draw            28 of 30, 17 of 20    28 of 30, 18 of 20
-Sign-off ``--release`` alone    33 min 15 s, 43.5 GB  34 min 39 s, 42.2 GB (40.2 GiB)
-=============================== ===================== =====================
+Static IR drop, VDD and VSS     0.10%, 0.09%          0.18%, 0.10%          0.18%, 0.10%
+Power, workload at typical      365 mW                356 mW                356 mW
+Global-route overflow, first    0, 0, 0 tracks        2, 2, 1 tracks        release 2.3's routes
+route, after repair_design,
+after the later repairs
+Kit DRC, extra rules            TM2.c and the SRAM    not yet ended         not yet ended
+                                off-grid pins only
+Frozen: cells added, removed,   does not apply        does not apply        0, 0, 0, 0; 91 nets
+resized, moved; nets rerouted                                               rerouted
+Equivalence                     passed                passed                passed, with the
+                                                                            resynthesized new RTL
+Hand-off SDC, Liberty arcs      0.9 ps, 6.9 ps        0.8 ps, 8.9 ps        0.7 ps, 8.9 ps
+Coverage, lines and branches    99.4%, 99.5%          99.4%, 99.5%          99.4%, 99.5%
+Mutants, default draw           27 of 30, 17 of 20    27 of 30, 17 of 20    27 of 30, 17 of 20
+``make signoff``, time          51 min 34 s           67 min 24 s           1 h 31 min 41 s
+Sign-off peak, cores            44.65 GB, default     37.15 GB, 6           38.47 GB, 4
+=============================== ===================== ===================== =====================
 
-The latest register figures come from the project's clock check on
-parasitics extracted as sign-off extracts them (run 035 for release 2.1).
+The times leave out the hold before sign-off of runs 043 (62 min 37 s)
+and 044 (36 min 31 s). Release 2.4's run includes the rebuild of
+release 2.3's layout and the frozen check.
 
-Known limits of release 2.2
----------------------------
+Known limits of releases 2.3 and 2.4
+------------------------------------
 
+- The fill-bound setup is positive but short of release 2.2's +0.210 ns.
+  The routed setup repair stops at memory read paths that only the
+  memory's pin drives, and global placement spreads the interpolator's
+  sums over the die (run 041).
+- Global routing overflows by 2 tracks at the first route and after
+  repair_design, and by 1 after the later repairs, at the pin gap's
+  mouth between spectrum memories 1 and 2, with free tracks left and a
+  clean detailed route (``signoff/pending``).
+- The metal-only change is made in place: ``rtl/`` holds release 2.4's
+  RTL, and the flow rebuilds release 2.3's layout from a committed
+  synthesized netlist rather than from release 2.3's RTL.
 - The database and the DEF hold no Activ fill. The fill as fixed cells
   stopped sign-off's LVS, so the squares are drawn into the GDS only
   (run 035).
@@ -94,13 +116,23 @@ Known limits of release 2.2
   checkers of the four-state runs. Of the second draw, mutants 7, 30, 91
   and 103 survive sign-off's bench: 7 is proved confined to stage 6 of the
   transform, 103 is proved except at the first edge of a reset, and the
-  proofs for 30 and 91 are undecided.
+  proofs for 30 and 91 are undecided. No mutant of sign-off's draw lands
+  on the STATUS[27:24] logic, which four listed faults cover instead
+  (``make bench-faults``).
 - Sign-off's comparison of the synthesized netlist with the RTL rests on
   random cycles for part of its compare points, not on a proof.
 - There is no typical or shift-mode Liberty view, and the ``rst_n`` arcs
   of the views are tighter than the block's.
 - Both clocks must keep running while either reset is low (the interface
   document, Resets). No bench run stops a clock.
+
+Release 2.2
+-----------
+
+Release 2.2 (commit e91abad) added Activ fill in the die ring and the
+macro halos, fed the SRAMs from memory arms of their own, stitched the
+scan chains tree by tree, and strengthened the cells of recovery and
+clock-gating paths. It had no spare cells and no metal revision.
 
 Release 2.1
 -----------

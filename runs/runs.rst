@@ -386,3 +386,30 @@ area in mm2.
      - 2 tracks at the first route and after repair_design, 1 after the later repairs
      - \-
      - \-
+   * - 042 release 2.4 as a metal-only change of release 2.3 (frozen 0/0/0/0, 91 nets rerouted, equivalent to the resynthesized RTL); a clean make signoff failed on release 2.3's views, 87 fill spacings beside the change and the recorded power, all mended before run 044
+     - 2c9c521 (clean make signoff), e0b3c28
+     - whole flow with the change, sign-off; frozen and equiv again on the development layout
+     - +0.195
+     - 0
+     - +0.106
+     - release 2.3's routes; the change's incremental route 10 tracks after its first pass, none after its rerouting passes
+     - 87 (fill spacing, mended)
+     - 3.38
+   * - 043 release 2.3 from a clean checkout: make signoff with the release bars (SIGNOFF PASS after the power record was renewed), own checks, views, kit DRC with the extra rules
+     - 32d6fed, 5da40e9
+     - whole flow, sign-off, own checks, kit DRC
+     - +0.195
+     - 0
+     - +0.106
+     - 2 tracks at the first route and after repair_design, 1 after the later repairs
+     - 0 (sign-off decks)
+     - 3.38
+   * - 044 release 2.4 from a clean checkout: make signoff with the frozen check and the release bars, own checks, views, kit DRC with the extra rules, CI
+     - 7761104
+     - whole flow with the change, sign-off, own checks, kit DRC
+     - +0.196
+     - 0
+     - +0.106
+     - release 2.3's routes; the change's own route as in run 042
+     - 0 (sign-off decks)
+     - 3.38
