@@ -42,8 +42,8 @@ and compare by cell name in a dict now, which takes seconds.
 Result
 ------
 
-The third run and a fourth one with the committed stage (8ad9caa,
-877276c) gave the same change. The lines of the routing step:
+The third run and a fourth one with the committed stage (d2470b2,
+6f4c2cd) gave the same change. The lines of the routing step:
 
 .. code-block:: text
 
@@ -114,8 +114,10 @@ spare placement left.
 Whole make signoff from a clean clone
 -------------------------------------
 
-``make signoff THREADS=4 SIGNOFF_JOBS=4`` in a fresh clone of 2c9c521
-(build in ``/var/cache/ofdr/eco-clean-build``) rebuilt release 2.3's
+``make signoff THREADS=4 SIGNOFF_JOBS=4`` in a fresh clone of the commit
+that is now c4dced0 (its files then differed only in the recorded power
+and the CI script, which came in before the commits of this run were
+placed on ``main``) rebuilt release 2.3's
 layout from the committed netlist with a DEF byte for byte equal to that
 of release 2.3's own build, made the change, wrote the GDS and views and
 ran sign-off, in 1 h 23 min (38,585,736 kB at the tree's peak by the same
@@ -136,7 +138,7 @@ clean). Sign-off ended with 29 checks passed and three failed:
 - ``rebuilt``: the committed views were release 2.3's. The change
   reroutes nets beside the host bridge's ports and moves the fast
   corner's mean clock arrival by 1 ps, so release 2.4's views are now
-  committed (58d8789). They come from the development build, and the LEF
+  committed (2eaa113). They come from the development build, and the LEF
   abstract is unchanged.
 - ``drc``: 87 fill spacing faults (M3Fil.c 3, M4Fil.c 49, M5Fil.c 35),
   all beside the change. The router runs wires of rerouted nets up to
@@ -145,7 +147,7 @@ clean). Sign-off ended with 29 checks passed and three failed:
   x = 1,701.6 um lay 0.25 um from fill outside its window, whose edge was
   at 1,701.4 um. The fill step now takes out every kept box that
   overlaps the keep-out of the routed metal and fills its place again
-  (1040f64). On the development layout it took out 16 Metal4 and 19
+  (625db51). On the development layout it took out 16 Metal4 and 19
   Metal5 boxes, and a spacing check of fill against metal round the
   change then found none, against 18 and 21 pairs before.
 - ``record``: the recorded power is release 2.3's own build's as well
@@ -154,12 +156,12 @@ clean). Sign-off ended with 29 checks passed and three failed:
 The same clean run also showed that the patch was not the same from run
 to run (spare_36 against spare_38 for one buffer), because a gate's
 inputs and the boundary nets came from Python sets. They are sorted now
-(3e40906), two hash seeds gave the same patch, and the router made
+(78e7676), two hash seeds gave the same patch, and the router made
 byte-identical databases from it twice, which the committed views rely
 on. ``make checks`` did not run, because ``make signoff`` stops when
 sign-off fails.
 
-With both fixes (4cc14bc) the development layout was made again, and
+With both fixes (ebcd632) the development layout was made again, and
 ``--only frozen,equiv`` into ``/var/cache/ofdr/eco-frozen`` passed once
 more in 5 min 21 s at 8,332,732 kB (frozen 0, 0, 0, 0, 91 nets
 rerouted). The base layer check and the spare check (41 spares used,

@@ -387,7 +387,7 @@ area in mm2.
      - \-
      - \-
    * - 042 release 2.4 as a metal-only change of release 2.3 (frozen 0/0/0/0, 91 nets rerouted, equivalent to the resynthesized RTL); a clean make signoff failed on release 2.3's views, 87 fill spacings beside the change and the recorded power, all mended before run 044
-     - 2c9c521 (clean make signoff), e0b3c28
+     - c4dced0 (clean make signoff), e0b3c28
      - whole flow with the change, sign-off; frozen and equiv again on the development layout
      - +0.195
      - 0
