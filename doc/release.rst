@@ -73,8 +73,8 @@ Power, workload at typical      365 mW                356 mW                356 
 Global-route overflow, first    0, 0, 0 tracks        2, 2, 1 tracks        release 2.3's routes
 route, after repair_design,
 after the later repairs
-Kit DRC, extra rules            TM2.c and the SRAM    not yet ended         not yet ended
-                                off-grid pins only
+Kit DRC, extra rules            TM2.c and the SRAM    43 of 48 jobs: TM2.c  TM2.c and the SRAM
+                                off-grid pins only                          off-grid pins only
 Frozen: cells added, removed,   does not apply        does not apply        0, 0, 0, 0; 91 nets
 resized, moved; nets rerouted                                               rerouted
 Equivalence                     passed                passed                passed, with the

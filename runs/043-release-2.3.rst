@@ -82,5 +82,23 @@ spares                             94 clusters, none used, revision 0
 Kit DRC with the extra rules
 ----------------------------
 
-The kit's whole DRC on the GDS of this run was still running at the
-commit that added this record.
+The GDS is the one that the second ``make signoff`` built, copied
+before any later step could stream it again (sha256 ``9ce0b112a3fd5075...``).
+The kit's DRC ran as in run 036 (``scripts/drc_parts.py``, the extra-rule
+deck in ten parts, the main deck table by table and the density deck),
+but it needs about 24 GiB and could only run between the sign-offs, so
+it ran in four batches. Two batches were stopped before their end, and
+only the jobs that had ended before each stop are counted here.
+
+.. code-block:: text
+
+   43 of 48 jobs ended: extra-rule parts 1 to 7, the density deck and
+   35 of the main deck's tables
+   rule                  markers  job
+   TM2.c                       1  density
+
+Not ended at the hand-in: the main deck's angle and off-grid tables and
+the extra-rule parts 8 to 10 (67 rules, LU.a and LU.d among them). On
+release 2.4's GDS, which differs from this one only on the metal layers,
+every one of these jobs ended (run 044). This release's own kit DRC is
+therefore not run to its end.

@@ -86,5 +86,22 @@ early checks and the floorplan check.
 Kit DRC with the extra rules
 ----------------------------
 
-The kit's whole DRC on the GDS of this run was still running at the
-commit that added this record.
+The GDS is the one that ``make signoff`` built and sign-off read
+(sha256 ``d9a642eb6acb57b4...``). The kit's DRC ran as in run 036, with
+the same ten extra-rule parts as run 043, on 14 cores with a limit of
+38 GiB, and ended in 1 h 34 min with every one of its 48 jobs ended
+(33.91 GiB at its peak; longest jobs ``maximal_08`` 52.1 min, the angle
+table 44.3 min at 12.90 GiB, ``maximal_01`` 42.0 min):
+
+.. code-block:: text
+
+   rule                  markers  job, cells (markers)
+   metal1_pin_Offgrid       2048  main_offgrid, ofdr (2048)
+   TM2.c                       1  density, ofdr (1)
+
+   all 48 jobs ended, 272 extra rules with a result
+
+The markers are those of release 2.2 (run 036): the off-grid pin shapes
+inside the kit's single-port SRAM (``signoff/pending``) and the global
+TopMetal2 density, left to the chip. A first batch on this GDS was
+stopped after 12 minutes and run again whole.

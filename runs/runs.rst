@@ -402,7 +402,7 @@ area in mm2.
      - 0
      - +0.106
      - 2 tracks at the first route and after repair_design, 1 after the later repairs
-     - 0 (sign-off decks)
+     - 0 (sign-off decks); kit DRC 43 of 48 jobs ended, TM2.c only
      - 3.38
    * - 044 release 2.4 from a clean checkout: make signoff with the frozen check and the release bars, own checks, views, kit DRC with the extra rules, CI
      - 7761104
@@ -411,5 +411,5 @@ area in mm2.
      - 0
      - +0.106
      - release 2.3's routes; the change's own route as in run 042
-     - 0 (sign-off decks)
+     - 0 (sign-off decks); kit DRC all 48 jobs, TM2.c and SRAM off-grid pins
      - 3.38
