@@ -73,37 +73,37 @@ frozen,equiv` alone took 5 min 21 s and reached 8.3 GB (run 042).
 
 ## Targets and results
 
-Release 2.4, the current release, at 7761104 (run 044 unless named). The
+Release 2.4, the current release, at 7761104. The
 limits are the specification's (`signoff/ofdr.limits.toml`).
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Results bit-exact to the model | every word | 12 of 12 bench runs pass on the RTL and on the routed netlist, every lane carrying gates | sign-off bench and gate-level runs |
-| STATUS[27:24] after dropped records | the interface's value | the `records` run passes; it fails on release 2.3's RTL, and on each of four listed faults | sign-off bench, `make bench-faults` |
-| Throughput | 1,024 cycles a sweep | 1,024 | bench `workload` |
-| Latency, commit to trailer | at most 2,200, equal in every run | 2,160 in every run | sign-off bench |
-| Lane hand-over to the stream | at most 5 edges | 2 to 4 edges | sign-off bench |
-| Coverage | 90% lines and branches | 99.43%, 99.52% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | sign-off mutants |
-| Compute clock, slow corner, 5% OCV | 7.692 ns, 0.25 ns uncertainty | setup +0.196 ns, hold +0.106 ns, worst of both modes at slow, typical and fast | sign-off slack |
-| The same with the fill taken as grounded metal | no negative slack | setup +0.012 ns (slow), hold +0.107 ns (fast) | own fill check |
-| Clock of every `clk` register, slow corner | at most 2.7 ns | latest register 2.481 ns on sign-off's parasitics, 2.531 ns with the fill bound; mean 2.300 ns (sign-off) | own clock check and sign-off |
-| Port registers about their mean | 0.3 ns | 0.150 ns (clk), 0.003 ns (hclk) at slow | sign-off clocks |
-| Static IR drop | 3% per rail | 0.182%, 0.096% | sign-off ir |
-| Power at the workload, typical | none | 356.0 mW | sign-off power |
-| Stage balance, transform and each lane | 1.5 ns | 0.900 ns largest gap | own stage check |
-| Datapath fanout, routed | 24 sinks | 16 sinks (direct fanout of a flip-flop 8) | own fanout check |
-| Global routing | no overflow | release 2.3's routes: 2 tracks at the first route and after repair_design, 1 after the later repairs, at the pin gap's mouth (pending) | route figures of runs 041 and 043 |
-| Every unit in its floorplan region | at most 5% of a unit's cells outside | checked in CI on release 2.3's placement | floorplan check |
-| Density | kit's rules, Activ, GatPoly, Metal1 to TopMetal1; Activ at least 35.5% | every rule of the own density check passes, the fill refilled round the change | own density check |
-| DRC, LVS | no marker | 0 markers, clean (409,073 instances), 0 router markers | sign-off decks |
-| Kit DRC with the extra rules | only TM2.c and the SRAM's off-grid pins | all 48 jobs and 272 extra rules ended: only TM2.c and the SRAM's 2,048 off-grid pins | kit DRC on the GDS of 7761104 |
-| Metal-only change | no cell added, removed, resized or moved | 0, 0, 0, 0; 91 nets rerouted | sign-off frozen, own base layer check |
-| Activ fill in the database, DEF and GDS | the same squares in all three | GDS only: 10,967 squares in the GDS, none in the database or DEF (tool limit, see Open and `signoff/pending`) | run 035, run 043 |
-| Die | 6,950,000 um2, aspect 1.39 to 1.41 | 3,115.4 x 2,228.6 um, 6,942,954 um2, 1.398 | sign-off goals |
-| TopMetal2 | empty, TM2.bR | no shape | own TopMetal2 check |
-| Hand-off SDC against sign-off | 10 ps | 0.7 ps largest difference, both modes at slow and fast | views-ports |
-| Liberty views against flat timing | 20 ps (aim) | 8.9 ps largest difference (setup at `ahb_htrans[1]`, slow) | views-arcs |
+| Results bit-exact to the model | every word | 12 of 12 bench runs pass on the RTL and on the routed netlist, every lane carrying gates | sign-off bench and gate-level runs, run 044 at 7761104 |
+| STATUS[27:24] after dropped records | the interface's value | the `records` run passes; it fails on release 2.3's RTL, and on each of four listed faults | sign-off bench, `make bench-faults`, run 044 at 7761104 |
+| Throughput | 1,024 cycles a sweep | 1,024 | bench `workload`, run 044 at 7761104 |
+| Latency, commit to trailer | at most 2,200, equal in every run | 2,160 in every run | sign-off bench, run 044 at 7761104 |
+| Lane hand-over to the stream | at most 5 edges | 2 to 4 edges | sign-off bench, run 044 at 7761104 |
+| Coverage | 90% lines and branches | 99.43%, 99.52% | sign-off coverage, run 044 at 7761104 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | sign-off mutants, run 044 at 7761104 |
+| Compute clock, slow corner, 5% OCV | 7.692 ns, 0.25 ns uncertainty | setup +0.196 ns, hold +0.106 ns, worst of both modes at slow, typical and fast | sign-off slack, run 044 at 7761104 |
+| The same with the fill taken as grounded metal | no negative slack | setup +0.012 ns (slow), hold +0.107 ns (fast) | own fill check, run 044 at 7761104 |
+| Clock of every `clk` register, slow corner | at most 2.7 ns | latest register 2.481 ns on sign-off's parasitics, 2.531 ns with the fill bound; mean 2.300 ns (sign-off) | own clock check and sign-off, run 044 at 7761104 |
+| Port registers about their mean | 0.3 ns | 0.150 ns (clk), 0.003 ns (hclk) at slow | sign-off clocks, run 044 at 7761104 |
+| Static IR drop | 3% per rail | 0.182%, 0.096% | sign-off ir, run 044 at 7761104 |
+| Power at the workload, typical | none | 356.0 mW | sign-off power, run 044 at 7761104 |
+| Stage balance, transform and each lane | 1.5 ns | 0.900 ns largest gap | own stage check, run 044 at 7761104 |
+| Datapath fanout, routed | 24 sinks | 16 sinks (direct fanout of a flip-flop 8) | own fanout check, run 044 at 7761104 |
+| Global routing | no overflow | release 2.3's routes: 2 tracks at the first route and after repair_design, 1 after the later repairs, at the pin gap's mouth (pending) | route figures of runs 041 and 043 at 76956a5 and 5da40e9 |
+| Every unit in its floorplan region | at most 5% of a unit's cells outside | checked in CI on release 2.3's placement | floorplan check, run 044 at 7761104 |
+| Density | kit's rules, Activ, GatPoly, Metal1 to TopMetal1; Activ at least 35.5% | every rule of the own density check passes, the fill refilled round the change | own density check, run 044 at 7761104 |
+| DRC, LVS | no marker | 0 markers, clean (409,073 instances), 0 router markers | sign-off decks, run 044 at 7761104 |
+| Kit DRC with the extra rules | only TM2.c and the SRAM's off-grid pins | all 48 jobs and 272 extra rules ended: only TM2.c and the SRAM's 2,048 off-grid pins | kit DRC on the GDS of 7761104, run 044 at 7761104 |
+| Metal-only change | no cell added, removed, resized or moved | 0, 0, 0, 0; 91 nets rerouted | sign-off frozen, own base layer check, run 044 at 7761104 |
+| Activ fill in the database, DEF and GDS | the same squares in all three | GDS only: 10,967 squares in the GDS, none in the database or DEF (tool limit, see Open and `signoff/pending`) | run 035 at e91abad, run 043 at 5da40e9 |
+| Die | 6,950,000 um2, aspect 1.39 to 1.41 | 3,115.4 x 2,228.6 um, 6,942,954 um2, 1.398 | sign-off goals, run 044 at 7761104 |
+| TopMetal2 | empty, TM2.bR | no shape | own TopMetal2 check, run 044 at 7761104 |
+| Hand-off SDC against sign-off | 10 ps | 0.7 ps largest difference, both modes at slow and fast | views-ports, run 044 at 7761104 |
+| Liberty views against flat timing | 20 ps (aim) | 8.9 ps largest difference (setup at `ahb_htrans[1]`, slow) | views-arcs, run 044 at 7761104 |
 
 ## State
 
@@ -112,7 +112,9 @@ Signed off: release 2.3 at 5da40e9 (run 043) and release 2.4 at 7761104
 bars, SIGNOFF PASS and every own check passing, and release 2.2 at
 e91abad (runs 036, 037). The kit's whole DRC with its extra rules: on release 2.4's GDS it ran to its end, with markers only of TM2.c and the SRAM's off-grid pins (run 044); on release 2.3's GDS 43 of its 48 jobs ended, with only TM2.c, and the rest did not end before the hand-in (run 043).
 `.ci/run` passed from a fresh clone of 7761104 with an empty HOME in
-47 min 46 s (run 044).
+47 min 46 s (run 044). Commit c551868 then let `.ci/run` install xz, git and z3 where they
+are missing; of that version only the package steps and the test
+command were run again, from a fresh clone with an empty HOME.
 
 Release 2.4 is made from release 2.3's layout in the same build: the
 layout stages run on release 2.3's committed synthesized netlist, and
