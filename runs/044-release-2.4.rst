@@ -109,5 +109,5 @@ stopped after 12 minutes and run again whole.
 After this run ``.ci/run`` was amended (c551868) to install xz, git and
 z3 where they are missing, since the metal-only change uses them. Its
 package steps and the test command then passed from a fresh clone of
-e2bf76b with an empty HOME in 4 min 23 s; the rest of the script was
+c551868 with an empty HOME in 4 min 23 s; the rest of the script was
 not run again.
