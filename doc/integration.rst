@@ -217,7 +217,9 @@ Firmware
 Results are matched to sweeps by a fixed offset. The trailer of a sweep
 leaves exactly 2,160 clk cycles (``LATENCY``) after the sweep's record
 commits, which is 2,160 plus the front end's latency after the ADC sample
-of the sweep's last point (see the interface document, Records). Every
+of the sweep's last point, or, for a short record, 2,159 plus that latency
+after the ADC sample of the next sweep's mark (see the interface document,
+Records). Every
 gate result carries its sweep number as well.
 
 Not verified

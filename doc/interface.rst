@@ -238,16 +238,17 @@ Address          Name              Kind Contents
 0x000C           COMMIT            RW   write 1 to bit k: commit lane k;
                                         reads the pending bits
 0x0010           FREEZE            RW   [3:0] freeze request per lane
-0x0014 + 4k      REJECT_k          RO   bit e: entry e rejected at lane
-                                        k's last commit
+0x0014 + 4k      REJECT_k          RO   bit e: enabled entry e failed the
+                                        check at lane k's last commit
 0x1000 + 0x80k   GATE_k[e]         RW   [31] enable, [9:0] start bin of
   + 4e                                  entry e (shadow table)
 0x8000 + 0x800k  SPECTRUM_k[w]     RO   w = 16e + n/2: [15:0] power n
   + 4w                                  (n even), [31:16] power n + 1
 ================ ================= ==== ===================================
 
-Unused bits read 0 and are ignored on writes. FREEZE bits at or above
-LANES read 0.
+Unused bits read 0 and are ignored on writes, except in COMMIT, where
+any set bit at or above LANES gives ERROR. FREEZE bits at or above LANES
+read 0.
 
 Dropped records in STATUS. STATUS[27:24] holds the rdrop field of the
 trailer of the last accepted record: the records dropped by the spacing
@@ -274,12 +275,12 @@ nothing:
   multiple of 4;
 - an address outside the map, or of a lane at or above LANES;
 - a write to a read-only register (ID, STATUS, REJECT, SPECTRUM);
-- a COMMIT write with a bit at or above LANES, or with a bit whose lane
-  already has a commit pending;
-- a write to GATE_k while lane k has a commit pending;
+- a COMMIT write with a bit at or above LANES;
+- a write to GATE_k, or a COMMIT write with bit k, while lane k's commit
+  check runs or its commit is pending;
 - any transfer while the compute side is in reset.
 
-The first four are decided in the address phase. The others are decided
+The first three are decided in the address phase. The others are decided
 by the compute side, and the ERROR follows the wait states.
 
 Commit. A COMMIT write checks lane k's shadow table in entry order. An
@@ -293,10 +294,12 @@ bit clears. The write itself completes once the check is done.
 Spectrum reads. Port B of each spectrum memory serves the host alone. A
 read of the word that the lane writes in the same cycle is held one cycle
 and returns the new value. A read during a lane's writes may therefore
-see a spectrum partly updated. Freeze the lane first to read a consistent
-set: once STATUS shows the lane frozen at a boundary, and the previous
-sweep's last gate has left (c + L of that sweep), the lane's memory holds
-one sweep's spectra and stays unchanged.
+see a spectrum partly updated. The lane writes the two powers of a word
+at different edges, so one read can return a new and an old power.
+Freeze the lane first to read a consistent set: once STATUS shows the
+lane frozen at a boundary, and the previous sweep's last gate has left
+(c + L of that sweep), the lane's memory holds one sweep's spectra and
+stays unchanged.
 
 Read data. ``ahb_hrdata`` changes only at the end of a read that gets
 OKAY, and then holds that word until the next such read ends. Writes,
@@ -310,7 +313,12 @@ The compute side carries out each transfer that passes the address-phase
 checks at one clk edge, its access edge D. The request level rises at the
 address phase of a read, and one hclk cycle later for a write, whose data
 come in the data phase. It crosses a two-stage synchronizer, so D is the
-third clk edge after the first clk edge that follows the rise.
+third clk edge after the first clk edge that follows the rise. A request
+rises only once the previous handshake is back to low: with hclk at half
+the clk rate, no earlier than the third hclk edge after the previous
+transfer completed (the second at some phases), and only after clk runs
+again if clk stopped with the acknowledge high. D then moves later by as
+much.
 
 ============================ =================================================
 Transfer                     At the access edge D
@@ -318,11 +326,12 @@ Transfer                     At the access edge D
 read of a register           returns the value before edge D (an update at D
                              or later is not seen)
 CONTROL or FREEZE write      the register changes at D
-GATE write                   refused with ERROR if lane k had a commit pending
-                             before D, else written
-COMMIT write                 refused with ERROR as listed above, else the
-                             check runs over the next 32 edges and the table
-                             is pending from edge D + 33
+GATE write                   refused with ERROR if lane k's commit check ran
+                             or its commit was pending before D, else written
+COMMIT write                 refused with ERROR as listed above; a write of 0
+                             changes nothing and is acknowledged at D; else
+                             the check runs over the next 32 edges and the
+                             table is pending from edge D + 33
 ============================ =================================================
 
 The acknowledge is raised at D, at D + 2 for a GATE read, at D + 4 for a
@@ -364,7 +373,9 @@ outcomes only when b falls within its three possible edges. A FREEZE write
 after clk edge e is certainly taken at b when e <= b - 9, certainly not
 when e >= b - 6, and either way at e = b - 8 or b - 7. For a COMMIT write
 the edges are 33 earlier (taken at e <= b - 42, either way at b - 41 and
-b - 40).
+b - 40). These figures hold for a write whose request is not held back by
+the transfer before it, for example one whose address phase is at least
+three hclk cycles after the previous transfer completed.
 
 Resets
 ------
@@ -374,7 +385,10 @@ Reset       Minimum   Effect
 =========== ========= =====================================================
 ``rst_n``   16 clk    Clears the compute domain: front end, records,
                       transform, lanes, results and every register of the
-                      map. The ADC bus is ignored and ``res_valid`` is 0.
+                      map. The spectrum memories are not cleared: a
+                      SPECTRUM word reads undefined until its lane writes
+                      it after the reset. The ADC bus is ignored and
+                      ``res_valid`` is 0.
                       Every host transfer gets ERROR. The bus side keeps
                       running.
 ``hresetn`` 8 hclk    Clears the AHB-facing registers. The compute side
@@ -399,11 +413,12 @@ or at any earlier edge since ``rst_n`` fell, gets ERROR. With hclk at half the c
 or fourth hclk edge after clk edge r. A transfer never gets OKAY when the
 compute side was in reset at any time between its address phase and the
 hclk edge where its acknowledge is first sampled, which is the third
-hclk edge before the one that completes it. A transfer that is past its
-address phase when the bus side first samples the flag high, at hclk edge
-s, gets ERROR unless its acknowledge was sampled at or before s. Its first
-ERROR cycle is then seen at edge s + 3. Apart from the COMMIT and GATE
-write errors, this is the only ERROR that follows wait states.
+hclk edge before the one that completes it. A transfer whose address phase
+is at or before hclk edge s + 1, where s is the edge at which the bus side
+first samples the flag high, gets ERROR unless its acknowledge was sampled
+at or before s. Its first ERROR cycle is then seen at edge s + 3. Apart
+from the COMMIT and GATE write errors, this is the only ERROR that follows
+wait states.
 
 ``hresetn`` is taken directly by the AHB-facing registers. A transfer
 whose address phase is at the first ``hclk`` edge with ``hresetn`` high is
@@ -413,7 +428,9 @@ NONSEQ there (which AHB-Lite does not allow during reset) sees
 has no effect. The request crossing is a four-phase handshake, so a request
 level cut by either reset is never taken as a new one. After either reset
 ends, the bridge waits until both levels are low before it starts a
-transfer, and answers with wait states meanwhile.
+transfer, and answers with wait states meanwhile. With resets of at least
+the minimum length both levels are low when the reset ends, so the first
+transfer has the normal timing.
 
 Each reset in each phase of a host transfer:
 
@@ -431,6 +448,12 @@ side
 The compute reset and the       the acknowledge wins: the transfer
 acknowledge reach the bus side  completes (OKAY with the data); an access
 on the same ``hclk`` edge       refused for another reason still gets ERROR
+(only when both synchronizers
+resolve a reset at the sampling
+edge itself, since ``rst_n``
+clears the acknowledge at once;
+a reset before that edge gives
+ERROR)
 ``hresetn`` low at any phase    the transfer is abandoned with the bus; a
                                 write may or may not take effect (the order
                                 is free)
