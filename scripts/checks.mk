@@ -48,7 +48,7 @@ run_corner = $(word 2,$(subst -, ,$(1)))
 
 CHECK_TARGETS = check-stages check-fanout check-clocks check-clock-slew check-topmetal2 check-xprop check-scan \
   check-fill-density check-fill-effect check-spares check-base-layers
-DEMO_TARGETS = $(patsubst check-%,demo-%,$(CHECK_TARGETS)) demo-missing demo-route-overflow demo-floorplan
+DEMO_TARGETS = $(patsubst check-%,demo-%,$(CHECK_TARGETS)) demo-missing demo-route-overflow demo-route-overflow-row demo-floorplan
 
 .PHONY: checks checks-demo report-paths report-path-detail fill-parasitics $(CHECK_TARGETS) $(DEMO_TARGETS) demo-base-layers-shape demo-base-layers-move
 
@@ -238,6 +238,15 @@ demo-route-overflow: | $(CHECK_WORK)
 	  python3 scripts/check_route_overflow.py $(CHECK_WORK)/demo_route_overflow.txt --pending $(CHECK_WORK)/demo_pending \
 	  > $(CHECK_WORK)/demo_route_overflow.log 2>&1; status=$$?; cat $(CHECK_WORK)/demo_route_overflow.log; (exit $$status); \
 	  $(call expect_failure,$(CHECK_WORK)/demo_route_overflow.log)
+
+# Every route of the global route stage far over what the row of
+# signoff/pending gives, with the row in place
+demo-route-overflow-row: | $(CHECK_WORK)
+	@printf 'overflow %s\n' 'first_route 40' 'post_repair_design 37' 'post_repair_timing 25' 'post_recover_power 25' \
+	  'after_repair 25' > $(CHECK_WORK)/demo_route_overflow_row.txt
+	@python3 scripts/check_route_overflow.py $(CHECK_WORK)/demo_route_overflow_row.txt --pending signoff/pending \
+	  > $(CHECK_WORK)/demo_route_overflow_row.log 2>&1; status=$$?; cat $(CHECK_WORK)/demo_route_overflow_row.log; (exit $$status); \
+	  $(call expect_failure,$(CHECK_WORK)/demo_route_overflow_row.log)
 
 # One twiddle multiplier of the transform moved into the lanes' east strip.
 # The check must pass on the placed layout and fail on the copy, naming
