@@ -6,8 +6,9 @@ and ADC macro to the west and the controller and DMA to the east, with the
 fabric's AHB-Lite and the test, clock and reset pins in a gap on the south
 edge. The die is 3,115.36 x 2,228.62 um. Signals use Metal2 to Metal5
 inside, the supplies come up on TopMetal1, and TopMetal2 is left to the
-chip. Figures below come from the layout of release 2.2 (three lanes,
-see the release note) and its sign-off (run 037) unless a run is named.
+chip. Figures below come from the layout of release 2.4 (three lanes,
+release 2.3's layout with a metal-only change, see the release note) and
+its sign-off (run 044) unless a run is named.
 
 Views
 -----
@@ -38,10 +39,10 @@ session that loads only its corner.
 At the top level, propagate the clocks and put no derate of your own on
 the ofdr instance: the views already carry the 5% early and late derates.
 With an ideal clock the clock-to-output arcs lose the block's insertion
-delay. On the release 2.2 layout the hand-off netlist, SPEF and SDC in a
-fresh timer matched sign-off's port slacks within 0.9 ps in both modes
-at slow and fast, and each Liberty view's port arcs matched flat timing
-of the block within 6.9 ps (run 037).
+delay. The hand-off netlist, SPEF and SDC in a fresh timer matched
+sign-off's port slacks within 0.7 ps in both modes at slow and fast, and
+each Liberty view's port arcs matched flat timing of the block within
+8.9 ps (run 044).
 
 Pins
 ----
@@ -92,25 +93,26 @@ Clock arrival
 -------------
 
 The ADC macro's and the DMA's port registers should be balanced against
-the block's mean clock arrival. Arrivals are in ns from the clock pin:
-the mean over all of a clock's registers from sign-off (run 037), and the
-range over the port registers of each interface from the project's clock
-check on the same layout, on parasitics extracted as sign-off extracts
-them and without the variation derate, as sign-off reports insertion.
+the block's mean clock arrival. Arrivals are in ns from the clock pin.
+The mean over all of a clock's registers is sign-off's, and the hand-off
+constraints carry it at slow and fast to within 1 ps. The range over the
+port registers of each interface comes from the project's clock check on
+parasitics extracted as sign-off extracts them and without the variation
+derate, as sign-off reports insertion. Both are from a rebuild of release
+2.4 whose views equal the committed ones (run 045).
 
 ======== ============ ======================= ========================== ============ =====================
 Corner   clk, mean    clk, ADC input          clk, result output         hclk, mean   hclk, AHB port
                       registers               registers                               registers
 ======== ============ ======================= ========================== ============ =====================
-slow     2.266        2.248 to 2.258          2.309 to 2.383             0.342        0.339 to 0.345
-typical  1.487        1.472 to 1.481          1.499 to 1.557             0.217        0.215 to 0.219
-fast     1.038        1.025 to 1.032          1.046 to 1.087             0.146        0.145 to 0.148
+slow     2.300        2.391 to 2.438          2.365 to 2.385             0.382        0.379 to 0.383
+typical  1.501        1.564 to 1.602          1.519 to 1.532             0.246        0.244 to 0.247
+fast     1.042        1.090 to 1.123          1.050 to 1.059             0.166        0.164 to 0.167
 ======== ============ ======================= ========================== ============ =====================
 
-The hand-off constraints carry the slow and fast arrivals as figures.
-Sign-off found every port register within 0.153 ns (clk) and 0.003 ns
+Sign-off found every port register within 0.150 ns (clk) and 0.003 ns
 (hclk) of its clock's mean at the slow corner. The latest ``clk``
-register's clock arrives at 2.424 ns at slow, and at 2.474 ns with the
+register's clock arrives at 2.481 ns at slow, and at 2.531 ns with the
 fill taken as grounded metal.
 
 Fill
@@ -126,20 +128,21 @@ them, so a chip flow that streams the block from its DEF must take the
 block's own GDS instead. The fill boxes are
 floating, 1 to 5 um on Metal1 to Metal5 and 5 to 10 um on TopMetal1, on
 datatype 22, and stay 0.5 um (TopMetal1 3 um) inside the die edge. The
-block alone then meets the kit's density rules on those layers (runs 036
-and 037):
+block alone then meets the kit's density rules on those layers (kit DRC,
+run 044). The densities below come from the project's density check
+(run 045):
 
 =========== ============ =================
 Layer       Over the die 800 um windows
 =========== ============ =================
-Activ       39.0%        36.3 to 41.3%
-GatPoly     20.8%        17.0 to 24.0%
-Metal1      47.3%        44.9 to 50.9%
-Metal2      38.3%        32.1 to 46.3%
-Metal3      38.6%        31.6 to 47.0%
-Metal4      45.9%        38.5 to 51.2%
-Metal5      52.1%        39.6 to 58.1%
-TopMetal1   44.0%        42.9 to 46.1%
+Activ       39.0%        36.2 to 41.4%
+GatPoly     20.6%        17.0 to 23.8%
+Metal1      47.0%        44.4 to 50.8%
+Metal2      37.6%        31.5 to 45.9%
+Metal3      38.0%        31.2 to 46.8%
+Metal4      45.3%        38.0 to 51.4%
+Metal5      50.9%        40.3 to 56.5%
+TopMetal1   43.4%        41.1 to 46.2%
 TopMetal2   0%           left to the chip
 =========== ============ =================
 
@@ -168,12 +171,12 @@ whole layer to the chip. The chip's stripes over the block must keep the
 kit's rule TM2.bR: two TopMetal2 lines at least 5.0 um apart where one is
 wider than 5.0 um and they run side by side for more than 50 um.
 
-The block draws 365 mW at 130 MHz on the workload at the typical corner,
-78 mW of it in the clock network and 43 mW in the SRAMs (run 037). Its
-own static IR drop, with ideal supplies on every strap, is 0.10%
-(1.23 mV) on VDD and 0.09% (1.06 mV) on VSS (run 037). The budget is 3%
-per rail inside the block, so the chip's grid and package get the rest
-of the total drop budget.
+The block draws 356.0 mW at 130 MHz on the workload at the typical
+corner, 67.4 mW of it in the clock network and 43.1 mW in the SRAMs
+(run 045). Its own static IR drop, with ideal supplies on every strap, is
+0.182% (2.19 mV) on VDD and 0.096% (1.15 mV) on VSS (run 045). The
+budget is 3% per rail inside the block, so the chip's grid and package
+get the rest of the total drop budget.
 
 Resets
 ------
@@ -200,8 +203,9 @@ stages with its scan twin and stitches 16 chains. The clk flip-flops are
 grouped by the clock gate or the quadrant buffer that will clock them and
 taken group by group, each group in a serpentine through its own area, so
 a chain changes clock tree only where one group ends. Chains 0 to
-14 are clocked by clk and hold 1,749 to 1,974 flip-flops each, with the
-fanout clones of the clock stage threaded in, 28,327 in all (run 037).
+14 are clocked by clk and hold 1,766 to 1,985 flip-flops each, with the
+fanout clones of the clock stage and the spare flip-flops threaded in,
+28,516 in all (run 045).
 Chain 15 holds the 88 flip-flops on hclk. Every chain shifts on the rising
 edge of its own clock at 25 MHz (40 ns) with ``scan_en`` and ``scan_mode``
 both high. ``scan_en`` also opens every clock gate, and ``scan_mode``
@@ -219,24 +223,22 @@ leaves exactly 2,160 clk cycles (``LATENCY``) after the sweep's record
 commits, which is 2,160 plus the front end's latency after the ADC sample
 of the sweep's last point, or, for a short record, 2,159 plus that latency
 after the ADC sample of the next sweep's mark (see the interface document,
-Records). Every
-gate result carries its sweep number as well.
+Records). Every gate result carries its sweep number as well.
 
 Not verified
 ------------
 
 - Sign-off runs the kit's main, back-end and well rules, and leaves the
-  extra rules out above 10,000 cells. The extra rules ran once outside
-  sign-off on the first three-lane layout (run 025): 235 of their 272
-  rules ended on the whole layout without a marker before the run was
-  stopped after 3 h 30 min, and twelve windows over that layout and the
-  release layout, and each SRAM master alone, showed none. The slit rules
-  and seven rules on layers that the GDS does not hold did not end on
-  the whole layout.
+  extra rules out above 10,000 cells. The kit's whole DRC, extra rules
+  included, ran outside sign-off on release 2.4's GDS (run 044). All of
+  its 272 extra rules ended, and the only markers were the global
+  TopMetal2 density (TM2.c), which is left to the chip, and the SRAM pin
+  shapes below.
 - The inside of the SRAM macros was not checked by sign-off, which sees
-  them as the kit's black boxes. The kit's off-grid check finds eight
-  Metal1 pin shapes 1 nm off the 5 nm grid inside the single-port SRAM's
-  cell ``RM_IHPSG13_1P_BLDRV`` (run 025).
+  them as the kit's black boxes. The kit's off-grid check finds 2,048
+  Metal1 pin shapes 1 or 4 nm off the 5 nm grid, 1,024 in each
+  single-port SRAM instance, inside the kit's cell ``RM_IHPSG13_1P_BLDRV``
+  (run 044).
 - The fill's effect on timing is bounded with the fill taken as grounded
   metal, because the extraction that sign-off and the views use reads no
   fill. Floating fill, as drawn, was not extracted.

@@ -413,3 +413,12 @@ area in mm2.
      - release 2.3's routes; the change's own route as in run 042
      - 0 (sign-off decks); kit DRC all 48 jobs, TM2.c and SRAM off-grid pins
      - 3.38
+   * - 045 route check held to the pending row's figures; release 2.4's hand-off figures from a rebuild
+     - 097417d
+     - release 2.4's layout rebuilt, route check, views, own checks, sign-off power, ir and clocks
+     - \-
+     - \-
+     - \-
+     - 2, 2, 1, 1, 1 tracks, as the pending row gives
+     - 0 router markers
+     - 3.38

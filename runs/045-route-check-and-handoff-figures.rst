@@ -1,0 +1,94 @@
+Run 045: the route check against the pending row's figures, and release 2.4's hand-off figures
+==============================================================================================
+
+The route check used to pass any global-route overflow once the row
+``global_route_overflow`` stood in ``signoff/pending``, because it only
+looked for the row. The row now begins with a figure for each route, and
+the check holds each route to it. The integration notes still gave
+release 2.2's figures, so the same build also gave release 2.4's.
+
+Layout and route check
+----------------------
+
+A fresh clone of ab26569, whose layout inputs are those of release 2.4,
+with ``build/`` linked to a folder of its own, ran ``make route-check``
+with the old check in about 26 minutes. The clone was then moved to
+097417d, which changes the check and the pending row, and ``make
+route-check`` ran again. Every layout stage was kept (``inputs
+unchanged``), so only the route check itself ran, on the same routed
+database:
+
+.. code-block:: text
+
+   ok   unrouted nets                        0
+   ok   router DRC markers                   0
+   first_route              2 tracks over  (row: 2)
+   post_repair_design       2 tracks over  (row: 2)
+   post_repair_timing       1 tracks over  (row: 1)
+   post_recover_power       1 tracks over  (row: 1)
+   after_repair             1 tracks over  (row: 1)
+   PASS: global routing overflow within row global_route_overflow of signoff/pending
+
+``make demo-route-overflow-row`` holds 40, 37, 25, 25 and 25 tracks to
+the committed row. With the check of ab26569 in its place the
+demonstration failed, because the check passed:
+
+.. code-block:: text
+
+   PASS: global routing overflow is listed in signoff/pending (global_route_overflow)
+   demonstration: the check passed on a bad input
+
+With the check of 097417d it failed as it should, with a FAIL line for
+each route (``FAIL: first_route overflows by 40 tracks, over the 2 that
+the row gives`` and so on). By hand, the check also failed on the
+figures ``first_route 40``, ``after_repair 37`` and ``final 25`` (a
+route the row does not name), on the old row without figures, and on
+all-zero figures with the row present. ``make demo-route-overflow``
+still fails as before.
+
+Release 2.4's figures
+---------------------
+
+On the same build, ``make gds`` ran at ab26569 before the move, and
+``make views``, ``make checks`` and ``signoff run signoff/ofdr.toml
+--only power,ir,clocks -v`` at 097417d. ``make views-update`` afterwards
+changed no committed file, so the rebuilt abstract, Liberty views and
+hand-off constraints equal those of release 2.4. ``make checks`` printed
+62 PASS lines and no FAIL, the spare check (41 used, metal revision 1)
+and the base layer check among them. Sign-off's three checks passed in 26 min 29 s (3.4 GB).
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 960 s
+   PASS  ir           2 of 2 items passed, 1582 s
+           pass drop/VDD: 0.18233 % (at most 3), 2.19 mV at clock_tap_north_west (794.16, 1825.23)
+           pass drop/VSS: 0.095583 % (at most 3), 1.15 mV at clock_tap_north_west (794.16, 1822.35)
+   PASS  clocks       16 of 16 items passed, 1584 s
+   figures: power_mw=355.99 ... clock_power_mw=67.413 ... macro_power_mw=43.118 ...
+     clock_arrival_clk_func_typ_1p20V_25C_ns=1.5013 clock_arrival_hclk_func_typ_1p20V_25C_ns=0.24642
+
+======================== ============== ============== ==============
+Clock arrival (ns)       slow           typical        fast
+======================== ============== ============== ==============
+clk, mean (sign-off)     2.300          1.501          1.042
+ADC input registers      2.391 to 2.438 1.564 to 1.602 1.090 to 1.123
+result output registers  2.365 to 2.385 1.519 to 1.532 1.050 to 1.059
+hclk, mean (sign-off)    0.382          0.246          0.166
+AHB port registers       0.379 to 0.383 0.244 to 0.247 0.164 to 0.167
+======================== ============== ============== ==============
+
+The register ranges come from the project's clock check in func mode.
+The hand-off constraints carry the means as 2.300 and 1.043 ns (clk) and
+0.382 and 0.165 ns (hclk) at slow and fast. The scan check found chains
+0 to 14 of 1,766 to 1,985 flip-flops (28,516 in all) and chain 15 of 88,
+every scan flip-flop of the netlist on a chain. The density check gave
+Activ 38.96%, GatPoly 20.60%, Metal1 47.04%, Metal2 37.63%, Metal3
+38.02%, Metal4 45.25%, Metal5 50.93% and TopMetal1 43.41% over the die.
+The integration notes now give these figures.
+
+Not run
+-------
+
+The whole sign-off, the kit's DRC and CI were not run on this build.
+Sign-off's setup, hold, DRC and LVS figures of release 2.4 stay those of
+run 044.

@@ -93,7 +93,7 @@ limits are the specification's (`signoff/ofdr.limits.toml`).
 | Power at the workload, typical | none | 356.0 mW | sign-off power, run 044 at 7761104 |
 | Stage balance, transform and each lane | 1.5 ns | 0.900 ns largest gap | own stage check, run 044 at 7761104 |
 | Datapath fanout, routed | 24 sinks | 16 sinks (direct fanout of a flip-flop 8) | own fanout check, run 044 at 7761104 |
-| Global routing | no overflow | release 2.3's routes: 2 tracks at the first route and after repair_design, 1 after the later repairs, at the pin gap's mouth (pending) | route figures of runs 041 and 043 at 76956a5 and 5da40e9 |
+| Global routing | no overflow | release 2.3's routes: 2 tracks at the first route and after repair_design, 1 after the later repairs, at the pin gap's mouth (pending, and the route check fails on any route above these figures) | route check, run 045 at 097417d |
 | Every unit in its floorplan region | at most 5% of a unit's cells outside | checked in CI on release 2.3's placement | floorplan check, run 044 at 7761104 |
 | Density | kit's rules, Activ, GatPoly, Metal1 to TopMetal1; Activ at least 35.5% | every rule of the own density check passes, the fill refilled round the change | own density check, run 044 at 7761104 |
 | DRC, LVS | no marker | 0 markers, clean (409,073 instances), 0 router markers | sign-off decks, run 044 at 7761104 |
@@ -115,6 +115,11 @@ e91abad (runs 036, 037). The kit's whole DRC with its extra rules: on release 2.
 47 min 46 s (run 044). Commit c551868 then let `.ci/run` install xz, git and z3 where they
 are missing; of that version only the package steps and the test
 command were run again, from a fresh clone with an empty HOME.
+Later commits change no RTL, constraint or layout script. The route
+check now holds each global route to the figures of its pending row,
+and it passed on release 2.4's layout rebuilt at 097417d, whose views
+equal the committed ones. The integration notes give the figures of
+that rebuild and of run 044 (run 045).
 
 Release 2.4 is made from release 2.3's layout in the same build: the
 layout stages run on release 2.3's committed synthesized netlist, and
@@ -158,7 +163,8 @@ Open:
   overflows by 2 tracks at the first route and after repair_design and
   by 1 after the later repairs, at the pin gap's mouth, with free tracks
   left and a clean detailed route (`signoff/pending`,
-  `global_route_overflow`). Release 2.2 had none. Three changes aimed at
+  `global_route_overflow`, whose figures the route check holds each
+  route to). Release 2.2 had none. Three changes aimed at
   the mouth did not make it robust (run 038), and the long-wire repair
   of run 041 moved it from 4, 1 and 0 tracks to 2, 2 and 1.
 - The database and the DEF hold no Activ fill: the flow's technology LEF
