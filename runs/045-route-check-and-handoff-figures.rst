@@ -5,7 +5,8 @@ The route check used to pass any global-route overflow once the row
 ``global_route_overflow`` stood in ``signoff/pending``, because it only
 looked for the row. The row now begins with a figure for each route, and
 the check holds each route to it. The integration notes still gave
-release 2.2's figures, so the same build also gave release 2.4's.
+release 2.2's figures, so the same build also gave release 2.4's. The
+Activ fill as cells was tried once more with the installed sign-off.
 
 Layout and route check
 ----------------------
@@ -85,6 +86,34 @@ every scan flip-flop of the netlist on a chain. The density check gave
 Activ 38.96%, GatPoly 20.60%, Metal1 47.04%, Metal2 37.63%, Metal3
 38.02%, Metal4 45.25%, Metal5 50.93% and TopMetal1 43.41% over the die.
 The integration notes now give these figures.
+
+Activ fill as cells, again with sign-off 1.6d
+---------------------------------------------
+
+The ``tool:`` row ``activ_fill_database`` was tried again with the
+installed sign-off (1.6d). A scratch clone of ab26569, not committed,
+brought back the cell form of runs 033 and 035: the fill stage writes
+the cell ``ofdr_activ_fill`` (LEF class COVER, one 5 um square on
+Activ filler 1/22) and places its 10,967 squares as fixed instances,
+the metal-only change keeps them, both GDS merges take the cell's GDS
+instead of drawing the squares flat, and a scratch sign-off
+configuration gives the cell to sign-off as a macro. ``make gds``
+passed, and the database, both DEF files and both GDS files held the
+same 10,967 squares at the fill stage's positions. ``signoff run
+--only lvs -j 4`` stopped as in run 035:
+
+.. code-block:: text
+
+   ERROR lvs          6 of 7 items passed, 2725 s
+           error run: Magic did not write .../signoff-lvs/lvs/master64x.ext
+           note: black boxes, not checked inside: ofdr_activ_fill (no transistors drawn)
+   SIGNOFF FAIL ofdr (not signed off): 0 passed; failed: lvs
+
+Sign-off's own GDS items (wires, cells, macros) passed, so the three
+views agreed. In sign-off's extraction GDS the fill cell is empty
+(10,967 placements, no 1/22 shape left), and the extractor writes no
+file for it. The check took 45 min 37 s and the sign-off tree 12.7 GB.
+The row stays, with this run named.
 
 Not run
 -------

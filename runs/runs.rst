@@ -413,7 +413,7 @@ area in mm2.
      - release 2.3's routes; the change's own route as in run 042
      - 0 (sign-off decks); kit DRC all 48 jobs, TM2.c and SRAM off-grid pins
      - 3.38
-   * - 045 route check held to the pending row's figures; release 2.4's hand-off figures from a rebuild
+   * - 045 route check held to the pending row's figures; release 2.4's hand-off figures from a rebuild; Activ fill as cells with sign-off 1.6d
      - 097417d
      - release 2.4's layout rebuilt, route check, views, own checks, sign-off power, ir and clocks
      - \-

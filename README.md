@@ -99,7 +99,7 @@ limits are the specification's (`signoff/ofdr.limits.toml`).
 | DRC, LVS | no marker | 0 markers, clean (409,073 instances), 0 router markers | sign-off decks, run 044 at 7761104 |
 | Kit DRC with the extra rules | only TM2.c and the SRAM's off-grid pins | all 48 jobs and 272 extra rules ended: only TM2.c and the SRAM's 2,048 off-grid pins | kit DRC on the GDS of 7761104, run 044 at 7761104 |
 | Metal-only change | no cell added, removed, resized or moved | 0, 0, 0, 0; 91 nets rerouted | sign-off frozen, own base layer check, run 044 at 7761104 |
-| Activ fill in the database, DEF and GDS | the same squares in all three | GDS only: 10,967 squares in the GDS, none in the database or DEF (tool limit, see Open and `signoff/pending`) | run 035 at e91abad, run 043 at 5da40e9 |
+| Activ fill in the database, DEF and GDS | the same squares in all three | GDS only: 10,967 squares in the GDS, none in the database or DEF (tool limit, see Open and `signoff/pending`); the cell form, tried again with sign-off 1.6d, still stops its LVS | run 035 at e91abad, run 043 at 5da40e9, run 045 (scratch clone of ab26569) |
 | Die | 6,950,000 um2, aspect 1.39 to 1.41 | 3,115.4 x 2,228.6 um, 6,942,954 um2, 1.398 | sign-off goals, run 044 at 7761104 |
 | TopMetal2 | empty, TM2.bR | no shape | own TopMetal2 check, run 044 at 7761104 |
 | Hand-off SDC against sign-off | 10 ps | 0.7 ps largest difference, both modes at slow and fast | views-ports, run 044 at 7761104 |
@@ -172,8 +172,8 @@ Open:
   since its extraction empties a cell that holds only filler shapes and
   then finds no extraction file for it (run 035). The GDS step draws the
   squares from the fill stage's list, and the own density check reads
-  them in the GDS. This `tool:` row was not tried again with sign-off
-  1.6d.
+  them in the GDS. Tried again with sign-off 1.6d, the cell form
+  stopped its LVS the same way (run 045).
 - TopMetal2 is left to the chip, so the kit's global TopMetal2 rule
   (TM2.c, 25%) can only be met at the chip.
 - The fill's effect on timing is bounded with the fill taken as grounded
