@@ -115,9 +115,19 @@ views agreed. In sign-off's extraction GDS the fill cell is empty
 file for it. The check took 45 min 37 s and the sign-off tree 12.7 GB.
 The row stays, with this run named.
 
+CI
+--
+
+``.ci/run`` on a fresh clone of 8e9b46d with an empty HOME passed
+(exit 0) in 63 min 23 s, over the 30 min aim and longer than run 044's
+47 min 46 s, because the kit's DRC of release 2.3 ran on 10 cores beside
+it for its last 40 minutes. Its route check gave the same five figures
+and passed against the row, sign-off's slack check passed (42 of 42),
+and the equivalence check ended EQUIVALENT.
+
 Not run
 -------
 
-The whole sign-off, the kit's DRC and CI were not run on this build.
+The whole sign-off and the kit's DRC were not run on this build.
 Sign-off's setup, hold, DRC and LVS figures of release 2.4 stay those of
 run 044.

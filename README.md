@@ -119,7 +119,10 @@ Later commits change no RTL, constraint or layout script. The route
 check now holds each global route to the figures of its pending row,
 and it passed on release 2.4's layout rebuilt at 097417d, whose views
 equal the committed ones. The integration notes give the figures of
-that rebuild and of run 044 (run 045).
+that rebuild and of run 044 (run 045). `.ci/run` passed whole from a
+fresh clone of 8e9b46d with an empty HOME in 63 min 23 s, while the
+kit's DRC ran on the same machine (run 045); the commits after it change
+only documents and the reasons of pending rows.
 
 Release 2.4 is made from release 2.3's layout in the same build: the
 layout stages run on release 2.3's committed synthesized netlist, and
