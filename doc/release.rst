@@ -48,7 +48,9 @@ Figures side by side
 Each release's figures come from ``make signoff`` with ``--release`` on
 a clean checkout of its commit, and from the kit's whole DRC with its
 extra rules on the GDS that run built: runs 036 and 037 for release 2.2,
-run 043 for release 2.3 and run 044 for release 2.4.
+run 043 for release 2.3 and run 044 for release 2.4. Release 2.3's kit
+DRC ran to its end on a rebuild of its commit, whose GDS differs from
+run 043's only in its time stamps (run 046).
 
 =============================== ===================== ===================== =====================
 Figure                          Release 2.2           Release 2.3           Release 2.4
@@ -73,8 +75,8 @@ Power, workload at typical      365 mW                356 mW                356 
 Global-route overflow, first    0, 0, 0 tracks        2, 2, 1 tracks        release 2.3's routes
 route, after repair_design,
 after the later repairs
-Kit DRC, extra rules            TM2.c and the SRAM    43 of 48 jobs: TM2.c  TM2.c and the SRAM
-                                off-grid pins only                          off-grid pins only
+Kit DRC, extra rules            TM2.c and the SRAM    TM2.c and the SRAM    TM2.c and the SRAM
+                                off-grid pins only    off-grid pins only    off-grid pins only
 Frozen: cells added, removed,   does not apply        does not apply        0, 0, 0, 0; 91 nets
 resized, moved; nets rerouted                                               rerouted
 Equivalence                     passed                passed                passed, with the
@@ -106,7 +108,7 @@ Known limits of releases 2.3 and 2.4
   synthesized netlist rather than from release 2.3's RTL.
 - The database and the DEF hold no Activ fill. The fill as fixed cells
   stopped sign-off's LVS, so the squares are drawn into the GDS only
-  (run 035).
+  (run 035, and again with sign-off 1.6d in run 045).
 - The kit's TopMetal2 density rule (at least 25%) can only be met by the
   chip, since the block leaves TopMetal2 empty.
 - The fill's effect on timing is bounded with the fill taken as grounded

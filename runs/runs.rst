@@ -422,3 +422,12 @@ area in mm2.
      - 2, 2, 1, 1, 1 tracks, as the pending row gives
      - 0 router markers
      - 3.38
+   * - 046 kit DRC on release 2.3's GDS to its end, on a rebuild of its commit
+     - 5da40e9
+     - GDS, kit DRC with the extra rules
+     - \-
+     - \-
+     - \-
+     - \-
+     - kit DRC all 48 jobs, TM2.c and SRAM off-grid pins
+     - 3.38

@@ -39,8 +39,8 @@ layout after placement (run 043), which release 2.4 keeps.
 Each release was built by `make signoff` on a clean checkout of its
 commit, with the release bars in the same sign-off run, and gave SIGNOFF
 PASS with every own check passing. The kit's whole DRC with its extra
-rules then ran on the GDS that run built, to its end for releases 2.2
-and 2.4 (for release 2.3 see Open). The release note
+rules ran to its end on each release's GDS, for release 2.3 on a
+rebuild of its commit (run 046). The release note
 (`doc/release.rst`) lists what each release holds and its known limits.
 
 | Figure | Release 2.2 (e91abad) | Release 2.3 (5da40e9) | Release 2.4 (7761104) |
@@ -55,7 +55,7 @@ and 2.4 (for release 2.3 see Open). The release note
 | Static IR drop, VDD and VSS | 0.103%, 0.089%; run 037 | 0.182%, 0.096%; run 043 | 0.182%, 0.096%; run 044 |
 | Power at the workload, typical | 365 mW; run 037 | 356.0 mW; run 043 | 356.0 mW; run 044 |
 | DRC, LVS (sign-off decks) | 0 markers, clean (404,848 instances); run 037 | 0 markers, clean (409,073 instances); run 043 | 0 markers, clean (409,073 instances); run 044 |
-| Kit DRC with the extra rules | TM2.c and the SRAM's off-grid pins only; run 036 | 43 of 48 jobs ended, with only TM2.c; the main deck's angle and off-grid tables and extra-rule parts 8 to 10 did not end before the hand-in; run 043 | all 48 jobs and 272 extra rules ended: only TM2.c and the SRAM's 2,048 off-grid pins; run 044 |
+| Kit DRC with the extra rules | TM2.c and the SRAM's off-grid pins only; run 036 | all 48 jobs and 272 extra rules ended: only TM2.c and the SRAM's 2,048 off-grid pins, on the GDS of a rebuild of 5da40e9; run 046 (run 043 ended 43 of the 48 jobs) | all 48 jobs and 272 extra rules ended: only TM2.c and the SRAM's 2,048 off-grid pins; run 044 |
 | Global-route overflow: first route, after repair_design, after the later repairs | 0, 0, 0 tracks; run 037 | 2, 2, 1 tracks (pending); runs 041, 043 | release 2.3's routes; the change's incremental route left 10 tracks after its first pass and stored no congestion after its rerouting passes; run 044 |
 | Frozen against release 2.3: cells added, removed, resized, moved; nets rerouted | does not apply | does not apply | 0, 0, 0, 0; 91 nets rerouted; run 044 |
 | Equivalence of the final netlist | with the RTL; run 037 | with the RTL; run 043 | with the resynthesized new RTL, passed (28,852 registers, 99 outputs, 2,432 macro inputs); run 044 |
@@ -110,7 +110,10 @@ limits are the specification's (`signoff/ofdr.limits.toml`).
 Signed off: release 2.3 at 5da40e9 (run 043) and release 2.4 at 7761104
 (run 044), each by `make signoff` on a clean checkout with the release
 bars, SIGNOFF PASS and every own check passing, and release 2.2 at
-e91abad (runs 036, 037). The kit's whole DRC with its extra rules: on release 2.4's GDS it ran to its end, with markers only of TM2.c and the SRAM's off-grid pins (run 044); on release 2.3's GDS 43 of its 48 jobs ended, with only TM2.c, and the rest did not end before the hand-in (run 043).
+e91abad (runs 036, 037). The kit's whole DRC with its extra rules ran
+to its end on the GDS of release 2.4 (run 044) and of a rebuild of
+release 2.3 (run 046), with markers only of TM2.c and the SRAM's
+off-grid pins.
 `.ci/run` passed from a fresh clone of 7761104 with an empty HOME in
 47 min 46 s (run 044). Commit c551868 then let `.ci/run` install xz, git and z3 where they
 are missing; of that version only the package steps and the test
@@ -140,10 +143,6 @@ pin gap's mouth. `tb/pending` does not exist.
 
 Open:
 
-- The kit's DRC with its extra rules did not run to its end on release
-  2.3's GDS: 43 of 48 jobs ended, with only TM2.c; the main deck's angle and off-grid tables and extra-rule parts 8 to 10 did not end before the hand-in (run 043). It needs about 24 GiB, so it could
-  not run beside the sign-offs, and it ran in several batches between
-  them. The jobs that ended gave only TM2.c.
 - The fill-bound setup of release 2.3's layout is +0.011 ns (run 043),
   positive but short of release 2.2's +0.210 ns, which was the aim. Three
   attempts at the cause (run 041) reached +0.011, +0.013 and -0.389 ns.
