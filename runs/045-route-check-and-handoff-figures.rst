@@ -123,7 +123,11 @@ CI
 47 min 46 s, because the kit's DRC of release 2.3 ran on 10 cores beside
 it for its last 40 minutes. Its route check gave the same five figures
 and passed against the row, sign-off's slack check passed (42 of 42),
-and the equivalence check ended EQUIVALENT.
+and the equivalence check ended EQUIVALENT. After the commits that
+followed, which change only documents, run records and the reasons of
+pending rows, ``make test`` passed (exit 0) from a fresh clone of
+024f407 with an empty HOME. The rest of ``.ci/run`` was not run again
+on that commit.
 
 Not run
 -------
