@@ -315,10 +315,12 @@ address phase of a read, and one hclk cycle later for a write, whose data
 come in the data phase. It crosses a two-stage synchronizer, so D is the
 third clk edge after the first clk edge that follows the rise. A request
 rises only once the previous handshake is back to low: with hclk at half
-the clk rate, no earlier than the third hclk edge after the previous
-transfer completed (the second at some phases), and only after clk runs
+the clk rate, no earlier than the third hclk edge after the last transfer
+that raised a request completed, or after its first ERROR cycle if it
+ended with ERROR (the second at some phases), and only after clk runs
 again if clk stopped with the acknowledge high. D then moves later by as
-much.
+much. A transfer refused before its request rises, such as every one
+refused in the address phase, makes no handshake.
 
 ============================ =================================================
 Transfer                     At the access edge D

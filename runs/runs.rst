@@ -431,3 +431,12 @@ area in mm2.
      - \-
      - kit DRC all 48 jobs, TM2.c and SRAM off-grid pins
      - 3.38
+   * - 047 request timing after an ERROR, directed RTL simulation of the host bridge
+     - b1d124a
+     - RTL simulation of ``ofdr_host``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
