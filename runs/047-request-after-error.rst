@@ -51,3 +51,29 @@ falls, long after F + 3 for a reset of the minimum length. That case was
 worked out from the reset timing in the same document and not simulated.
 No gate-level simulation and no layout run were made, since the RTL did
 not change.
+
+Continuous integration
+----------------------
+
+``.ci/run`` ran whole from a fresh clone of c5b0961, which holds the new
+sentence and this record, with ``build/`` linked to an empty folder and
+an empty HOME. It ended with status 0 in 72 min 20 s of wall time (210
+min of user time):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        16 of 16 items passed, 46 s
+   PASS  coverage     3 of 3 items passed, 60 s
+   PASS  mutants      2 of 2 items passed, 343 s
+   ...
+   ok   signal layers                                Metal2 Metal3 Metal4 Metal5
+   ok   grid layers                                  Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+   0 failed
+
+That is 9 minutes longer than run 045's 63 min 23 s, which had the kit's
+DRC beside it, and it stays above the 30 minutes aimed at. No other run
+of the project was going. The log was not broken down by stage, so where
+the extra time went is not known.
+

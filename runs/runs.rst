@@ -431,9 +431,9 @@ area in mm2.
      - \-
      - kit DRC all 48 jobs, TM2.c and SRAM off-grid pins
      - 3.38
-   * - 047 request timing after an ERROR, directed RTL simulation of the host bridge
-     - b1d124a
-     - RTL simulation of ``ofdr_host``
+   * - 047 request timing after an ERROR, directed RTL simulation of the host bridge; CI on the result
+     - b1d124a (simulation), c5b0961 (CI)
+     - RTL simulation of ``ofdr_host``; ``.ci/run`` passed, 72 min 20 s
      - \-
      - \-
      - \-
