@@ -124,8 +124,10 @@ and it passed on release 2.4's layout rebuilt at 097417d, whose views
 equal the committed ones. The integration notes give the figures of
 that rebuild and of run 044 (run 045). `.ci/run` passed whole from a
 fresh clone of 8e9b46d with an empty HOME in 63 min 23 s, while the
-kit's DRC ran on the same machine (run 045); the commits after it change
-only documents and the reasons of pending rows.
+kit's DRC ran on the same machine (run 045), and from a fresh clone of
+c5b0961 in 72 min 20 s (run 047). The commits after 8e9b46d change only
+documents and the reasons of pending rows, and those after c5b0961 only
+run records and this file.
 
 Release 2.4 is made from release 2.3's layout in the same build: the
 layout stages run on release 2.3's committed synthesized netlist, and
@@ -176,6 +178,9 @@ Open:
   squares from the fill stage's list, and the own density check reads
   them in the GDS. Tried again with sign-off 1.6d, the cell form
   stopped its LVS the same way (run 045).
+- `.ci/run` takes 47 to 72 minutes (runs 044, 045, 047), well inside
+  the 180-minute limit but above the 30 minutes aimed at. Its time was
+  not broken down by step.
 - TopMetal2 is left to the chip, so the kit's global TopMetal2 rule
   (TM2.c, 25%) can only be met at the chip.
 - The fill's effect on timing is bounded with the fill taken as grounded
